@@ -1,0 +1,150 @@
+=======================
+Partition port budgets
+=======================
+
+The four ``pcf_group`` instances share one abstract, so one set of port budgets must hold for ``u_group0`` to ``u_group3`` wherever they sit in the row. The sample pins on the north edge are fed from top ports through the buffers in the 3 um north band. Every south pin, except the test pins, connects to a top register placed beside that partition's south pins: the scheduler's start register, the adder tree's capture register, the forwarded configuration registers and the partition reset register. The test pins come from the test ports on the top's south edge.
+
+A budget is the delay outside the partition. Like the top's own budgets, it counts from the mean clock arrival at the level's own registers (``at_mean_arrival`` in the SDC), so an input delay of 500 ps means that the signal reaches the pin 500 ps after the partition's mean register clock. The same figures apply in ``func`` and ``shift``. The shift clock only adds setup slack, and hold does not depend on the period.
+
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - pins
+     - edge
+     - input max
+     - input min
+     - output max
+     - output min
+   * - ``in_valid``, ``in_data``
+     - north
+     - 500 ps
+     - −40 ps
+     -
+     -
+   * - ``in_ready``
+     - north
+     -
+     -
+     - 500 ps
+     - 0 ps
+   * - ``fp_start``, ``rst_n``
+     - south
+     - 200 ps
+     - −25 ps
+     -
+     -
+   * - ``cfg_sel``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - south
+     - 200 ps
+     - −25 ps
+     -
+     -
+   * - ``fp_avail``, ``ps_valid``, ``ps_data``, ``cfg_rdata``
+     - south
+     -
+     -
+     - 200 ps
+     - 0 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - south
+     - 570 ps
+     - −40 ps
+     -
+     -
+   * - ``scan_out``
+     - south
+     -
+     -
+     - 570 ps
+     - 0 ps
+
+Hold is padded on the side that captures. The partition pads its own input paths, so every input minimum is negative. The top pads whatever captures a partition output, so every output minimum is 0 ps, which only promises that the output does not change before the partition's own clock edge. The top's view of the partition shows the outputs' clock-to-output arcs, and both the north band and the south strip have room for the buffers.
+
+Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF. The budgets stand in ``constraints/pcf_group.*.sdc`` and as ``[[timing.port]]`` entries in ``signoff/pcf_group.toml``, which hold the SDC to them.
+
+The partition keeps 943 − 28 − budget of each cycle for its own side of a port path:
+
+- 415 ps from a north pin to a register, or from a register to ``in_ready``,
+- 715 ps on the south pins,
+- 345 ps on the test pins, which only the flow SDC times at 943 ps.
+
+
+Terms
+=====
+
+Two terms appear in every budget, because the partition is closed alone while the assembled design is timed flat.
+
+- Hierarchy offset, 30 ps. The clock plan keeps the four partition clock pins within 10 ps of each other and balances the top's own registers against the partitions' timing views within 20 ps. The mean register clock of a partition can therefore sit up to 30 ps before or after the top's.
+- Flat OCV, 38 ps at SS and 22 ps at FF. A port delay counts from a reference register, and OpenSTA gives no reconvergence credit between that register and the capturing one, so the 5% derates act on the whole latency of both. Alone, a partition has about 220 ps of latency on each side, and flat about 600 ps, so the flat run adds 2 × 0.05 × (600 − 220) = 38 ps at SS. FF latencies are about 0.58 of SS (the ratio of the ``BUFx4`` delays in the two Liberty corners), which gives 22 ps.
+
+Setup budgets take both terms at SS, and hold budgets take both at FF with the opposite sign. The top's own paths are estimated from the kit's Liberty tables, so they are estimates until the top is placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - top path
+     - SS, max
+     - FF, min
+   * - port driver, band buffer and up to 20 um of wire to a north pin
+     - 50 ps
+     - 15 ps
+   * - top register clock-to-output and up to 50 um of wire to a south pin
+     - 110 ps
+     - 30 ps
+   * - up to 50 um of wire, one buffer and the setup of a top register
+     - 87 ps
+     -
+   * - south test port to any partition's south pins
+     - 200 ps
+     - 15 ps
+
+
+Derivation
+==========
+
+North edge
+----------
+
+``in_valid`` and ``in_data`` arrive at the top port 377 ps after the top's mean clock. The band buffer and its wire add 50 ps, so the input maximum is 377 + 50 + 30 + 38 = 495 ps, rounded up to 500 ps. For hold the outside delay is 0 ps and the band path at least 15 ps, so the minimum is 0 + 15 − 30 − 22 = −37 ps, rounded down to −40 ps.
+
+``in_ready`` is the mirror case. It must leave the top port 377 ps before the next edge, so the output maximum is again 500 ps.
+
+``in_ready`` is also gated combinationally by ``rst_n``, which enters on the south edge. That path crosses the partition from south to north, about 96 um, and its budget is what the two ports leave: 943 − 28 − 200 − 500 = 215 ps from the ``rst_n`` pin to the ``in_ready`` pin. Routed on M4 or above with one or two buffers, it takes about 100 ps at SS.
+
+South edge
+----------
+
+The top registers beside the south pins launch ``fp_start``, ``rst_n`` and the configuration pins in 110 ps at most, so the input maximum is 110 + 30 + 38 = 178 ps, rounded up to 200 ps. The 22 ps left over is margin for the top's routing. The fastest launch is 30 ps at FF, which gives 30 − 30 − 22 = −22 ps, rounded down to −25 ps.
+
+``fp_avail``, ``ps_valid``, ``ps_data`` and ``cfg_rdata`` are registered in the partition and captured by top registers beside the pins. The top needs 87 ps of wire, buffer and setup, so the output maximum is 87 + 30 + 38 = 155 ps, rounded up to 200 ps to match the inputs.
+
+Test pins
+---------
+
+The top budgets its test ports at 300 ps, and a test signal can travel up to about 500 um along the strip to the farthest partition, which takes about 200 ps with repeaters. The maximum is 300 + 200 + 30 + 38 = 568 ps, rounded up to 570 ps. The nearest partition may be reached through a single buffer, so the input minimum is −40 ps as on the north edge. In sign-off, ``scan_en`` and ``test_mode`` are held by case analysis, and their budgets only matter to the flow SDC, which leaves them free.
+
+
+Configuration pins and the mask register
+========================================
+
+Every configuration input (``cfg_sel``, ``cfg_we``, the eight ``cfg_addr`` bits and the 32 ``cfg_wdata`` bits) carries its own setup and hold budget, whether or not logic reads it. Today the SCRATCH register loads every ``cfg_wdata`` bit, and the address decode reads every ``cfg_addr`` bit.
+
+The dead-element mask will add a 32-bit register behind ``cfg_wdata``, written at a spare address, with the pins and the top unchanged. Its path has one decode of ``cfg_addr``, ``cfg_sel`` and ``cfg_we``, a load enable and up to about 130 um of wire if the register is placed beside the read-data registers at the north end. That is about 300 ps at SS, against the 715 ps that the budget leaves. The partition keeps this room by holding every configuration pin to the full budget now, and by keeping at most one level of decode between a configuration pin and any register. The mask register's inputs see the same −25 ps minimum as SCRATCH, so the ECO must pad them in the same way.
+
+
+Checking the four contexts
+==========================
+
+Each partition is signed off alone against these budgets. The flat timing of the assembled design then shows that the top keeps its side in every context. For each of ``u_group0`` to ``u_group3``, at SS and at FF and in both modes:
+
+- the latest arrival at each input pin, counted from that instance's mean register clock, is at most the input maximum,
+- the earliest arrival at each input pin is at least the input minimum,
+- the top's part of each output path, from the pin to its capturing register or port, fits within the output maximum, and that register or port meets hold.
+
+Every configuration pin is listed in this check by name, the unloaded ones included.

@@ -1,0 +1,92 @@
+==========================
+Plumbago-PCF design review
+==========================
+
+The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass of our own over the fixed plan, and they changed the line buffer, the reset and the partition's register block.
+
+The cover column names the testbench run (``test=NAME``), script or sign-off check that shows the fix holds. A cover marked planned does not exist yet. None of the covers has been run at the time of writing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - DR-1
+     - All channels in phase at 45 degrees give rounded phasors longer than the unit, so the root operand goes negative and the brightest point gets w = 0 (N = 0 had no result).
+     - high
+     - R16 is clamped at 65536, which floors V at zero before the second root. N = 0 gives W15 = 0.
+     - ``test=coherence`` with all channels at 0.5 and 45 degrees, N = 0, 1 and 128 and N below the contributing count (planned)
+   * - DR-2
+     - A write to G during line k reaches its last four points, which pass the gain stage after line k + 1 has started.
+     - medium
+     - N, RECIP, GAIN and LINE_LEN are banked at a line's first ``fp_start``, and the bank bit travels with every point.
+     - ``test=midline_writes`` (planned)
+   * - DR-3
+     - With one-point lines and a long stall of ``out_ready``, lines 0 and 2 both write entry 0 of one half, and a fill write meets a drain read.
+     - high
+     - An entry is written only once its previous record has been read out (per-address rule of R2-1). A write goes ahead of a drain read, which waits one cycle.
+     - ``test=backpressure``, ``test=short_lines`` (planned)
+   * - DR-4
+     - One-point lines run at about 25 cycles a point, and lines under 6 or 7 points miss the rate across line starts.
+     - medium
+     - LINE_LEN is clamped to 8 to 256 when written.
+     - ``test=workload`` at 8 and 256 points a line, ``test=short_lines`` (planned)
+   * - DR-5
+     - Half the channels at 0 degrees and half at 90 degrees give 0.5 from the planned 1 − R² instead of the circular variance 0.293.
+     - low
+     - V = 1 − R with R = sqrt(C² + S²) / N, at the cost of a second square root. The latency was planned again at 43 cycles.
+     - ``model/error_budget.py`` against its floating-point reference, ``test=coherence`` with that case (planned)
+   * - DR-6
+     - Synchronous resets act one or two edges after ``rst_n`` falls, so a stream, record or register transfer still completes while ``rst_n`` is low.
+     - medium
+     - Each of these outputs is gated with the earliest reset behind it. R2-2 changed which reset that is.
+     - ``test=reset_traffic``, reset in every cycle of a beat, a record and an access (planned)
+   * - DR-7
+     - Registers behind a clock gate that is shut in reset keep their start state, so N reads 255 after reset from an all-ones start.
+     - high
+     - The gate wrapper opens the clock while its reset is asserted, and the minimum reset length counts the gate.
+     - ``test=reset_min`` on the netlists from all-ones and random starts, and the four-state simulation after reset (planned)
+   * - DR-8
+     - A reset of this block alone after beat 4 merges beats 5 to 7 with the next focal point, and every later record mixes two points.
+     - medium
+     - The first beat after reset is beat 0 and the first record opens line 0. The neighbours restart with the block, as the integration notes say.
+     - ``test=reset_traffic``, streams restarted at a focal-point boundary and an access in the first cycle after reset (planned)
+   * - DR-9
+     - A west flop and a flop in ``u_group3`` share about 110 ps of trunk, and the 5% derates on the rest leave 14 ps of the planned 55 ps for real skew.
+     - medium
+     - OCV is a separate 40 ps term, and the other 60 ps are split as 30 ps inside a partition, 10 ps between partition pins and 20 ps for the top.
+     - ``scripts/clock_report.tcl`` on the flat timing, pairwise with reconvergence pessimism removed, every corner (planned)
+   * - DR-10
+     - The 520 north ports lie over the partitions, where the top has only M7, so the buffers that sign-off needs cannot be placed.
+     - high
+     - A band of about 3 um along the north edge holds the port buffers.
+     - sign-off electrical check of the top, ``scripts/check_floorplan.py`` (planned)
+   * - DR-11
+     - The top grid fed from bumps 50 um apart drops about 1.6% against a 1.2% share, while a partition uses about 0.2% of its 0.8%.
+     - medium
+     - 0.5% inside a partition and 1.5% in the top, with the bump model stated in the specification.
+     - sign-off ``ir`` at both levels
+   * - DR-12
+     - A 14-iteration CORDIC beyond the phasor's resolution costs about 8,000 cells a partition and 3 cycles, and pushes it to about 37,000 cells.
+     - medium
+     - 10 iterations in 5 stages, confirmed by the error budget. The outlines are derived from the first synthesis.
+     - ``model/error_budget.py``, cell counts of the first synthesis
+   * - R2-1
+     - With halves busy until drained, 8-point lines and a two-entry queue, a scan converter taking one record every 8 cycles gets about 9.1 cycles a point.
+     - medium
+     - Each entry is freed when its record is read, ``fp_start`` waits only for its own entry, writes go ahead of drain reads, and a draining line keeps its length until its ``out_last``.
+     - ``test=backpressure`` with a phase of one acceptance every 8 cycles, ``test=short_lines`` (planned)
+   * - R2-2
+     - The synchronizer asserted its output at once, so ``out_valid`` and ``cfg_ack`` fell asynchronously and broke the neighbours' setup and hold.
+     - high
+     - A plain two-flop synchronizer, which asserts and releases on clock edges. Every reset and port gate comes from its clocked output, and the minimum reset length counts the added edges.
+     - ``test=reset_min``, ``test=reset_traffic`` (planned), sign-off ``crossings`` check
+   * - R2-3
+     - No partition register loaded ``cfg_wdata``, so the pins that the late mask needs had no load and no timing arcs.
+     - medium
+     - SCRATCH loads every ``cfg_wdata`` bit, so every configuration pin has setup and hold arcs in the partition's timing view and in all four contexts. The partition's input budgets cover every configuration pin.
+     - sign-off timing of the top, flat timing (planned), ``test=registers`` for the read-back (planned)

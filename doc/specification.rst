@@ -1,0 +1,485 @@
+==========================
+Plumbago-PCF specification
+==========================
+
+Plumbago-PCF forms the phase coherence factor (PCF) of the 128 receive channels of an ultrasound beamformer and weights the coherent sum of every focal point with it. It is built in the ASAP7 PDK and runs on one functional clock, ``clk``, at 1.06 GHz (943 ps).
+
+The block contains four channel-group partitions and the top level that joins them. Each partition takes one 128-bit stream of aligned IQ samples for 32 channels, buffers the samples in four SRAMs and finds the phase of every sample in four lanes. It sends one partial-sum record per focal point to the top. The top adds the four records, forms the circular variance and a weight from the phasor sums, weights the coherent sum and buffers one line of records for the scan converter.
+
+We target one weighted focal point every 8 cycles with a fixed internal latency. What is seen at the ports and registers is specified in the document Plumbago-PCF interface, and the chip-level view is given in the Plumbago-PCF integration notes.
+
+
+Names
+=====
+
+The sign-off configuration and the flow scripts find objects by these names, so they are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - top level
+     - ``pcf_top``
+   * - partition
+     - ``pcf_group``, instances ``u_group0`` to ``u_group3`` from west to east
+   * - clock
+     - ``clk`` (SDC clock and port at both levels)
+   * - reset
+     - ``rst_n``, active low
+   * - modes
+     - ``func`` (943 ps) and ``shift`` (scan shift, 10 ns)
+   * - partition instances
+     - ``gen_lane[j].u_sram.u_macro``, ``gen_lane[j].u_rdreg`` (``pcf_read_reg``), ``gen_lane[j].u_lane``, ``u_write``, ``u_readseq``, ``u_combiner``, ``u_regs``
+   * - top instances
+     - ``u_group0`` to ``u_group3``, ``u_rst_sync``, ``u_regs``, ``u_sched``, ``u_tree``, ``u_coh``, ``u_linebuf`` (with ``u_bank0.u_macro`` and ``u_bank1.u_macro``), ``u_outq``
+   * - wrappers
+     - ``pcf_sram_256x64`` (one ``fakeram_256x64`` named ``u_macro``), ``pcf_clock_gate``, ``pcf_reset_sync``
+
+Every RTL module sits in its own file in ``rtl/``, named after the module.
+
+
+Number formats
+==============
+
+Signed values are two's complement. The widths below hold every value that the datapath can produce, so no stage saturates except where a clamp is written out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - quantity
+     - bits
+     - format
+   * - sample I, Q
+     - 16
+     - signed integer
+   * - CORDIC x, y
+     - 19
+     - signed
+   * - CORDIC angle a
+     - 14
+     - unsigned, 16384 is a full circle
+   * - phase
+     - 10
+     - unsigned, 1024 is a full circle, wraps by itself
+   * - cos, sin
+     - 12
+     - signed, 2047 stands for 1.0 (U = 2047)
+   * - lane sums of I, Q
+     - 19
+     - signed
+   * - lane sums of cos, sin
+     - 15
+     - signed
+   * - partition sums of I, Q
+     - 21
+     - signed
+   * - partition sums of cos, sin
+     - 17
+     - signed
+   * - top sums SI, SQ
+     - 23
+     - signed
+   * - top sums SC, SS
+     - 19
+     - signed
+   * - N
+     - 8
+     - unsigned active-channel count, 0 to 255
+   * - G
+     - 12
+     - unsigned Q4.8, 256 is 1.0
+   * - RECIP
+     - 22
+     - unsigned, floor(2^32 / (2047 N)), 0 for N = 0
+   * - R16, V16
+     - 17
+     - unsigned Q.16, 0 to 65536
+   * - S16
+     - 16
+     - unsigned Q.16, the square root of V
+   * - W15
+     - 16
+     - unsigned, 32768 is 1.0
+   * - WI, WQ
+     - 24
+     - signed, the weighted sums (values fit 23 bits)
+
+
+Channel order
+=============
+
+A focal point arrives on each stream as eight beats of four samples, in the channel order given in the interface document, section Sample streams. Sample slot j of every beat feeds lane j, so lane j of a partition sees channels 8j to 8j + 7 of its group, one per beat. A stream at one beat per cycle therefore delivers one focal point every 8 cycles.
+
+
+Partition
+=========
+
+Write path and slots
+--------------------
+
+Each lane pairs beats 2w and 2w + 1 of its slot into one 64-bit word, with beat 2w in bits 31:0, and writes it to its SRAM at word address 4s + w. Here s is the focal-point slot (0 to 63) and w runs from 0 to 3. All four lanes write the same address in the same cycle. A macro (``fakeram_256x64``) therefore holds 8 channels for 64 focal points.
+
+Slots are used in circular order. A slot is in use from the edge that accepts its beat 0 until the edge at which its last word is read, and it is complete once its fourth word has been written. ``in_ready`` is low while all 64 slots are in use, so a beat is never accepted without a slot. The beat counter is reset, so the first beat accepted after reset is beat 0 of a focal point.
+
+Each SRAM has a single port. At the target rate every lane needs four writes and four reads in each 8 cycles, so the port is fully used. Reads never fall in two consecutive cycles, and a one-word holding register per lane lets a write wait one cycle when it meets a read. The stream is then accepted at one beat per cycle.
+
+Read sequencer
+--------------
+
+``fp_start`` from the top is taken by a register at the partition input at edge S. When a complete slot that has not been started exists, the SRAMs read words 0 to 3 of the oldest such slot at edges S+1, S+3, S+5 and S+7. We call R = S+7 the read of the last word, and every later time in the pipeline is counted from it. An ``fp_start`` with no complete slot is ignored. The top never issues one.
+
+``fp_avail`` is registered and is high while at least one complete slot has not been started. A start taken at S shows in ``fp_avail`` from edge S+1 on.
+
+Read-data register and serializer
+---------------------------------
+
+Each lane has a 64-bit read-data register (``u_rdreg``) beside its macro's pin edge. It loads only at the edge after a read, which is R+1 for word 3. No logic sits between the macro's ``rd_out`` pins and this register, because the macro's clock-to-output already takes 218 ps at SS. That figure comes from a typical-only macro view derated by 10%, and it is an estimate. Nothing else may be merged into the register, since the dead-element mask will clear single channels there.
+
+The serializer hands on one channel per cycle, the low half of a word (channel 8j + 2w) ahead of the high half (8j + 2w + 1). The last channel of a focal point leaves the serializer register at R+3.
+
+CORDIC
+------
+
+A pipelined CORDIC in vectoring mode returns the phase of (I, Q). It runs K = 10 iterations, two per stage, in 5 stages. A sample with I = Q = 0 has no phase, and a flag that marks it travels with the sample. The model in ``model/pcf_model.py`` and the RTL must agree bit for bit with this definition::
+
+    if I < 0:  x = -I,  y = -Q,  a = 8192
+    else:      x = I,   y = Q,   a = 0
+
+    for i in 0 .. 9:
+        if y >= 0:  x, y, a = x + (y >>> i), y - (x >>> i), a + ALPHA[i]
+        else:       x, y, a = x - (y >>> i), y + (x >>> i), a - ALPHA[i]
+
+    phase = ((a + 8) >> 4) mod 1024
+
+    ALPHA[i] = round(atan(2^-i) / (2 pi) * 2^14)
+             = 2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5
+
+x and y are 19-bit signed, updated together from their old values, and ``>>>`` is an arithmetic shift (a floor). The angle a is kept modulo 2^14. Four guard bits below the phase LSB absorb the rounding of ALPHA, and the last step rounds to 10 bits.
+
+The pre-rotation by half a circle brings every sample into the right half-plane, where ten iterations converge. The largest magnitude is 32768 · sqrt(2) times the CORDIC gain of 1.65, about 76,300, which fits 19 bits with room to spare.
+
+After ten iterations the residual angle is at most atan(2^-9), about 0.11 degrees, which is a third of the 0.35 degree phase step. More iterations would rarely change the rounded phase, and a 14-iteration CORDIC cost about 8,000 cells a partition for no accuracy (DR-12). The error budget below confirms the count.
+
+Phasor stage
+------------
+
+The phasor stage turns the phase into a unit phasor::
+
+    cos = round(2047 * cos(2 pi * phase / 1024))
+    sin = round(2047 * sin(2 pi * phase / 1024))
+
+Rounding is half away from zero, and a zero sample gives cos = sin = 0. The stage uses a quarter-wave table T[f] = round(2047 · sin(2π f / 1024)) for f = 0 to 256, which a script in ``model/`` writes to ``rtl/pcf_sine_table.sv``. With q the upper two bits of the phase and f the lower eight, the sine is T[f], T[256 − f], −T[f] or −T[256 − f] for q = 0 to 3, and the cosine is the sine of phase + 256. Rounding half away from zero is symmetric, so the folded table gives the same values as the definition. The stage takes 4 cycles.
+
+Accumulators and combiner
+-------------------------
+
+Each lane adds I, Q, cos and sin over its 8 channels. The first channel of a focal point loads the accumulators instead of adding to them, so they restart every 8 cycles without a bubble. This one-cycle loop cannot be pipelined and is one of the critical paths of the partition.
+
+The lane combiner adds the four lanes in two adder levels. The output register at the south pins holds the record with ``ps_valid``, and both change at R+16.
+
+Configuration
+-------------
+
+A small register block (``u_regs``) sits on the south side and holds STATUS and SCRATCH. SCRATCH loads every bit of ``cfg_wdata``, so every configuration pin has a load and timing arcs in the partition's timing view before the mask arrives (R2-3). The top forwards every address of the partition's window, used or not. The spare addresses read as zero and are kept for the dead-element mask.
+
+Lanes
+-----
+
+``LANES`` is a parameter of the partition (2 or 4). One focal point takes 32/LANES cycles, so the throughput target fixes it at 4, which is the built value. Support for 2 lanes is secondary and is not signed off.
+
+
+Top
+===
+
+Read scheduler
+--------------
+
+``u_sched`` issues ``fp_start`` when all of the following hold:
+
+- all four ``fp_avail`` are high,
+- at least 8 cycles have passed since the last ``fp_start``,
+- the line-buffer entry that the focal point will be written to is free.
+
+``fp_start`` reaches the four partitions through the same number of registers, so they start in the same cycle. The round trip from ``fp_start`` to a lowered ``fp_avail``, with the top's registers both ways, must be shorter than 8 cycles, or a start would be issued twice for one focal point.
+
+Adder tree
+----------
+
+Registers beside each partition's south pins take its record at R+17. The pairwise adds sit near the quarter points of the strip and the last add at its middle, along the data flow. The tree output (SI, SQ, SC, SS) is registered at R+20 and feeds the coherence datapath ``u_coh``.
+
+Coherence and weight
+--------------------
+
+The mean resultant length is R = sqrt(C² + S²) / (2047 N), with C and S the sums of cos and sin, and the circular variance is V = 1 − R. The weight is w = clamp(1 − G · sqrt(V), 0, 1). The datapath computes these in seven steps, bit-exact::
+
+    1. P   = SC*SC + SS*SS                                38 bits unsigned
+
+    2. z   = number of leading zero bit pairs of P in 38 bits (19 when P = 0)
+       T   = (P << 2z) >> 10                              28 bits
+       r   = floor(sqrt(T))                               14 bits, r >= 8192 when P != 0
+
+    3. X   = r * RECIP                                    36 bits
+       R16 = min((X + 2^(10+z)) >> (11+z), 65536)         R in Q.16
+
+    4. V16 = 65536 - R16
+       Vc  = min(V16, 65535)                              16 bits
+
+    5. z2  = number of leading zero bit pairs of Vc in 16 bits (8 when Vc = 0)
+       Vn  = (Vc << 2*z2) mod 2^16
+       r2  = floor(sqrt(256 * Vn))                        12 bits
+       S16 = (r2 << 4) >> z2                              sqrt(V) in Q.16
+
+    6. GS  = G * S16                                      28 bits
+       W15 = clamp(32768 - ((GS + 256) >> 9), 0, 32768)
+       W15 = 0 when N = 0
+
+    7. WI  = (SI * W15 + 16384) >>> 15                    sign-extended to 24 bits
+       WQ  = (SQ * W15 + 16384) >>> 15
+
+Every intermediate value is exact at full width, so the only rounding is the one written. The notes below explain the less obvious steps.
+
+- Step 2 shifts P by whole bit pairs until its top pair is nonzero, so the root always has 14 significant bits and sqrt(P) is r · 2^(5 − z). Step 3 then gives R16 = sqrt(P) · 2^16 / (2047 N), which is X / 2^(11 + z), rounded.
+- Rounded phasors can be slightly longer than 2047, and N can be programmed below the number of contributing channels, so the unclamped R16 can pass 65536 (R reaches about 128 for N = 1). The clamp in step 3 floors V at zero (DR-1).
+- Vc lowers the single value V16 = 65536 (R = 0) by one LSB to keep the second root in 16 bits. The largest S16 is 65520.
+- N = 0 gives RECIP = 0 and W15 = 0, so every record of such a line is zero.
+- Both square roots work on the normalised operand with short iterative arrays that give two or three result bits a stage.
+
+RECIP is never formed in the per-point path. A sequential divider (``pcf_recip``) computes it when N is written and finishes within 24 cycles of its start. N and RECIP take their new values at the same edge, so a line start never banks a new N with an old RECIP. The register port acknowledges a write to N only after this, as given in the interface document, section Register port.
+
+Register block and banks
+------------------------
+
+``u_regs`` holds ID, N, GAIN, LINE_LEN and RECIP. At a line's first ``fp_start``, N, RECIP, GAIN and LINE_LEN are copied into bank (line number mod 2), and the bank bit travels with every focal point of the line. Every stage reads its own point's bank, so a write during a line never splits the line (DR-2).
+
+Two banks are enough because a bank is reused by the line two places later. With at least 8 points per line, line n + 2 starts at least 72 cycles after the last start of line n, while a point spends about 50 cycles between its ``fp_start`` and its line-buffer write.
+
+Line buffer and output queue
+----------------------------
+
+Two ``fakeram_256x64`` macros (``u_bank0``, ``u_bank1``) hold the records in ping-pong. Line n (counted from 0 after reset) is written into half h = n mod 2, record k at address k. Its length L(n) is the banked LINE_LEN, and ``out_last`` marks record L(n) − 1.
+
+Entry (h, k) is free for line n when one of these holds (R2-1):
+
+- record k of line n − 2 has been read out of the SRAM,
+- k ≥ L(n − 2),
+- n < 2.
+
+The rule needs no look at line n − 4. Point 0 of line n waits for record 0 of line n − 2, and records drain in order, so every record of line n − 4 has been read by then. A queue of four line lengths, indexed by line number mod 4, keeps the length of every draining line until its ``out_last`` is sent.
+
+A line-buffer write takes priority over a drain read of the same SRAM, and the read waits one cycle. The output queue holds two records, and ``out_valid``, ``out_data`` and ``out_last`` come straight from its head registers. One point every 8 cycles is kept whenever the scan converter accepts, on average, one record every 8 cycles.
+
+LINE_LEN is clamped to 8 to 256 when it is written. Lines shorter than 8 points lose the rate across line starts (DR-4), and the bank reuse above relies on the same bound.
+
+
+Pipeline and latency
+====================
+
+The latency runs from the edge R, at which a partition's SRAMs take the read of a focal point's last word, to the edge at which the weighted record is written into the line buffer. It is fixed at 43 cycles, and the line sequencer outside the block relies on this fixed offset. It may never pass 48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 12 32
+
+   * - section
+     - cycles
+     - result registered at
+   * - SRAM read, read-data register, serializer
+     - 3
+     - R+3
+   * - CORDIC vectoring, two iterations a stage
+     - 5
+     - R+8
+   * - phasor stage
+     - 4
+     - R+12
+   * - accumulate, two combiner levels, output register
+     - 4
+     - R+16 (``ps_valid``)
+   * - partition to top, adder tree
+     - 4
+     - R+20
+   * - squares and sum (step 1)
+     - 3
+     - R+23
+   * - square root of P (step 2)
+     - 5
+     - R+28
+   * - multiply by RECIP, 1 − R, floor (steps 3 and 4)
+     - 3
+     - R+31
+   * - square root of V (step 5)
+     - 5
+     - R+36
+   * - gain multiply, clamp (step 6)
+     - 3
+     - R+39
+   * - weight multiply (step 7), record, line-buffer write
+     - 4
+     - R+43 (SRAM write edge)
+   * - total
+     - 43
+     - 5 cycles left for timing fixes
+
+The edges R+16, R+20 and R+43 are fixed between the partition, the tree and the coherence datapath. ``u_coh`` takes its input at R+20 and presents its record 21 cycles later (R+41). The line-buffer write registers load at R+42. Inside ``u_coh`` the split between steps may move as long as the 21 cycles hold. No stage may be added without moving the 43, and the total never passes 48.
+
+The partition read sequence adds 7 cycles ahead of R, so a point takes 50 cycles from the partition's ``fp_start`` register to the line-buffer write.
+
+
+Reset
+=====
+
+``rst_n`` is asynchronous to ``clk``. It enters a plain two-flop synchronizer (``pcf_reset_sync``, instance ``u_rst_sync``) whose output ``rst_sync_n`` asserts and releases on clock edges (R2-2). Every top register, and the gating of ``out_valid`` and ``cfg_ack``, use ``rst_sync_n``. Each partition's ``rst_n`` is ``rst_sync_n`` registered once more in the top, in one register per partition placed near its south pins. Inside the partition, ``in_ready`` is gated with that input. No port completes a transfer while the logic behind it is in reset.
+
+Control registers (valid bits, counters, pointers, state machines and configuration) are reset synchronously, because the ASAP7 scan flops have no asynchronous reset. Datapath registers have no reset. After reset the first beat accepted on each stream is beat 0 of a focal point, the first record written opens line 0 in half 0, and the banks and the line count start again (DR-8).
+
+Minimum length
+--------------
+
+We require ``rst_n`` to stay low until every register has taken its reset value. A neighbour that leaves reset on the same ``rst_n`` then never meets the block still running its old state. Counting from the first edge at which the synchronizer takes ``rst_n`` low:
+
+- edges 1 and 2: the two synchronizer flops take the low level,
+- edge 3: the top's registers take their reset values, and the partition reset registers go low,
+- edge 4: the partition registers take their reset values, those behind a clock gate included, since the gate's latch opens on the reset in the low phase before this edge.
+
+``rst_n`` must therefore be low at 4 consecutive rising edges of ``clk``. The internal resets keep that length, so the top is held for edges 3 to 6 and the partitions for edges 4 to 7. A fall of ``rst_n`` close to an edge can be missed by the first synchronizer flop, which moves every step one edge later. The edge-by-edge effect at the ports is given in the interface document, section Reset.
+
+
+Clock gating
+============
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the wrapper ``pcf_clock_gate``. The wrapper drives the enable as ``en | !rst_n`` and the test enable from ``test_mode``. Gated registers therefore take their reset values (DR-7), and every gate is open in scan shift. The lane pipelines, the accumulators, the configuration registers and the stages of ``u_coh`` are gated by their own enables, so an idle block clocks little beyond its control registers.
+
+
+Floorplan
+=========
+
+The first synthesis gives the cell area, and the flow derives the outlines from it with the rules below. The figures here use the planned cell counts and about 0.12 um² a cell, so they are estimates.
+
+Partition outline
+-----------------
+
+- Cells: 26,000 × 0.12 um² is about 3,120 um².
+- SRAMs: one ``fakeram_256x64`` is 16.72 × 42.0 um, or 702 um², so four take 2,809 um².
+- Core: (3,120 + 2,809) / 0.54 is about 10,980 um² at the specified 54% starting utilisation (cells and macros over the core).
+- Outline: at 1.2:1 with the long side east to west this gives about 115 um by 96 um.
+
+The core is cut into four lane columns of about 29 um. Each SRAM stands at the north end of its column against the core edge, with its pin edge (a 42 um side, pins on M4) facing its lane's logic. That leaves a strip of about 12 um beside the macro for the read-data register and the write path. The CORDIC and phasor stages run south below the macro in the remaining 54 um, and the combiner, the register block and all south pins sit along the south edge. The sample pins of slot j lie on the north edge above column j, and the clock pin is at the middle of the south edge.
+
+The north edge carries 130 pins and the south edge 189, which is far below the 2,400 M5 tracks of a 115 um edge. All four partitions use one LEF, one orientation (R0) and one pin order. The partition routes on M1 to M6 and shows its power pins on M6.
+
+Top outline
+-----------
+
+- North band: about 3 um (11 rows of 0.27 um) along the north edge holds a buffer for each of the 520 north ports, which cannot sit over a partition. At 0.324 um a buffer they fill about 170 um of row, so each can sit close above its partition pin.
+- Partition row: 4 × 115 + 3 × 12 = 496 um wide, with channels of at most 12 um for die cost.
+- South strip: the two line-buffer SRAMs stand 42 um high, and another 6 um (22 rows) is kept for their halo and the cell rows that pass them, so the strip is at least 48 um high.
+- Height: 3 + 96 + 48 = 147 um, and a 3 um channel between the row and the strip brings it to about 150 um.
+- Width: at 3.6:1 the die is about 540 um wide, which leaves about 22 um at each end of the partition row.
+
+The strip's data flow runs west to east. The register port and the scheduler sit in the west half, the adder tree under the partitions, the coherence datapath in the east half, and the line buffer and output queue at the east end next to the ``out_*`` pins. With the partition centres near 80, 207, 334 and 461 um, the pairwise adds land near the quarter points of the strip (about 135 and 405 um) and the last add near 270 um. The strip holds about 3,200 um² of cells and macros in 25,900 um², so its cells can follow the data flow freely. Wires of about 400 um, such as the register port to ``u_group3``, get a register at each end.
+
+The top routes signals on M1 to M7, and on M7 only over the partitions. M8 and M9 carry power only. If the first synthesis gives larger partitions, the die grows with them by the same rules: partition height plus 54 um for the die height, 3.6 times that for its width, and the row must stay within it.
+
+
+Clock
+=====
+
+The ``clk`` pin is at the southwest corner and is fed by the chip clock generator. The top builds its own trunk with buffers on a non-default rule (double width and spacing) along the strip to its middle, then a balanced binary tree to the four partition clock pins. The top's own registers and SRAMs hang on leaves of the same tree at the depth that matches a partition pin plus the partition's internal insertion. SRAM clock pins are taken off the macro tree and driven from the register tree, because the stock tree clocks macros early.
+
+Insertion and skew are budgeted at SS as follows.
+
+- Insertion: at most 300 ps from the pin to a partition clock pin and at most 220 ps inside a partition, so 520 ps against the 600 ps allowed at every register and macro. The 80 ps left covers the 5% late derate (about 26 ps) and the balance of the top's own leaves.
+- OCV: the worst pair is a register-port flop in the west against a flop in ``u_group3``. They share only about 110 ps of trunk, which leaves about 410 ps of own path on each side. A 5% derate late on one side and early on the other costs 2 × 0.05 × 410, about 40 ps.
+- Skew: of the 100 ps allowed, OCV takes its own 40 ps (DR-9). The other 60 ps are split as 30 ps inside a partition, 10 ps between partition pins and 20 ps for the top's own spread and its balance against the partitions' timing views.
+
+Skew is checked pairwise on the flat timing of both levels, with clock reconvergence pessimism removed, at every corner. Insertion, skew and clock slew are measured by the project's own script (``scripts/clock_report.tcl``).
+
+Every register-to-register stage is kept to about 600 ps of logic at SS, which leaves the rest of the 943 ps for the uncertainty, the skew, the derate and the scan flops' clock-to-output and setup. Multipliers wider than about 12 by 12 bits are split across two stages.
+
+
+Power
+=====
+
+The partition grid runs on M1 to M6 with pins on M6. The top carries straps on M7 to M9 and joins the partitions' M6 pins from M7. The chip's power bumps are modelled as feed points on M9, on a grid with a pitch of at most 50 um, with a group of points a pad wide at each bump. The power grid script sets the exact points.
+
+Static IR drop is shared between the levels, since the drops add: 0.5% inside a partition and 1.5% in the top, 2% in all. At the typical corner's 0.7 V that is 3.5 mV and 10.5 mV. A partition fed over its M6 pins drops little, while the top carries the whole die's current from the feed points, which is why the top has the larger share (DR-11).
+
+Each SRAM is taken at 2.5 mW, which is an estimate because the macro is an abstract model. The 18 SRAMs then draw 45 mW, and the four macros alone put about 0.9 W/mm² on a partition core. The power of the cells comes from the workload run of the testbench at the signed-off period and is not estimated here.
+
+
+Vt plan
+=======
+
+- LVT, which has no limit, for every flop and the clock tree.
+- RVT where slack allows.
+- SLVT only on critical paths, at most 28% of the cells at each level, for the cart's thermal budget.
+
+The expected SLVT users are the phasor accumulation loop, the two square-root arrays and the buffers on the partition-to-top wires. The mix is measured on the final netlist of each level by a script of the project.
+
+
+Scan
+====
+
+Every flop but the two reset synchronizer flops is a scan flop (ASAP7 ``SDFH`` cells). Chains hold at most 400 flops and stay inside their level, with 16 chains in each partition and 16 in the top. Scan bits 16g to 16g + 15 of ``scan_in`` and ``scan_out`` belong to partition g, and bits 64 to 79 to the top's own chains. Sixteen chains of 400 give room for 6,400 flops at each level, and the chain length is the flop count of the first synthesis divided by 16.
+
+The stock scan commands fail on ASAP7, so the project's own script swaps the flops for scan flops and stitches the chains. In ``shift`` mode ``scan_en`` and ``test_mode`` are at 1 and ``rst_n`` is held high. A simulation of the project shifts a pattern through every chain.
+
+
+Size
+====
+
+The planned sizes below are the ones the floorplan was first drawn for. The first synthesis corrects them, and the outlines follow the corrected figures. A size that differs is corrected here, and the design is never padded or cut to meet the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - source
+     - ``pcf_group`` (each)
+     - ``pcf_top`` own logic
+     - as placed (4 partitions and top)
+   * - plan
+     - 26,000 cells
+     - 15,000 cells
+     - 119,000 cells, 18 SRAMs
+   * - first synthesis
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+
+Error budget
+============
+
+The iteration count, the phase width and the phasor width are confirmed by ``model/error_budget.py``. It first checks its vectorised datapath against the bit-exact model, then runs it against a floating-point reference over random and structured focal points. It prints the error of R and of the weight by coherence band and by gain, a sweep of the iteration count and the phase and phasor widths, and the phase error by sample amplitude. The table is filled from its run, and no figure is entered before that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity (N = 128, G = 256 unless stated)
+     - result
+   * - largest error of R
+     - from the run
+   * - largest and rms error of the weight
+     - from the run
+   * - largest error of the weight, G = 64 to 4095
+     - from the run
+   * - rms phase error by sample amplitude
+     - from the run
+   * - weight error for K = 8 to 14 (confirms K = 10)
+     - from the run
+
+
+Late change provisions
+======================
+
+The dead-element mask arrives after closure as an ECO on the routed partition, with outline, pins, macro placement and the top unchanged. The design carries what it needs from the start:
+
+- The top forwards every spare address of a partition window, and the partition decodes them.
+- SCRATCH gives every ``cfg_wdata`` pin a load and timing arcs, so the pins the mask needs already have budgets in all four contexts.
+- A zero sample gives no phasor, so clearing a channel's half-word in the read-data register drops both its IQ and its phasor contribution.
+- The read-data registers stand apart beside each macro, with room around them for the gating.

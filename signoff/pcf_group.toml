@@ -1,0 +1,55 @@
+include = "signoff/pcf_group.limits.toml"
+design = "designs/pcf_group.json"
+
+[files]
+synth = "build/pcf_group/synth.v"
+odb = "build/pcf_group/final.odb"
+gds = "build/pcf_group/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pcf_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcf_group.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
+
+# PORT BUDGETS
+# Derived from the top floorplan in the note Partition port budgets, and held in every mode.
+[[timing.port]]
+name = ["in_*"]
+input_ns = [-0.040, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["fp_*", "ps_*", "cfg_*", "rst_n"]
+input_ns = [-0.025, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [-0.040, 0.570]
+output_ns = [0.0, 0.570]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after placement, so the synthesised netlist has no chains"
