@@ -160,7 +160,13 @@ A focal point is eight beats. Beat b (0 to 7) carries four samples, and slot j o
 
 The streams carry no framing. The block counts beats from reset, and the first beat accepted after reset is beat 0 of a focal point. The four streams must carry the same focal points in the same order, and each keeps its own handshake. A focal point is processed once all four streams have delivered it.
 
-Each stream can be accepted at one beat per cycle. ``in{g}_ready`` is low only while the block is in reset or while all 64 focal-point slots of partition g are in use. A slot is in use from the edge that accepts its beat 0 until the edge at which the partition reads the slot's last word, and ``in{g}_ready`` in the cycle after an edge reflects the slots in use after that edge. A stream can therefore run up to 64 focal points ahead of the slowest stream before it is held.
+Each stream can be accepted at one beat per cycle. A slot is in use from the edge that accepts its beat 0 until the edge at which the partition reads the slot's last word. Let U be the number of slots of partition g in use after edge t. ``in{g}_ready`` is low in the cycle after edge t exactly when one of these holds:
+
+- the partition is in reset,
+- U = 64,
+- U = 63, the next beat of the stream is beat 0 of a focal point, and at edge t ``in{g}_ready`` was high while ``in{g}_valid`` was low.
+
+The third case comes from the ready register, which is computed from registered state as if an offered beat 0 were taken, because the north inputs arrive late in the cycle. While such a stream stays idle at 63 slots, ``in{g}_ready`` is low in alternate cycles, so a beat 0 waits at most one extra cycle. All 64 slots can be filled, and a stream can therefore run up to 64 focal points ahead of the slowest stream before it is held.
 
 
 Output records
@@ -396,7 +402,7 @@ The latency inside the block, from the last SRAM read of a focal point to its li
    * - quantity
      - cycles
    * - idle port latency, last beat to ``out_valid``
-     - set at integration
+     - 60 cycles
 
 
 Partition ports
