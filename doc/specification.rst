@@ -143,7 +143,11 @@ The serializer hands on one channel per cycle, the low half of a word (channel 8
 CORDIC
 ------
 
-A pipelined CORDIC in vectoring mode returns the phase of (I, Q). It runs K = 10 iterations, two per stage, in 5 stages. A sample with I = Q = 0 has no phase, and a flag that marks it travels with the sample. The model in ``model/pcf_model.py`` and the RTL must agree bit for bit with this definition::
+A pipelined CORDIC in vectoring mode returns the phase of (I, Q). It runs K = 10 iterations. A sample with I = Q = 0 has no phase, and a flag that marks it travels with the sample. The model in ``model/pcf_model.py`` and the RTL must agree bit for bit with this definition::
+
+    m = |I| | |Q|                          (17-bit OR of the magnitudes)
+    s = max(15 - bitlength(m), 0)
+    I = I << s,  Q = Q << s
 
     if I < 0:  x = -I,  y = -Q,  a = 8192
     else:      x = I,   y = Q,   a = 0
@@ -159,9 +163,9 @@ A pipelined CORDIC in vectoring mode returns the phase of (I, Q). It runs K = 10
 
 x and y are 19-bit signed, updated together from their old values, and ``>>>`` is an arithmetic shift (a floor). The angle a is kept modulo 2^14. Four guard bits below the phase LSB absorb the rounding of ALPHA, and the last step rounds to 10 bits.
 
-The pre-rotation by half a circle brings every sample into the right half-plane, where ten iterations converge. The largest magnitude is 32768 · sqrt(2) times the CORDIC gain of 1.65, about 76,300, which fits 19 bits with room to spare.
+The first step shifts a weak sample up until its larger magnitude reaches bit 14. The angle does not change, and the integer iterations then lose no more phase on a weak sample than on a full-scale one. Without it, a sample of amplitude 16 LSB had 3.2 degrees of rms phase error and one of 4 LSB had 10.7 degrees. The coherent sums of I and Q use the original samples. The pre-rotation by half a circle brings every sample into the right half-plane, where ten iterations converge. The largest magnitude is 32768 · sqrt(2) times the CORDIC gain of 1.65, about 76,300, which fits 19 bits with room to spare.
 
-After ten iterations the residual angle is at most atan(2^-9), about 0.11 degrees, which is a third of the 0.35 degree phase step. More iterations would rarely change the rounded phase, and a 14-iteration CORDIC cost about 8,000 cells a partition for no accuracy (DR-12). The error budget below confirms the count.
+Two dependent iterations did not fit one 943 ps stage (the second iteration's direction waits for the first adder's sign), so the CORDIC runs one iteration a stage for iterations 0 to 7 and folds iterations 8 and 9 with the final rounding into one stage. The normalising shift shares the stage of iteration 0. After ten iterations the residual angle is at most atan(2^-9), about 0.11 degrees, which is a third of the 0.35 degree phase step. More iterations would rarely change the rounded phase, and a 14-iteration CORDIC cost about 8,000 cells a partition for no accuracy (DR-12). The error budget below confirms the count.
 
 Phasor stage
 ------------
@@ -171,7 +175,7 @@ The phasor stage turns the phase into a unit phasor::
     cos = round(2047 * cos(2 pi * phase / 1024))
     sin = round(2047 * sin(2 pi * phase / 1024))
 
-Rounding is half away from zero, and a zero sample gives cos = sin = 0. The stage uses a quarter-wave table T[f] = round(2047 · sin(2π f / 1024)) for f = 0 to 256, which a script in ``model/`` writes to ``rtl/pcf_sine_table.sv``. With q the upper two bits of the phase and f the lower eight, the sine is T[f], T[256 − f], −T[f] or −T[256 − f] for q = 0 to 3, and the cosine is the sine of phase + 256. Rounding half away from zero is symmetric, so the folded table gives the same values as the definition. The stage takes 4 cycles.
+Rounding is half away from zero, and a zero sample gives cos = sin = 0. The stage uses a quarter-wave table T[f] = round(2047 · sin(2π f / 1024)) for f = 0 to 256, which a script in ``model/`` writes to ``rtl/pcf_sine_table.sv``. With q the upper two bits of the phase and f the lower eight, the sine is T[f], T[256 − f], −T[f] or −T[256 − f] for q = 0 to 3, and the cosine is the sine of phase + 256. Rounding half away from zero is symmetric, so the folded table gives the same values as the definition. The lookup takes one cycle, and the signs are applied in the first accumulator stage.
 
 Accumulators and combiner
 -------------------------
@@ -286,38 +290,41 @@ The latency runs from the edge R, at which a partition's SRAMs take the read of 
    * - section
      - cycles
      - result registered at
-   * - SRAM read, read-data register, serializer
+   * - SRAM read, read-data register, serializer with normalising shift count
      - 3
      - R+3
-   * - CORDIC vectoring, two iterations a stage
-     - 5
-     - R+8
-   * - phasor stage
-     - 4
+   * - CORDIC vectoring (shift and iteration 0, iterations 1 to 7, iterations 8 and 9 with rounding)
+     - 9
      - R+12
+   * - phasor table lookup
+     - 1
+     - R+13
    * - accumulate, two combiner levels, output register
-     - 4
+     - 3
      - R+16 (``ps_valid``)
    * - partition to top, adder tree
      - 4
      - R+20
    * - squares and sum (step 1)
-     - 3
-     - R+23
-   * - square root of P (step 2)
-     - 5
-     - R+28
-   * - multiply by RECIP, 1 − R, floor (steps 3 and 4)
-     - 3
+     - 2
+     - R+22
+   * - normalise P and square root (step 2)
+     - 7
+     - R+29
+   * - multiply by RECIP, rounding shift (step 3)
+     - 2
      - R+31
-   * - square root of V (step 5)
-     - 5
-     - R+36
+   * - 1 − R, floor, normalise V and square root (steps 4 and 5)
+     - 6
+     - R+37
    * - gain multiply, clamp (step 6)
-     - 3
+     - 2
      - R+39
-   * - weight multiply (step 7), record, line-buffer write
-     - 4
+   * - weight multiplies (step 7), record
+     - 2
+     - R+41
+   * - line-buffer write registers, SRAM write
+     - 2
      - R+43 (SRAM write edge)
    * - total
      - 43
@@ -454,7 +461,7 @@ The planned sizes below are the ones the floorplan was first drawn for. The firs
 Error budget
 ============
 
-The iteration count, the phase width and the phasor width are confirmed by ``model/error_budget.py``. It first checks its vectorised datapath against the bit-exact model, then runs it against a floating-point reference over random and structured focal points. It prints the error of R and of the weight by coherence band and by gain, a sweep of the iteration count and the phase and phasor widths, and the phase error by sample amplitude. The table is filled from its run, and no figure is entered before that.
+The iteration count, the phase width and the phasor width are confirmed by ``model/error_budget.py``. It first checks its vectorised datapath against the bit-exact model, then runs it against a floating-point reference over 26,144 focal points (20,000 random and 6,144 structured). The figures below come from its run on the model as committed, with the normalised CORDIC input. The weight w is on a 0 to 1 scale.
 
 .. list-table::
    :header-rows: 1
@@ -462,16 +469,26 @@ The iteration count, the phase width and the phasor width are confirmed by ``mod
 
    * - quantity (N = 128, G = 256 unless stated)
      - result
-   * - largest error of R
-     - from the run
-   * - largest and rms error of the weight
-     - from the run
-   * - largest error of the weight, G = 64 to 4095
-     - from the run
-   * - rms phase error by sample amplitude
-     - from the run
-   * - weight error for K = 8 to 14 (confirms K = 10)
-     - from the run
+   * - largest error of R, any coherence
+     - 0.0040
+   * - weight error, R below 0.99 (largest, rms)
+     - 0.0029, 0.0004
+   * - weight error, R from 0.99 to 1 (largest, rms)
+     - 0.0191, 0.0053
+   * - largest weight error at G = 64, 1024, 4095
+     - 0.0048, 0.0765, 0.3061
+   * - worst coherent point (70 channels in phase at phase 107, N = 70)
+     - 0.0210
+   * - rms phase error, sample amplitude 4 LSB to full scale
+     - 0.09 to 0.12 degrees
+   * - largest weight error for K = 8 to 14 with a 10-bit phase
+     - 0.0175 to 0.0191 (no gain past K = 10)
+   * - largest weight error with 10, 12 and 14-bit phasors
+     - 0.0341, 0.0191, 0.0111
+
+Near full coherence the error is set by the length of the rounded 12-bit phasors, not by the iteration count, and it grows with G because the square root of V steepens near zero. More CORDIC iterations with the phase widened alongside them improve the rms error by under 6% and leave the largest error where it is, so K = 10 is kept (DR-12). Going to 14-bit phasors would only bring the worst error from 0.019 to 0.011. The model's tests hold every weight to 0.0225 G/256 + 1/4096 of the reference.
+
+Note that V = 1 (R = 0, for example an all-zero focal point) gives S16 = 65520 rather than 65536, so at G = 256 the weight is W15 = 8 and not 0. The weighted sums are 0 in that case anyway.
 
 
 Late change provisions
