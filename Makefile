@@ -1,0 +1,24 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_THREADS ?= 8
+export FLOW_HOME NUM_THREADS
+
+.PHONY: all ci
+all: views-group report-group image-group check-group
+ci: ci-group
+
+# CHANNEL-GROUP PARTITION
+# Floorplan and scan targets that the floorplan check holds the partition to.
+GROUP_TARGETS := --utilization 54 --aspect 1.2 --macros 4 --keepout 2 \
+  --north "in_valid in_ready in_data" --clock clk --scan-chains 16 --scan-length 400
+GROUP := $(MAKE) -f flow/lib/block.mk BLOCK=pcf_group CHECK_TARGETS='$(GROUP_TARGETS)'
+GROUP_STEPS := synth-group floorplan-group place-group report-group views-group image-group \
+  check-group early-group
+
+.PHONY: $(GROUP_STEPS) ci-group
+$(GROUP_STEPS):
+	$(GROUP) $(@:-group=)
+
+# Synthesis through placement, the floorplan and scan check, and the early
+# sign-off run on the placed partition.
+ci-group:
+	$(GROUP) place check early

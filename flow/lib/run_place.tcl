@@ -1,0 +1,44 @@
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/fanout.tcl
+source $::env(SCRIPTS_DIR)/scan.tcl
+
+read_db $::env(BUILD_DIR)/floorplan.odb
+read_constraints $::env(FLOW_SDC)
+prepare_block
+
+# GLOBAL PLACEMENT
+# The timing-driven passes repair the netlist only virtually. Buffering is left
+# to repair_design once the scan nets exist.
+remove_buffers
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow 0
+
+# SCAN CHAINS
+scan_stitch scan_en $::env(SCAN_CHAINS) $::env(SCAN_MAX_LENGTH) $::env(BUILD_DIR)/scan_chains.csv
+
+# The scan enable reaches every scan flop and gets a tree of its own. Slew
+# repair alone would string buffers one after another along it.
+fanout_tree scan_en $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_ENABLE_BUFFER) scan_enable
+write_db $::env(BUILD_DIR)/global_place.odb
+
+# REPAIR
+buffer_ports
+estimate_parasitics -placement
+repair_design
+report_worst_slack -max
+report_tns -max
+repair_timing -setup -repair_tns 100
+
+# DETAILED PLACEMENT
+source $::env(BLOCK_DIR)/place.tcl
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+global_connect
+estimate_parasitics -placement
+check_constrained
+check_supplies
+write_db $::env(BUILD_DIR)/placed.odb
