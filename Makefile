@@ -4,7 +4,8 @@ export FLOW_HOME NUM_THREADS
 
 .PHONY: all ci
 all: views-group report-group image-group check-group
-ci: ci-group
+ci:
+	python3 scripts/ci.py
 
 # CHANNEL-GROUP PARTITION
 # Floorplan and scan targets that the floorplan check holds the partition to.
@@ -21,4 +22,13 @@ $(GROUP_STEPS):
 # Synthesis through placement, the floorplan and scan check, and the early
 # sign-off run on the placed partition.
 ci-group:
-	$(GROUP) place check early
+	$(GROUP) place check early views
+
+# TOP LEVEL
+-include flow/pcf_top/top.mk
+
+# The top is not placed in CI: its early run judges the synthesised netlist
+# against the partition's placed views.
+.PHONY: ci-top
+ci-top: synth-top
+	signoff run signoff/pcf_top.toml --early build/pcf_top/synth.v --out build/ci/early_top

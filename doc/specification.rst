@@ -175,14 +175,14 @@ The phasor stage turns the phase into a unit phasor::
     cos = round(2047 * cos(2 pi * phase / 1024))
     sin = round(2047 * sin(2 pi * phase / 1024))
 
-Rounding is half away from zero, and a zero sample gives cos = sin = 0. The stage uses a quarter-wave table T[f] = round(2047 · sin(2π f / 1024)) for f = 0 to 256, which a script in ``model/`` writes to ``rtl/pcf_sine_table.sv``. With q the upper two bits of the phase and f the lower eight, the sine is T[f], T[256 − f], −T[f] or −T[256 − f] for q = 0 to 3, and the cosine is the sine of phase + 256. Rounding half away from zero is symmetric, so the folded table gives the same values as the definition. The lookup takes one cycle, and the signs are applied in the first accumulator stage.
+Rounding is half away from zero, and a zero sample gives cos = sin = 0. The stage uses a quarter-wave table T[f] = round(2047 · sin(2π f / 1024)) for f = 0 to 256, which a script in ``model/`` writes to ``rtl/pcf_sine_table.sv``. With q the upper two bits of the phase and f the lower eight, the sine is T[f], T[256 − f], −T[f] or −T[256 − f] for q = 0 to 3, and the cosine is the sine of phase + 256. Rounding half away from zero is symmetric, so the folded table gives the same values as the definition. The fold (table indices and sign flags, with a zero sample forced to entry 0) is registered at R+13 and both table reads land at R+14. The 60-load phase net of a single-cycle lookup missed timing after placement, which is why the lookup takes two cycles.
 
 Accumulators and combiner
 -------------------------
 
 Each lane adds I, Q, cos and sin over its 8 channels. The first channel of a focal point loads the accumulators instead of adding to them, so they restart every 8 cycles without a bubble. This one-cycle loop cannot be pipelined and is one of the critical paths of the partition.
 
-The lane combiner adds the four lanes in two adder levels. The output register at the south pins holds the record with ``ps_valid``, and both change at R+16.
+The lane phasor sums are registered at R+15. The lane combiner adds the four lanes' cos and sin sums in one 4:2 carry-save stage and one carry-propagate add straight into the output register, and the I and Q sums, which are ready earlier, join the same register. The output register at the south pins holds the record with ``ps_valid``, and both change at R+16.
 
 Configuration
 -------------
@@ -296,11 +296,11 @@ The latency runs from the edge R, at which a partition's SRAMs take the read of 
    * - CORDIC vectoring (shift and iteration 0, iterations 1 to 7, iterations 8 and 9 with rounding)
      - 9
      - R+12
-   * - phasor table lookup
-     - 1
-     - R+13
-   * - accumulate, two combiner levels, output register
-     - 3
+   * - phasor table fold and read
+     - 2
+     - R+14
+   * - accumulate, lane combiner into the output register
+     - 2
      - R+16 (``ps_valid``)
    * - partition to top, adder tree
      - 4

@@ -13,8 +13,8 @@ module pcf_combiner (
   output logic [75:0]      ps_data
 );
 
-  logic phasor_step;
-  logic sum_step;
+  logic fold_step;
+  logic lookup_step;
   logic record_step;
 
   // RECORD TIMING
@@ -22,20 +22,20 @@ module pcf_combiner (
   // leaves the CORDIC of lane 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phasor_step <= 1'b0;
-      sum_step <= 1'b0;
+      fold_step <= 1'b0;
+      lookup_step <= 1'b0;
       record_step <= 1'b0;
       ps_valid <= 1'b0;
     end else begin
-      phasor_step <= phase_last;
-      sum_step <= phasor_step;
-      record_step <= sum_step;
+      fold_step <= phase_last;
+      lookup_step <= fold_step;
+      record_step <= lookup_step;
       ps_valid <= record_step;
     end
   end
 
   // COHERENT SUM
-  // The coherent sums are complete ten cycles before the phasor sums. The pair registers keep them
+  // The coherent sums are complete eleven cycles before the phasor sums. The pair registers keep them
   // for eight cycles, and the total registers take them before the next focal point overwrites the pairs.
   logic               iq_pair_clk;
   logic               iq_total_clk;
@@ -73,32 +73,45 @@ module pcf_combiner (
   end
 
   // PHASOR SUM
-  logic               phasor_pair_clk;
-  logic signed [15:0] pair_cos [2];
-  logic signed [15:0] pair_sin [2];
+  // The table lookup takes two cycles, so the four lanes are added in one level to keep the record
+  // at R+16. A carry-save stage takes them to two operands ahead of one carry-propagate add.
+  function automatic logic [15:0] majority(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    return 16'((a & b) | (a & c) | (b & c));
+  endfunction
 
-  pcf_clock_gate u_phasor_pair_gate (
-    .clk       (clk),
-    .en        (sum_step),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .gclk      (phasor_pair_clk)
-  );
+  logic [16:0] cos_operand [4];
+  logic [16:0] sin_operand [4];
+  logic [16:0] cos_partial_sum;
+  logic [16:0] cos_partial_carry;
+  logic [16:0] cos_sum;
+  logic [16:0] cos_carry;
+  logic [16:0] sin_partial_sum;
+  logic [16:0] sin_partial_carry;
+  logic [16:0] sin_sum;
+  logic [16:0] sin_carry;
+  logic [16:0] total_cos;
+  logic [16:0] total_sin;
 
-  always_ff @(posedge phasor_pair_clk) begin
-    pair_cos[0] <= 16'(signed'(lane_sum_cos[0])) + 16'(signed'(lane_sum_cos[1]));
-    pair_cos[1] <= 16'(signed'(lane_sum_cos[2])) + 16'(signed'(lane_sum_cos[3]));
-    pair_sin[0] <= 16'(signed'(lane_sum_sin[0])) + 16'(signed'(lane_sum_sin[1]));
-    pair_sin[1] <= 16'(signed'(lane_sum_sin[2])) + 16'(signed'(lane_sum_sin[3]));
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_operand
+    assign cos_operand[lane] = 17'(signed'(lane_sum_cos[lane]));
+    assign sin_operand[lane] = 17'(signed'(lane_sum_sin[lane]));
   end
 
-  // OUTPUT REGISTER
-  logic               record_clk;
-  logic signed [16:0] total_cos;
-  logic signed [16:0] total_sin;
+  // Carries that leave bit 16 are dropped, because the exact total fits 17 bits.
+  assign cos_partial_sum = cos_operand[0] ^ cos_operand[1] ^ cos_operand[2];
+  assign cos_partial_carry = {majority(cos_operand[0], cos_operand[1], cos_operand[2]), 1'b0};
+  assign cos_sum = cos_partial_sum ^ cos_partial_carry ^ cos_operand[3];
+  assign cos_carry = {majority(cos_partial_sum, cos_partial_carry, cos_operand[3]), 1'b0};
+  assign total_cos = cos_sum + cos_carry;
 
-  assign total_cos = 17'(pair_cos[0]) + 17'(pair_cos[1]);
-  assign total_sin = 17'(pair_sin[0]) + 17'(pair_sin[1]);
+  assign sin_partial_sum = sin_operand[0] ^ sin_operand[1] ^ sin_operand[2];
+  assign sin_partial_carry = {majority(sin_operand[0], sin_operand[1], sin_operand[2]), 1'b0};
+  assign sin_sum = sin_partial_sum ^ sin_partial_carry ^ sin_operand[3];
+  assign sin_carry = {majority(sin_partial_sum, sin_partial_carry, sin_operand[3]), 1'b0};
+  assign total_sin = sin_sum + sin_carry;
+
+  // OUTPUT REGISTER
+  logic record_clk;
 
   pcf_clock_gate u_record_gate (
     .clk       (clk),
