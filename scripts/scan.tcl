@@ -29,6 +29,32 @@ proc scan_swap {exclude} {
   utl::info FLW 201 "Swapped $count flops for scan flops."
 }
 
+# The RTL ties scan_out low, and the port buffer and the tie cell behind it
+# would keep driving a net that carries the port's name, so the netlist
+# would show two drivers on the port. Remove that chain of cells and nets.
+proc remove_driver_chain {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set inputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs [$pin getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach input $inputs {
+        if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+          remove_driver_chain $input
+        }
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 # The scan flops are split by x into equal stripes, one chain each. A chain
 # starts at its scan_in pin, climbs the west half of its stripe, comes back
 # down the east half and re-drives its scan_out pin, which the RTL ties low.
@@ -75,12 +101,13 @@ proc scan_stitch {enable_port chains max_length report} {
     }
 
     set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
     $port disconnect
+    remove_driver_chain $old
     $port connect $net
   }
   close $file
 
-  # The tie cells that held scan_out low now drive nothing.
   eliminate_dead_logic
   utl::info FLW 203 "Stitched $total scan flops into $chains chains."
 }
