@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : [file rootname [file tail $::env(SDC)]]}]
+set base [file rootname $::env(REPORT)]
+set failures {}
+set report [open $::env(REPORT) w]
+proc line {text} {
+  puts $::report $text
+  puts $text
+}
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $base.setup_paths
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $base.hold_paths
+report_check_types -max_delay -min_delay -recovery -removal -clock_gating_setup -clock_gating_hold \
+  -violators -digits 1 > $base.violators
+
+# WNS AND TNS
+# Slack comes back in seconds and is shown in ps, the SDC's unit.
+line "flat timing of $::env(TOP) at $::env(CORNER), mode $mode, times in ps"
+line [format "%-28s %10s %12s" check WNS TNS]
+foreach {check side} {setup max hold min} {
+  set worst [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $worst]} {
+    lappend failures "no $check path found"
+    continue
+  }
+  set wns [expr {[[lindex $worst 0] slack] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
+  set count [sta::endpoint_violation_count $side]
+  line [format "%-28s %10.1f %12.1f  %d failing endpoints" $check $wns $tns $count]
+  if {$wns < 0} {
+    lappend failures [format "%s slack %.1f ps" $check $wns]
+  }
+}
+
+# PARTITION PORT BUDGETS
+# Each placement of a partition is one context. The worst flat path through
+# each of its ports, grouped by bus, shows whether the budget holds there.
+set instances [dict keys $block_spefs]
+if {[llength $instances]} {
+  line [format "%-28s %10s %10s" "partition port" setup hold]
+}
+foreach instance $instances {
+  set groups {}
+  foreach pin [get_pins $instance/*] {
+    set port [regsub {\[\d+\]$} [get_property $pin lib_pin_name] ""]
+    if {$port ne "clk"} {
+      dict lappend groups $port $pin
+    }
+  }
+  if {![dict size $groups]} {
+    lappend failures "$instance has no ports"
+  }
+  foreach port [lsort [dict keys $groups]] {
+    set slacks {}
+    foreach side {max min} {
+      set found [find_timing_paths -through [dict get $groups $port] -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $found]} {
+        set slack [expr {[[lindex $found 0] slack] * 1e12}]
+        lappend slacks [format %.1f $slack]
+        if {$slack < 0} {
+          lappend failures [format "%s/%s %s slack %.1f ps" $instance $port [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+        }
+      } else {
+        lappend slacks "no path"
+      }
+    }
+    line [format "%-28s %10s %10s" $instance/$port {*}$slacks]
+  }
+}
+if {![llength $instances]} {
+  line "note: no partition instances were given, so no port budgets were checked"
+}
+
+foreach failure $failures {
+  line "FAIL  $failure"
+}
+line "paths in $base.setup_paths and $base.hold_paths"
+if {[llength $failures]} {
+  close $report
+  exit 1
+}
+line "flat timing passed at $::env(CORNER) in mode $mode"
+close $report
