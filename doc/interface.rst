@@ -163,10 +163,10 @@ The streams carry no framing. The block counts beats from reset, and the first b
 Each stream can be accepted at one beat per cycle. A slot is in use from the edge that accepts its beat 0 until the edge at which the partition reads the slot's last word. Let U be the number of slots of partition g in use after edge t. ``in{g}_ready`` is low in the cycle after edge t exactly when one of these holds:
 
 - the partition is in reset,
-- U = 64,
-- U = 63, the next beat of the stream is beat 0 of a focal point, and at edge t ``in{g}_ready`` was high while ``in{g}_valid`` was low.
+- U = 64 and the next beat of the stream is beat 0 of a focal point,
+- U = 64, the next beat of the stream is beat 7, and at edge t ``in{g}_ready`` was high while ``in{g}_valid`` was low.
 
-The third case comes from the ready register, which is computed from registered state as if an offered beat 0 were taken, because the north inputs arrive late in the cycle. While such a stream stays idle at 63 slots, ``in{g}_ready`` is low in alternate cycles, so a beat 0 waits at most one extra cycle. All 64 slots can be filled, and a stream can therefore run up to 64 focal points ahead of the slowest stream before it is held.
+The north inputs arrive late in the cycle, so the partition registers ``in_valid`` and ``in_data`` at its pins and computes the ready register from registered state only, as if an offered beat 7 were taken. This is where the third case comes from. While such a stream stays idle before beat 7 at 64 slots, ``in{g}_ready`` is low in alternate cycles, so beat 7 waits at most one extra cycle. All 64 slots can be filled to completion, and a stream can therefore run up to 64 focal points ahead of the slowest stream before it is held.
 
 
 Output records
@@ -402,7 +402,7 @@ The latency inside the block, from the last SRAM read of a focal point to its li
    * - quantity
      - cycles
    * - idle port latency, last beat to ``out_valid``
-     - 60 cycles
+     - 61 cycles
 
 
 Partition ports

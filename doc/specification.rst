@@ -122,7 +122,7 @@ Write path and slots
 
 Each lane pairs beats 2w and 2w + 1 of its slot into one 64-bit word, with beat 2w in bits 31:0, and writes it to its SRAM at word address 4s + w. Here s is the focal-point slot (0 to 63) and w runs from 0 to 3. All four lanes write the same address in the same cycle. A macro (``fakeram_256x64``) therefore holds 8 channels for 64 focal points.
 
-Slots are used in circular order. A slot is in use from the edge that accepts its beat 0 until the edge at which its last word is read, and it is complete once its fourth word has been written. ``in_ready`` is low while all 64 slots are in use, so a beat is never accepted without a slot. The beat counter is reset, so the first beat accepted after reset is beat 0 of a focal point.
+Slots are used in circular order. A slot is in use from the edge that accepts its beat 0 until the edge at which its last word is read, and it is complete once its fourth word has been written. ``in_valid`` and ``in_data`` are registered at the north pins, because they arrive about 500 ps into the cycle, and the write path works from those registers one cycle later. ``in_ready`` is computed from registered state only and holds back a beat only when all 64 slots are in use (the exact rule is in the interface document), so a beat is never accepted without a slot. The beat counter is reset, so the first beat accepted after reset is beat 0 of a focal point.
 
 Each SRAM has a single port. At the target rate every lane needs four writes and four reads in each 8 cycles, so the port is fully used. Reads never fall in two consecutive cycles, and a one-word holding register per lane lets a write wait one cycle when it meets a read. The stream is then accepted at one beat per cycle.
 

@@ -1,4 +1,4 @@
-// Stream input that pairs beats into SRAM words and counts slots in use.
+// Stream input register, beat pairing into SRAM words and slot count.
 module pcf_write_path #(
   parameter int LANES = 4
 ) (
@@ -16,64 +16,77 @@ module pcf_write_path #(
   output logic [6:0]             slots_in_use
 );
 
-  logic [2:0] beat;
-  logic [5:0] write_slot;
-  logic       ready;
-  logic       first_open;
-  logic       last_open;
-  logic       low_open;
-  logic       word_open;
-  logic       accept;
-  logic       load_low;
-  logic       load_word;
-  logic       take_slot;
-  logic       slot_taken;     // a beat 0 was accepted at the last edge
-  logic       slot_filled;    // a beat 7 was accepted at the last edge
-  logic [6:0] slot_count;     // slots in use, without the one taken at the last edge
-  logic [6:0] slots_kept;
-  logic       pending_kept;
+  logic                   ready;
+  logic                   beat_valid;     // a beat was accepted at the last edge
+  logic [LANES-1:0][31:0] beat_data;
+  logic [2:0]             beat;           // position of the registered beat in its focal point
+  logic                   next_first;     // the next beat at the pins is beat 0
+  logic                   next_last;      // the next beat at the pins is beat 7
+  logic                   load_low;
+  logic                   load_word;
+  logic                   slot_taken;
+  logic [6:0]             slot_count;     // slots in use, without one taken at the last edge
+  logic [6:0]             slots_kept;
+  logic                   pending_kept;
+  logic [5:0]             write_slot;
 
-  // HANDSHAKE
-  // The north inputs arrive late in the cycle, so in_valid only enables registers here and never
-  // enters the slot arithmetic. Beats that change the slot counts set a flag, and the counts follow
-  // one edge later. The slot number still advances before the next focal point loads its first word.
+  // INPUT REGISTER
+  // The north inputs arrive about 500 ps into the cycle, so they drive nothing but these flops.
+  // A beat is accepted at the pin edge, and the rest of the write path follows one cycle later.
   assign in_ready = ready & rst_n;
-  assign first_open = ready & (beat == 3'd0);
-  assign last_open = ready & (beat == 3'd7);
-  assign low_open = ready & !beat[0];
-  assign word_open = ready & beat[0];
 
-  assign accept = in_valid & ready;
-  assign load_low = in_valid & low_open;
-  assign load_word = in_valid & word_open;
-  assign take_slot = in_valid & first_open;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= in_valid & ready;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_input
+    logic input_clk;
+
+    pcf_clock_gate u_input_gate (
+      .clk       (clk),
+      .en        (ready),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .gclk      (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      beat_data[lane] <= in_data[32*lane +: 32];
+    end
+  end
 
   // SLOT ACCOUNTING
-  // Ready for the next cycle cannot wait for in_valid, so it assumes that a beat 0 offered in this
-  // cycle is accepted. With 63 slots in use and an idle stream at a focal-point boundary, in_ready
-  // is therefore low in every other cycle.
+  // Ready for the next cycle cannot wait for in_valid, and the beat at the pins is one ahead of
+  // the registered one. With 64 slots in use, ready therefore assumes that an offered beat 7 is
+  // taken, and an idle stream about to send beat 7 sees in_ready low in every other cycle.
+  assign slot_taken = beat_valid & (beat == 3'd0);
   assign slots_in_use = slot_count + 7'(slot_taken);
   assign slots_kept = slots_in_use - 7'(slot_free);
+  assign next_first = beat_valid ? (beat == 3'd7) : (beat == 3'd0);
+  assign next_last = beat_valid ? (beat == 3'd6) : (beat == 3'd7);
+
+  assign load_low = beat_valid & !beat[0];
+  assign load_word = beat_valid & beat[0];
   assign pending_kept = write_pending & !write_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= 3'd0;
-      write_slot <= 6'd0;
-      slot_taken <= 1'b0;
-      slot_filled <= 1'b0;
       slot_count <= 7'd0;
       ready <= 1'b1;
+      write_slot <= 6'd0;
       write_pending <= 1'b0;
     end else begin
-      if (accept) begin
+      if (beat_valid) begin
         beat <= beat + 3'd1;
       end
-      slot_taken <= take_slot;
-      slot_filled <= in_valid & last_open;
       slot_count <= slots_kept;
-      ready <= (slots_kept + 7'(first_open) != 7'd64);
-      if (slot_filled) begin
+      ready <= (slots_kept != 7'd64) | !(next_first | (next_last & ready));
+      if (load_word && beat == 3'd7) begin
         write_slot <= write_slot + 6'd1;
       end
       write_pending <= load_word | pending_kept;
@@ -87,7 +100,6 @@ module pcf_write_path #(
   end
 
   // WORD ASSEMBLY
-  // The gates open on registered state alone, and in_valid selects between new and held data.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic        low_clk;
     logic        word_clk;
@@ -96,7 +108,7 @@ module pcf_write_path #(
 
     pcf_clock_gate u_low_gate (
       .clk       (clk),
-      .en        (low_open),
+      .en        (load_low),
       .rst_n     (rst_n),
       .test_mode (test_mode),
       .gclk      (low_clk)
@@ -104,24 +116,20 @@ module pcf_write_path #(
 
     pcf_clock_gate u_word_gate (
       .clk       (clk),
-      .en        (word_open),
+      .en        (load_word),
       .rst_n     (rst_n),
       .test_mode (test_mode),
       .gclk      (word_clk)
     );
 
     always_ff @(posedge low_clk) begin
-      if (load_low) begin
-        low_half <= in_data[32*lane +: 32];
-      end
+      low_half <= beat_data[lane];
     end
 
     // The word waits here while the SRAMs read. Reads never fall in two consecutive cycles,
     // so it is written before the next word arrives.
     always_ff @(posedge word_clk) begin
-      if (load_word) begin
-        word <= {in_data[32*lane +: 32], low_half};
-      end
+      word <= {beat_data[lane], low_half};
     end
 
     assign write_data[lane] = word;
