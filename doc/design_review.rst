@@ -4,7 +4,7 @@ Plumbago-PCF design review
 
 The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass of our own over the fixed plan, and they changed the line buffer, the reset and the partition's register block.
 
-The cover column names the testbench run (``test=NAME``), script or sign-off check that shows the fix holds. A cover marked planned does not exist yet. None of the covers has been run at the time of writing.
+The cover column names the testbench run (``test=NAME``), script or sign-off check that shows the fix holds. A cover marked planned does not exist yet or has not run on a routed layout. Every testbench run named below passes in ``signoff run --only design,bench`` at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -19,42 +19,42 @@ The cover column names the testbench run (``test=NAME``), script or sign-off che
      - All channels in phase at 45 degrees give rounded phasors longer than the unit, so the root operand goes negative and the brightest point gets w = 0 (N = 0 had no result).
      - high
      - R16 is clamped at 65536, which floors V at zero before the second root. N = 0 gives W15 = 0.
-     - ``test=coherence`` with all channels at 0.5 and 45 degrees, N = 0, 1 and 128 and N below the contributing count (planned)
+     - ``test=coherence`` with all channels at 0.5 and 45 degrees, N = 0, 1 and 128 and N below the contributing count. With 12-bit phasors the 45 degree phasor is shorter than the unit, so the floor is reached by the 0.5 degree point and by N = 1 and N = 100
    * - DR-2
      - A write to G during line k reaches its last four points, which pass the gain stage after line k + 1 has started.
      - medium
      - N, RECIP, GAIN and LINE_LEN are banked at a line's first ``fp_start``, and the bank bit travels with every point.
-     - ``test=midline_writes`` (planned)
+     - ``test=midline_writes``
    * - DR-3
      - With one-point lines and a long stall of ``out_ready``, lines 0 and 2 both write entry 0 of one half, and a fill write meets a drain read.
      - high
      - An entry is written only once its previous record has been read out (per-address rule of R2-1). A write goes ahead of a drain read, which waits one cycle.
-     - ``test=backpressure``, ``test=short_lines`` (planned)
+     - ``test=backpressure``, ``test=short_lines``
    * - DR-4
      - One-point lines run at about 25 cycles a point, and lines under 6 or 7 points miss the rate across line starts.
      - medium
      - LINE_LEN is clamped to 8 to 256 when written.
-     - ``test=workload`` at 8 and 256 points a line, ``test=short_lines`` (planned)
+     - ``test=workload`` at 8 and 256 points a line, ``test=short_lines``
    * - DR-5
      - Half the channels at 0 degrees and half at 90 degrees give 0.5 from the planned 1 − R² instead of the circular variance 0.293.
      - low
      - V = 1 − R with R = sqrt(C² + S²) / N, at the cost of a second square root. The latency was planned again at 43 cycles.
-     - ``model/error_budget.py`` against its floating-point reference, ``test=coherence`` with that case (planned)
+     - ``model/error_budget.py`` against its floating-point reference, ``test=coherence`` with that case
    * - DR-6
      - Synchronous resets act one or two edges after ``rst_n`` falls, so a stream, record or register transfer still completes while ``rst_n`` is low.
      - medium
      - Each of these outputs is gated with the earliest reset behind it. R2-2 changed which reset that is.
-     - ``test=reset_traffic``, reset in every cycle of a beat, a record and an access (planned)
+     - ``test=reset_traffic``, reset in every cycle of a beat, a record and an access
    * - DR-7
      - Registers behind a clock gate that is shut in reset keep their start state, so N reads 255 after reset from an all-ones start.
      - high
      - The gate wrapper opens the clock while its reset is asserted, and the minimum reset length counts the gate.
-     - ``test=reset_min`` on the netlists from all-ones and random starts, and the four-state simulation after reset (planned)
+     - ``test=reset_min`` on the netlists from all-ones and random starts, and the four-state simulation after reset
    * - DR-8
      - A reset of this block alone after beat 4 merges beats 5 to 7 with the next focal point, and every later record mixes two points.
      - medium
      - The first beat after reset is beat 0 and the first record opens line 0. The neighbours restart with the block, as the integration notes say.
-     - ``test=reset_traffic``, streams restarted at a focal-point boundary and an access in the first cycle after reset (planned)
+     - ``test=reset_traffic``, streams restarted at a focal-point boundary and an access in the first cycle after reset
    * - DR-9
      - A west flop and a flop in ``u_group3`` share about 110 ps of trunk, and the 5% derates on the rest leave 14 ps of the planned 55 ps for real skew.
      - medium
@@ -73,20 +73,35 @@ The cover column names the testbench run (``test=NAME``), script or sign-off che
    * - DR-12
      - A 14-iteration CORDIC beyond the phasor's resolution costs about 8,000 cells a partition and 3 cycles, and pushes it to about 37,000 cells.
      - medium
-     - 10 iterations in 5 stages, confirmed by the error budget. The outlines are derived from the first synthesis.
+     - 10 iterations, one a stage with the last two folded into one, confirmed by the error budget. The outlines are derived from the first synthesis.
      - ``model/error_budget.py``, cell counts of the first synthesis
    * - R2-1
      - With halves busy until drained, 8-point lines and a two-entry queue, a scan converter taking one record every 8 cycles gets about 9.1 cycles a point.
      - medium
      - Each entry is freed when its record is read, ``fp_start`` waits only for its own entry, writes go ahead of drain reads, and a draining line keeps its length until its ``out_last``.
-     - ``test=backpressure`` with a phase of one acceptance every 8 cycles, ``test=short_lines`` (planned)
+     - ``test=backpressure`` with a phase of one acceptance every 8 cycles, ``test=short_lines``
    * - R2-2
      - The synchronizer asserted its output at once, so ``out_valid`` and ``cfg_ack`` fell asynchronously and broke the neighbours' setup and hold.
      - high
      - A plain two-flop synchronizer, which asserts and releases on clock edges. Every reset and port gate comes from its clocked output, and the minimum reset length counts the added edges.
-     - ``test=reset_min``, ``test=reset_traffic`` (planned), sign-off ``crossings`` check
+     - ``test=reset_min``, ``test=reset_traffic``, sign-off ``crossings`` check
    * - R2-3
      - No partition register loaded ``cfg_wdata``, so the pins that the late mask needs had no load and no timing arcs.
      - medium
      - SCRATCH loads every ``cfg_wdata`` bit, so every configuration pin has setup and hold arcs in the partition's timing view and in all four contexts. The partition's input budgets cover every configuration pin.
-     - sign-off timing of the top, flat timing (planned), ``test=registers`` for the read-back (planned)
+     - sign-off timing of the top, flat timing (planned), ``test=registers`` for the read-back
+   * - R3-1
+     - Found by the error budget: with integer CORDIC x and y, a sample of 4 LSB had 10.7 degrees of rms phase error and pulled the weight of a coherent point down by up to 0.15.
+     - medium
+     - The CORDIC input is shifted up until its larger magnitude reaches bit 14, which leaves the angle unchanged. The rms phase error is now 0.09 to 0.12 degrees at any amplitude.
+     - ``model/error_budget.py`` (amplitude table), ``model/test_model.py`` against the reference down to 8 LSB, ``test=workload`` (about 10% of its samples are below 64 LSB)
+   * - R3-2
+     - Found at placement: the north inputs arrive 500 ps into the cycle, and ``in_valid`` fanned out to 384 hold muxes before the data registers (slack -8.0 ps before the clock tree).
+     - medium
+     - ``in_valid`` and ``in_data`` are registered at the north pins, and ``in_ready`` is computed from registered state only. The idle port latency grew from 60 to 61 cycles.
+     - placed timing of ``pcf_group`` (slack of that path +264 ps), ``test=stream_rates`` for the ``in_ready`` rule
+   * - R3-3
+     - Found at placement: the single-cycle sine-table lookup drove a 60-load phase net through 14 levels (slack -0.4 ps before the clock tree).
+     - medium
+     - The lookup takes two cycles, and the lane combiner is one carry-save add, so ``ps_valid`` stays at R+16.
+     - placed timing of ``pcf_group`` (lookup arrival 712 ps, was 882.6 ps), every testbench run
