@@ -24,6 +24,26 @@ $(GROUP_STEPS):
 ci-group:
 	$(GROUP) place check early views
 
+# Clock tree, routing and the routed partition's database, GDS and views,
+# which the top reads, then its full sign-off run.
+ROUTED_GROUP := $(GROUP) VIEW_SOURCE=final
+
+.PHONY: cts-group route-group final-group gds-group signoff-group
+cts-group:
+	$(GROUP) cts
+
+route-group:
+	$(GROUP) route
+
+final-group:
+	$(ROUTED_GROUP) final views
+
+gds-group: final-group
+	$(ROUTED_GROUP) gds routed-image
+
+signoff-group: gds-group
+	signoff run signoff/pcf_group.toml --out build/pcf_group/signoff -j $(NUM_THREADS)
+
 # TOP LEVEL
 -include flow/pcf_top/top.mk
 
@@ -32,3 +52,6 @@ ci-group:
 .PHONY: ci-top
 ci-top: synth-top
 	signoff run signoff/pcf_top.toml --early build/pcf_top/synth.v --out build/ci/early_top
+
+# PROJECT CHECKS
+include scripts/checks.mk

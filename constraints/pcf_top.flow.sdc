@@ -58,3 +58,8 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 
 # The synchroniser resolves any arrival of rst_n, so its hold check is removed.
 set_false_path -hold -from [get_ports rst_n]
+
+# The flow's own check counts an input with only a maximum delay as unconstrained,
+# so the flow gives rst_n a clocked arrival as well. Sign-off reads rst_n as
+# asynchronous from the mode SDCs, which leave this out.
+set_input_delay 0 -clock clk [get_ports rst_n]

@@ -25,12 +25,20 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 # CORNERS
 SLOW_LIBS := $(call cell_libs,SS) $(MACRO_LIBS)
 FAST_LIBS := $(call cell_libs,FF) $(MACRO_LIBS)
+TYPICAL_LIBS := $(call cell_libs,TT) $(MACRO_LIBS)
+
+# LAYOUT
+# The fakeram macros have no layout and stay empty cells in the GDS.
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # CELL CHOICE
 TIEHI := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
 TIELO := TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
 BUFFER := BUFx2_ASAP7_75t_$(PRIMARY_TAG) A Y
 TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
+FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(ASAP7_USE_VT))_SS_nldm_220123.lib
 
 # DFFHQx4 has no scan twin, so no flop may map to it. Scan flops stay out of

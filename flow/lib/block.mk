@@ -21,6 +21,7 @@ export SCRIPTS_DIR := scripts
 export CORNERS := slow fast
 
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+PYTHON_EXE ?= python3
 TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 
 # CONTENT STAMPS
@@ -75,6 +76,60 @@ $(eval $(call stamp,place,$(BUILD_DIR)/floorplan.odb,$(PLACE_FILES),$(PLACE_SETT
 $(BUILD_DIR)/placed.odb: $(STAMPS)/place.sha
 	$(OPENROAD) -log $(LOGS)/place.log flow/lib/run_place.tcl > /dev/null
 
+# Each stage's wall time and peak memory are added to one file.
+timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt
+
+# CLOCK TREE AND REPAIR
+export SETUP_MARGIN HOLD_MARGIN TEST_INPUTS
+CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS
+CTS_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+  flow/lib/macro_clock.tcl flow/lib/run_cts.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/place.tcl
+$(eval $(call stamp,cts,$(BUILD_DIR)/placed.odb,$(CTS_FILES),$(CTS_SETTINGS)))
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
+	$(call timed,cts) $(OPENROAD) -log $(LOGS)/cts.log flow/lib/run_cts.tcl > /dev/null
+	@grep -E "^cts " $(LOGS)/cts.log
+
+# GLOBAL ROUTE AND REPAIR
+GRT_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+  flow/lib/run_grt.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/place.tcl
+$(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb,$(GRT_FILES),$(CTS_SETTINGS)))
+
+$(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha
+	$(call timed,grt) $(OPENROAD) -log $(LOGS)/grt.log flow/lib/run_grt.tcl > /dev/null
+	@grep -E "^grt |overflow" $(LOGS)/grt.log | tail -4
+
+# DETAILED ROUTE
+$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb,flow/lib/setup.tcl flow/lib/run_route.tcl,))
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
+	$(call timed,route) $(OPENROAD) -log $(LOGS)/route.log flow/lib/run_route.tcl > /dev/null
+	@grep -E "Number of violations" $(LOGS)/route.log | tail -1
+
+# FILL, FINAL DATABASE, NETLIST AND PARASITICS
+export FILL_CELLS RCX_RULES
+FINAL_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+  flow/lib/run_final.tcl
+$(eval $(call stamp,final,$(BUILD_DIR)/route.odb,$(FINAL_FILES),FILL_CELLS RCX_RULES))
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(STAMPS)/final.sha
+	$(call timed,final) $(OPENROAD) -log $(LOGS)/final.log flow/lib/run_final.tcl > /dev/null
+	@grep -E "^final " $(LOGS)/final.log
+
+# GDS
+# The cells stay instances of the kit's layouts, and pins go to the layer
+# map's pin datatype.
+$(eval $(call stamp,gds,$(BUILD_DIR)/final.def,flow/lib/stream_gds.py,CELL_GDS KLAYOUT_TECH))
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds.sha
+	$(call timed,gds) $(PYTHON_EXE) flow/lib/stream_gds.py --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --def $(BUILD_DIR)/final.def \
+	  --design $(DESIGN_NAME) --empty 'fakeram_.*' --out $@ > $(LOGS)/gds.log
+
+$(VIEWS)/$(BLOCK).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
 # TIMING REPORTS
 # One corner a session, as sign-off reads them.
 $(eval $(call stamp,report,$(BUILD_DIR)/placed.odb,$(FLOW_SDC) flow/lib/setup.tcl flow/lib/run_report.tcl,))
@@ -88,22 +143,32 @@ $(REPORTS)/placed_slow.rpt $(REPORTS)/placed_fast.rpt &: $(STAMPS)/report.sha
 
 # ABSTRACT VIEWS
 # One corner a session, so that the fast view keeps its own clock-to-output.
+# Views of the routed block read its extracted parasitics.
 VIEW_SOURCE ?= placed
-$(eval $(call stamp,views,$(BUILD_DIR)/$(VIEW_SOURCE).odb,$(FLOW_SDC) flow/lib/setup.tcl flow/lib/run_views.tcl,VIEW_SOURCE))
+VIEW_CORNERS := slow fast typical
+VIEW_INPUTS := $(BUILD_DIR)/$(VIEW_SOURCE).odb $(if $(filter final,$(VIEW_SOURCE)),$(BUILD_DIR)/final.spef)
+export TYPICAL_LIBS
+$(eval $(call stamp,views,$(VIEW_INPUTS),$(FLOW_SDC) flow/lib/setup.tcl flow/lib/run_views.tcl,VIEW_SOURCE VIEW_CORNERS))
 
-$(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_slow.lib $(VIEWS)/$(BLOCK)_fast.lib &: $(STAMPS)/views.sha
+$(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_slow.lib $(VIEWS)/$(BLOCK)_fast.lib $(VIEWS)/$(BLOCK)_typical.lib &: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  CORNERS=$$corner STAGE=$(VIEW_SOURCE) VIEWS_DIR=$(VIEWS) \
 	    $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/lib/run_views.tcl > /dev/null || exit 1; \
 	done
 
-# PICTURE
+# PICTURES
 $(eval $(call stamp,image,$(BUILD_DIR)/placed.odb,flow/lib/run_image.tcl,))
 
 $(BUILD_DIR)/$(BLOCK)_placed.png: $(STAMPS)/image.sha
 	STAGE=placed IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_THREADS) \
 	  -log $(LOGS)/image.log flow/lib/run_image.tcl > /dev/null
+
+$(eval $(call stamp,routed_image,$(BUILD_DIR)/final.odb,flow/lib/run_image.tcl,))
+
+$(BUILD_DIR)/$(BLOCK)_routed.png: $(STAMPS)/routed_image.sha
+	STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_THREADS) \
+	  -log $(LOGS)/routed_image.log flow/lib/run_image.tcl > /dev/null
 
 # CHECKS
 # The floorplan and scan targets come from the caller in CHECK_TARGETS.
@@ -123,3 +188,11 @@ place: $(BUILD_DIR)/placed.odb
 report: $(REPORTS)/placed_slow.rpt
 views: $(VIEWS)/$(BLOCK).lef
 image: $(BUILD_DIR)/$(BLOCK)_placed.png
+
+.PHONY: cts grt route final gds routed-image
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds $(VIEWS)/$(BLOCK).gds
+routed-image: $(BUILD_DIR)/$(BLOCK)_routed.png

@@ -11,9 +11,14 @@ foreach command {::set_driving_cell ::sta::set_driving_cell} {
     proc $command {args} {}
   }
 }
+set ::clock_tree_built [expr {$::env(STAGE) ni {floorplan global_place placed}}]
 read_constraints $::env(FLOW_SDC)
 prepare_block
-estimate_parasitics -placement
+if {[file exists $::env(BUILD_DIR)/$::env(STAGE).spef]} {
+  read_spef $::env(BUILD_DIR)/$::env(STAGE).spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)

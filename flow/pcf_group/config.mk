@@ -19,3 +19,11 @@ SCAN_ENABLE_BUFFER := BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
 
 # PLACEMENT
 PLACE_DENSITY := 0.60
+
+# CLOCK TREE AND REPAIR
+# The flow constraints leave the test inputs free, and sign-off holds them by
+# case analysis.
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+TEST_INPUTS := scan_en test_mode
+

@@ -1,0 +1,9 @@
+# TOP LEVEL
+# The top runs its own flow. It reuses the library's stage scripts, except
+# for placement, where its chains are stitched onto scan bits 64 to 79.
+TOP := $(MAKE) -f flow/pcf_top/flow.mk
+TOP_STEPS := synth-top floorplan-top place-top report-top image-top check-top early-top
+
+.PHONY: $(TOP_STEPS)
+$(TOP_STEPS):
+	$(TOP) $(@:-top=)
