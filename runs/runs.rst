@@ -1,0 +1,101 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at SS for setup and at FF for hold, in ps, from
+the flow's own reports (placement parasitics or global-route estimates, not sign-off extraction).
+Area is the placed cell and macro area. Records of the runs are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um²)
+     - record
+   * - group placement 1
+     - before 76f1efb
+     - placement
+     - -390
+     - -509,222
+     - -32.8
+     - 
+     - 
+     - 6,681
+     - ``group-placement.rst``
+   * - group placement 2
+     - 76f1efb
+     - placement
+     - -0.4
+     - -0.4
+     - -32.0
+     - 
+     - 
+     - 6,939
+     - ``group-placement.rst``
+   * - group placement 3
+     - before edbf374
+     - placement
+     - -8.0
+     - -98.9
+     - 
+     - 
+     - 
+     - 
+     - ``group-placement.rst``
+   * - group placement 4
+     - edbf374
+     - placement
+     - -0.5
+     - -0.5
+     - -40.4
+     - 
+     - 
+     - 
+     - ``group-placement.rst``
+   * - group-route-1
+     - 3a09af8
+     - global route, detailed route
+     - +0.1
+     - 0
+     - +9.7
+     - 0
+     - 0 router markers
+     - 7,291
+     - ``group-route.rst``
+   * - top placement 1
+     - before 3a09af8
+     - placement
+     - -2.1
+     - -2.1
+     - 
+     - 
+     - 
+     - 
+     - ``top-placement.rst``
+   * - top placement 2
+     - before 3a09af8
+     - placement
+     - -16.7
+     - -19.3
+     - 
+     - 
+     - 
+     - 56,393
+     - ``top-placement.rst``
+   * - top placement 3
+     - 3a09af8
+     - placement
+     - +1.3
+     - 0
+     - -10.6
+     - 
+     - 
+     - 56,397
+     - ``top-placement.rst``

@@ -1,0 +1,78 @@
+# Plumbago-PCF
+
+Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultrasound receive beamformer. Four hardened channel-group partitions (`pcf_group`, four 256x64 SRAMs each) buffer the aligned IQ samples, find each sample's phase with a pipelined CORDIC and send one partial-sum record per focal point to the top level (`pcf_top`). The top adds the four records, forms the circular variance against a programmed channel count, turns it into a clamped weight, weights the coherent sum and buffers one line of records in two SRAMs for the scan converter. It is built in the ASAP7 PDK at 1.06 GHz (943 ps) and delivers one weighted focal point every 8 cycles.
+
+![pcf_group after placement](runs/pcf_group_placed.png)
+
+The picture shows one `pcf_group` partition after placement (group placement run 2, recorded in `runs/group-placement.rst`): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic.
+
+The assembled top after placement (top placement run 3): the four partitions in R0 under the north band, the top logic in the south strip, and the two line-buffer SRAMs at the east end beside the `out_*` pins.
+
+![pcf_top after placement](runs/pcf_top_placed.png)
+
+## Status
+
+Figures below are from commit `3a09af8` and the runs named beside them. Nothing is signed off yet: no full `signoff run` has passed at either level, and the flat timing, IR drop, DRC and LVS have not run.
+
+Closed:
+- Specification, interface, integration notes, port budgets and design review (`doc/`).
+- Bit-exact model with floating-point reference and error budget; testbench cases generated from it.
+- Full-size RTL of both levels. `signoff run --only lock,design,bench,coverage,mutants` passes at both levels (11 bench runs, 8.00 cycles per point).
+- SDC for both levels and modes; `--early` passes on the placed partition.
+- Both levels placed at 943 ps within the bar of about -47 ps: `pcf_group` -0.5 ps, `pcf_top` +1.3 ps (SS, ideal clocks, scan flops, clock gates, 5% OCV, 28 ps uncertainty).
+- CI (`make ci`): lock, model tests, design, bench, coverage and mutants at both levels, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist.
+
+Open:
+- `pcf_group` clock tree, routing and GDS are in progress (first pass routed with no router violations; internal clock skew 82 ps against a 30 ps share). No sign-off run yet.
+- `pcf_top` clock tree, routing, GDS, bump feed points for the IR check, and everything after placement.
+- Flat timing across both levels, the clock report, the scan shift simulation of the routed netlists and `make signoff`.
+- The flow library holds two near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`) because the scan stitch cannot yet start at a given scan bit. The top's floorplan check repeats part of `scripts/check_floorplan.py`.
+- The simulation-only assertion guard is repeated in five top RTL files.
+- A four-state gate-level run shows the partition's record data unknown after reset, because one accumulator restart bit reads its own unreset flop in the netlist. Control outputs are known. Data outputs are allowed to be unknown, but the cause is listed here.
+- Planned cell counts were low: `pcf_group` synthesises to 30,082 cells (plan 26,000) and the top's own logic to 19,369 (plan 15,000).
+
+## Targets and measured results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock, setup at SS after placement | 943 ps, WNS >= about -47 ps | `pcf_group` -0.5 ps; `pcf_top` +1.3 ps | group placement run 4, top placement run 3 |
+| clock, setup at SS after global route (`pcf_group`) | WNS >= 0 | +0.1 ps, hold +23.9 ps | group-route-1 |
+| throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
+| latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 (idle port latency 61) | RTL assertion and bench, every run |
+| clock insertion | at most 600 ps | `pcf_group` internal 192 to 274 ps at SS; top not built | group-route-1 |
+| skew across the hierarchy | at most 100 ps (30 ps inside a partition) | `pcf_group` internal 82 ps at SS; flat not measured | group-route-1 |
+| SLVT share | at most 28% per level | `pcf_group` 14.4%, `pcf_top` 7.0% (placed) | `scripts/vt_share.py`, placement |
+| static IR drop | 0.5% partition, 1.5% top | not run | |
+| partition starting utilisation | 54% | 53.6% | group placement run 4 |
+| top outline | about 3.6:1 | 570.67 x 158.49 um (3.60:1) | top placement run 3 |
+| channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
+| scan chains | at most 400 flops | `pcf_group` 16 chains of about 210; top 16 of 217 to 218 | stitch records |
+| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 control | top 90% / 95%, partition 87% / 90% | `signoff --only mutants` |
+| cells | plan 26,000 and 15,000 | 30,082 and 19,369 after synthesis | synthesis reports |
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | bit-exact Python model, floating-point reference, error budget, case generator |
+| `tests/cases/` | testbench cases written by `model/gen_cases.py` |
+| `tests/models/` | simulation models of the SRAM macro and the clock-gate cell |
+| `constraints/` | SDC by level and mode (`func`, `shift`) and the flow variants |
+| `flow/` | Tcl flow library (`flow/lib`) and per-block settings and scripts |
+| `scripts/` | scan swap and stitch, floorplan check, CI driver and the project's own checks |
+| `signoff/` | sign-off configurations, locked limits and the open-items list (`signoff/pending`) |
+| `doc/` | specification, interface, integration notes, port budgets, design review |
+| `runs/` | table of runs, run records, layout pictures |
+
+## Tools
+
+The flow needs the tools of this machine image: Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`, used in place, never copied). Sign-off is the machine's `signoff` command, which the project needs and does not contain. Only a `SIGNOFF PASS` from it counts as signed off.
+
+## Building and testing
+
+- Test command (CI): `make ci`. It runs the lock check, the model's tests, the design, bench, coverage and mutant checks at both levels, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist. Its last line is `ci: N passed, M failed`.
+- `make all` builds the partition to its views. `make place-top` places the top with the partition's views.
+- `build/` is a local folder, never committed. Every stage is redone when the content of its inputs changes.
