@@ -350,6 +350,8 @@ N, RECIP, GAIN and LINE_LEN are copied into a bank at the start of each line, wh
 - A line that starts at or before t0 of the write uses the old value.
 - A line that starts after t0 and at or before the ack edge uses either value, and all its records use the same one. The order is free.
 
+The line start is not visible at the ports, but it is bounded by them: it comes after every stream has delivered all beats of the line's first focal point, and before that point's record leaves on ``out_*``. A write acknowledged after the first record of line n has left and before any stream has delivered a beat of line n + 1 therefore applies to line n + 1 and to no earlier line. The testbench times its mid-line writes this way.
+
 N and RECIP change together, so the three cases hold for them as one. When several writes to one register come before a line start, the last one acknowledged before it applies. A write to LINE_LEN never changes a line that has already started, and its ``out_last`` follows the length banked for it.
 
 
