@@ -61,10 +61,10 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - ``group-placement.rst``
    * - group-route-1
      - 3a09af8
-     - global route, detailed route
-     - +0.1
+     - detailed route, final database and GDS
+     - +4.8
      - 0
-     - +9.7
+     - +4.2
      - 0
      - 0 router markers
      - 7,291

@@ -2,13 +2,9 @@
 
 Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultrasound receive beamformer. Four hardened channel-group partitions (`pcf_group`, four 256x64 SRAMs each) buffer the aligned IQ samples, find each sample's phase with a pipelined CORDIC and send one partial-sum record per focal point to the top level (`pcf_top`). The top adds the four records, forms the circular variance against a programmed channel count, turns it into a clamped weight, weights the coherent sum and buffers one line of records in two SRAMs for the scan converter. It is built in the ASAP7 PDK at 1.06 GHz (943 ps) and delivers one weighted focal point every 8 cycles.
 
-![pcf_group after placement](runs/pcf_group_placed.png)
+![pcf_group after routing](runs/pcf_group_routed.png)
 
-The picture shows one `pcf_group` partition after placement (group placement run 2, recorded in `runs/group-placement.rst`): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic.
-
-The assembled top after placement (top placement run 3): the four partitions in R0 under the north band, the top logic in the south strip, and the two line-buffer SRAMs at the east end beside the `out_*` pins.
-
-![pcf_top after placement](runs/pcf_top_placed.png)
+One `pcf_group` partition after detailed routing (run group-route-1): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The placed top level is pictured in `runs/pcf_top_placed.png`.
 
 ## Status
 
@@ -23,7 +19,7 @@ Closed:
 - CI (`make ci`): lock, model tests, design, bench, coverage and mutants at both levels, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist.
 
 Open:
-- `pcf_group` clock tree, routing and GDS are in progress (first pass routed with no router violations; internal clock skew 82 ps against a 30 ps share). No sign-off run yet.
+- `pcf_group` is routed with no router markers and has its GDS and views (group-route-1), but its internal clock skew is 75 ps against a 30 ps share and its insertion 243 ps against 220 ps. Its first full sign-off run had not finished at this commit.
 - `pcf_top` clock tree, routing, GDS, bump feed points for the IR check, and everything after placement.
 - Flat timing across both levels, the clock report, the scan shift simulation of the routed netlists and `make signoff`.
 - The flow library holds two near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`) because the scan stitch cannot yet start at a given scan bit. The top's floorplan check repeats part of `scripts/check_floorplan.py`.
@@ -36,11 +32,11 @@ Open:
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, setup at SS after placement | 943 ps, WNS >= about -47 ps | `pcf_group` -0.5 ps; `pcf_top` +1.3 ps | group placement run 4, top placement run 3 |
-| clock, setup at SS after global route (`pcf_group`) | WNS >= 0 | +0.1 ps, hold +23.9 ps | group-route-1 |
+| clock, routed `pcf_group` (flow's extraction) | WNS >= 0, hold >= 0 | setup +4.8 ps at SS, hold +4.2 ps at FF | group-route-1 |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 (idle port latency 61) | RTL assertion and bench, every run |
-| clock insertion | at most 600 ps | `pcf_group` internal 192 to 274 ps at SS; top not built | group-route-1 |
-| skew across the hierarchy | at most 100 ps (30 ps inside a partition) | `pcf_group` internal 82 ps at SS; flat not measured | group-route-1 |
+| clock insertion | at most 600 ps | `pcf_group` internal 168 to 243 ps at SS; top not built | group-route-1 |
+| skew across the hierarchy | at most 100 ps (30 ps inside a partition) | `pcf_group` internal 75 ps at SS (over its share); flat not measured | group-route-1 |
 | SLVT share | at most 28% per level | `pcf_group` 14.4%, `pcf_top` 7.0% (placed) | `scripts/vt_share.py`, placement |
 | static IR drop | 0.5% partition, 1.5% top | not run | |
 | partition starting utilisation | 54% | 53.6% | group placement run 4 |
