@@ -90,6 +90,42 @@ $(BUILD_DIR)/pcf_top_placed.png: $(STAMPS)/image.sha
 	STAGE=placed IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_THREADS) \
 	  -log $(LOGS)/image.log $(BLOCK_DIR)/image.tcl > /dev/null
 
+# CLOCK TREE AND REPAIR
+# The top builds its own trunk and register tree, and times its registers
+# against the partitions' clock latency in their views.
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+TEST_INPUTS := scan_en test_mode
+export SETUP_MARGIN HOLD_MARGIN TEST_INPUTS
+
+# Each stage's wall time and peak memory are added to one file.
+timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt
+
+CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS
+CTS_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+  flow/lib/top_clock_report.tcl flow/lib/top_cts.tcl $(BLOCK_DIR)/clock.tcl
+$(eval $(call stamp,cts,$(BUILD_DIR)/placed.odb,$(CTS_FILES),$(CTS_SETTINGS)))
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
+	$(call timed,cts) $(OPENROAD) -log $(LOGS)/cts.log flow/lib/top_cts.tcl > /dev/null
+	@grep -E "^cts " $(LOGS)/cts.log
+
+# GLOBAL ROUTE AND REPAIR
+GRT_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+  flow/lib/top_clock_report.tcl flow/lib/top_grt.tcl
+$(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb,$(GRT_FILES),$(CTS_SETTINGS)))
+
+$(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha
+	$(call timed,grt) $(OPENROAD) -log $(LOGS)/grt.log flow/lib/top_grt.tcl > /dev/null
+	@grep -E "^grt |overflow" $(LOGS)/grt.log | tail -6
+
+# DETAILED ROUTE
+$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb,flow/lib/setup.tcl flow/lib/run_route.tcl,))
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
+	$(call timed,route) $(OPENROAD) -log $(LOGS)/route.log flow/lib/run_route.tcl > /dev/null
+	@grep -E "Number of violations" $(LOGS)/route.log | tail -1
+
 # CHECKS
 # Floorplan and scan targets that the check holds the placed top to.
 CHECK_TARGETS := --aspect 3.6 --band 3 --channel 12 --strip 48 \
@@ -103,9 +139,12 @@ check: $(BUILD_DIR)/placed.odb
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/pcf_top.toml --early $< --out $(BUILD_DIR)/early
 
-.PHONY: synth floorplan place report image check early
+.PHONY: synth floorplan place report image check early cts grt route
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/placed.odb
 report: $(REPORTS)/placed_slow.rpt
 image: $(BUILD_DIR)/pcf_top_placed.png
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb

@@ -1,0 +1,37 @@
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/stage_report.tcl
+source $::env(FLOW_LIB)/top_clock_report.tcl
+
+read_db $::env(BUILD_DIR)/placed.odb
+read_constraints $::env(FLOW_SDC)
+prepare_block
+
+# CLOCK TREE
+source $::env(BLOCK_DIR)/clock.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_top_clock cts_unrepaired
+
+# TIMING AFTER THE TREE
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_stage cts_unrepaired
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+global_connect
+estimate_parasitics -placement
+check_constrained
+report_stage cts
+report_top_clock cts
+write_db $::env(BUILD_DIR)/cts.odb

@@ -1,0 +1,44 @@
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/stage_report.tcl
+source $::env(FLOW_LIB)/top_clock_report.tcl
+
+read_db $::env(BUILD_DIR)/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+prepare_block
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE CAPACITY
+# M2 and M3 also carry the pin access of dense rows and the SRAM pin strips.
+# Over the partitions only M7 is free, and its power straps are already in
+# the layer's blockages.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_unrepaired
+report_top_clock grt_unrepaired
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# The repaired cells are legalised and their nets routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
+check_placement -verbose
+
+# CHECKS
+global_connect
+estimate_parasitics -global_routing
+check_constrained
+report_stage grt
+report_top_clock grt
+write_db $::env(BUILD_DIR)/grt.odb
