@@ -99,3 +99,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 
      - 56,397
      - ``top-placement.rst``
+   * - group-signoff-1
+     - 3a09af8
+     - full sign-off run of the routed partition
+     - +4.8
+     - 0
+     - +7.5
+     - 0
+     - drc pass
+     - 7,228 (cells and SRAMs)
+     - ``group-signoff.rst``

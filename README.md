@@ -8,7 +8,7 @@ One `pcf_group` partition after detailed routing (run group-route-1): the four s
 
 ## Status
 
-Figures below are from commit `3a09af8` and the runs named beside them. Nothing is signed off yet: no full `signoff run` has passed at either level, and the flat timing, IR drop, DRC and LVS have not run.
+Figures below are from commit `3a09af8` and the runs named beside them. Nothing is signed off yet. The partition's first full `signoff run` fails only on IR drop and the missing record; the top has not had one, and flat timing has not run.
 
 Closed:
 - Specification, interface, integration notes, port budgets and design review (`doc/`).
@@ -19,7 +19,7 @@ Closed:
 - CI (`make ci`): lock, model tests, design, bench, coverage and mutants at both levels, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist.
 
 Open:
-- `pcf_group` is routed with no router markers and has its GDS and views (group-route-1), but its internal clock skew is 75 ps against a 30 ps share and its insertion 243 ps against 220 ps. Its first full sign-off run had not finished at this commit.
+- `pcf_group` is routed with no router markers and has its GDS and views (group-route-1), but its internal clock skew is 75 ps against a 30 ps share and its insertion 243 ps against 220 ps. Its first full sign-off run (group-signoff-1) passes every check except the IR drop (0.88% against the partition's 0.5% share) and the record of its figures, both listed in `signoff/pending`.
 - `pcf_top` clock tree, routing, GDS, bump feed points for the IR check, and everything after placement.
 - Flat timing across both levels, the clock report, the scan shift simulation of the routed netlists and `make signoff`.
 - The flow library holds two near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`) because the scan stitch cannot yet start at a given scan bit. The top's floorplan check repeats part of `scripts/check_floorplan.py`.
@@ -32,13 +32,13 @@ Open:
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, setup at SS after placement | 943 ps, WNS >= about -47 ps | `pcf_group` -0.5 ps; `pcf_top` +1.3 ps | group placement run 4, top placement run 3 |
-| clock, routed `pcf_group` (flow's extraction) | WNS >= 0, hold >= 0 | setup +4.8 ps at SS, hold +4.2 ps at FF | group-route-1 |
+| clock, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +4.8 ps at SS, hold +7.5 ps at FF | group-signoff-1 |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 (idle port latency 61) | RTL assertion and bench, every run |
 | clock insertion | at most 600 ps | `pcf_group` internal 168 to 243 ps at SS; top not built | group-route-1 |
 | skew across the hierarchy | at most 100 ps (30 ps inside a partition) | `pcf_group` internal 75 ps at SS (over its share); flat not measured | group-route-1 |
 | SLVT share | at most 28% per level | `pcf_group` 14.4%, `pcf_top` 7.0% (placed) | `scripts/vt_share.py`, placement |
-| static IR drop | 0.5% partition, 1.5% top | not run | |
+| static IR drop | 0.5% partition, 1.5% top | `pcf_group` 0.88% (VDD), 0.72% (VSS): missed; top not run | group-signoff-1 |
 | partition starting utilisation | 54% | 53.6% | group placement run 4 |
 | top outline | about 3.6:1 | 570.67 x 158.49 um (3.60:1) | top placement run 3 |
 | channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
