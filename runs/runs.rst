@@ -109,3 +109,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 7,228 (cells and SRAMs)
      - ``group-signoff.rst``
+   * - top-clock-1
+     - 1d8da6e
+     - clock tree, global route
+     - -79.3
+     - -359.7
+     - +9.3
+     - 0
+     - 
+     - 
+     - ``top-clock.rst``

@@ -20,7 +20,7 @@ Closed:
 
 Open:
 - `pcf_group` is routed with no router markers and has its GDS and views (group-route-1), but its internal clock skew is 75 ps against a 30 ps share and its insertion 243 ps against 220 ps. Its first full sign-off run (group-signoff-1) passes every check except the IR drop (0.88% against the partition's 0.5% share) and the record of its figures, both listed in `signoff/pending`.
-- `pcf_top` clock tree, routing, GDS, bump feed points for the IR check, and everything after placement.
+- `pcf_top`: a first clock tree and global route exist (top-clock-1), but the trunk takes 454 ps against 300 ps, the top's registers reach 613 ps against the 600 ps limit, and setup is -79 ps at SS after global route. Detailed routing, GDS, the bump feed points for the IR check and the top's sign-off run are open.
 - Flat timing across both levels, the clock report, the scan shift simulation of the routed netlists and `make signoff`.
 - The flow library holds two near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`) because the scan stitch cannot yet start at a given scan bit. The top's floorplan check repeats part of `scripts/check_floorplan.py`.
 - The simulation-only assertion guard is repeated in five top RTL files.
@@ -35,7 +35,7 @@ Open:
 | clock, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +4.8 ps at SS, hold +7.5 ps at FF | group-signoff-1 |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 (idle port latency 61) | RTL assertion and bench, every run |
-| clock insertion | at most 600 ps | `pcf_group` internal 168 to 243 ps at SS; top not built | group-route-1 |
+| clock insertion | at most 600 ps | `pcf_group` internal 168 to 243 ps at SS; top's registers 520 to 613 ps at SS (missed) | group-route-1, top-clock-1 |
 | skew across the hierarchy | at most 100 ps (30 ps inside a partition) | `pcf_group` internal 75 ps at SS (over its share); flat not measured | group-route-1 |
 | SLVT share | at most 28% per level | `pcf_group` 14.4%, `pcf_top` 7.0% (placed) | `scripts/vt_share.py`, placement |
 | static IR drop | 0.5% partition, 1.5% top | `pcf_group` 0.88% (VDD), 0.72% (VSS): missed; top not run | group-signoff-1 |
