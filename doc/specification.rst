@@ -192,7 +192,7 @@ A small register block (``u_regs``) sits on the south side and holds STATUS and 
 Lanes
 -----
 
-``LANES`` is a parameter of the partition (2 or 4). One focal point takes 32/LANES cycles, so the throughput target fixes it at 4, which is the built value. Support for 2 lanes is secondary and is not signed off.
+``LANES`` is a parameter of the partition (2 or 4). One focal point takes 32/LANES cycles, so the throughput target fixes it at 4, which is the built value. Only 4 lanes are implemented so far: the RTL does not yet support a build with 2.
 
 
 Top

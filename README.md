@@ -25,6 +25,7 @@ Open:
 - The flow library holds two near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`) because the scan stitch cannot yet start at a given scan bit. The top's floorplan check repeats part of `scripts/check_floorplan.py`.
 - The simulation-only assertion guard is repeated in five top RTL files.
 - A four-state gate-level run shows the partition's record data unknown after reset, because one accumulator restart bit reads its own unreset flop in the netlist. Control outputs are known. Data outputs are allowed to be unknown, but the cause is listed here.
+- `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it.
 - Planned cell counts were low: `pcf_group` synthesises to 30,082 cells (plan 26,000) and the top's own logic to 19,369 (plan 15,000).
 
 ## Targets and measured results
