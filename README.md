@@ -8,7 +8,7 @@ One `pcf_group` partition after detailed routing (run group-route-1): the four s
 
 ## Status
 
-Figures below are from commit `3a09af8` and the runs named beside them. Nothing is signed off yet. The partition's first full `signoff run` fails only on IR drop and the missing record; the top has not had one, and flat timing has not run.
+Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. Nothing is signed off yet. The partition's first full `signoff run` fails only on IR drop and the missing record; the top has not had one, and flat timing has not run.
 
 Closed:
 - Specification, interface, integration notes, port budgets and design review (`doc/`).
