@@ -42,7 +42,7 @@ gds-group: final-group
 	$(ROUTED_GROUP) gds routed-image
 
 signoff-group: gds-group
-	signoff run signoff/pcf_group.toml --out build/pcf_group/signoff -j $(NUM_THREADS)
+	signoff run signoff/pcf_group.toml -j $(NUM_THREADS)
 
 # TOP LEVEL
 -include flow/pcf_top/top.mk

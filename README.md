@@ -25,6 +25,9 @@ Open:
 - The flow library holds two near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`) because the scan stitch cannot yet start at a given scan bit. The top's floorplan check repeats part of `scripts/check_floorplan.py`.
 - The simulation-only assertion guard is repeated in five top RTL files.
 - A four-state gate-level run shows the partition's record data unknown after reset, because one accumulator restart bit reads its own unreset flop in the netlist. Control outputs are known. Data outputs are allowed to be unknown, but the cause is listed here.
+- `scripts/clock_report.tcl` on the routed partition reads 133.6 ps of skew at SS (101.4 at TT, FF passes) against 100 ps. The worst pair is a flop driving a clock-gate enable (`gen_lane[0].u_lane.iq_ready` to `u_combiner.u_iq_pair_gate.u_icg/CLK`), where the gate's clock pin sits ahead of its own flops by construction. Register-to-register skew there is 85 ps. Whether gating checks belong in the skew figure is to be settled, and the miss stands until then.
+- Hold inside the partition is +7.5 ps at FF at sign-off, and flat timing is expected to read a few picoseconds worse.
+- `make views-group` (used by CI) writes placed views into the same folder as the routed views of `make final-group`, so running it after a routed build overwrites them.
 - `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it.
 - Planned cell counts were low: `pcf_group` synthesises to 30,082 cells (plan 26,000) and the top's own logic to 19,369 (plan 15,000).
 
