@@ -23,7 +23,9 @@ PLACE_DENSITY := 0.60
 # CLOCK TREE AND REPAIR
 # The flow constraints leave the test inputs free, and sign-off holds them by
 # case analysis.
-SETUP_MARGIN := 0
-HOLD_MARGIN := 10
+# Hold inside a partition reads a few ps worse in flat timing than alone, so
+# the hold margin is kept above that.
+SETUP_MARGIN := 5
+HOLD_MARGIN := 15
 TEST_INPUTS := scan_en test_mode
 

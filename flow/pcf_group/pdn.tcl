@@ -7,11 +7,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 under every row, straps on M5 and M6 across the whole core,
 # SRAMs included. The M6 straps are the block's supply pins, and the top joins
-# them from M7.
+# them from M7. The M2 rails are thin (about 46 ohm a micron), so the drop is
+# set mostly by their length between M5 straps: with a strap of each net every
+# 5.4 um, a strip beside an SRAM halo could be 4 um from its nearest via, and
+# sign-off read 0.88% of drop (group-signoff-1). A strap every 2.7 um read
+# 0.28% on the same placement (runs/group-ir.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
