@@ -42,7 +42,7 @@ gds-group: final-group
 	$(ROUTED_GROUP) gds routed-image
 
 signoff-group: gds-group
-	signoff run signoff/pcf_group.toml -j $(NUM_THREADS)
+	signoff run signoff/pcf_group.toml -j $(NUM_THREADS) $(RECORD)
 
 # TOP LEVEL
 -include flow/pcf_top/top.mk
@@ -52,6 +52,25 @@ signoff-group: gds-group
 .PHONY: ci-top
 ci-top: synth-top
 	signoff run signoff/pcf_top.toml --early build/pcf_top/synth.v --out build/ci/early_top
+
+# The top is built on the routed partition's views.
+.PHONY: gds-top-routed signoff-top
+gds-top-routed: gds-group
+	$(TOP) gds routed-image
+
+signoff-top: gds-top-routed
+	signoff run signoff/pcf_top.toml -j $(NUM_THREADS) $(RECORD)
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, then
+# the project's own checks with both verdicts in build/checks/summary.txt. Old
+# reports go first, so that a level whose run did not happen fails.
+.PHONY: signoff
+signoff:
+	rm -f build/signoff/pcf_group/report.json build/signoff/pcf_top/report.json
+	-$(MAKE) signoff-group RECORD=--record
+	-$(MAKE) signoff-top RECORD=--record
+	$(MAKE) signoff-report
 
 # PROJECT CHECKS
 include scripts/checks.mk

@@ -1,27 +1,92 @@
 # INPUTS
-# The layouts and parasitics are the ones that sign-off writes for each level.
+# The netlists and parasitics are the ones that sign-off writes for each
+# level, and the databases and chain records are the flow's.
 FLOW_HOME ?= /opt/orfs/flow
 include flow/lib/asap7.mk
 
-CHECKS := build/checks
+CHECKS ?= build/checks
+GROUP_BUILD ?= build/pcf_group
+TOP_BUILD ?= build/pcf_top
 GROUP_OUT ?= build/signoff/pcf_group
 TOP_OUT ?= build/signoff/pcf_top
 GROUP_NETLIST ?= $(GROUP_OUT)/layout/final.v
 TOP_NETLIST ?= $(TOP_OUT)/layout/final.v
-GROUP_ODB ?= build/pcf_group/final.odb
-TOP_ODB ?= build/pcf_top/final.odb
-GROUP_CHAINS ?= build/pcf_group/scan_chains.csv
-TOP_CHAINS ?= build/pcf_top/scan_chains.csv
-TOP_FIRST_CHAIN ?= 64
+GROUP_ODB ?= $(GROUP_BUILD)/final.odb
+TOP_ODB ?= $(TOP_BUILD)/final.odb
+GROUP_CHAINS ?= $(GROUP_BUILD)/scan_chains.csv
+TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.csv
+SDC_DIR ?= constraints
 PARTITIONS := u_group0 u_group1 u_group2 u_group3
 PARTITION_CHAINS := u_group0:0 u_group1:16 u_group2:32 u_group3:48
 
 # LIMITS
-# A run that hangs is stopped after CHECK_TIMEOUT seconds and fails.
-CHECK_TIMEOUT := 3600
-MAX_SLVT_PCT := 28
-MAX_INSERTION_PS := 600
-MAX_SKEW_PS := 100
+# A check that runs past CHECK_TIMEOUT seconds is stopped and fails. The
+# utilisation bar is the flow's placement bar, and holds for the routed
+# database as well.
+CHECK_TIMEOUT ?= 3600
+MAX_SLVT_PCT ?= 28
+MAX_INSERTION_PS ?= 600
+MAX_SKEW_PS ?= 100
+MAX_LATENCY_CYCLES ?= 48
+MAX_UTILIZATION_PCT ?= 70
+
+# CHECK LISTS
+TIMING_CORNERS := SS TT FF
+TIMING_MODES := func shift
+corner_modes = $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),$(1)-$(corner)-$(mode)))
+CLOCK_GROUP_TARGETS := $(call corner_modes,clock-report-group)
+CLOCK_TOP_TARGETS := $(call corner_modes,clock-report-top)
+FLAT_GROUP_TARGETS := $(call corner_modes,flat-timing-group)
+FLAT_TOP_TARGETS := $(call corner_modes,flat-timing-top)
+
+RTL_CHECKS := x-sim-rtl latency
+GROUP_CHECKS := floorplan-check-group utilization-group vt-share-group scan-sim-group x-sim-group \
+  $(CLOCK_GROUP_TARGETS) $(FLAT_GROUP_TARGETS)
+TOP_CHECKS := floorplan-check-top utilization-top vt-share-top scan-sim-top x-sim-gates \
+  $(CLOCK_TOP_TARGETS) $(FLAT_TOP_TARGETS)
+
+# SUMMARY
+# Every check leaves one line with its verdict and figure in
+# $(CHECKS)/results. A list runs with -k, so that one failure does not hide
+# the rest, and its lines are gathered in $(CHECKS)/summary.txt.
+RUN_CHECK = python3 scripts/run_check.py --timeout $(CHECK_TIMEOUT) --results $(CHECKS)/results --name $@
+
+define gather
+	@mkdir -p $(CHECKS)/results
+	@rm -f $(foreach name,$(1),$(CHECKS)/results/$(name).txt)
+	-@$(MAKE) --no-print-directory -k $(1)
+	@for name in $(1); do \
+	  cat $(CHECKS)/results/$$name.txt 2>/dev/null || printf '%-28s FAIL  did not run\n' $$name; \
+	done > $(CHECKS)/summary.txt
+	@echo "checks: $$(grep -c '^[^ ]* *PASS' $(CHECKS)/summary.txt) passed," \
+	  "$$(grep -c '^[^ ]* *FAIL' $(CHECKS)/summary.txt) failed, listed in $(CHECKS)/summary.txt"
+	@cat $(CHECKS)/summary.txt
+	@! grep -q '^[^ ]* *FAIL' $(CHECKS)/summary.txt
+endef
+
+.PHONY: checks checks-rtl checks-group checks-top signoff-report
+checks:
+	$(call gather,$(RTL_CHECKS) $(GROUP_CHECKS) $(TOP_CHECKS))
+
+checks-rtl:
+	$(call gather,$(RTL_CHECKS))
+
+checks-group:
+	$(call gather,$(GROUP_CHECKS))
+
+checks-top:
+	$(call gather,$(TOP_CHECKS))
+
+# After the sign-off runs of both levels, their verdicts join the checks.
+signoff-report:
+	$(call gather,signoff-verdict-group signoff-verdict-top $(RTL_CHECKS) $(GROUP_CHECKS) $(TOP_CHECKS))
+
+# SIGN-OFF VERDICTS
+# A level counts only with SIGNOFF PASS. OPEN, with its misses on the
+# pending list, exits 0 from sign-off and still fails here.
+.PHONY: signoff-verdict-group signoff-verdict-top
+signoff-verdict-group signoff-verdict-top: signoff-verdict-%:
+	$(RUN_CHECK) python3 scripts/signoff_verdict.py $(if $(filter group,$*),$(GROUP_OUT),$(TOP_OUT))/report.json
 
 # CELL MODELS
 # Gate-level runs take their cell models from the slow Liberty of every
@@ -30,24 +95,37 @@ MODEL_LIBERTY := $(foreach library,$(call cell_libs,SS),--liberty $(library))
 SCAN_MODELS := --model tests/models/ICGx1_ASAP7_75t_L.sv --model tests/models/fakeram_256x64.sv
 X_MODELS := --model tests/x_check/ICGx1_ASAP7_75t_L.sv --model tests/models/fakeram_256x64.sv
 
-.PHONY: checks scan-sim x-sim vt-share clock-report flat-timing
-checks: scan-sim x-sim vt-share clock-report flat-timing
+# FLOORPLAN AND UTILISATION
+# Each level's placed floorplan check holds its starting utilisation and
+# outline. It runs on the placed database as it stands, and -o keeps make
+# from rebuilding that. The routed database gives the utilisation after
+# clock tree, repair and routing.
+.PHONY: floorplan-check-group floorplan-check-top utilization-group utilization-top
+floorplan-check-group:
+	$(RUN_CHECK) --figure '(starting utilisation.*)' $(MAKE) --no-print-directory -f flow/lib/block.mk \
+	  BLOCK=pcf_group BUILD_DIR=$(GROUP_BUILD) -o $(GROUP_BUILD)/placed.odb CHECK_TARGETS='$(GROUP_TARGETS)' check
+
+floorplan-check-top:
+	$(RUN_CHECK) --figure '(placed utilisation.*)' $(MAKE) --no-print-directory -f flow/pcf_top/flow.mk \
+	  BUILD_DIR=$(TOP_BUILD) -o $(TOP_BUILD)/placed.odb check
+
+utilization-group utilization-top: utilization-%:
+	$(RUN_CHECK) openroad -python -no_init -exit scripts/utilization.py \
+	  --odb $(if $(filter group,$*),$(GROUP_ODB),$(TOP_ODB)) --max-utilization $(MAX_UTILIZATION_PCT)
 
 # SCAN SHIFT
 .PHONY: scan-sim-group scan-sim-top
-scan-sim: scan-sim-group scan-sim-top
-
 scan-sim-group:
-	python3 scripts/scan_sim.py --timeout $(CHECK_TIMEOUT) --netlist $(GROUP_NETLIST) --top pcf_group \
+	$(RUN_CHECK) python3 scripts/scan_sim.py --timeout $(CHECK_TIMEOUT) --netlist $(GROUP_NETLIST) --top pcf_group \
 	  $(MODEL_LIBERTY) $(SCAN_MODELS) --record $(GROUP_CHAINS) --work $(CHECKS)/scan/pcf_group
 
-# The top's record numbers its own chains from 0, and they start at scan bit
-# 64. Each partition's record applies below its instance, at bit 16g.
+# The top's record numbers its own chains by scan bit, 64 to 79. The
+# partition's record numbers its chains from 0 and applies below each
+# instance, from bit 16g.
 scan-sim-top:
-	python3 scripts/scan_sim.py --timeout $(CHECK_TIMEOUT) --netlist $(GROUP_NETLIST) --netlist $(TOP_NETLIST) \
-	  --top pcf_top $(MODEL_LIBERTY) $(SCAN_MODELS) --record $(TOP_CHAINS)::$(TOP_FIRST_CHAIN) \
-	  $(foreach entry,$(PARTITION_CHAINS),--record $(GROUP_CHAINS):$(entry)) \
-	  --work $(CHECKS)/scan/pcf_top
+	$(RUN_CHECK) python3 scripts/scan_sim.py --timeout $(CHECK_TIMEOUT) --netlist $(GROUP_NETLIST) \
+	  --netlist $(TOP_NETLIST) --top pcf_top $(MODEL_LIBERTY) $(SCAN_MODELS) --record $(TOP_CHAINS) \
+	  $(foreach entry,$(PARTITION_CHAINS),--record $(GROUP_CHAINS):$(entry)) --work $(CHECKS)/scan/pcf_top
 
 # FOUR-STATE SIMULATION
 TOP_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
@@ -57,72 +135,82 @@ TOP_ONLY_RTL := $(filter-out $(filter-out $(SHARED_RTL),$(GROUP_RTL)),$(TOP_RTL)
 X_BENCH := --bench tests/x_check/pcf_top_x_tb.sv --top pcf_top_x_tb $(X_MODELS)
 
 .PHONY: x-sim-rtl x-sim-group x-sim-gates
-x-sim: x-sim-rtl x-sim-group x-sim-gates
-
 x-sim-rtl:
-	python3 scripts/x_sim.py --timeout $(CHECK_TIMEOUT) $(X_BENCH) $(foreach file,$(TOP_RTL),--source $(file)) \
-	  --work $(CHECKS)/x/rtl
+	$(RUN_CHECK) python3 scripts/x_sim.py --timeout $(CHECK_TIMEOUT) $(X_BENCH) \
+	  $(foreach file,$(TOP_RTL),--source $(file)) --work $(CHECKS)/x/rtl
 
 x-sim-group:
-	python3 scripts/x_sim.py --timeout $(CHECK_TIMEOUT) $(X_BENCH) $(foreach file,$(TOP_ONLY_RTL),--source $(file)) \
-	  --source $(GROUP_NETLIST) $(MODEL_LIBERTY) --work $(CHECKS)/x/group
+	$(RUN_CHECK) python3 scripts/x_sim.py --timeout $(CHECK_TIMEOUT) $(X_BENCH) \
+	  $(foreach file,$(TOP_ONLY_RTL),--source $(file)) --source $(GROUP_NETLIST) $(MODEL_LIBERTY) \
+	  --work $(CHECKS)/x/group
 
 x-sim-gates:
-	python3 scripts/x_sim.py --timeout $(CHECK_TIMEOUT) $(X_BENCH) --source $(GROUP_NETLIST) --source $(TOP_NETLIST) \
-	  $(MODEL_LIBERTY) --work $(CHECKS)/x/gates
+	$(RUN_CHECK) python3 scripts/x_sim.py --timeout $(CHECK_TIMEOUT) $(X_BENCH) --source $(GROUP_NETLIST) \
+	  --source $(TOP_NETLIST) $(MODEL_LIBERTY) --work $(CHECKS)/x/gates
+
+# LATENCY
+# The testbench runs with a probe bound into it, which times every focal
+# point from its last SRAM read to its line-buffer write.
+.PHONY: latency
+latency:
+	$(RUN_CHECK) python3 scripts/latency.py --timeout $(CHECK_TIMEOUT) --design design.json \
+	  --model tests/models/fakeram_256x64.sv --model tests/models/ICGx1_ASAP7_75t_L.sv \
+	  --probe tests/latency/pcf_latency_probe.sv --max-cycles $(MAX_LATENCY_CYCLES) --work $(CHECKS)/latency
 
 # VT SHARE
 .PHONY: vt-share-group vt-share-top
-vt-share: vt-share-group vt-share-top
-
 vt-share-group vt-share-top: vt-share-%:
-	timeout $(CHECK_TIMEOUT) openroad -python -no_init -exit scripts/vt_share.py --max-slvt $(MAX_SLVT_PCT) \
+	$(RUN_CHECK) openroad -python -no_init -exit scripts/vt_share.py --max-slvt $(MAX_SLVT_PCT) \
 	  --odb $(if $(filter group,$*),$(GROUP_ODB),$(TOP_ODB))
 
+# TIMING LIBRARIES
+# OpenSTA turns off the clock gates' CLK to GCLK arc, whose Liberty condition
+# names the test enable, once case analysis holds test_mode at 1. No clock
+# then reaches a gated register in shift mode, so the timing checks read
+# copies of the flop libraries without that condition.
+timing_libs = $(foreach library,$(1),$(if $(findstring _SEQ_,$(library)),$(CHECKS)/liberty/$(notdir $(library)),$(library)))
+LIBERTY_SS := $(call timing_libs,$(SLOW_LIBS))
+LIBERTY_TT := $(call timing_libs,$(TYPICAL_LIBS))
+LIBERTY_FF := $(call timing_libs,$(FAST_LIBS))
+TIMING_LIBS := $(filter $(CHECKS)/liberty/%,$(LIBERTY_SS) $(LIBERTY_TT) $(LIBERTY_FF))
+
+$(CHECKS)/liberty/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	@if cmp -s $< $@.new; then echo "no clock gate condition in $<"; rm $@.new; exit 1; fi
+	@mv $@.new $@
+
 # FLAT TIMING AND CLOCK REPORT
-# One sta session for each corner and mode, so make -j3 runs the corners side
-# by side. The -group targets time the partition alone.
-TIMING_CORNERS := SS TT FF
-TIMING_MODES := func shift
-LIBERTY_SS := $(SLOW_LIBS)
-LIBERTY_TT := $(call cell_libs,TT) $(MACRO_LIBS)
-LIBERTY_FF := $(FAST_LIBS)
-
-flat_inputs = CORNER=$(1) LIBERTY="$(LIBERTY_$(1))" TOP=pcf_top NETLISTS="$(GROUP_NETLIST) $(TOP_NETLIST)" \
-  SPEF=$(TOP_OUT)/parasitics/$(1).spef \
+# One sta session for each corner and mode. The -group targets take the
+# partition alone, the -top ones the top with its four partitions.
+flat_inputs = CORNER=$(1) MODE=$(2) LIBERTY="$(LIBERTY_$(1))" TOP=pcf_top NETLISTS="$(GROUP_NETLIST) $(TOP_NETLIST)" \
+  SPEF=$(TOP_OUT)/parasitics/$(1).spef SDC=$(SDC_DIR)/pcf_top.$(2).sdc \
   BLOCK_SPEFS="$(foreach instance,$(PARTITIONS),$(instance) $(GROUP_OUT)/parasitics/$(1).spef)"
-group_inputs = CORNER=$(1) LIBERTY="$(LIBERTY_$(1))" TOP=pcf_group NETLISTS=$(GROUP_NETLIST) \
-  SPEF=$(GROUP_OUT)/parasitics/$(1).spef
-
-CLOCK_TARGETS := $(foreach corner,$(TIMING_CORNERS),clock-report-$(corner))
-CLOCK_GROUP_TARGETS := $(foreach corner,$(TIMING_CORNERS),clock-report-group-$(corner))
-FLAT_TARGETS := $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),flat-timing-$(corner)-$(mode)))
-FLAT_GROUP_TARGETS := $(subst flat-timing-,flat-timing-group-,$(FLAT_TARGETS))
+group_inputs = CORNER=$(1) MODE=$(2) LIBERTY="$(LIBERTY_$(1))" TOP=pcf_group NETLISTS=$(GROUP_NETLIST) \
+  SPEF=$(GROUP_OUT)/parasitics/$(1).spef SDC=$(SDC_DIR)/pcf_group.$(2).sdc
+corner_of = $(word 1,$(subst -, ,$(1)))
+mode_of = $(word 2,$(subst -, ,$(1)))
 CLOCK_LIMITS := MAX_INSERTION=$(MAX_INSERTION_PS) MAX_SKEW=$(MAX_SKEW_PS)
 
-.PHONY: clock-report-group flat-timing-group $(CLOCK_TARGETS) $(CLOCK_GROUP_TARGETS)
-.PHONY: $(FLAT_TARGETS) $(FLAT_GROUP_TARGETS)
-clock-report: $(CLOCK_TARGETS)
+.PHONY: clock-report-group clock-report-top flat-timing-group flat-timing-top
+.PHONY: $(CLOCK_GROUP_TARGETS) $(CLOCK_TOP_TARGETS) $(FLAT_GROUP_TARGETS) $(FLAT_TOP_TARGETS)
 clock-report-group: $(CLOCK_GROUP_TARGETS)
-flat-timing: $(FLAT_TARGETS)
+clock-report-top: $(CLOCK_TOP_TARGETS)
 flat-timing-group: $(FLAT_GROUP_TARGETS)
+flat-timing-top: $(FLAT_TOP_TARGETS)
 
-# OpenSTA passes no clock through a gate whose test enable is held at 1, as
-# in shift mode, so the tree is measured in func mode. It is the same tree.
-$(CLOCK_TARGETS): clock-report-%:
-	env $(call flat_inputs,$*) SDC=constraints/pcf_top.func.sdc $(CLOCK_LIMITS) \
-	  REPORT=$(CHECKS)/clock/pcf_top/$*.rpt timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/clock_report.tcl
+$(CLOCK_GROUP_TARGETS): clock-report-group-%: $(TIMING_LIBS)
+	$(RUN_CHECK) env $(call group_inputs,$(call corner_of,$*),$(call mode_of,$*)) $(CLOCK_LIMITS) \
+	  REPORT=$(CHECKS)/clock/pcf_group/$*.rpt sta -no_splash -exit scripts/clock_report.tcl
 
-$(CLOCK_GROUP_TARGETS): clock-report-group-%:
-	env $(call group_inputs,$*) SDC=constraints/pcf_group.func.sdc $(CLOCK_LIMITS) \
-	  REPORT=$(CHECKS)/clock/pcf_group/$*.rpt timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/clock_report.tcl
+$(CLOCK_TOP_TARGETS): clock-report-top-%: $(TIMING_LIBS)
+	$(RUN_CHECK) env $(call flat_inputs,$(call corner_of,$*),$(call mode_of,$*)) $(CLOCK_LIMITS) \
+	  REPORT=$(CHECKS)/clock/pcf_top/$*.rpt sta -no_splash -exit scripts/clock_report.tcl
 
-$(FLAT_TARGETS): flat-timing-%:
-	env $(call flat_inputs,$(word 1,$(subst -, ,$*))) MODE=$(word 2,$(subst -, ,$*)) \
-	  SDC=constraints/pcf_top.$(word 2,$(subst -, ,$*)).sdc \
-	  REPORT=$(CHECKS)/flat/pcf_top/$*.rpt timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl
+$(FLAT_GROUP_TARGETS): flat-timing-group-%: $(TIMING_LIBS)
+	$(RUN_CHECK) env $(call group_inputs,$(call corner_of,$*),$(call mode_of,$*)) \
+	  REPORT=$(CHECKS)/flat/pcf_group/$*.rpt sta -no_splash -exit scripts/flat_timing.tcl
 
-$(FLAT_GROUP_TARGETS): flat-timing-group-%:
-	env $(call group_inputs,$(word 1,$(subst -, ,$*))) MODE=$(word 2,$(subst -, ,$*)) \
-	  SDC=constraints/pcf_group.$(word 2,$(subst -, ,$*)).sdc \
-	  REPORT=$(CHECKS)/flat/pcf_group/$*.rpt timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl
+$(FLAT_TOP_TARGETS): flat-timing-top-%: $(TIMING_LIBS)
+	$(RUN_CHECK) env $(call flat_inputs,$(call corner_of,$*),$(call mode_of,$*)) \
+	  REPORT=$(CHECKS)/flat/pcf_top/$*.rpt sta -no_splash -exit scripts/flat_timing.tcl

@@ -1,26 +1,75 @@
 # LIMITS
-foreach name {MAX_INSERTION MAX_SKEW} {
-  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
-    error "$name is not set to a number"
+foreach name {MAX_INSERTION MAX_SKEW MODE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
   }
 }
 set max_insertion $::env(MAX_INSERTION)
 set max_skew $::env(MAX_SKEW)
+set mode $::env(MODE)
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# The clock slew limit is the SDC's clock-path transition, unless one is
-# given. The tree is the same in shift mode, so func mode covers both.
-set slew_limit ""
-set channel [open $::env(SDC)]
-foreach command [split [read $channel] "\n"] {
-  if {[regexp {^\s*set_max_transition\s} $command] && [string match *-clock_path* $command]} {
-    set slew_limit [lsearch -inline -regexp [lrange $command 1 end] {^[\d.]+$}]
+# CLOCK TREE
+# Each pin of the tree is traced back to the clock port through the drivers
+# of its net, and keeps the polarity of the edge at its sinks. The deepest
+# cell output that two paths share is where clock reconvergence pessimism
+# ends. As in OpenSTA, the port's own driver earns no credit.
+set inverting {^(CKINV|INV)}
+proc clock_input {instance} {
+  set inputs [lmap input [get_pins -of_objects $instance -filter "direction == input"] {
+    if {[sta::is_clock $input]} { set input } else continue
+  }]
+  if {[llength $inputs] != 1} {
+    error "[get_full_name $instance] has [llength $inputs] clock inputs"
   }
+  return [lindex $inputs 0]
 }
-close $channel
-if {[info exists ::env(MAX_CLOCK_SLEW)]} {
-  set slew_limit $::env(MAX_CLOCK_SLEW)
+
+proc tree_path {pin} {
+  if {[info exists ::tree($pin)]} {
+    return $::tree($pin)
+  }
+  set driver [sta::net_driver_pins [$pin net]]
+  if {[llength $driver] != 1} {
+    error "clock pin [get_full_name $pin] has [llength $driver] drivers"
+  }
+  if {[$driver is_top_level_port]} {
+    set path {}
+  } else {
+    set instance [$driver instance]
+    set flip [regexp $::inverting [get_property $instance ref_name]]
+    set path [lmap node [tree_path [clock_input $instance]] {
+      lassign $node tree_pin polarity
+      list $tree_pin [expr {$polarity ^ $flip}]
+    }]
+    lappend path [list $driver 0]
+  }
+  set ::tree($pin) $path
+  return $path
+}
+
+proc arrival {pin side polarity} {
+  get_property $pin arrival_${side}_[expr {$polarity ? "fall" : "rise"}]
+}
+
+# The pessimism is the late arrival less the early one at the last shared
+# pin, for the edge that becomes the rising one at the registers.
+proc pessimism {launch capture} {
+  set first [concat [tree_path $launch] [list [list $launch 0]]]
+  set second [concat [tree_path $capture] [list [list $capture 0]]]
+  set common ""
+  foreach node $first other $second {
+    if {[lindex $node 0] ne [lindex $other 0]} {
+      break
+    }
+    set common $node
+  }
+  if {$common eq ""} {
+    return 0.0
+  }
+  lassign $common pin polarity
+  expr {[arrival $pin max $polarity] - [arrival $pin min $polarity]}
 }
 
 # INSERTION DELAY
@@ -30,81 +79,48 @@ set registers [sta::all_registers -clock_pins]
 if {![llength $registers]} {
   error "no register clock pins in $::env(TOP)"
 }
-set unclocked {}
-set insertion {}
-set slews {}
-foreach pin $registers {
-  set name [get_full_name $pin]
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6 || ![sta::is_clock $pin]} {
-    lappend unclocked $name
-    continue
-  }
-  lappend insertion [list $arrival [get_property $pin arrival_min_rise] $name]
-  lappend slews [list [get_property $pin slew_max] $name]
-}
-set insertion [lsort -real -decreasing -index 0 $insertion]
-set earliest [lindex [lsort -real -index 1 $insertion] 0]
-
-# CLOCK TREE SLEW
-# Every pin that carries the clock, buffers and gates included.
-set tree {}
-foreach pin [get_pins -hierarchical *] {
-  if {[sta::is_clock $pin] && ![get_property $pin is_hierarchical]} {
-    lappend tree [list [get_property $pin slew_max] [get_full_name $pin]]
-  }
-}
-set slews [lsort -real -decreasing -index 0 $slews]
-set tree [lsort -real -decreasing -index 0 $tree]
+set insertion [lsort -real -decreasing -index 0 [lmap pin $registers { list [arrival $pin max 0] $pin }]]
+set earliest [lindex [lsort -real -index 0 [lmap pin $registers { list [arrival $pin min 0] $pin }]] 0]
 
 # SKEW
-# OpenSTA pairs launch and capture registers on real paths and removes the
-# reconvergence pessimism. Its figure includes the clock uncertainty, which
-# is taken out again, since the limit is on the clock arrivals alone.
-proc skew_report {check file} {
-  report_clock_skew -$check -include_internal_latency -digits 2 > $file
-  set text [read [set channel [open $file]]]
-  close $channel
-  set patterns [list \
-    source {(-?[\d.]+) source latency (\S+)} \
-    target {(-?[\d.]+) target latency (\S+)} \
-    uncertainty {(-?[\d.]+) clock uncertainty} \
-    crpr {(-?[\d.]+) CRPR} \
-    total "(-?\[\\d.\]+) $check skew"]
-  foreach {item pattern} $patterns {
-    if {![regexp -line "^\\s*$pattern" $text -> value($item) pin($item)]} {
-      error "report_clock_skew -$check: no '$item' line in $file"
-    }
-  }
-  set skew [expr {abs($value(total) - $value(uncertainty))}]
-  return [list $skew $pin(source) $pin(target) $value(crpr) $value(uncertainty)]
-}
-set setup_skew [skew_report setup [file rootname $::env(REPORT)].setup_skew]
-set hold_skew [skew_report hold [file rootname $::env(REPORT)].hold_skew]
-
-# SKEW ACROSS PARTITION BOUNDARIES
-# The same pairing on the register-to-register paths through each
-# partition's ports, which are the pairs that the hierarchy splits.
-set boundary {}
-foreach instance [dict keys $block_spefs] {
-  set ports [lsearch -all -inline -not -regexp [lmap pin [get_pins $instance/*] { get_full_name $pin }] {/clk$}]
-  foreach {check side} {setup max hold min} {
-    set uncertainty [lindex [set ${check}_skew] 4]
-    set worst {0.0 "" ""}
-    foreach end [find_timing_paths -through [get_pins $ports] -path_delay $side \
-                   -group_path_count 1000000 -endpoint_path_count 1] {
-      set start [[[$end path] start_path] pin]
-      if {[$end is_output_delay] || [get_property $start is_port]} {
+# Pairs are the launch and capture registers of every timing path in this
+# mode, flops and macros alike, with OCV derates and less the pessimism of
+# their shared clock path. A clock gate is no sink, since its clock pin leads
+# its own registers by design and its enable is judged by gating slack, so
+# pairs that end at a gate are shown and not judged.
+proc worst_pair {ends} {
+  set worst {-1e9 "" "" 0 0}
+  foreach end $ends {
+    set capture [clock_input [$end instance]]
+    foreach launch [get_fanin -to $end -flat -startpoints_only] {
+      if {![sta::is_clock $launch]} {
         continue
       }
-      set skew [expr {abs([$end clk_skew] * 1e12 - $uncertainty)}]
-      if {$skew > [lindex $worst 0]} {
-        set worst [list $skew [get_full_name $start] [get_full_name [$end pin]]]
+      set credit [pessimism $launch $capture]
+      foreach {skew check} [list \
+          [expr {[arrival $launch max 0] - [arrival $capture min 0] - $credit}] setup \
+          [expr {[arrival $capture max 0] - [arrival $launch min 0] - $credit}] hold] {
+        if {$skew > [lindex $worst 0]} {
+          set worst [list $skew [get_full_name $launch] [get_full_name $capture] $credit $check]
+        }
       }
     }
-    dict set boundary $instance $check $worst
+  }
+  return $worst
+}
+set register_pair [worst_pair [sta::all_registers -data_pins]]
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+set gate_pair [expr {[llength $gates] ? [worst_pair [get_pins -of_objects $gates -filter "name == ENA"]] : ""}]
+
+# CLOCK TREE SLEW
+# Every pin that carries the clock: buffers, gates and register clock pins.
+set tree_slews {}
+foreach pin [get_pins -hierarchical *] {
+  if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} {
+    lappend tree_slews [list [get_property $pin slew_max] [get_full_name $pin]]
   }
 }
+set tree_slews [lsort -real -decreasing -index 0 $tree_slews]
 
 # REPORT
 set failures {}
@@ -114,65 +130,53 @@ proc line {text} {
   puts $text
 }
 
-line "clock report of $::env(TOP) at $::env(CORNER), func mode, times in ps"
-line [format "%-34s %9s %9s  %s" item value limit where]
-lassign [lindex $insertion 0] latest - latest_pin
-line [format "%-34s %9.1f %9s  %s" "insertion, latest" $latest $max_insertion $latest_pin]
-line [format "%-34s %9.1f %9s  %s" "insertion, earliest" [lindex $earliest 1] "" [lindex $earliest 2]]
-foreach check {setup hold} {
-  lassign [set ${check}_skew] skew source target crpr
-  line [format "%-34s %9.1f %9s  %s to %s (CRPR %s)" "skew, $check pairs" $skew $max_skew $source $target $crpr]
+line "clock report of $::env(TOP) at $::env(CORNER) in mode $mode, times in ps"
+line [format "%-30s %8s %6s  %s" item value limit where]
+lassign [lindex $insertion 0] latest latest_pin
+line [format "%-30s %8.1f %6s  %s" "insertion, latest" $latest $max_insertion [get_full_name $latest_pin]]
+lassign $earliest value pin
+line [format "%-30s %8.1f %6s  %s" "insertion, earliest" $value "" [get_full_name $pin]]
+lassign $register_pair skew launch capture credit check
+line [format "%-30s %8.1f %6s  %s to %s (%s, pessimism %.1f removed)" "skew, register pairs" \
+        $skew $max_skew $launch $capture $check $credit]
+if {$gate_pair ne ""} {
+  lassign $gate_pair skew launch capture credit check
+  line [format "%-30s %8.1f %6s  %s to %s (%s, pessimism %.1f removed)" "skew, to clock gates" \
+          $skew "" $launch $capture $check $credit]
 }
-dict for {instance checks} $boundary {
-  dict for {check worst} $checks {
-    lassign $worst skew source target
-    line [format "%-34s %9.1f %9s  %s to %s" "skew through $instance, $check" $skew $max_skew $source $target]
-  }
-}
-lassign [lindex $slews 0] slew slew_pin
-line [format "%-34s %9.1f %9s  %s" "slew at register clock pins" $slew $slew_limit $slew_pin]
-lassign [lindex $tree 0] slew tree_pin
-line [format "%-34s %9.1f %9s  %s" "slew at clock tree pins" $slew $slew_limit $tree_pin]
-line "[llength $insertion] register clock pins, [llength $tree] clock tree pins"
+lassign [lindex $tree_slews 0] slew slew_pin
+line [format "%-30s %8.1f %6s  %s" "slew on the clock tree" $slew $clock_slew_limit $slew_pin]
+line "[llength $registers] register clock pins, [llength $tree_slews] clock tree pins, [llength $gates] clock gates"
 
-if {[llength $unclocked]} {
-  lappend failures "[llength $unclocked] register clock pins without a clock, such as [lindex $unclocked 0]"
+set late_pins [lmap entry $insertion { if {[lindex $entry 0] > $max_insertion} { lindex $entry 1 } else continue }]
+if {[llength $late_pins]} {
+  lappend failures "[llength $late_pins] clock pins over $max_insertion ps of insertion delay"
 }
-set late [lmap entry $insertion { if {[lindex $entry 0] > $max_insertion} { lindex $entry 2 } else continue }]
-if {[llength $late]} {
-  lappend failures "[llength $late] clock pins over $max_insertion ps of insertion delay"
+if {[lindex $register_pair 1] eq ""} {
+  lappend failures "no timing path between two registers"
+} elseif {[lindex $register_pair 0] > $max_skew} {
+  lappend failures [format "skew %.1f ps over %s ps" [lindex $register_pair 0] $max_skew]
 }
-foreach check {setup hold} {
-  if {[lindex [set ${check}_skew] 0] > $max_skew} {
-    lappend failures "$check skew over $max_skew ps"
-  }
-}
-dict for {instance checks} $boundary {
-  dict for {check worst} $checks {
-    if {[lindex $worst 0] > $max_skew} {
-      lappend failures "$check skew through $instance over $max_skew ps"
-    }
-  }
-}
-if {$slew_limit ne ""} {
-  set over [lmap entry $tree { if {[lindex $entry 0] > $slew_limit} { lindex $entry 1 } else continue }]
+if {$clock_slew_limit ne ""} {
+  set over [lmap entry $tree_slews { if {[lindex $entry 0] > $clock_slew_limit} { lindex $entry 1 } else continue }]
   if {[llength $over]} {
-    lappend failures "[llength $over] clock tree pins over $slew_limit ps of slew"
+    lappend failures "[llength $over] clock tree pins over $clock_slew_limit ps of slew, such as [lindex $over 0]"
   }
 } else {
-  line "note: no clock slew limit was given, so slew is reported and not judged"
+  line "note: the SDC sets no transition limit on the clock, so slew is reported and not judged"
 }
 
 line "worst insertion delays:"
-foreach entry [lrange $insertion 0 9] {
-  line [format "  %9.1f  %s" [lindex $entry 0] [lindex $entry 2]]
+foreach entry [lrange $insertion 0 4] {
+  line [format "  %8.1f  %s" [lindex $entry 0] [get_full_name [lindex $entry 1]]]
 }
 foreach failure $failures {
   line "FAIL  $failure"
 }
+line [format "SUMMARY insertion %.1f ps, skew %.1f ps, clock slew %.1f ps at %s %s" \
+        $latest [lindex $register_pair 0] [lindex $tree_slews 0 0] $::env(CORNER) $mode]
+close $report
 if {[llength $failures]} {
-  close $report
   exit 1
 }
-line "clock report passed at $::env(CORNER)"
-close $report
+puts "clock report passed at $::env(CORNER) in mode $mode"

@@ -60,11 +60,16 @@ if {![regexp -line {^Found (\d+) unannotated drivers} $text -> missing]
 }
 
 # A driver whose net has no load carries no parasitics, and is left out. Such
-# a net is an unused input port or a spare output of a cell.
+# a net is an unused input port or a spare output of a cell, such as the
+# dummy loads that clock tree synthesis leaves unconnected.
 set unloaded 0
 set listing [lindex [regexp -inline {unannotated drivers\.\n((?: \S+\n)*)} $text] 1]
 foreach driver $listing {
   set pins [get_pins -quiet $driver]
+  if {[llength $pins] == 1 && [$pins net] eq "NULL"} {
+    incr unloaded
+    continue
+  }
   set net [expr {[llength $pins] ? [get_nets -quiet -of_objects $pins] : [get_nets -quiet $driver]}]
   if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] <= [llength $pins]} {
     incr unloaded
@@ -81,7 +86,38 @@ if {$missing - $unloaded || $partial} {
 # The port budgets in the SDC count from the propagated clock, so the tree is
 # marked as built before it is read.
 set ::clock_tree_built 1
+
+# A transition limit that the SDC sets on a clock, other than for its data
+# paths alone, holds on the clock tree. The smallest one is kept for the clock
+# report.
+set clock_slew_limit ""
+rename ::set_max_transition ::sdc_set_max_transition
+proc ::set_max_transition {args} {
+  set values [lsearch -all -inline -not -glob $args -*]
+  sta::parse_clk_cell_port_args [lindex $values 1] clocks cells ports
+  if {[llength $clocks] && !("-data_path" in $args && "-clock_path" ni $args)} {
+    set limit [lindex $values 0]
+    if {$::clock_slew_limit eq "" || $limit < $::clock_slew_limit} {
+      set ::clock_slew_limit $limit
+    }
+  }
+  uplevel 1 [list ::sdc_set_max_transition {*}$args]
+}
 quietly {
   read_sdc $::env(SDC)
 }
 set_propagated_clock [all_clocks]
+
+# Every flop and macro must see the clock. OpenSTA stops it at a clock gate
+# whose Liberty arc holds a condition on the test enable, so the checks read
+# copies of the flop libraries without that condition.
+set unclocked {}
+foreach pin [sta::all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  error "[llength $unclocked] register clock pins get no clock, such as [lindex $unclocked 0]"
+}

@@ -301,6 +301,8 @@ for bit in chain_bits:
     polarity = "inverted" if (len(order) + sum(flips)) % 2 else "true"
     print(f"{bit:>6} {len(order):>6} {sum(flips):>16} {polarity:>9}")
 print(f"shifted {cycles} cycles at {arguments.period:g} ns with scan_en, test_mode and rst_n at 1")
+print(f"SUMMARY {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {summary.group(2)} mismatches "
+      f"in {summary.group(1)} shift cycles")
 if failures:
     print("scan shift simulation failed")
     sys.exit(1)

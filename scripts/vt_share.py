@@ -52,12 +52,14 @@ for flavour in ("LVT", "RVT", "SLVT"):
 print(f"left out: {physical} physical cells, "
       f"{sum(macros.values())} macros ({', '.join(sorted(macros)) or 'none'})")
 
+slvt = 100 * counts["SLVT"] / total if total else 100.0
+print(f"SUMMARY SLVT {slvt:.1f}% of {total} cells")
+
 failures = []
 if unknown:
     failures.append(f"{sum(unknown.values())} cells of no known flavour: {', '.join(sorted(unknown)[:5])}")
 if not total:
     failures.append("no standard cells")
-slvt = 100 * counts["SLVT"] / total if total else 100.0
 if slvt > arguments.max_slvt:
     failures.append(f"SLVT share {slvt:.1f}% is over {arguments.max_slvt:g}%")
 for failure in failures:

@@ -73,6 +73,7 @@ if len(summary) != 1:
     stop(f"no summary line in {log}")
 verdict, detail = summary[0]
 print(f"{arguments.top}: {detail}")
+print(f"SUMMARY {detail}")
 if verdict != "PASS":
     stop("four-state simulation found unknown control outputs or did not finish its traffic")
 print("four-state simulation passed")
