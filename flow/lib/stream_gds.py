@@ -34,8 +34,12 @@ top = layout.cell(args.design)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A partition's GDS brings its own copies of the kit's cells and of the vias
+# named by their geometry, which replace the ones already read.
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for gds in args.gds:
-    layout.read(gds)
+    layout.read(gds, merge)
 
 # Only the design's own tree is written.
 output = db.Layout()

@@ -2,6 +2,8 @@ source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
 source $::env(FLOW_LIB)/top_clock_report.tcl
+source $::env(FLOW_LIB)/macro_clock.tcl
+source $::env(FLOW_LIB)/clock_balance.tcl
 
 read_db $::env(BUILD_DIR)/placed.odb
 read_constraints $::env(FLOW_SDC)

@@ -8,9 +8,9 @@ set micron [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set clock_buffer BUFx12f_ASAP7_75t_L
-set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_L
 set pin_buffer BUFx24_ASAP7_75t_L
-set trunk_step 60.0
+set trunk_step 100.0
 
 # One buffer at x, y (um) on the input net, with a new clock net on its output.
 proc add_clock_buffer {name cell x y input} {
@@ -76,12 +76,14 @@ if {[llength $partition_pins] != 4} {
   utl::error FLW 501 "Expected four partition clock pins, found [llength $partition_pins]."
 }
 
-# REGISTER TREE
-clock_tree_synthesis -root_buf $trunk_buffer -buf_list $clock_buffer -sink_clustering_enable
-set register_roots {}
+# REGISTER SINKS
+# What stays on the clock net are the top's registers and clock gates.
+set register_sinks {}
 foreach iterm [$clock_net getITerms] {
-  lappend register_roots $iterm
-  $iterm disconnect
+  if {[$iterm isInputSignal]} {
+    lappend register_sinks [list $iterm {*}[center $iterm]]
+    $iterm disconnect
+  }
 }
 
 # TRUNK
@@ -112,6 +114,8 @@ set pin_y [expr {$strip_top - 2.0}]
 foreach {side node_x first} [list west $west_x 0 east $east_x 2] {
   set branch [add_clock_path clock_branch_$side $trunk_buffer $trunk \
     [list $middle_x $trunk_y] [list $node_x $trunk_y] $trunk_step]
+  set branch_net($side) $branch
+  set branch_x($side) $node_x
   foreach index [list $first [expr {$first + 1}]] {
     lassign [lindex $partition_pins $index] iterm x
     set group [[$iterm getInst] getName]
@@ -133,112 +137,54 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_double -net [$net getName]
 }
 
-# REGISTER TAP
-# The register tree hangs on the trunk end behind a chain of buffers, which
-# is grown until the top's registers are clocked where a partition's own
-# registers are: at its pin plus the latency that its timing view gives
-# (view_latency in top_clock_report.tcl).
-set view_latency [view_latency [lindex $::env(CORNERS) 0]]
+# REGISTER TREES
+# The strip is split at its middle, and each half's registers and clock gates
+# get a tree of their own from a tap at the branch point above them. A tree
+# from the southwest pin would spread over the whole strip and come out
+# about 100 ps deeper.
+foreach side {west east} {
+  set tap($side) [add_clock_buffer clock_tap_$side $trunk_buffer $branch_x($side) \
+    [expr {$trunk_y + 1.0}] $branch_net($side)]
+}
+foreach entry $register_sinks {
+  lassign $entry iterm x
+  $iterm connect $tap([expr {$x < $middle_x ? "west" : "east"}])
+}
+
+# Nets behind a clock gate get a tree only when they are listed. The list is
+# passed as one string, since the tree builder splits it at spaces and Tcl
+# would brace the escaped names.
+set tree_nets [list [$tap(west) getName] [$tap(east) getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffer -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-proc slow_arrival {iterm} {
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  set corner [lindex $::env(CORNERS) 0]
-  return [expr {[dict get $times clk $corner] * 1e12}]
-}
+# BALANCE
+# The listed trees are not balanced against each other, so each group of
+# registers on one leaf net or behind one clock gate is delayed to the
+# latest group. Then either the two halves or the four partition pins are
+# delayed, whichever is earlier, until a partition's registers (its pin plus
+# the latency that its timing view gives) and the top's meet.
+set corner [lindex $::env(CORNERS) 0]
+balance_clock_groups [list $tap(west) $tap(east)] $clock_buffer $corner
 
-proc register_mean {} {
-  set corner [lindex $::env(CORNERS) 0]
-  lassign [::clock_arrival::measure clk] name pins means
-  return [expr {[dict get $means $corner] * 1e12}]
+set partition_level [list partitions \
+  [lmap entry $partition_pins {[[[[lindex $entry 0] getNet] getFirstOutput] getInst] findITerm A}] \
+  [lmap entry $partition_pins {lindex $entry 0}] [view_latency $corner]]
+set levels [list $partition_level]
+foreach side {west east} {
+  lappend levels [list "$side half" [list [[[$tap($side) getFirstOutput] getInst] findITerm A]] \
+    [clock_sinks $tap($side) 1] 0.0]
 }
+balance_levels $levels $clock_buffer $corner
 
-# The tree builder starts its branches from the clock pin in the southwest,
-# with a chain of delay buffers on the faster one. Every single-fanout chain
-# below the old root is moved to the trunk end, where the register tree now
-# starts, so that the branches keep their balance.
-set moved 0
-foreach iterm $register_roots {
-  set inst [$iterm getInst]
-  while {[string match BUF* [[$inst getMaster] getName]]} {
-    set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$load isInputSignal]} {set load} else continue
-    }]
-    if {[llength $loads] != 1} {
-      break
-    }
-    $inst setLocation [expr {round(($middle_x - 1.5 * $moved) * $micron)}] \
-      [expr {round(($trunk_y - 2.0) * $micron)}]
-    incr moved
-    set inst [[lindex $loads 0] getInst]
-  }
-}
-
-set tap $trunk
-set chain 0
-foreach iterm $register_roots {
-  $iterm connect $tap
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set partition_arrival 0.0
-foreach entry $partition_pins {
-  set partition_arrival [expr {$partition_arrival + [slow_arrival [lindex $entry 0]] / 4.0}]
-}
-set target [expr {$partition_arrival + $view_latency}]
-while {[register_mean] < $target - 8.0 && $chain < 30} {
-  foreach iterm $register_roots {
-    $iterm disconnect
-  }
-  incr chain
-  set tap [add_clock_buffer clock_tap_$chain $clock_buffer [expr {$middle_x + 1.5 * $chain}] \
-    [expr {$trunk_y + 1.0}] $tap]
-  foreach iterm $register_roots {
-    $iterm connect $tap
-  }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-utl::info FLW 503 [format "Partition pins at %.1f ps, view latency %.1f ps, registers at %.1f ps behind %d tap buffers." \
-  $partition_arrival $view_latency [register_mean] $chain]
-
-# SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest net of the register tree that clocks
-# flops. Only nets reached through buffers count, never one behind a clock
-# gate.
-set leaves {}
-set nets [list $tap]
-for {set index 0} {$index < [llength $nets]} {incr index} {
-  set flops 0
-  foreach iterm [[lindex $nets $index] getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[string match BUF* $master]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[regexp {^(DFF|SDF)} $master]} {
-      incr flops
-    }
-  }
-  if {$flops > 0} {
-    set driver [[[lindex $nets $index] getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    lappend leaves [list [lindex $nets $index] [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
-  }
-}
-foreach iterm $sram_pins {
-  lassign [center $iterm] x y
-  set best [lindex [lsort -real -index 0 [lmap leaf $leaves {
-    list [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}] [lindex $leaf 0]
-  }]] 0]
-  $iterm connect [lindex $best 1]
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach iterm $sram_pins {
-  utl::info FLW 504 [format "%s/%s clocked at %.1f ps." [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [slow_arrival $iterm]]
-}
+# SRAMS ON THE REGISTER TREES
+# Each SRAM clock pin is fed from a register tree through a short chain that
+# lands it at the registers' mean arrival.
+hang_macro_clocks [lmap iterm $sram_pins {
+  list [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $iterm $tap(east)
+}] $clock_buffer

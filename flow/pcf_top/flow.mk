@@ -20,6 +20,7 @@ export SCRIPTS_DIR := scripts
 export CORNERS := slow fast
 
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+PYTHON_EXE ?= python3
 TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 
 # CONTENT STAMPS
@@ -103,7 +104,8 @@ timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt
 
 CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS
 CTS_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
-  flow/lib/top_clock_report.tcl flow/lib/top_cts.tcl $(BLOCK_DIR)/clock.tcl
+  flow/lib/top_clock_report.tcl flow/lib/macro_clock.tcl flow/lib/clock_balance.tcl flow/lib/top_cts.tcl \
+  $(BLOCK_DIR)/clock.tcl
 $(eval $(call stamp,cts,$(BUILD_DIR)/placed.odb,$(CTS_FILES),$(CTS_SETTINGS)))
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
@@ -126,6 +128,32 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
 	$(call timed,route) $(OPENROAD) -log $(LOGS)/route.log flow/lib/run_route.tcl > /dev/null
 	@grep -E "Number of violations" $(LOGS)/route.log | tail -1
 
+# FILL, FINAL DATABASE, NETLIST AND PARASITICS
+export FILL_CELLS RCX_RULES
+FINAL_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+  flow/lib/run_final.tcl
+$(eval $(call stamp,final,$(BUILD_DIR)/route.odb,$(FINAL_FILES),FILL_CELLS RCX_RULES))
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(STAMPS)/final.sha
+	$(call timed,final) $(OPENROAD) -log $(LOGS)/final.log flow/lib/run_final.tcl > /dev/null
+	@grep -E "^final " $(LOGS)/final.log
+
+# GDS
+# The partitions come in as the routed partition's own GDS.
+PARTITION_GDS := $(PARTITION_VIEWS)/pcf_group.gds
+$(eval $(call stamp,gds,$(BUILD_DIR)/final.def $(PARTITION_GDS),flow/lib/stream_gds.py,CELL_GDS KLAYOUT_TECH))
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds.sha
+	$(call timed,gds) $(PYTHON_EXE) flow/lib/stream_gds.py --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(PARTITION_GDS) \
+	  --def $(BUILD_DIR)/final.def --design $(DESIGN_NAME) --empty 'fakeram_.*' --out $@ > $(LOGS)/gds.log
+
+$(eval $(call stamp,routed_image,$(BUILD_DIR)/final.odb,$(BLOCK_DIR)/image.tcl,))
+
+$(BUILD_DIR)/pcf_top_routed.png: $(STAMPS)/routed_image.sha
+	STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_THREADS) \
+	  -log $(LOGS)/routed_image.log $(BLOCK_DIR)/image.tcl > /dev/null
+
 # CHECKS
 # Floorplan and scan targets that the check holds the placed top to.
 CHECK_TARGETS := --aspect 3.6 --band 3 --channel 12 --strip 48 \
@@ -139,7 +167,7 @@ check: $(BUILD_DIR)/placed.odb
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/pcf_top.toml --early $< --out $(BUILD_DIR)/early
 
-.PHONY: synth floorplan place report image check early cts grt route
+.PHONY: synth floorplan place report image check early cts grt route final gds routed-image
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/placed.odb
@@ -148,3 +176,6 @@ image: $(BUILD_DIR)/pcf_top_placed.png
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+routed-image: $(BUILD_DIR)/pcf_top_routed.png

@@ -4,7 +4,7 @@
 # for the clock tree and global route, where it builds its own trunk.
 TOP := $(MAKE) -f flow/pcf_top/flow.mk
 TOP_STEPS := synth-top floorplan-top place-top report-top image-top check-top early-top \
-  cts-top grt-top route-top
+  cts-top grt-top route-top final-top gds-top routed-image-top
 
 .PHONY: $(TOP_STEPS)
 $(TOP_STEPS):
