@@ -68,3 +68,46 @@ Open
   the tree's balance of gated against free branches, then measured flat with the top.
 - The sign-off run on this database was started at the end of the session and its result is not
   in this record.
+
+
+=====================
+pcf_group, route run 2
+=====================
+
+The same placement flow from the floorplan on, with one M5 strap of each net every 2.7 um
+(``runs/group-ir.rst``) and repair margins of 5 ps for setup and 15 ps for hold, at 8 threads
+(commit 78a2cef). The clock tree script is unchanged, and the tree came out as in run 1.
+
+::
+
+    cts slow    wns  -1.1 (2.6) tns -1.5 hold 33.7 latency 185.88 to 263.60 skew 77.73 mean 226.0
+    grt slow    wns   1.7 (4.2) tns  0.0 hold 37.6 latency 192.24 to 273.80 skew 81.56 mean 233.9
+    final slow  wns  13.6 (13.6) tns 0.0 hold 31.7 latency 168.04 to 242.51 skew 74.47 mean 205.9
+    final fast  wns  71.6 (71.6) tns 0.0 hold  4.0 latency 101.83 to 148.07 skew 46.23 mean 125.1
+
+Global routing had no overflow (M2 41%, M3 31%, M4 11%, M5 4% and M6 1% of the resources used),
+so the denser straps cost nothing that the router noticed. Detailed routing went from 9,031 markers
+to 0 in four passes (1,056, 656, 33, 0) in 47 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow reports)
+     - run 1
+     - run 2
+   * - WNS at SS, final
+     - +4.8 ps
+     - +13.6 ps
+   * - hold at FF, final
+     - +4.2 ps
+     - +4.0 ps
+   * - insertion at SS, final
+     - 168 to 243 ps
+     - 168 to 243 ps
+   * - detailed-route time
+     - 42 min
+     - 47 min
+
+The insertion still exceeds the plan's 220 ps at its latest register, and the skew figure of the
+flow's report (which includes the clock gates' own pins) stays at 74 ps. The project's clock
+report, which pairs only registers that share a path, reads 59 ps at SS on run 1. Both are open.

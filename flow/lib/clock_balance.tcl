@@ -34,11 +34,16 @@ proc mean_arrival {iterms corner} {
   sta::worst_slack_cmd max
   set total 0.0
   foreach iterm $iterms {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set total [expr {$total + [dict get $times clk $corner] * 1e12}]
+    set total [expr {$total + [mean_arrival_of $iterm $corner]}]
   }
   return [expr {$total / [llength $iterms]}]
+}
+
+# One pin, with timing already up to date.
+proc mean_arrival_of {iterm corner} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk $corner] * 1e12}]
 }
 
 proc delay_clock_pin {iterm cell} {
@@ -124,8 +129,29 @@ proc balance_clock_groups {roots cell corner} {
     incr total $added
   }
   set means [lmap group [concat $leaves $gates] {mean_arrival [lindex $group 1] $corner}]
+  balance_clock_sinks [concat {*}[lmap group [concat $leaves $gates] {lindex $group 1}]] $target $cell $corner
   utl::info FLW 311 [format "%d buffers on %d leaf nets and %d clock gates, target %.1f ps, group means %.1f to %.1f ps." \
     $total [llength $leaves] [llength $gates] $target [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# A leaf net that reaches far-apart registers clocks the near ones early.
+# Every register still early by over half a buffer gets buffers of its own.
+proc balance_clock_sinks {sinks target cell corner} {
+  sta::worst_slack_cmd max
+  set added 0
+  foreach round {1 2} {
+    foreach iterm $sinks {
+      set early [expr {$target - [mean_arrival_of $iterm $corner]}]
+      set count [expr {round($early / $::clock_delay_step)}]
+      for {set index 0} {$index < $count} {incr index} {
+        delay_clock_pin $iterm $cell
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  utl::info FLW 313 "$added buffers ahead of single registers."
 }
 
 # Each level is {name delay_pins sinks offset}: its mean is the sinks' mean
