@@ -148,3 +148,5 @@ Each partition is signed off alone against these budgets. The flat timing of the
 - the top's part of each output path, from the pin to its capturing register or port, fits within the output maximum, and that register or port meets hold.
 
 Every configuration pin is listed in this check by name, the unloaded ones included.
+
+The check is ``scripts/budget_check.tcl`` (``make budget-check-top``, one session a corner and mode). It counts from the mean clock arrival M of the instance's own registers, with the partition's period T and uncertainty U, and an arrival A or a required time R at the instance pin. The margins are max − (A − M) and (A − M) − min for an input, and max − (T + M − U − R) and (M + U − R) − min for an output. Each is the flat slack less the partition's own share, so a negative margin means the top uses part of the partition's budget even where the flat path passes. The wire that crosses the boundary counts against the top. The check also reports the offset of each instance's mean register clock from the mean of the top's own registers, which these budgets assume to be within 30 ps.

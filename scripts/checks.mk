@@ -16,6 +16,7 @@ TOP_ODB ?= $(TOP_BUILD)/final.odb
 GROUP_CHAINS ?= $(GROUP_BUILD)/scan_chains.csv
 TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.csv
 SDC_DIR ?= constraints
+GROUP_BUDGETS ?= signoff/pcf_group.toml
 PARTITIONS := u_group0 u_group1 u_group2 u_group3
 PARTITION_CHAINS := u_group0:0 u_group1:16 u_group2:32 u_group3:48
 
@@ -30,6 +31,10 @@ MAX_SKEW_PS ?= 100
 MAX_LATENCY_CYCLES ?= 48
 MAX_UTILIZATION_PCT ?= 70
 
+# The partition budgets assume that each partition's mean register clock
+# sits within 30 ps of the top's.
+MAX_HIERARCHY_OFFSET_PS ?= 30
+
 # CHECK LISTS
 TIMING_CORNERS := SS TT FF
 TIMING_MODES := func shift
@@ -38,12 +43,14 @@ CLOCK_GROUP_TARGETS := $(call corner_modes,clock-report-group)
 CLOCK_TOP_TARGETS := $(call corner_modes,clock-report-top)
 FLAT_GROUP_TARGETS := $(call corner_modes,flat-timing-group)
 FLAT_TOP_TARGETS := $(call corner_modes,flat-timing-top)
+BUDGET_TARGETS := $(call corner_modes,budget-check-top)
+BUDGET_CORNER_TARGETS := $(foreach corner,$(TIMING_CORNERS),budget-check-top-$(corner))
 
 RTL_CHECKS := x-sim-rtl latency
 GROUP_CHECKS := floorplan-check-group utilization-group vt-share-group scan-sim-group x-sim-group \
   $(CLOCK_GROUP_TARGETS) $(FLAT_GROUP_TARGETS)
 TOP_CHECKS := floorplan-check-top utilization-top vt-share-top scan-sim-top x-sim-gates \
-  $(CLOCK_TOP_TARGETS) $(FLAT_TOP_TARGETS)
+  $(CLOCK_TOP_TARGETS) $(FLAT_TOP_TARGETS) $(BUDGET_TARGETS)
 
 # SUMMARY
 # Every check leaves one line with its verdict and figure in
@@ -214,3 +221,19 @@ $(FLAT_GROUP_TARGETS): flat-timing-group-%: $(TIMING_LIBS)
 $(FLAT_TOP_TARGETS): flat-timing-top-%: $(TIMING_LIBS)
 	$(RUN_CHECK) env $(call flat_inputs,$(call corner_of,$*),$(call mode_of,$*)) \
 	  REPORT=$(CHECKS)/flat/pcf_top/$*.rpt sta -no_splash -exit scripts/flat_timing.tcl
+
+# PARTITION PORT BUDGETS
+# The flat design of the flat timing, against the partition's budgets for
+# the same mode. A corner's target takes both modes, so that make -j3 runs
+# the three corners side by side.
+budget_inputs = $(call flat_inputs,$(1),$(2)) BUDGETS=$(GROUP_BUDGETS) BLOCK_SDC=$(SDC_DIR)/pcf_group.$(2).sdc \
+  MAX_OFFSET=$(MAX_HIERARCHY_OFFSET_PS)
+
+.PHONY: budget-check-top $(BUDGET_TARGETS) $(BUDGET_CORNER_TARGETS)
+budget-check-top: $(BUDGET_TARGETS)
+
+$(BUDGET_CORNER_TARGETS): budget-check-top-%: $(foreach mode,$(TIMING_MODES),budget-check-top-%-$(mode))
+
+$(BUDGET_TARGETS): budget-check-top-%: $(TIMING_LIBS)
+	$(RUN_CHECK) env $(call budget_inputs,$(call corner_of,$*),$(call mode_of,$*)) \
+	  REPORT=$(CHECKS)/budget/pcf_top/$*.rpt sta -no_splash -exit scripts/budget_check.tcl

@@ -47,46 +47,6 @@ if {$violations} {
   lappend failures "$violations violations of other checks, listed in $base.violators"
 }
 
-# PARTITION PORT BUDGETS
-# Each placement of a partition is one context. The worst flat path through
-# each of its ports, grouped by bus, shows whether the budget holds there.
-set instances [dict keys $block_spefs]
-if {[llength $instances]} {
-  line [format "%-28s %10s %10s" "partition port" setup hold]
-}
-foreach instance $instances {
-  set groups {}
-  foreach pin [get_pins $instance/*] {
-    set port [regsub {\[\d+\]$} [get_property $pin lib_pin_name] ""]
-    if {$port ne "clk"} {
-      dict lappend groups $port $pin
-    }
-  }
-  if {![dict size $groups]} {
-    lappend failures "$instance has no ports"
-  }
-  foreach port [lsort [dict keys $groups]] {
-    set slacks {}
-    foreach side {max min} {
-      set found [find_timing_paths -through [dict get $groups $port] -path_delay $side \
-        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-      if {[llength $found]} {
-        set slack [expr {[[lindex $found 0] slack] * 1e12}]
-        lappend slacks [format %.1f $slack]
-        if {$slack < 0} {
-          lappend failures [format "%s/%s %s slack %.1f ps" $instance $port [expr {$side eq "max" ? "setup" : "hold"}] $slack]
-        }
-      } else {
-        lappend slacks "no path"
-      }
-    }
-    line [format "%-28s %10s %10s" $instance/$port {*}$slacks]
-  }
-}
-if {![llength $instances]} {
-  line "note: no partition instances were given, so no port budgets were checked"
-}
-
 foreach failure $failures {
   line "FAIL  $failure"
 }
