@@ -41,3 +41,50 @@ The drop peaks at the north-east corner, at the SRAM clock buffers and the lane 
 points farthest from the M6 pin shapes. The partition grid needs more M5/M6 strap area or more M6
 pins before it meets its share. Both misses are listed in ``signoff/pending``. Not run here: the
 top level, flat timing and the project's own clock report.
+
+
+=========================
+pcf_group, sign-off runs 2 and 3
+=========================
+
+Full ``signoff run signoff/pcf_group.toml --record`` on the partition of route run 2 (commit
+78a2cef, M5 straps every 2.7 um), at 4 and then 3 cores. Run 2 passed every check, ir included,
+but failed on the two rows of ``signoff/pending`` that no longer had a miss under them::
+
+    FAIL  ir      fail pending/*: nothing fails under the pending row pcf_group:ir: remove the row
+    FAIL  record  fail pending/*: nothing fails under the pending row pcf_group:record: remove the row
+
+Both rows were removed, and run 3 gave ``SIGNOFF PASS pcf_group: 27 passed``. It wrote the figures
+in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 3
+   * - IR drop, VDD / VSS
+     - 0.88% / 0.72%
+     - 0.28% / 0.25%
+   * - setup slack, func (SS / TT / FF)
+     - +4.8 / +52.2 / +71.9 ps
+     - +13.3 / +51.6 / +71.6 ps
+   * - hold slack, func (SS / TT / FF)
+     - +18.8 / +11.5 / +7.5 ps
+     - +31.7 / +20.1 / +9.9 ps
+   * - output hold at FF (worst output)
+     - 
+     - +41.5 ps
+   * - clock latency, mean at SS; skew (sign-off's figure)
+     - 206 ps; 36 ps
+     - 206 ps; 36 ps
+   * - power on test=workload at TT
+     - 43.1 mW
+     - 43.3 mW
+   * - utilisation
+     - 60.0%
+     - 60.4%
+
+The mutant check passed with three survivors, all functionally silent: a clock gate's reset term
+inverted, a clock gate's test enable stuck at 1 (both only clock a stage more often), and a CORDIC
+stage's valid reset value. They are listed in the README. drc ran on 36 of the die's 143 windows.
