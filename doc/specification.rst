@@ -373,7 +373,7 @@ Partition outline
 - Core: (3,120 + 2,809) / 0.54 is about 10,980 um² at the specified 54% starting utilisation (cells and macros over the core).
 - Outline: at 1.2:1 with the long side east to west this gives about 115 um by 96 um.
 
-As built, the partition has 3,758 um² of cells (0.125 um² a cell, 30,082 cells), so the core is 120.96 by 102.60 um (1.18:1) at 53.6% starting utilisation, and the die is 123.12 by 104.76 um with a 1.08 um margin.
+As built, the partition has 3,807 um² of cells with its scan flops swapped in (30,082 cells from synthesis, 0.127 um² a cell), so the core is 120.96 by 100.44 um (1.20:1) at 54.5% starting utilisation, and the die is 123.12 by 102.60 um with a 1.08 um margin.
 
 The core is cut into four lane columns of about 29 um (30.24 um as built). Each SRAM stands at the north end of its column against the core edge, with its pin edge (a 42 um side, pins on M4) facing its lane's logic. That leaves a strip of about 12 um beside the macro for the read-data register and the write path. The CORDIC and phasor stages run south below the macro in the remaining 54 um, and the combiner, the register block and all south pins sit along the south edge. The sample pins of slot j lie on the north edge above column j, and the clock pin is at the middle of the south edge.
 
@@ -390,7 +390,7 @@ Top outline
 
 The strip's data flow runs west to east. The register port and the scheduler sit in the west half, the adder tree under the partitions, the coherence datapath in the east half, and the line buffer and output queue at the east end next to the ``out_*`` pins. With the partition centres near 80, 207, 334 and 461 um, the pairwise adds land near the quarter points of the strip (about 135 and 405 um) and the last add near 270 um. The strip holds about 3,200 um² of cells and macros in 25,900 um², so its cells can follow the data flow freely. Wires of about 400 um, such as the register port to ``u_group3``, get a register at each end.
 
-As built, the die is 570.67 by 158.49 um (3.60:1). Its height is 1.08 um of margin, a 48.6 um strip (the 42 um SRAMs and 6 um, rounded so that the partitions' M5 pins fall on the top's tracks), the 104.76 um partition row, an 11-row north band of 2.97 um and another 1.08 um margin. The row is 4 × 123.12 + 3 × 10.8 = 524.88 um wide with 22.9 um free at each end.
+As built, the die is 562.90 by 156.33 um (3.60:1). Its height is 1.08 um of margin, a 48.6 um strip (the 42 um SRAMs and 6 um, rounded so that the partitions' M5 pins fall on the top's tracks), the 102.60 um partition row, an 11-row north band of 2.97 um and another 1.08 um margin. The row is 4 × 123.12 + 3 × 10.8 = 524.88 um wide with 19.0 um free at each end.
 
 The top routes signals on M1 to M7, and on M7 only over the partitions. M8 and M9 carry power only. If the first synthesis gives larger partitions, the die grows with them by the same rules: partition height plus 54 um for the die height, 3.6 times that for its width, and the row must stay within it.
 
@@ -460,6 +460,33 @@ The planned sizes below are the ones the floorplan was first drawn for. The firs
      - 30,082 cells, 3,758 um² of cells
      - 19,369 cells, 2,712 um² of cells
      - 139,697 cells, 18 SRAMs
+
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen from the commit that adds this section. The first full pass (placement, clock trees, routing and sign-off of the partition, and the top through its clock tree) called for no RTL change. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason.
+
+The outlines at freeze follow from the partition's 54% starting utilisation and the top's 3.6:1 ratio. Cell areas are read from the floorplan database, with the scan flops swapped in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells from synthesis
+     - cell area
+     - core
+     - die
+   * - ``pcf_group``
+     - 30,082
+     - 3,807 um² and four SRAMs of 702 um²
+     - 120.96 × 100.44 um, 54.5% starting utilisation
+     - 123.12 × 102.60 um
+   * - ``pcf_top``
+     - 19,375 of its own
+     - 2,712 um² and two SRAMs
+     - 560.74 × 154.17 um
+     - 562.90 × 156.33 um (3.60:1), 0.0880 mm²
 
 
 Error budget

@@ -119,3 +119,43 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 
      - 
      - ``top-clock.rst``
+   * - group-route-2
+     - 78a2cef
+     - detailed route, final database and GDS
+     - +13.6
+     - 0
+     - +4.0
+     - 0
+     - 0 router markers
+     - 7,272
+     - ``group-route.rst``
+   * - group-signoff-2
+     - 78a2cef
+     - full sign-off run: fails only on two stale pending rows
+     - +13.3
+     - 0
+     - +9.9
+     - 0
+     - drc pass
+     - 7,272 (cells and SRAMs)
+     - ``group-signoff.rst``
+   * - group-signoff-3
+     - 78a2cef
+     - full sign-off run: SIGNOFF PASS
+     - +13.3
+     - 0
+     - +9.9
+     - 0
+     - drc pass
+     - 7,272 (cells and SRAMs)
+     - ``group-signoff.rst``
+   * - top-clock-2
+     - 3a1943a
+     - clock tree, global route
+     - 0.0
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 
+     - ``top-clock.rst``

@@ -44,3 +44,65 @@ clock pin (the routed view shows 9.8 fF). The top's spread comes mostly from the
 branches. Next: the routed views, a shorter trunk (the partitions' pins are closer to the strip's
 middle than to its west end), per-gate balancing, and the SRAMs hung by arrival. Detailed routing,
 extraction and flat timing were not run.
+
+
+=========================
+pcf_top, clock tree run 2
+=========================
+
+Run 1 left the trunk at 454 ps (362 ps with routed views), the top's registers at 520 to 613 ps and
+their spread at 93 ps. Three causes were found in its reports and in a listing of each leaf net's
+registers:
+
+- The register tree was built from the southwest pin and then moved to the trunk end, so its
+  first levels ran back west before branching. Its registers arrived about 240 ps after the trunk
+  end.
+- Clock gates were balanced at their clock inputs only. The means of the 46 gate groups spread over
+  94 ps.
+- Some leaf nets of the stock tree reach registers up to 140 um apart, and their near registers
+  were clocked up to 45 ps early.
+
+``flow/pcf_top/clock.tcl`` now splits the strip at its middle and gives each half a tree of its own
+from a tap at the trunk's branch point above it (``clock_tree_synthesis -clk_nets`` with the taps
+and every gated net). ``flow/lib/clock_balance.tcl`` then delays every leaf net and clock gate to
+the latest group, every register still early by over half a buffer, and finally either the two
+halves or the four partition pins until a partition's registers (pin plus the view's latency) and
+the top's meet. The trunk uses BUFx24 every 100 um instead of BUFx16f every 60 um. The figures
+below are at SS with placement parasitics, on the partition views of route run 2.
+
+::
+
+    FLW-0313 89 buffers ahead of single registers.
+    FLW-0311 290 buffers on 24 leaf nets and 46 clock gates, target 544.9 ps, group means 536.5 to 555.1 ps.
+    FLW-0312 partitions from 514.5 to 546.1 ps behind 2 buffers, target 546.7 ps.
+    cts clock slow  pins 364.3/364.5/363.7/363.2 view 182.3 registers 537.2 to 582.3 mean 547.0 (3482) spread 45.2
+    cts clock fast  pins 238.1/238.4/237.5/237.0 view 115.0 registers 340.8 to 402.5 mean 349.1 (3482) spread 61.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - budget
+     - run 1
+     - run 2
+   * - trunk to the partition pins
+     - 300 ps
+     - 454 ps
+     - 334 ps, and 364 ps with two delay buffers that meet the top's registers
+   * - the top's registers
+     - at most 600 ps
+     - 520 to 613 ps
+     - 537 to 582 ps
+   * - spread of the top's own registers
+     - 20 ps
+     - 93 ps
+     - 45 ps (62 ps at FF)
+   * - a partition's registers (pin plus view, mean)
+     - 
+     - 
+     - 546 ps
+
+The trunk costs about 37 ps for each 76 um stage (0.49 ps/um) on the clock wire estimate, which is
+M5's. The trunk still misses its 300 ps share, and the top's spread its 20 ps share, while the
+total insertion and the window of both levels' registers stay within 600 ps and 100 ps. Hold repair
+after the tree inserted 2,481 buffers at 1,812 endpoints.
