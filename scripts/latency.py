@@ -3,8 +3,9 @@ import json
 import os
 import re
 import shlex
-import subprocess
 import sys
+
+from check_common import run, stop
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True, help="design.json with the RTL, the testbench and its runs")
@@ -16,26 +17,6 @@ parser.add_argument("--timeout", type=int, default=900, help="seconds for each t
 arguments = parser.parse_args()
 
 os.makedirs(arguments.work, exist_ok=True)
-
-
-def stop(message):
-    print(f"FAIL  {message}")
-    sys.exit(1)
-
-
-def run(command, log):
-    try:
-        with open(log, "w") as file:
-            result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        stop(f"{command[0]} ran past {arguments.timeout} s (log {log})")
-    except OSError as error:
-        stop(f"{command[0]}: {error}")
-    with open(log) as file:
-        text = file.read()
-    if result.returncode != 0:
-        stop(f"{command[0]} ended with code {result.returncode} (log {log}): " + " | ".join(text.splitlines()[-5:]))
-    return text
 
 
 try:
@@ -59,7 +40,7 @@ if os.path.exists(binary):
     os.remove(binary)
 run(["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
      "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-j", "2", "--top-module", bench["top"],
-     "--Mdir", objects, "-o", "bench", *sources], os.path.join(arguments.work, "build.log"))
+     "--Mdir", objects, "-o", "bench", *sources], os.path.join(arguments.work, "build.log"), arguments.timeout)
 
 # RUNS
 # The probe pairs each last-word SRAM read with the next line-buffer write.
@@ -73,7 +54,7 @@ port_figures = set()
 print(f"{'run':<24} {'points':>7} {'shortest':>9} {'longest':>8} {'port':>5}")
 for plusargs in runs:
     name = re.sub(r"[^\w=,]+", "", plusargs.replace(" ", ","))
-    text = run([binary, *shlex.split(plusargs)], os.path.join(arguments.work, f"run.{name}.log"))
+    text = run([binary, *shlex.split(plusargs)], os.path.join(arguments.work, f"run.{name}.log"), arguments.timeout)
     found = probe.findall(text)
     if "BENCH PASS" not in text.splitlines():
         failures.append(f"{plusargs}: the testbench did not pass")

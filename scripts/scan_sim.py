@@ -2,10 +2,10 @@ import argparse
 import csv
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_common  # noqa: E402
 import netlist  # noqa: E402
 
 parser = argparse.ArgumentParser()
@@ -31,23 +31,11 @@ def fail(message):
 
 
 def stop(message):
-    print(f"FAIL  {message}")
-    print("scan shift simulation failed")
-    sys.exit(1)
+    check_common.stop(message, "scan shift simulation failed")
 
 
 def run(command, log):
-    try:
-        with open(log, "w") as file:
-            result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        stop(f"{command[0]} ran past {arguments.timeout} s (log {log})")
-    except OSError as error:
-        stop(f"{command[0]}: {error}")
-    if result.returncode != 0:
-        with open(log) as file:
-            tail = file.read().splitlines()[-5:]
-        stop(f"{command[0]} ended with code {result.returncode} (log {log}): " + " | ".join(tail))
+    check_common.run(command, log, arguments.timeout, "scan shift simulation failed")
 
 
 def verilog_path(path):

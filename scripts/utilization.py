@@ -1,22 +1,14 @@
 import argparse
-import os
 import sys
 
-import odb
+import check_common
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--max-utilization", type=float, required=True, help="largest utilisation, %%")
 arguments = parser.parse_args()
 
-if not os.path.isfile(arguments.odb):
-    sys.exit(f"FAIL  {arguments.odb}: no such database")
-database = odb.dbDatabase.create()
-odb.read_db(database, arguments.odb)
-chip = database.getChip()
-if chip is None or chip.getBlock() is None:
-    sys.exit(f"FAIL  {arguments.odb}: no block in the database")
-block = chip.getBlock()
+block = check_common.read_block(arguments.odb)
 dbu = block.getDbUnitsPerMicron()
 
 # AREAS

@@ -1,24 +1,16 @@
 import argparse
 import collections
-import os
 import re
 import sys
 
-import odb
+import check_common
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--max-slvt", type=float, default=28.0, help="largest SLVT share, %%")
 arguments = parser.parse_args()
 
-if not os.path.isfile(arguments.odb):
-    sys.exit(f"FAIL  {arguments.odb}: no such database")
-database = odb.dbDatabase.create()
-odb.read_db(database, arguments.odb)
-chip = database.getChip()
-if chip is None or chip.getBlock() is None:
-    sys.exit(f"FAIL  {arguments.odb}: no block in the database")
-block = chip.getBlock()
+block = check_common.read_block(arguments.odb)
 
 # CELL COUNT BY FLAVOUR
 # Taps, fillers and decaps have no signal pins and stay out of the count, so

@@ -1,11 +1,11 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
+from check_common import run, stop  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--bench", required=True)
@@ -20,27 +20,6 @@ arguments = parser.parse_args()
 os.makedirs(arguments.work, exist_ok=True)
 
 
-def stop(message):
-    print(f"FAIL  {message}")
-    sys.exit(1)
-
-
-def run(command, log):
-    try:
-        with open(log, "w") as file:
-            result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        stop(f"{command[0]} ran past {arguments.timeout} s (log {log})")
-    except OSError as error:
-        stop(f"{command[0]}: {error}")
-    with open(log) as file:
-        text = file.read()
-    if result.returncode != 0:
-        stop(f"{command[0]} ended with code {result.returncode} (log {log}): "
-             + " | ".join(text.splitlines()[-5:]))
-    return text
-
-
 for path in [arguments.bench, *arguments.source, *arguments.liberty, *arguments.model]:
     if not os.path.isfile(path):
         stop(f"{path}: no such file")
@@ -48,7 +27,8 @@ for path in [arguments.bench, *arguments.source, *arguments.liberty, *arguments.
 sources = list(arguments.source)
 if arguments.liberty:
     cells = os.path.join(arguments.work, "cells.v")
-    run(netlist.cell_models(arguments.liberty, arguments.model, cells), os.path.join(arguments.work, "cells.log"))
+    run(netlist.cell_models(arguments.liberty, arguments.model, cells), os.path.join(arguments.work, "cells.log"),
+        arguments.timeout)
     sources.append(cells)
 
 # Icarus says "sorry" where it takes a SystemVerilog form only in part, as in
@@ -59,12 +39,12 @@ for stale in (image, log):
     if os.path.exists(stale):
         os.remove(stale)
 text = run(["iverilog", "-g2012", "-o", image, "-s", arguments.top, arguments.bench, *sources, *arguments.model],
-           os.path.join(arguments.work, "compile.log"))
+           os.path.join(arguments.work, "compile.log"), arguments.timeout)
 unexpected = [line for line in text.splitlines() if line.strip() and "sorry: constant selects" not in line]
 if unexpected:
     stop(f"iverilog: {unexpected[0]}")
 
-text = run(["vvp", "-n", image], log)
+text = run(["vvp", "-n", image], log, arguments.timeout)
 for line in text.splitlines():
     if line.startswith(("UNKNOWN", "DATA UNKNOWN")):
         print(line)
