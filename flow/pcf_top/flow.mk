@@ -122,10 +122,10 @@ $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha
 	@grep -E "^grt |overflow" $(LOGS)/grt.log | tail -6
 
 # DETAILED ROUTE
-$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb,flow/lib/setup.tcl flow/lib/run_route.tcl,))
+$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb,flow/lib/setup.tcl flow/lib/top_route.tcl,))
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
-	$(call timed,route) $(OPENROAD) -log $(LOGS)/route.log flow/lib/run_route.tcl > /dev/null
+	$(call timed,route) $(OPENROAD) -log $(LOGS)/route.log flow/lib/top_route.tcl > /dev/null
 	@grep -E "Number of violations" $(LOGS)/route.log | tail -1
 
 # FILL, FINAL DATABASE, NETLIST AND PARASITICS
