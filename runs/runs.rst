@@ -159,3 +159,23 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 
      - 
      - ``top-clock.rst``
+   * - top-route-1
+     - 3a1943a
+     - detailed route, stopped at 30 markers
+     - 
+     - 
+     - 
+     - 0
+     - 30 router markers (M5 RECTONLY)
+     - 
+     - ``top-route.rst``
+   * - top-route-2
+     - 73b7f1f
+     - detailed route, final database and GDS
+     - +11.2
+     - 0
+     - -13.7
+     - 0
+     - 0 router markers
+     - 55,806
+     - ``top-route.rst``

@@ -4,11 +4,11 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (run group-route-2): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The placed top level is pictured in `runs/pcf_top_placed.png`.
+One `pcf_group` partition after detailed routing (run group-route-2): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The routed top level is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
 
 ## Status
 
-Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). `pcf_group` is signed off alone: its sign-off run 3 gives `SIGNOFF PASS pcf_group` (27 checks, figures in `runs/signoff.csv`). The top is not signed off, and neither is the assembled design.
+Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). `pcf_group` is signed off alone: its sign-off run 3 gives `SIGNOFF PASS pcf_group` (27 checks, figures in `runs/signoff.csv`). The top is routed to GDS but not signed off, and neither is the assembled design.
 
 Closed:
 - Specification, interface, integration notes, port budgets and design review (`doc/`).
@@ -19,8 +19,8 @@ Closed:
 - CI (`make ci`): lock, model tests, design, bench, coverage and mutants at both levels, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist.
 
 Open:
-- `pcf_top`: clock tree run 2 and global route meet the 600 ps insertion limit on estimates, with no overflow, and detailed routing, GDS and the top's sign-off run are in progress. Its trunk takes 334 ps against its 300 ps share, and its own registers spread over 45 ps at SS against a 20 ps share (top-clock-2).
-- Flat timing, the clock report, the scan shift and four-state runs and the port-budget check of the assembled design (`make checks-top`) wait for the routed top.
+- `pcf_top` is routed with no router markers and has its GDS with the four partitions merged in (top-route-2), after a first route stalled at 30 M5 RECTONLY markers on the trunk's double-width rule (top-route-1). On the flow's extraction setup is met (+11.2 ps at SS), but hold misses at 8 endpoints at SS and 10 at FF, nearly all on scan inputs fed from `scan_in` ports or other chains (worst -26.5 ps), and 12 pins exceed the 320 ps slew limit. These need a hold and slew ECO on the routed top. The top's first full sign-off run and the checks of the assembled design (`make checks-top`) ran on this database; their misses are in `signoff/pending`.
+- The top's trunk takes 334 ps against its 300 ps share (364 ps with the two delay buffers that meet the top's registers), and its own registers spread over 45 ps at SS against a 20 ps share (top-clock-2).
 - The partition's clock insertion is 243 ps at its latest register against the plan's 220 ps share, and its register-pair skew 62 ps at SS against a 30 ps share (`make clock-report-group`). The totals across both levels (600 ps, 100 ps) are what the specification limits.
 - The port-budget check on a placed top with its first clock tree failed on the south pins (runs/top-clock.rst). Two causes remain open after the new tree: `cfg_rdata` is captured at the register port in the west (`u_regs.west_data`), about 400 um from `u_group3`, so its 200 ps output budget does not fit the design; and the top's hold repair sees the partitions' own clock-to-output delay and does not pad their outputs to the 0 ps minimum that the budgets give the top.
 - The mutant check passes with three functionally silent survivors in the partition (a clock gate's reset term inverted, a clock gate's test enable stuck at 1, a CORDIC stage's valid reset value). No port-level test can see them.
@@ -37,7 +37,7 @@ Open:
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +13.3 ps at SS, hold +9.9 ps at FF | group-signoff-3 |
-| clock, `pcf_top` after global route | WNS >= 0, hold >= 0 | setup 0.0 ps at SS, hold +10.0 ps at FF (flow estimates) | top-clock-2 |
+| clock, routed `pcf_top` (flow extraction) | WNS >= 0, hold >= 0 | setup +11.2 ps at SS; hold -26.5 ps at SS, -13.7 ps at FF (missed, scan inputs) | top-route-2 |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,520 points (idle port latency 61) | `make latency` |
 | clock insertion | at most 600 ps | `pcf_group` internal 243 ps at SS; top's registers 560 to 606 ps at SS after global route (estimate) | `make clock-report-group` on group-route-2, top-clock-2 |
