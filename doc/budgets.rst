@@ -44,11 +44,17 @@ Budgets
      - −25 ps
      -
      -
-   * - ``fp_avail``, ``ps_valid``, ``ps_data``, ``cfg_rdata``
+   * - ``fp_avail``, ``ps_valid``, ``ps_data``
      - south
      -
      -
      - 200 ps
+     - 0 ps
+   * - ``cfg_rdata``
+     - south
+     -
+     -
+     - 500 ps
      - 0 ps
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - south
@@ -70,7 +76,7 @@ Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_L``, and every
 The partition keeps 943 − 28 − budget of each cycle for its own side of a port path:
 
 - 415 ps from a north pin to a register, or from a register to ``in_ready``,
-- 715 ps on the south pins,
+- 715 ps on the south pins, and 415 ps from a register to ``cfg_rdata``,
 - 345 ps on the test pins, which only the flow SDC times at 943 ps.
 
 
@@ -122,7 +128,9 @@ South edge
 
 The top registers beside the south pins launch ``fp_start``, ``rst_n`` and the configuration pins in 110 ps at most, so the input maximum is 110 + 30 + 38 = 178 ps, rounded up to 200 ps. The 22 ps left over is margin for the top's routing. The fastest launch is 30 ps at FF, which gives 30 − 30 − 22 = −22 ps, rounded down to −25 ps.
 
-``fp_avail``, ``ps_valid``, ``ps_data`` and ``cfg_rdata`` are registered in the partition and captured by top registers beside the pins. The top needs 87 ps of wire, buffer and setup, so the output maximum is 87 + 30 + 38 = 155 ps, rounded up to 200 ps to match the inputs.
+``fp_avail``, ``ps_valid`` and ``ps_data`` are registered in the partition and captured by top registers beside the pins. The top needs 87 ps of wire, buffer and setup, so the output maximum is 87 + 30 + 38 = 155 ps, rounded up to 200 ps to match the inputs.
+
+``cfg_rdata`` is also registered in the partition, but the top captures it only at the register port in the west (``u_regs.west_data``), up to about 400 um from ``u_group3``. The first budget of 200 ps assumed a register beside the pins, and the port-budget check on the routed top read up to 409 ps of top path at SS (``u_group3/cfg_rdata[23]``). The output maximum is therefore 500 ps, and the partition keeps 415 ps from its register to the pin, where it needs about 100 ps. The flow SDC keeps the tighter 200 ps, so the routed partition was built to it.
 
 Test pins
 ---------

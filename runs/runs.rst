@@ -179,3 +179,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0 router markers
      - 55,806
      - ``top-route.rst``
+   * - top-signoff-1
+     - 73b7f1f
+     - full sign-off run of the routed top, and the checks of the assembled design
+     - +11.2
+     - 0
+     - -24.1 (SS)
+     - 0
+     - drc not finished
+     - 55,806
+     - ``top-signoff.rst``

@@ -30,9 +30,16 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["fp_*", "ps_*", "cfg_*", "rst_n"]
+name = ["fp_*", "ps_*", "cfg_sel", "cfg_we", "cfg_addr*", "cfg_wdata*", "rst_n"]
 input_ns = [-0.025, 0.200]
 output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# The read data is captured at the register port in the west, up to about 400 um away.
+[[timing.port]]
+name = ["cfg_rdata*"]
+output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -1,0 +1,63 @@
+=======================
+pcf_top, sign-off run 1
+=======================
+
+The first full ``signoff run signoff/pcf_top.toml`` on the routed top of top-route-2, at 12 cores,
+with the partition views of group-route-2, and the project's checks of the assembled design
+(``make -j3 checks-top``) on sign-off's netlist and extraction. Every check below that missed is
+listed in ``signoff/pending``.
+
+Passed: lock, size, design, structure, bench, equiv, coverage, gatesim, placement, rtl, crossings,
+parasitics, corners, grid, mutants, power, macros, lvs, exceptions, constrained and sdc. Setup is
+met at every corner and mode.
+
+Missed::
+
+    slack       hold/func/SS: -0.024114 ns, scan_in[67] to u_coh.scaled_carry10[12]$_DFF_P_/SI; 6 of 7903 endpoints miss
+    electrical  slew/func/SS: 12 pins over; worst _29660_/B 0.3741 ns (at most 0.32)
+    clocks      slew/func/TT: 214.23 ps (at most 60), u_linebuf.bank_addr[0][7]$_SDFF_PN0_/CLK; 26 of 3482 pins over
+    ir          drop/VDD: 3.5096 % (at most 1.5), 24.6 mV at u_group2 (348.408, 100.257)
+                drop/VSS: 3.4121 % (at most 1.5), 23.9 mV at u_group1 (214.488, 99.873)
+    routing     shorts: 4 shorts: VSS to the obstruction of u_group0 on M2 at 80.568 49.684 um, ...
+
+The hold misses are the same scan-input paths that the flow's final report showed. The slew misses
+on clock pins are on a few of the top's registers in the line buffer, behind the delay buffers
+that balance single registers. The drop peaks over the north half of the partitions, where the
+supply comes down from M9 through the top's M7 straps to the partitions' M6 pins, the points
+farthest from the bump rows. The four shorts are where a top M2 rail meets each partition's
+obstruction under its clock pin buffer.
+
+The project's checks of the assembled design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, 80 chains of 209 to 218 flops
+     - pass, no mismatch in 238 shift cycles
+   * - four-state run of both final netlists
+     - pass, no unknown control output
+   * - Vt share of the top / utilisation
+     - pass, SLVT 6.9% / 64.6%
+   * - clock report (insertion at most 600 ps, skew at most 100 ps)
+     - SS: 616.5 ps at 5,160 clock pins, missed; skew 93.5 ps. TT 484.3 / 75.5 ps, FF 412.8 / 65.5 ps pass
+   * - flat timing, setup
+     - +11.2 ps at SS, +111.5 at TT, +159.9 at FF
+   * - flat timing, hold
+     - -9.2 ps at SS, -5.3 at TT, -4.1 at FF, all on scan inputs: missed
+   * - partition port budgets in the four contexts
+     - every port group holds in every instance except ``cfg_rdata`` output max, up to -209.4 ps at SS
+       (``u_group3/cfg_rdata[23]``, 409 ps of top path against 200 ps). The clock offsets between each
+       instance's registers and the top's are 6 to 12 ps at SS (limit 30).
+
+The ``cfg_rdata`` budget had assumed a capture register beside the pins, which the design never had:
+the read data crosses the strip to ``u_regs.west_data``. Its output maximum became 500 ps
+(``doc/budgets.rst``), the partition was signed off again with it (group-signoff-4), and the check
+was run again.
+
+With ``cfg_rdata`` at 500 ps, every port of the four instances holds at TT and FF. At SS one port
+misses, ``u_group0/ps_valid``, with 203.2 ps of top path against 200 ps (-3.2 ps); ``cfg_rdata``
+keeps at least 91 ps. Sign-off's drc, levels and record checks of the top had not finished when
+this record was written.
+

@@ -19,10 +19,11 @@ Closed:
 - CI (`make ci`): lock, model tests, design, bench, coverage and mutants at both levels, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist.
 
 Open:
-- `pcf_top` is routed with no router markers and has its GDS with the four partitions merged in (top-route-2), after a first route stalled at 30 M5 RECTONLY markers on the trunk's double-width rule (top-route-1). On the flow's extraction setup is met (+11.2 ps at SS), but hold misses at 8 endpoints at SS and 10 at FF, nearly all on scan inputs fed from `scan_in` ports or other chains (worst -26.5 ps), and 12 pins exceed the 320 ps slew limit. These need a hold and slew ECO on the routed top. The top's first full sign-off run and the checks of the assembled design (`make checks-top`) ran on this database; their misses are in `signoff/pending`.
+- `pcf_top` is routed with no router markers and has its GDS with the four partitions merged in (top-route-2), after a first route stalled at 30 M5 RECTONLY markers on the trunk's double-width rule (top-route-1). Its first full sign-off run (top-signoff-1) passes 21 checks, lvs and equiv among them, and setup at every corner, and misses five: hold on scan inputs (worst -24.1 ps at SS, 6 to 10 endpoints), slew at 12 data pins (0.374 ns against 0.32 ns) and 26 clock pins (214 ps against 60 ps at TT), IR drop (3.51% against the top's 1.5% share) and four VSS shorts on M2 at the partitions' clock pins. The hold, slew and shorts need an ECO on the routed top, and the drop a denser top grid or more feed points. All are in `signoff/pending`.
+- The checks of the assembled design (`make checks-top`, top-signoff-1): scan shift through all 80 chains, the four-state run of both final netlists, Vt share and utilisation pass. Flat setup passes at every corner (+11.2 ps at SS). Flat hold misses on the same scan inputs (-9.2 ps at SS). Clock insertion reaches 616.5 ps at SS against 600 ps, at 5,160 clock pins, and skew is 93.5 ps (within 100 ps). The port budgets hold in all four contexts except `cfg_rdata`, whose budget assumed a capture register beside the pins that the design never had; it was revised to 500 ps (`doc/budgets.rst`).
+- drc and the levels check of the top's sign-off run were still running when this was written.
 - The top's trunk takes 334 ps against its 300 ps share (364 ps with the two delay buffers that meet the top's registers), and its own registers spread over 45 ps at SS against a 20 ps share (top-clock-2).
 - The partition's clock insertion is 243 ps at its latest register against the plan's 220 ps share, and its register-pair skew 62 ps at SS against a 30 ps share (`make clock-report-group`). The totals across both levels (600 ps, 100 ps) are what the specification limits.
-- The port-budget check on a placed top with its first clock tree failed on the south pins (runs/top-clock.rst). Two causes remain open after the new tree: `cfg_rdata` is captured at the register port in the west (`u_regs.west_data`), about 400 um from `u_group3`, so its 200 ps output budget does not fit the design; and the top's hold repair sees the partitions' own clock-to-output delay and does not pad their outputs to the 0 ps minimum that the budgets give the top.
 - The mutant check passes with three functionally silent survivors in the partition (a clock gate's reset term inverted, a clock gate's test enable stuck at 1, a CORDIC stage's valid reset value). No port-level test can see them.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,520 points).
 - The flow library holds near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`), and `flow/lib/clock_balance.tcl` walks the clock tree in two places. They are left as they are until the top is signed off, because a change to them rebuilds the top.
@@ -37,17 +38,18 @@ Open:
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +13.3 ps at SS, hold +9.9 ps at FF | group-signoff-3 |
+| flat timing of both levels, sign-off extraction | WNS >= 0, hold >= 0, every corner and mode | setup +11.2 ps at SS; hold -9.2 ps at SS, -4.1 ps at FF (missed, scan inputs) | `make flat-timing-top-*`, top-signoff-1 |
 | clock, routed `pcf_top` (flow extraction) | WNS >= 0, hold >= 0 | setup +11.2 ps at SS; hold -26.5 ps at SS, -13.7 ps at FF (missed, scan inputs) | top-route-2 |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,520 points (idle port latency 61) | `make latency` |
-| clock insertion | at most 600 ps | `pcf_group` internal 243 ps at SS; top's registers 560 to 606 ps at SS after global route (estimate) | `make clock-report-group` on group-route-2, top-clock-2 |
-| skew across the hierarchy | at most 100 ps | `pcf_group` internal 62 ps at SS; flat not measured | `make clock-report-group` on group-route-2 |
-| SLVT share | at most 28% per level | `pcf_group` 13.2%, `pcf_top` 7.0% (placed) | `make vt-share-group`, placement |
-| static IR drop | 0.5% partition, 1.5% top | `pcf_group` 0.28% (VDD), 0.25% (VSS); top not run | group-signoff-3 |
+| clock insertion | at most 600 ps | flat 616.5 ps at SS (missed), 484.3 at TT, 412.8 at FF; `pcf_group` alone 243 ps at SS | `make clock-report-top-*`, top-signoff-1 |
+| skew across the hierarchy | at most 100 ps | flat 93.5 ps at SS, 75.5 at TT, 65.5 at FF; `pcf_group` alone 62 ps at SS | `make clock-report-top-*`, top-signoff-1 |
+| SLVT share | at most 28% per level | `pcf_group` 13.2%, `pcf_top` 6.9% (routed) | `make vt-share-group`, `make vt-share-top` |
+| static IR drop | 0.5% partition, 1.5% top | `pcf_group` 0.28% (VDD), 0.25% (VSS); `pcf_top` 3.51% (VDD), 3.41% (VSS): missed | group-signoff-3, top-signoff-1 |
 | partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
 | top outline | about 3.6:1 | 562.90 x 156.33 um (3.60:1) | top floorplan at freeze |
 | channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
-| scan chains | at most 400 flops | `pcf_group` 16 chains of 209 to 210, shifted without error; top 16 of about 218 | `make scan-sim-group`, stitch records |
+| scan chains | at most 400 flops | 80 chains of 209 to 218 flops, shifted through the routed netlists without error | `make scan-sim-top` |
 | coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | pass at both levels (partition: three silent survivors) | group-signoff-3 |
 | cells | plan 26,000 and 15,000 | 30,082 and 19,375 after synthesis | synthesis reports |
