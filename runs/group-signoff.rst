@@ -88,3 +88,14 @@ in ``runs/signoff.csv``.
 The mutant check passed with three survivors, all functionally silent: a clock gate's reset term
 inverted, a clock gate's test enable stuck at 1 (both only clock a stage more often), and a CORDIC
 stage's valid reset value. They are listed in the README. drc ran on 36 of the die's 143 windows.
+
+
+===========================
+pcf_group, sign-off run 4
+===========================
+
+The same partition database as run 3, signed off again at 8 cores after the ``cfg_rdata`` output
+budget became 500 ps (``doc/budgets.rst``; the sign-off SDCs and ``signoff/pcf_group.toml``
+changed, the flow SDC and the layout did not). It gave ``SIGNOFF PASS pcf_group: 27 passed`` and
+rewrote the partition's rows of ``runs/signoff.csv``.
+

@@ -186,6 +186,16 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0
      - -24.1 (SS)
      - 0
-     - drc not finished
+     - drc pass, 4 shorts
      - 55,806
      - ``top-signoff.rst``
+   * - group-signoff-4
+     - 78a2cef layout, budgets of this commit
+     - full sign-off run: SIGNOFF PASS with cfg_rdata at 500 ps
+     - +13.3
+     - 0
+     - +9.9
+     - 0
+     - drc pass
+     - 7,272 (cells and SRAMs)
+     - ``group-signoff.rst``

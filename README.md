@@ -8,20 +8,19 @@ One `pcf_group` partition after detailed routing (run group-route-2): the four s
 
 ## Status
 
-Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). `pcf_group` is signed off alone: its sign-off run 3 gives `SIGNOFF PASS pcf_group` (27 checks, figures in `runs/signoff.csv`). The top is routed to GDS but not signed off, and neither is the assembled design.
+Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). `pcf_group` is signed off alone: its sign-off runs 3 and 4 give `SIGNOFF PASS pcf_group` (27 checks, figures in `runs/signoff.csv`). The top is routed to GDS but not signed off, and neither is the assembled design.
 
 Closed:
 - Specification, interface, integration notes, port budgets and design review (`doc/`).
 - Bit-exact model with floating-point reference and error budget; testbench cases generated from it.
 - Full-size RTL of both levels, frozen. `signoff run --only lock,design,bench,coverage,mutants` passes at both levels (11 bench runs, 8.00 cycles per point).
-- `pcf_group` placed, clocked, routed with no router markers, GDS and views written (group-route-2), and signed off (group-signoff-3): setup +13.3 ps at SS, hold +9.9 ps at FF, IR drop 0.28% against its 0.5% share, power 43.3 mW at TT on the workload.
+- `pcf_group` placed, clocked, routed with no router markers, GDS and views written (group-route-2), and signed off (group-signoff-3, and group-signoff-4 with the revised `cfg_rdata` budget): setup +13.3 ps at SS, hold +9.9 ps at FF, IR drop 0.28% against its 0.5% share, power 43.3 mW at TT on the workload.
 - The project's own checks pass on the routed partition: scan shift through its 16 chains, four-state simulation, Vt share, utilisation, latency, clock report and flat timing at SS, TT and FF in both modes (`make checks-group`).
 - CI (`make ci`): lock, model tests, design, bench, coverage and mutants at both levels, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist.
 
 Open:
-- `pcf_top` is routed with no router markers and has its GDS with the four partitions merged in (top-route-2), after a first route stalled at 30 M5 RECTONLY markers on the trunk's double-width rule (top-route-1). Its first full sign-off run (top-signoff-1) passes 21 checks, lvs and equiv among them, and setup at every corner, and misses five: hold on scan inputs (worst -24.1 ps at SS, 6 to 10 endpoints), slew at 12 data pins (0.374 ns against 0.32 ns) and 26 clock pins (214 ps against 60 ps at TT), IR drop (3.51% against the top's 1.5% share) and four VSS shorts on M2 at the partitions' clock pins. The hold, slew and shorts need an ECO on the routed top, and the drop a denser top grid or more feed points. All are in `signoff/pending`.
+- `pcf_top` is routed with no router markers and has its GDS with the four partitions merged in (top-route-2), after a first route stalled at 30 M5 RECTONLY markers on the trunk's double-width rule (top-route-1). Its first full sign-off run (top-signoff-1) passes 24 checks, drc, lvs, equiv and levels among them, and setup at every corner, and misses six: hold on scan inputs (worst -24.1 ps at SS, 6 to 10 endpoints), slew at 12 data pins (0.374 ns against 0.32 ns) and 26 clock pins (214 ps against 60 ps at TT), IR drop (3.51% against the top's 1.5% share) four VSS shorts on M2 at the partitions' clock pins, and the record of its figures. The hold, slew and shorts need an ECO on the routed top, and the drop a denser top grid or more feed points. All are in `signoff/pending`.
 - The checks of the assembled design (`make checks-top`, top-signoff-1): scan shift through all 80 chains, the four-state run of both final netlists, Vt share and utilisation pass. Flat setup passes at every corner (+11.2 ps at SS). Flat hold misses on the same scan inputs (-9.2 ps at SS). Clock insertion reaches 616.5 ps at SS against 600 ps, at 5,160 clock pins, and skew is 93.5 ps (within 100 ps). The port budgets hold in all four contexts except `cfg_rdata`, whose budget assumed a capture register beside the pins that the design never had; it was revised to 500 ps (`doc/budgets.rst`).
-- drc and the levels check of the top's sign-off run were still running when this was written.
 - The top's trunk takes 334 ps against its 300 ps share (364 ps with the two delay buffers that meet the top's registers), and its own registers spread over 45 ps at SS against a 20 ps share (top-clock-2).
 - The partition's clock insertion is 243 ps at its latest register against the plan's 220 ps share, and its register-pair skew 62 ps at SS against a 30 ps share (`make clock-report-group`). The totals across both levels (600 ps, 100 ps) are what the specification limits.
 - The mutant check passes with three functionally silent survivors in the partition (a clock gate's reset term inverted, a clock gate's test enable stuck at 1, a CORDIC stage's valid reset value). No port-level test can see them.
