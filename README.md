@@ -25,7 +25,7 @@ Open:
 - The partition's clock insertion is 243 ps at its latest register against the plan's 220 ps share, and its register-pair skew 62 ps at SS against a 30 ps share (`make clock-report-group`). The totals across both levels (600 ps, 100 ps) are what the specification limits.
 - The mutant check passes with three functionally silent survivors in the partition (a clock gate's reset term inverted, a clock gate's test enable stuck at 1, a CORDIC stage's valid reset value). No port-level test can see them.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,520 points).
-- The flow library holds near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`), and `flow/lib/clock_balance.tcl` walks the clock tree in two places. They are left as they are until the top is signed off, because a change to them rebuilds the top.
+- The flow library holds near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`, `flow/lib/top_route.tcl` beside `run_route.tcl`), and `flow/lib/clock_balance.tcl` walks the clock tree in two places. They are left as they are until the top is signed off, because a change to them rebuilds the top.
 - The simulation-only assertion guard is repeated in five top RTL files.
 - A four-state gate-level run shows the partition's record data unknown after reset, because one accumulator restart bit reads its own unreset flop in the netlist. Control outputs are known.
 - `make views-group` (used by CI) writes placed views into the same folder as the routed views of `make final-group`, so running it after a routed build overwrites them.
