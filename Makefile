@@ -50,8 +50,9 @@ signoff-group: gds-group
 # The top is not placed in CI: its early run judges the synthesised netlist
 # against the partition's placed views.
 .PHONY: ci-top
-ci-top: synth-top
-	signoff run signoff/pcf_top.toml --early build/pcf_top/synth.v --out build/ci/early_top
+ci-top:
+	$(TOP) synth PARTITION_VIEW_SOURCE=placed
+	signoff run signoff/pcf_top.toml --early build/pcf_top/synth.v -D views=placed --out build/ci/early_top
 
 # The top is built on the routed partition's views.
 .PHONY: gds-top-routed signoff-top
@@ -74,3 +75,6 @@ signoff:
 
 # PROJECT CHECKS
 include scripts/checks.mk
+
+# DEAD-ELEMENT MASK ECO
+include eco/eco.mk

@@ -58,7 +58,9 @@ proc remove_driver_chain {net} {
 # The scan flops are split by x into equal stripes, one chain each. A chain
 # starts at its scan_in pin, climbs the west half of its stripe, comes back
 # down the east half and re-drives its scan_out pin, which the RTL ties low.
-proc scan_stitch {enable_port chains max_length report} {
+# Chains are numbered by their scan bit, from first, so that a top can leave
+# the lower bits to its partitions.
+proc scan_stitch {enable_port chains max_length report {first 0}} {
   set block [ord::get_db_block]
   set enable [[$block findBTerm $enable_port] getNet]
   set flops {}
@@ -77,9 +79,10 @@ proc scan_stitch {enable_port chains max_length report} {
 
   set file [open $report w]
   puts $file "chain,position,instance"
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set stripe [lrange $flops [expr {$chain * $total / $chains}] \
-      [expr {($chain + 1) * $total / $chains - 1}]]
+  for {set stripe_index 0} {$stripe_index < $chains} {incr stripe_index} {
+    set stripe [lrange $flops [expr {$stripe_index * $total / $chains}] \
+      [expr {($stripe_index + 1) * $total / $chains - 1}]]
+    set chain [expr {$first + $stripe_index}]
     set half [expr {[llength $stripe] / 2}]
     set order [concat \
       [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
@@ -109,5 +112,5 @@ proc scan_stitch {enable_port chains max_length report} {
   close $file
 
   eliminate_dead_logic
-  utl::info FLW 203 "Stitched $total scan flops into $chains chains."
+  utl::info FLW 203 "Stitched $total scan flops into $chains chains from scan bit $first."
 }

@@ -9,7 +9,6 @@ BUILD_DIR ?= build/$(BLOCK)
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
-VIEWS := $(BUILD_DIR)/views
 
 export FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
 export SLOW_LIBS FAST_LIBS DONT_USE TIEHI TIELO BUFFER TAP_CELL
@@ -27,10 +26,12 @@ TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or settings changes, never
 # for a file date alone: each stamp is rewritten only when its hash differs.
+# A top also counts its partitions' views, in BLOCK_INPUTS, as inputs of
+# every stage.
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D) $(LOGS) $(REPORTS)
-	@{ sha256sum $(2) $(3); echo '$(TOOL_VERSIONS) $(foreach v,$(4),$(v)=$($(v)))'; } \
+	@{ sha256sum $(2) $(3) $(BLOCK_INPUTS); echo '$(TOOL_VERSIONS) $(foreach v,$(4),$(v)=$($(v)))'; } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -66,11 +67,14 @@ $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(OPENROAD) -log $(LOGS)/floorplan.log flow/lib/run_floorplan.tcl > /dev/null
 
 # PLACEMENT, SCAN CHAINS AND REPAIR
-export PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
-PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER \
-  DONT_USE CORNERS
+# Optional steps of a block: anchors.tcl ahead of global placement, place.tcl
+# ahead of every legalisation.
+BLOCK_PLACE_STEPS := $(wildcard $(BLOCK_DIR)/anchors.tcl $(BLOCK_DIR)/place.tcl)
+export PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT SCAN_MAX_LENGTH SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
+PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT SCAN_MAX_LENGTH SCAN_ENABLE_FANOUT \
+  SCAN_ENABLE_BUFFER DONT_USE CORNERS
 PLACE_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/fanout.tcl \
-  flow/lib/run_place.tcl scripts/scan.tcl $(BLOCK_DIR)/place.tcl
+  flow/lib/run_place.tcl scripts/scan.tcl $(BLOCK_PLACE_STEPS)
 $(eval $(call stamp,place,$(BUILD_DIR)/floorplan.odb,$(PLACE_FILES),$(PLACE_SETTINGS)))
 
 $(BUILD_DIR)/placed.odb: $(STAMPS)/place.sha
@@ -80,10 +84,14 @@ $(BUILD_DIR)/placed.odb: $(STAMPS)/place.sha
 timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt
 
 # CLOCK TREE AND REPAIR
+# The block's clock.tcl builds its tree, with any files of its own that it
+# sources listed in CLOCK_FILES.
+CLOCK_FILES ?= $(BLOCK_DIR)/clock.tcl
 export SETUP_MARGIN HOLD_MARGIN TEST_INPUTS
 CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS
 CTS_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
-  flow/lib/macro_clock.tcl flow/lib/run_cts.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/place.tcl
+  flow/lib/clock_arrivals.tcl flow/lib/macro_clock.tcl flow/lib/clock_balance.tcl \
+  flow/lib/run_cts.tcl $(CLOCK_FILES) $(BLOCK_PLACE_STEPS)
 $(eval $(call stamp,cts,$(BUILD_DIR)/placed.odb,$(CTS_FILES),$(CTS_SETTINGS)))
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
@@ -92,7 +100,7 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
 
 # GLOBAL ROUTE AND REPAIR
 GRT_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
-  flow/lib/run_grt.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/place.tcl
+  flow/lib/clock_arrivals.tcl flow/lib/run_grt.tcl $(BLOCK_PLACE_STEPS)
 $(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb,$(GRT_FILES),$(CTS_SETTINGS)))
 
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha
@@ -106,11 +114,22 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
 	$(call timed,route) $(OPENROAD) -log $(LOGS)/route.log flow/lib/run_route.tcl > /dev/null
 	@grep -E "Number of violations" $(LOGS)/route.log | tail -1
 
+# ROUTED REPAIR
+# Slew, setup and hold are repaired once more on extracted parasitics, and
+# the cells that this adds or resizes are placed and routed incrementally.
+export FILL_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_HOLD_MARGIN
+ECO_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+  flow/lib/run_eco.tcl $(BLOCK_PLACE_STEPS)
+$(eval $(call stamp,eco,$(BUILD_DIR)/route.odb,$(ECO_FILES),ECO_SLEW_MARGIN ECO_HOLD_MARGIN RCX_RULES CORNERS))
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
+	$(call timed,eco) $(OPENROAD) -log $(LOGS)/eco.log flow/lib/run_eco.tcl > /dev/null
+	@grep -E "^eco |FLW-0601|Number of violations" $(LOGS)/eco.log | tail -6
+
 # FILL, FINAL DATABASE, NETLIST AND PARASITICS
-export FILL_CELLS RCX_RULES
 FINAL_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
   flow/lib/run_final.tcl
-$(eval $(call stamp,final,$(BUILD_DIR)/route.odb,$(FINAL_FILES),FILL_CELLS RCX_RULES))
+$(eval $(call stamp,final,$(BUILD_DIR)/eco.odb,$(FINAL_FILES),FILL_CELLS RCX_RULES))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(STAMPS)/final.sha
 	$(call timed,final) $(OPENROAD) -log $(LOGS)/final.log flow/lib/run_final.tcl > /dev/null
@@ -118,16 +137,16 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/
 
 # GDS
 # The cells stay instances of the kit's layouts, and pins go to the layer
-# map's pin datatype.
-$(eval $(call stamp,gds,$(BUILD_DIR)/final.def,flow/lib/stream_gds.py,CELL_GDS KLAYOUT_TECH))
+# map's pin datatype. A top merges its partitions' own GDS, in BLOCK_GDS.
+$(eval $(call stamp,gds,$(BUILD_DIR)/final.def $(BLOCK_GDS),flow/lib/stream_gds.py,CELL_GDS KLAYOUT_TECH))
 
 $(BUILD_DIR)/final.gds: $(STAMPS)/gds.sha
 	$(call timed,gds) $(PYTHON_EXE) flow/lib/stream_gds.py --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --def $(BUILD_DIR)/final.def \
-	  --design $(DESIGN_NAME) --empty 'fakeram_.*' --out $@ > $(LOGS)/gds.log
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(BLOCK_GDS) \
+	  --def $(BUILD_DIR)/final.def --design $(DESIGN_NAME) --empty 'fakeram_.*' --out $@ > $(LOGS)/gds.log
 
-$(VIEWS)/$(BLOCK).gds: $(BUILD_DIR)/final.gds
-	@mkdir -p $(VIEWS)
+$(BUILD_DIR)/views/final/$(BLOCK).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 # TIMING REPORTS
@@ -143,8 +162,10 @@ $(REPORTS)/placed_slow.rpt $(REPORTS)/placed_fast.rpt &: $(STAMPS)/report.sha
 
 # ABSTRACT VIEWS
 # One corner a session, so that the fast view keeps its own clock-to-output.
-# Views of the routed block read its extracted parasitics.
+# Views of the routed block read its extracted parasitics. Each source keeps
+# its own folder, so that the placed views never replace the routed ones.
 VIEW_SOURCE ?= placed
+VIEWS := $(BUILD_DIR)/views/$(VIEW_SOURCE)
 VIEW_CORNERS := slow fast typical
 VIEW_INPUTS := $(BUILD_DIR)/$(VIEW_SOURCE).odb $(if $(filter final,$(VIEW_SOURCE)),$(BUILD_DIR)/final.spef)
 export TYPICAL_LIBS
@@ -158,28 +179,30 @@ $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_slow.lib $(VIEWS)/$(BLOCK)_fast.lib $(VI
 	done
 
 # PICTURES
-$(eval $(call stamp,image,$(BUILD_DIR)/placed.odb,flow/lib/run_image.tcl,))
+export IMAGE_WIDTH
+$(eval $(call stamp,image,$(BUILD_DIR)/placed.odb,flow/lib/run_image.tcl,IMAGE_WIDTH))
 
 $(BUILD_DIR)/$(BLOCK)_placed.png: $(STAMPS)/image.sha
-	STAGE=placed IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_THREADS) \
+	STAGE=placed IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_THREADS) \
 	  -log $(LOGS)/image.log flow/lib/run_image.tcl > /dev/null
 
-$(eval $(call stamp,routed_image,$(BUILD_DIR)/final.odb,flow/lib/run_image.tcl,))
+$(eval $(call stamp,routed_image,$(BUILD_DIR)/final.odb,flow/lib/run_image.tcl,IMAGE_WIDTH))
 
 $(BUILD_DIR)/$(BLOCK)_routed.png: $(STAMPS)/routed_image.sha
-	STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_THREADS) \
+	STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_THREADS) \
 	  -log $(LOGS)/routed_image.log flow/lib/run_image.tcl > /dev/null
 
 # CHECKS
 # The floorplan and scan targets come from the caller in CHECK_TARGETS.
+CHECK_SCRIPT ?= scripts/check_floorplan.py
 CHECK_ODB ?= $(BUILD_DIR)/placed.odb
 check: $(BUILD_DIR)/placed.odb
-	openroad -python -no_init -exit scripts/check_floorplan.py --odb $(CHECK_ODB) \
+	openroad -python -no_init -exit $(CHECK_SCRIPT) --odb $(CHECK_ODB) \
 	  --chains $(BUILD_DIR)/scan_chains.csv --limits signoff/$(BLOCK).limits.toml \
 	  $(CHECK_TARGETS) 2>&1 | grep -vE "^(OpenROAD |Features |This program|Components |swig)"
 
 early: $(BUILD_DIR)/placed.odb
-	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/placed.odb
+	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/placed.odb --out $(BUILD_DIR)/early $(EARLY_ARGS)
 
 .PHONY: synth floorplan place report views image check early
 synth: $(BUILD_DIR)/synth.v
@@ -189,10 +212,11 @@ report: $(REPORTS)/placed_slow.rpt
 views: $(VIEWS)/$(BLOCK).lef
 image: $(BUILD_DIR)/$(BLOCK)_placed.png
 
-.PHONY: cts grt route final gds routed-image
+.PHONY: cts grt route eco final gds routed-image
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
-gds: $(BUILD_DIR)/final.gds $(VIEWS)/$(BLOCK).gds
+gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/final/$(BLOCK).gds
 routed-image: $(BUILD_DIR)/$(BLOCK)_routed.png

@@ -1,22 +1,19 @@
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
+source $::env(FLOW_LIB)/clock_arrivals.tcl
 source $::env(FLOW_LIB)/macro_clock.tcl
+source $::env(FLOW_LIB)/clock_balance.tcl
 
 read_db $::env(BUILD_DIR)/placed.odb
 read_constraints $::env(FLOW_SDC)
 prepare_block
 
-# MACRO CLOCK PINS
-set macro_clock_pins [detach_macro_clocks]
-
 # CLOCK TREE
 source $::env(BLOCK_DIR)/clock.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# MACROS ON THE REGISTER TREE
-hang_macro_clocks $macro_clock_pins $clock_buffer
+report_clock_arrivals cts_unrepaired
 
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which the
@@ -32,7 +29,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # DETAILED PLACEMENT
-source $::env(BLOCK_DIR)/place.tcl
+source_block_step place.tcl
 detailed_placement
 check_placement -verbose
 
@@ -41,4 +38,5 @@ global_connect
 estimate_parasitics -placement
 check_constrained
 report_stage cts
+report_clock_arrivals cts
 write_db $::env(BUILD_DIR)/cts.odb

@@ -1,12 +1,20 @@
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
+source $::env(FLOW_LIB)/clock_arrivals.tcl
 
 read_db $::env(BUILD_DIR)/cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 prepare_block
-source $::env(BLOCK_DIR)/route.tcl
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE CAPACITY
+# M2 and M3 also carry the pin access of dense rows and the SRAM pin strips,
+# so the global router plans less on them than on the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
 
 # GLOBAL ROUTE
 # Any overflow left after the congestion passes stops the stage.
@@ -14,6 +22,7 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_unrepaired
+report_clock_arrivals grt_unrepaired
 
 # REPAIR
 repair_design
@@ -22,7 +31,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # The repaired cells are legalised and their nets routed again.
 global_route -start_incremental
-source $::env(BLOCK_DIR)/place.tcl
+source_block_step place.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose
@@ -32,4 +41,5 @@ global_connect
 estimate_parasitics -global_routing
 check_constrained
 report_stage grt
+report_clock_arrivals grt
 write_db $::env(BUILD_DIR)/grt.odb

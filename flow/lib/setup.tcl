@@ -28,3 +28,11 @@ proc prepare_block {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+
+# A block may add steps to a stage in a file of its own.
+proc source_block_step {name} {
+  set file $::env(BLOCK_DIR)/$name
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}

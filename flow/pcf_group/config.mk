@@ -12,6 +12,7 @@ MAX_ROUTING_LAYER := M6
 
 # SCAN
 SCAN_CHAINS := 16
+SCAN_FIRST_BIT := 0
 SCAN_MAX_LENGTH := 400
 SCAN_EXCLUDE :=
 SCAN_ENABLE_FANOUT := 24
@@ -25,7 +26,16 @@ PLACE_DENSITY := 0.60
 # case analysis.
 # Hold inside a partition reads a few ps worse in flat timing than alone, so
 # the hold margin is kept above that.
+CLOCK_FILES := flow/pcf_group/clock.tcl flow/lib/clock_gates.tcl
 SETUP_MARGIN := 5
 HOLD_MARGIN := 15
 TEST_INPUTS := scan_en test_mode
 
+# ROUTED REPAIR
+# Only real misses on the extracted layout are repaired, since every change
+# there routes the design again.
+ECO_SLEW_MARGIN := 0
+ECO_HOLD_MARGIN := 0
+
+# PICTURES
+IMAGE_WIDTH := 600

@@ -4,8 +4,12 @@ FLOW_SDC ?= constraints/pcf_top.flow.sdc
 
 # PARTITION VIEWS
 # pcf_group is bound to its abstract and timing views, so its RTL stays out
-# of the top's synthesis. The clock gate and SRAM wrappers are shared.
-PARTITION_VIEWS := build/pcf_group/views
+# of the top's synthesis. The clock gate and SRAM wrappers are shared. The top
+# is built on the routed partition's views, and CI reads the placed ones.
+PARTITION_VIEW_SOURCE ?= final
+PARTITION_VIEWS := build/pcf_group/views/$(PARTITION_VIEW_SOURCE)
+BLOCK_INPUTS := $(addprefix $(PARTITION_VIEWS)/,pcf_group.lef pcf_group_slow.lib pcf_group_fast.lib)
+BLOCK_GDS := build/pcf_group/views/final/pcf_group.gds
 PARTITION_FILES := $(shell python3 -c 'import json; print(*json.load(open("designs/pcf_group.json"))["files"])')
 SHARED_FILES := rtl/pcf_clock_gate.sv rtl/pcf_sram_256x64.sv
 RTL_FILES := $(filter-out $(filter-out $(SHARED_FILES),$(PARTITION_FILES)),\
@@ -17,7 +21,7 @@ FAST_LIBS += $(PARTITION_VIEWS)/pcf_group_fast.lib
 # FLOORPLAN
 PLACE_SITE := asap7sc7p5t
 MIN_ROUTING_LAYER := M2
-MIN_CLOCK_LAYER := M4
+MIN_CLOCK_LAYER := M6
 MAX_ROUTING_LAYER := M7
 
 # SCAN
@@ -30,3 +34,26 @@ SCAN_ENABLE_BUFFER := BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
 
 # PLACEMENT
 PLACE_DENSITY := 0.60
+
+# CLOCK TREE AND REPAIR
+# The top builds its own trunk and register trees, and times its registers
+# against the partitions' clock latency in their views.
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+TEST_INPUTS := scan_en test_mode
+
+# ROUTED REPAIR
+# Only real misses on the extracted layout are repaired, since every change
+# there routes the design again.
+ECO_SLEW_MARGIN := 0
+ECO_HOLD_MARGIN := 0
+
+# PICTURES
+# The top is drawn about 4 pixels a micron.
+IMAGE_WIDTH := 2400
+
+# CHECKS
+CHECK_SCRIPT := flow/pcf_top/check.py
+# Floorplan and scan targets that the check holds the placed top to.
+CHECK_TARGETS := --aspect 3.6 --band 3 --channel 12 --strip 48 \
+  --scan-chains 16 --scan-length 400 --scan-first 64 --scan-exclude '$(SCAN_EXCLUDE)'

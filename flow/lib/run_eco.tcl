@@ -1,0 +1,94 @@
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/stage_report.tcl
+
+read_db $::env(BUILD_DIR)/route.odb
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+prepare_block
+
+# EXTRACTED PARASITICS
+# The routed design is judged as sign-off reads it, from one extraction that
+# every corner shares.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BUILD_DIR)/eco_before.spef
+}
+report_stage eco_unrepaired
+
+# REPAIR
+# The placed cells are locked, so that legalisation moves only the cells that
+# the repair adds or resizes.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+source_block_step place.tcl
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# A design that needs no repair is written as routed.
+if {![llength $changed]} {
+  utl::info FLW 602 "No cell added or resized; the routed database stands."
+  report_stage eco
+  write_db $::env(BUILD_DIR)/eco.odb
+  exit
+}
+
+# The repaired nets get new guides from an incremental global route. The
+# detailed router then starts from the guides alone: on a database that kept
+# its old wires, it stopped with a segmentation fault while it read the
+# guides (run group-route-3).
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 601 "[llength $changed] cells added or resized, every net routed again."
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $::env(LOGS)/eco_maze.log \
+  -verbose 1
+check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+if {![design_is_routed]} {
+  utl::error FLW 402 "The design has unrouted nets after the ECO."
+}
+
+# CHECKS
+global_connect
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BUILD_DIR)/eco_after.spef
+}
+check_constrained
+report_stage eco
+write_db $::env(BUILD_DIR)/eco.odb
