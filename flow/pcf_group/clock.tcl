@@ -3,8 +3,26 @@
 # than twice as resistive as M5, and a tree sized to it comes out deeper.
 set_wire_rc -clock -layer M5
 
+# SRAM CLOCK PINS
+# The SRAMs go on the register tree once it is built, as in the top.
+set macro_clock_pins [detach_macro_clocks]
+
+# GATED BRANCHES
+# Left to the tree builder, each ICGx1 gate drove two buffer levels of its own,
+# and the other branches were padded with delay buffers to match. Every gate
+# now drives one level of buffers, each serving at most 24 registers, and is
+# sized by the number of buffers it drives.
+source $::env(FLOW_LIB)/clock_gates.tcl
+buffer_clock_gates BUFx12f_ASAP7_75t_L 24
+size_clock_gates {1 x2 1000 x6p67DC}
+
 # TREE
 # LVT buffers throughout. The root is one size up because it alone drives the
-# trunk to both halves of the core.
+# trunk to both halves of the core. Only the clock port's net is built, so the
+# gated branches above stay as they are.
 set clock_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffer -sink_clustering_enable
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffer -sink_clustering_enable \
+  -clk_nets clk
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+hang_macro_clocks $macro_clock_pins $clock_buffer
