@@ -45,9 +45,14 @@ set_output_delay {*}$outside -max 470 $register_out
 set_output_delay {*}$outside -min 0 $register_out
 
 # Test, south edge
+# A scan input meets the latest of the top's registers, and the estimated
+# clock tree before routing placed those up to 46 ps earlier against the
+# reference register than extraction did (top-route-2). The flow pads the
+# scan inputs for that, 50 ps beyond what sign-off asks.
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 300 $test_in
-set_input_delay {*}$outside -min 0 $test_in
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min -50 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

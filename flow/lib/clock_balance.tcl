@@ -2,28 +2,49 @@
 # clock_tree_synthesis -clk_nets, and a trunk of our own. Groups of sinks are
 # delayed by buffers ahead of one pin, never sped up.
 
-# Register and macro clock pins below a net, through buffers and, with
-# through_gates, through clock gates too.
-proc clock_sinks {net {through_gates 0}} {
-  set sinks {}
-  set nets [list $net]
+# Walks the nets below the roots through buffers and, with through_gates,
+# through clock gates too. Returns the nets in the order reached, each as
+# {net registers macros gates}: the register and macro clock pins on it and
+# the clock gates whose clock pin it drives.
+proc walk_clock_tree {roots {through_gates 0}} {
+  set found {}
+  set nets $roots
   for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
+    set net [lindex $nets $index]
+    set registers {}
+    set macros {}
+    set gates {}
+    foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master]} {
-        if {$through_gates && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
-          lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match ICG* [$master getName]]} {
+        if {[$iterm getMTerm] eq [$master findMTerm CLK]} {
+          lappend gates $inst
+          if {$through_gates} {
+            lappend nets [[$inst findITerm GCLK] getNet]
+          }
         }
-      } elseif {[regexp {^(DFF|SDF)} $master] || [[$inst getMaster] isBlock]} {
-        lappend sinks $iterm
+      } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend registers $iterm
+      } elseif {[$master isBlock]} {
+        lappend macros $iterm
       }
     }
+    lappend found [list $net $registers $macros $gates]
+  }
+  return $found
+}
+
+# Register and macro clock pins below a net.
+proc clock_sinks {net {through_gates 0}} {
+  set sinks {}
+  foreach entry [walk_clock_tree [list $net] $through_gates] {
+    lappend sinks {*}[lindex $entry 1] {*}[lindex $entry 2]
   }
   return $sinks
 }
@@ -94,27 +115,14 @@ proc delay_group {pins sinks offset target cell corner} {
 proc balance_clock_groups {roots cell corner} {
   set leaves {}
   set gates {}
-  set nets $roots
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    set net [lindex $nets $index]
-    set flops {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master]} {
-        lappend gates [list [$inst findITerm CLK] [clock_sinks [[$inst findITerm GCLK] getNet]] [$inst getName]]
-      } elseif {[regexp {^(DFF|SDF)} $master]} {
-        lappend flops $iterm
-      }
+  foreach entry [walk_clock_tree $roots] {
+    lassign $entry net registers macros net_gates
+    foreach gate $net_gates {
+      lappend gates [list [$gate findITerm CLK] [clock_sinks [[$gate findITerm GCLK] getNet]] [$gate getName]]
     }
-    if {[llength $flops] > 0 && $net ni $roots} {
+    if {[llength $registers] > 0 && $net ni $roots} {
       set driver [[$net getFirstOutput] getInst]
-      lappend leaves [list [$driver findITerm A] $flops [$net getName]]
+      lappend leaves [list [$driver findITerm A] $registers [$net getName]]
     }
   }
   set gates [lmap gate $gates {if {[llength [lindex $gate 1]] > 0} {set gate} else continue}]
@@ -166,4 +174,81 @@ proc balance_levels {levels cell corner} {
     utl::info FLW 312 [format "%s from %.1f to %.1f ps behind %d buffers, target %.1f ps." \
       $name $start $mean $added $target]
   }
+}
+
+# The tree builder clusters sparse registers by its buffers' load limit, and
+# a leaf net then reaches registers up to 150 um apart with a slow edge. Each
+# leaf whose sinks span more than the limit (um) in x or y is split in halves
+# across its longer side until every part fits, and each part gets a buffer
+# at its centre, driven from the leaf.
+proc split_long_leaves {roots cell limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set micron [$block getDbUnitsPerMicron]
+  set added 0
+  set split 0
+  foreach entry [walk_clock_tree $roots 1] {
+    lassign $entry net registers macros gates
+    set sinks [concat $registers [lmap gate $gates {$gate findITerm CLK}]]
+    if {[llength $sinks] < 2 || [sink_extent $sinks] <= $limit * $micron} {
+      continue
+    }
+    incr split
+    foreach group [split_by_extent $sinks [expr {$limit * $micron}]] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      set name clock_leaf_[incr ::clock_leaf_count]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      incr added
+    }
+  }
+  utl::info FLW 314 "Split $split leaf nets with $added buffers."
+}
+set ::clock_leaf_count 0
+
+# The larger of the x and y spans of a group of pins, in database units.
+proc sink_extent {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
+}
+
+proc split_by_extent {iterms limit} {
+  if {[llength $iterms] < 2 || [sink_extent $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    list $iterm $x $y
+  }]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $half end] {lindex $point 0}]
+  concat [split_by_extent $first $limit] [split_by_extent $second $limit]
 }

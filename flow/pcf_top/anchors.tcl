@@ -120,6 +120,49 @@ foreach name [array names owner] {
   }
 }
 set top_rows [lrange [lsort -integer -decreasing -index 0 $strip_rows] 0 39]
+
+# PARTITION OUTPUT BUFFERS
+# A partition's output budget assumes a light load at its pin. An output that
+# fans out, or reaches a register that serves several partitions, gets a
+# buffer at the pin, so that the wire beyond falls within the top's part of
+# the path. Repair may not remove or move these buffers.
+set shared {}
+foreach name [array names owner] {
+  if {[llength [lsort -unique $owner($name)]] > 1} {
+    lappend shared $name
+  }
+}
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_group\d$} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [regexp {^scan_} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    set far [expr {$loads > 1}]
+    foreach flop [flops_near $net load 3] {
+      if {[$flop getName] in $shared} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set name [$inst getName]_[regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]_buffer
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name $name]
+    set box [$iterm getBBox]
+    lappend pin_buffers [list [$block findInst [get_full_name $buffer]] [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+lay_out $pin_buffers $top_rows 1000
+global_connect
+set_dont_touch [lmap entry $pin_buffers {get_cells [[lindex $entry 0] getName]}]
+utl::info FLW 304 "Buffered [llength $pin_buffers] partition outputs at their pins."
+
 lay_out $anchored $top_rows 1000
 utl::info FLW 301 "Placed [llength $anchored] partition registers under their pins."
 

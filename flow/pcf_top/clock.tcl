@@ -1,16 +1,15 @@
 # WIRE MODEL
-# The trunk and the tree are routed on M4 to M7, and the platform's clock wire
-# estimate is more than twice as resistive as M5.
-set_wire_rc -clock -layer M5
+# Clock nets are routed on M6 and M7, which have about 60% of the resistance
+# of M4 and M5 for each micron at default width. The platform's clock wire
+# estimate is more than four times as resistive.
+set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set clock_buffer BUFx12f_ASAP7_75t_L
-set trunk_buffer BUFx24_ASAP7_75t_L
-set pin_buffer BUFx24_ASAP7_75t_L
-set trunk_step 100.0
+set trunk_buffer BUFx16f_ASAP7_75t_L
 
 # One buffer at x, y (um) on the input net, with a new clock net on its output.
 proc add_clock_buffer {name cell x y input} {
@@ -25,16 +24,15 @@ proc add_clock_buffer {name cell x y input} {
   return $output
 }
 
-# Buffers every step um along an L-shaped path, x leg first. The last one
-# stands at the end point.
-proc add_clock_path {name cell input from to step} {
+# Count buffers spaced evenly along an L-shaped path, x leg first, the last
+# one a step short of the end point.
+proc add_clock_path {name cell input from to count} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / $step)))}]
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
-    set run [expr {$length * $index / $count}]
+    set run [expr {$length * $index / ($count + 1)}]
     if {$run <= abs($x1 - $x0)} {
       set x [expr {$x0 + ($x1 > $x0 ? $run : -$run)}]
       set y $y0
@@ -88,7 +86,9 @@ foreach iterm [$clock_net getITerms] {
 
 # TRUNK
 # The trunk runs east from the southwest pin along the foot of the strip and
-# climbs to its middle height at the centre of the two branch points.
+# climbs to its middle height at the centre of the two branch points, with a
+# BUFx16f about every 100 um. Nearly all of the delay is in the wire, and
+# BUFx16f is faster than BUFx24 at that spacing.
 set strip_top [lindex $partition_pins 0 2]
 set trunk_y [expr {$strip_top / 2.0}]
 set west_x [expr {([lindex $partition_pins 0 1] + [lindex $partition_pins 1 1]) / 2.0}]
@@ -99,42 +99,34 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
 set port_y [expr {[$port_box yMax] / $micron + 1.0}]
 set entry [add_clock_buffer clock_entry $trunk_buffer $port_x $port_y $clock_net]
 set trunk [add_clock_path clock_trunk $trunk_buffer $entry [list $port_x $port_y] \
-  [list $middle_x $trunk_y] $trunk_step]
-set trunk_nets [list $entry]
-foreach net [$block getNets] {
-  if {[string match clock_trunk_* [$net getName]]} {
-    lappend trunk_nets $net
-  }
-}
+  [list $middle_x $trunk_y] 2]
 
 # BALANCED TREE TO THE PARTITION PINS
-# Each pin is driven from its own buffer just under the partition edge, and
-# the four paths from the trunk end have the same length and depth.
+# Each fork has a buffer for every wire that leaves it, because one buffer
+# driving both long wires was the slowest stage of the trunk. The pin's own
+# buffer stands just under the partition edge, and the four paths have the
+# same length and depth.
 set pin_y [expr {$strip_top - 2.0}]
 foreach {side node_x first} [list west $west_x 0 east $east_x 2] {
-  set branch [add_clock_path clock_branch_$side $trunk_buffer $trunk \
-    [list $middle_x $trunk_y] [list $node_x $trunk_y] $trunk_step]
-  set branch_net($side) $branch
+  set branch_net($side) [add_clock_buffer clock_branch_$side $trunk_buffer $middle_x $trunk_y $trunk]
   set branch_x($side) $node_x
   foreach index [list $first [expr {$first + 1}]] {
     lassign [lindex $partition_pins $index] iterm x
     set group [[$iterm getInst] getName]
-    set net [add_clock_path clock_leg_$group $trunk_buffer $branch \
-      [list $node_x $trunk_y] [list $x $pin_y] $trunk_step]
-    set leaf [add_clock_buffer clock_pin_$group $pin_buffer $x $pin_y $net]
-    $iterm connect $leaf
-  }
-}
-foreach net [$block getNets] {
-  if {[regexp {^clock_(branch|leg|pin)_} [$net getName]]} {
-    lappend trunk_nets $net
+    set leg [add_clock_buffer clock_leg_$group $trunk_buffer $node_x $trunk_y $branch_net($side)]
+    set pin [add_clock_buffer clock_pin_$group $trunk_buffer $x $pin_y $leg]
+    $iterm connect $pin
   }
 }
 
 # NON-DEFAULT RULE
-create_ndr -name clock_double -spacing {*2} -width {*2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_double -net [$net getName]
+# Double spacing at the default width. A double-width rule on the trunk left
+# RECTONLY markers where its segments met the default-width pin stubs.
+create_ndr -name clock_double -spacing {*2}
+foreach net [$block getNets] {
+  if {[regexp {^clock_(entry|trunk|branch|leg|pin)_} [$net getName]]} {
+    assign_ndr -ndr clock_double -net [$net getName]
+  }
 }
 
 # REGISTER TREES
@@ -161,6 +153,7 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffer -sink_clustering_enable
+split_long_leaves [list $tap(west) $tap(east)] $clock_buffer 40.0
 set_propagated_clock [all_clocks]
 
 # BALANCE

@@ -39,8 +39,10 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # PARTITIONS
-# One row, west to east by instance number, centred on the die. They keep no
-# halo, because their pins lie on the north and south edges only.
+# One row, west to east by instance number, centred on the die. The rails on
+# the row edges at a partition's north and south sides would lie half inside
+# its footprint, so the grid script cuts them there, and the halo of one row
+# height removes the rows whose cells would feed from those rails.
 set pitch [expr {[$partition getWidth] + $channel}]
 set row_width [expr {4 * [$partition getWidth] + 3 * $channel}]
 set row_west [expr {432 * round(($die_width - $row_width) / 2.0 / 432)}]
@@ -49,6 +51,7 @@ foreach inst [$block getInsts] {
     $inst setOrient R0
     $inst setLocation [expr {$row_west + $group * $pitch}] $partition_y
     $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst 0 270 0 270
   }
 }
 
