@@ -49,7 +49,7 @@ BUDGET_CORNER_TARGETS := $(foreach corner,$(TIMING_CORNERS),budget-check-top-$(c
 RTL_CHECKS := x-sim-rtl latency
 GROUP_CHECKS := floorplan-check-group utilization-group vt-share-group scan-sim-group x-sim-group \
   $(CLOCK_GROUP_TARGETS) $(FLAT_GROUP_TARGETS)
-TOP_CHECKS := floorplan-check-top utilization-top vt-share-top scan-sim-top x-sim-gates \
+TOP_CHECKS := floorplan-check-top utilization-top vt-share-top scan-sim-top x-sim-gates random-init-sim \
   $(CLOCK_TOP_TARGETS) $(FLAT_TOP_TARGETS) $(BUDGET_TARGETS)
 
 # SUMMARY
@@ -113,8 +113,8 @@ floorplan-check-group:
 	  BLOCK=pcf_group BUILD_DIR=$(GROUP_BUILD) -o $(GROUP_BUILD)/placed.odb CHECK_TARGETS='$(GROUP_TARGETS)' check
 
 floorplan-check-top:
-	$(RUN_CHECK) --figure '(placed utilisation.*)' $(MAKE) --no-print-directory -f flow/pcf_top/flow.mk \
-	  BUILD_DIR=$(TOP_BUILD) -o $(TOP_BUILD)/placed.odb check
+	$(RUN_CHECK) --figure '(placed utilisation.*)' $(MAKE) --no-print-directory -f flow/lib/block.mk \
+	  BLOCK=pcf_top BUILD_DIR=$(TOP_BUILD) -o $(TOP_BUILD)/placed.odb check
 
 utilization-group utilization-top: utilization-%:
 	$(RUN_CHECK) openroad -python -no_init -exit scripts/utilization.py \
@@ -154,6 +154,17 @@ x-sim-group:
 x-sim-gates:
 	$(RUN_CHECK) python3 scripts/x_sim.py --timeout $(CHECK_TIMEOUT) $(X_BENCH) --source $(GROUP_NETLIST) \
 	  --source $(TOP_NETLIST) $(MODEL_LIBERTY) --work $(CHECKS)/x/gates
+
+# RANDOM START
+# The routed netlists from flops started at random, after the specified
+# reset, against the case's records.
+RANDOM_SEEDS ?= 8
+.PHONY: random-init-sim
+random-init-sim:
+	$(RUN_CHECK) python3 scripts/random_init_sim.py --timeout $(CHECK_TIMEOUT) \
+	  --bench tests/random_init/pcf_random_init_tb.sv --top pcf_random_init_tb $(X_MODELS) \
+	  --netlist $(GROUP_NETLIST) --netlist $(TOP_NETLIST) $(MODEL_LIBERTY) \
+	  --case tests/cases/workload --points 32 --seeds $(RANDOM_SEEDS) --jobs 3 --work $(CHECKS)/random_init
 
 # LATENCY
 # The testbench runs with a probe bound into it, which times every focal

@@ -60,3 +60,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after placement, so the synthesised netlist has no chains"
+
+# GATE MONITORS
+# The main bench sees only the top's ports. This run binds a monitor into every clock gate cell,
+# which the main bench may not do, to catch gates that run while their unit is idle.
+[[extra_bench]]
+top = "pcf_top_tb"
+files = ["rtl/pcf_adder_tree.sv", "rtl/pcf_coh.sv", "rtl/pcf_csa_tree.sv", "rtl/pcf_line_buffer.sv",
+         "rtl/pcf_out_queue.sv", "rtl/pcf_recip.sv", "rtl/pcf_regs.sv", "rtl/pcf_reset_sync.sv", "rtl/pcf_sched.sv",
+         "rtl/pcf_sqrt_norm.sv", "rtl/pcf_sqrt_stage.sv", "rtl/pcf_top.sv", "tb/pcf_top_tb.sv",
+         "tests/gate_check/pcf_gate_monitor.sv"]
+plusargs = ["+test=workload +gate_check", "+test=stream_rates +gate_check"]
