@@ -143,7 +143,7 @@ Configuration pins and the mask register
 
 Every configuration input (``cfg_sel``, ``cfg_we``, the eight ``cfg_addr`` bits and the 32 ``cfg_wdata`` bits) carries its own setup and hold budget, whether or not logic reads it. Today the SCRATCH register loads every ``cfg_wdata`` bit, and the address decode reads every ``cfg_addr`` bit.
 
-The dead-element mask will add a 32-bit register behind ``cfg_wdata``, written at a spare address, with the pins and the top unchanged. Its path has one decode of ``cfg_addr``, ``cfg_sel`` and ``cfg_we``, a load enable and up to about 130 um of wire if the register is placed beside the read-data registers at the north end. That is about 300 ps at SS, against the 715 ps that the budget leaves. The partition keeps this room by holding every configuration pin to the full budget now, and by keeping at most one level of decode between a configuration pin and any register. The mask register's inputs see the same −25 ps minimum as SCRATCH, so the ECO must pad them in the same way.
+The dead-element mask adds a 32-bit register MASK behind ``cfg_wdata`` at offset 0x06, with the pins and the top unchanged. MASK sits at the south edge beside SCRATCH, so its input paths have one decode of ``cfg_addr``, ``cfg_sel`` and ``cfg_we`` and the same short wire as SCRATCH, well within the 715 ps that the budget leaves. The 8-bit copy in each lane, beside its macro at the north end, loads from MASK over up to about 140 um of wire, about 150 ps at SS. That path lies inside the partition and touches no pin. The partition kept this room by holding every configuration pin to the full budget, and by keeping at most one level of decode between a configuration pin and any register. MASK's inputs see the same −25 ps minimum as SCRATCH, so the ECO pads them in the same way. The read-back adds one term to the ``cfg_rdata`` select ahead of its register, and the register-to-pin path is unchanged.
 
 
 Checking the four contexts

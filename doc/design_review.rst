@@ -2,7 +2,7 @@
 Plumbago-PCF design review
 ==========================
 
-The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass of our own over the fixed plan, and they changed the line buffer, the reset and the partition's register block.
+The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass of our own over the fixed plan, and they changed the line buffer, the reset and the partition's register block. Rows M-1 to M-8 are the review of the dead-element mask, made on its specification before the RTL patch was written.
 
 The cover column names the testbench run (``test=NAME``), script or sign-off check that shows the fix holds. A cover marked planned does not exist yet or has not run on a routed layout. Every testbench run named below passes in ``signoff run --only design,bench`` at both levels.
 
@@ -105,3 +105,43 @@ The cover column names the testbench run (``test=NAME``), script or sign-off che
      - medium
      - The lookup takes two cycles, and the lane combiner is one carry-save add, so ``ps_valid`` stays at R+16.
      - placed timing of ``pcf_group`` (lookup arrival 712 ps, was 882.6 ps), every testbench run
+   * - M-1
+     - The host stops the streams after point 100 of a 256-point line with N = 128, masks 8 channels and writes N = 120. Points 100 to 255 of that line use the new mask with the banked N = 128, so a coherent point gets w = 0.75 instead of 1.0 at G = 256 for 156 points.
+     - high
+     - MASK and N apply together only from a line boundary. The interface gives the sequence (stop after the line's last focal point, wait for its ``out_last`` record, write, resume after the last ack) and the bound of LINE_LEN − 1 mixed points otherwise.
+     - ``test=mask_line_start``, ``test=mask_midline`` on the patched design (planned)
+   * - M-2
+     - N was defined as 128 less the masked channels. With an aperture of 64 channels and one of them masked, that gives N = 127 and w = 0.29 for a coherent point, where N = 63 gives 1.0.
+     - high
+     - N is the number of channels that carry signal on the line, less the masked channels among them. A masked channel outside the aperture is not subtracted again.
+     - ``test=mask_aperture``, ``test=mask_count`` (planned)
+   * - M-3
+     - The lane copy could be loaded by the read sequencer's start or by a decode of the macro inputs. With the raw start, an ignored ``fp_start`` loads the copy and the decode does not, so an RTL patch and an ECO that chose differently fail the flop-matched equivalence check.
+     - medium
+     - One enable: ``ce_in`` high, ``we_in`` low and ``addr_in[1:0]`` zero on the lane's own macro, which equals the qualified start. The RTL patch and the ECO both use it.
+     - equivalence of the patched RTL against the ECO netlist in the ECO partition's sign-off, ``test=mask_phase`` (planned)
+   * - M-4
+     - The tap points of the five new clock gates were not given. A lane gate hung on the leaf net of the read-data flops puts the copies one gate delay behind their neighbours, while a gate on the net above the read-data gate does not, so two ECOs differ and the first can fail the pairwise skew check.
+     - medium
+     - Each lane gate takes its clock from the net that drives the lane's read-data gate, and MASK's gate from the net that drives SCRATCH's gate. The new flops count in the partition's insertion and skew figures and stay within the frozen insertion range.
+     - ``scripts/clock_report.tcl`` on the ECO partition and on the flat timing (planned)
+   * - M-5
+     - A read strobe for MASK at a partition edge with ``rst_n`` low had no stated outcome, since the read formula ignored the reset.
+     - low
+     - ``cfg_rdata`` is 0 in the cycle after every edge at which ``rst_n`` is low, whatever the strobe. The frozen RTL already behaves so.
+     - the ``cfg_rdata`` check in ``test=reset_traffic``, ``test=reset_min`` and ``test=mask_reset_read``, equivalence check (planned)
+   * - M-6
+     - The reset case presented a MASK read and a MASK write in the first cycle after reset and expected both to have t0 = B3, but the second access waits for the first.
+     - low
+     - Two runs, one with the read and one with the write at B3. In the second, the first focal point after the reset already uses the new value.
+     - ``test=mask_reset_read``, ``test=mask_reset_write`` (planned)
+   * - M-7
+     - Stale text: the budgets still placed one mask register at the north end (130 um, about 300 ps), the specification's Configuration section left MASK out and kept the spare addresses for it, and the existing runs were to pass unchanged while the register model had to change.
+     - low
+     - The budget paragraph gives MASK at the south edge with the lane copies, Configuration lists MASK, and the existing runs pass with the register-model change only.
+     - every existing testbench run on the patched design (planned)
+   * - M-8
+     - The new chain lengths, the order of the new flops in the chains, the free room beside SCRATCH, and the budget check and flat timing of the assembled design with the ECO partition were not given.
+     - low
+     - The chains grow to 213 and 214 flops in a fixed order, 102 um² are free within 5 um of SCRATCH against about 20 um² needed, and the verification of the mask lists the budget check and the flat timing.
+     - scan shift simulation of the ECO partition, ``make budget-check-top`` and flat timing with the ECO partition's views (planned)

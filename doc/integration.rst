@@ -62,11 +62,17 @@ Every configuration pin, ``cfg_wdata`` included, has setup and hold arcs in the 
 Dead-element mask
 =================
 
-The probe team's dead-element mask arrives after closure as an ECO on the frozen partition database. It gives each partition 32 bits, one per channel, written at a spare address of the partition window. The spare addresses 0x02 to 0xFF of every window are reserved for it and must not be used for anything else. The top already forwards them, so the top is not touched.
+The probe team's dead-element mask arrives after closure as an ECO on the frozen partition database. Each partition has a 32-bit register MASK at offset 0x06 of its window (addresses 0x0106, 0x0206, 0x0306 and 0x0406), and bit c set masks channel 32g + c of the array in partition g. MASK resets to 0, with every channel active. The top already forwards the offset, so the top is not touched. The other spare offsets stay spare.
 
-A masked channel's IQ and phasor contributions are dropped at the read-data registers beside the macros. The mask does not change N. The host must program N to the number of channels that remain active, or the weight will count the masked channels as incoherent.
+A masked channel's IQ and phasor contributions are dropped at the read-data registers beside the macros, so a dead element that sends noise or full-scale samples neither adds to the coherent sum nor lowers the coherence. The host does the following around it:
 
-The outline, the pins, the macro placement and the top stay as they are, and the ECO partition must meet the same limits in all four contexts. The register map, the bit order of the mask and its reset value will be added to the interface document with the ECO.
+- It programs N to the number of channels that carry signal on the line, less the masked channels among them. With the full aperture this is 128 less the bits set in the four MASK registers. The mask does not change N, and a weight formed with the old N counts the masked channels as incoherent.
+- It writes the masks and N with the streams stopped at a line boundary, whenever they must apply together. Each partition takes its mask once per focal point while N is banked per line, so a change made anywhere else passes through up to LINE_LEN − 1 focal points that use the new mask with the old N, and focal points started between the accesses to two partitions use a mix of masks. The interface document gives the exact sequence in its section Dead-element mask.
+- It writes the masks and N again after every reset, since both return to their reset values (MASK 0, N 128).
+
+The mask adds no latency and leaves the rate as it is, so the line sequencer keeps its fixed offset. The outline, the pins, the macro placement and the top stay as they are, and the ECO partition must meet the same limits in all four contexts.
+
+The scan chains change, which chip-level test patterns must follow. The ECO adds four flops to each of the partition's 16 chains, so chains 0 and 8 of every partition grow from 209 to 213 flops and the other 14 from 210 to 214. The order of the new flops is given in the specification, section Dead-element mask, and the ECO writes the new chain list with the partition's views.
 
 
 Hand-off

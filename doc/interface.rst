@@ -302,7 +302,7 @@ Addresses count 32-bit registers. Bits not listed read 0 and ignore writes. A wr
      -
      - reads 0
 
-Every partition has the same registers in its window. Spare addresses of the window are forwarded and decoded by the partition, and they are reserved for the dead-element mask.
+Every partition has the same registers in its window. The top forwards every offset of the window, and the partition decodes all eight bits of it, so MASK of partition g answers only at 0x0106 + 0x100 g.
 
 .. list-table::
    :header-rows: 1
@@ -332,12 +332,24 @@ Every partition has the same registers in its window. Spare addresses of the win
      - 0
      - 31:0
      - read-back register, no function
-   * - 0x02 to 0xFF
+   * - 0x02 to 0x05
      - spare
      -
      -
      -
-     - reads 0, reserved for the dead-element mask
+     - reads 0
+   * - 0x06
+     - MASK
+     - RW
+     - 0
+     - 31:0
+     - bit c set masks channel c of the partition (section Dead-element mask)
+   * - 0x07 to 0xFF
+     - spare
+     -
+     -
+     -
+     - reads 0
 
 STATUS is a snapshot of the counts at the edge at which the partition takes the read strobe. The counts keep changing with the streams and the scheduler, so two reads can differ.
 
@@ -353,6 +365,72 @@ N, RECIP, GAIN and LINE_LEN are copied into a bank at the start of each line, wh
 The line start is not visible at the ports, but it is bounded by them: it comes after every stream has delivered all beats of the line's first focal point, and before that point's record leaves on ``out_*``. A write acknowledged after the first record of line n has left and before any stream has delivered a beat of line n + 1 therefore applies to line n + 1 and to no earlier line. The testbench times its mid-line writes this way.
 
 N and RECIP change together, so the three cases hold for them as one. When several writes to one register come before a line start, the last one acknowledged before it applies. A write to LINE_LEN never changes a line that has already started, and its ``out_last`` follows the length banked for it.
+
+
+Dead-element mask
+=================
+
+MASK in the window of partition g (address 0x0106 + 0x100 g) drops single channels of that partition. Bit c set masks channel c of the partition, which is channel 32g + c of the array. The partition clears a masked channel's sample to I = Q = 0 when it reads the sample from its buffer, so the channel adds nothing to the sums of I, Q, cos and sin, whatever it carries. A focal point's record is then the record that the same samples would give with zeros on the masked channels. Masked samples are still accepted and buffered, and the streams, the records and the register port keep their handshakes, their latency and their rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 14 36
+
+   * - MASK bit
+     - array channel
+     - stream slot
+     - beat
+     - ``in{g}_data`` bits
+   * - c
+     - 32g + c
+     - c div 8
+     - c mod 8
+     - 32j + 31 to 32j, with j the slot
+   * - 0
+     - 32g
+     - 0
+     - 0
+     - 31 to 0 of beat 0
+   * - 7
+     - 32g + 7
+     - 0
+     - 7
+     - 31 to 0 of beat 7
+   * - 8
+     - 32g + 8
+     - 1
+     - 0
+     - 63 to 32 of beat 0
+   * - 31
+     - 32g + 31
+     - 3
+     - 7
+     - 127 to 96 of beat 7
+
+A write takes all 32 bits of ``cfg_wdata``, and a read returns the value last written. The mask does not change N. The coherence of a line is formed against the line's banked N, so the host programs N to the number of channels that carry signal on the line, less the masked channels among them. A masked channel that carries no signal on the line anyway (outside the aperture) is not subtracted again. Only when all 128 channels are in use is N equal to 128 less the bits set in the four MASK registers.
+
+When a write applies
+--------------------
+
+Each partition takes its mask once per focal point, at the read of the focal point's first word, so all 32 channels of a focal point in one partition are cleared with one mask value. Let W be the edge at which the partition samples ``cfg_sel`` for a MASK write, and S the edge at which it samples ``fp_start`` for a focal point (section Start and partial sums). At the partition ports the rule is exact:
+
+- MASK reads back the new value from W on.
+- The focal point is cleared with the new value when S ≥ W, and with the old value when S < W.
+
+A write at S+1 or later, including the edges at which the partition reads that focal point's words, therefore never changes it. At the top, W is t0 + 3 of the write. S is not visible at the top ports, but it is bounded by them:
+
+- A focal point whose beat 7 is transferred on the last of the four streams at or after t0 of the write uses the new value.
+- A focal point whose record is transferred at or before t0 of the write used the old value.
+- A focal point in between uses one of the two values in each partition, and the partition ports show which one.
+
+Two cases split a change that the host may think of as one:
+
+- A MASK write during a line changes the mask from a focal point inside the line, while N, RECIP, GAIN and LINE_LEN stay banked for the whole line (section Register writes during a line). Focal points between the MASK write and the next line start use the new mask with the old N, which can be up to LINE_LEN − 1 focal points.
+- Each partition has its own MASK, written by its own access. A focal point started between the writes to two partitions is cleared with the new mask in one and the old mask in the other.
+
+MASK and N apply together only from a line boundary. The host stops every stream after beat 7 of the last focal point of line n, waits until the record of that focal point (the one with ``out_last``) has been transferred on ``out_*``, writes the four MASK registers and N, and waits for the last ack before any stream transfers a beat of line n + 1. Every focal point of line n was then started before the first W, and the first focal point of line n + 1 is started after the last ack in every partition and opens the line, so from it on every record uses the new masks and the new N. A stop that is not at a line boundary does not help, because the rest of the line keeps its banked N.
+
+MASK takes 0 with the rest of the block at a reset (section Reset), so no channel is masked after a reset. A MASK write not acknowledged by A2 has no lasting effect, and a MASK access presented in the first cycle after the reset has t0 = B3, like any other access.
 
 
 Reset
@@ -521,6 +599,6 @@ Configuration
 
 ``cfg_sel`` is a one-cycle strobe, and ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are valid in the same cycle. At every edge the partition updates ``cfg_rdata`` as
 
-``cfg_rdata <= (cfg_sel & !cfg_we) ? register[cfg_addr] : 0``
+``cfg_rdata <= (cfg_sel & !cfg_we & rst_n) ? register[cfg_addr] : 0``
 
-so read data appears in the cycle after the strobe and is 0 in every other cycle. A write updates its register at the edge that samples the strobe. Each cycle with ``cfg_sel`` high is one access, and the top never holds it for two. Spare offsets read 0 and ignore writes until the dead-element mask takes one of them.
+so read data appears in the cycle after the strobe and is 0 in every other cycle, and in every cycle after an edge at which ``rst_n`` is low, whatever the strobe. A write updates its register at the edge that samples the strobe. Each cycle with ``cfg_sel`` high is one access, and the top never holds it for two. Spare offsets read 0 and ignore writes. A write to MASK updates it at the strobe edge like any other register, and the focal points that it applies to are given in section Dead-element mask.

@@ -136,7 +136,7 @@ Read sequencer
 Read-data register and serializer
 ---------------------------------
 
-Each lane has a 64-bit read-data register (``u_rdreg``) beside its macro's pin edge. It loads only at the edge after a read, which is R+1 for word 3. No logic sits between the macro's ``rd_out`` pins and this register, because the macro's clock-to-output already takes 218 ps at SS. That figure comes from a typical-only macro view derated by 10%, and it is an estimate. Nothing else may be merged into the register, since the dead-element mask will clear single channels there.
+Each lane has a 64-bit read-data register (``u_rdreg``) beside its macro's pin edge. It loads only at the edge after a read, which is R+1 for word 3. In the frozen partition no logic sits between the macro's ``rd_out`` pins and this register, because the macro's clock-to-output already takes 218 ps at SS. That figure comes from a typical-only macro view derated by 10%, and it is an estimate. The ECO partition adds one AND gate per bit there for the dead-element mask, and nothing else may be merged into the register.
 
 The serializer hands on one channel per cycle, the low half of a word (channel 8j + 2w) ahead of the high half (8j + 2w + 1). The last channel of a focal point leaves the serializer register at R+3.
 
@@ -187,7 +187,7 @@ The lane phasor sums are registered at R+15. The lane combiner adds the four lan
 Configuration
 -------------
 
-A small register block (``u_regs``) sits on the south side and holds STATUS and SCRATCH. SCRATCH loads every bit of ``cfg_wdata``, so every configuration pin has a load and timing arcs in the partition's timing view before the mask arrives (R2-3). The top forwards every address of the partition's window, used or not. The spare addresses read as zero and are kept for the dead-element mask.
+A small register block (``u_regs``) sits on the south side and holds STATUS and SCRATCH, and in the ECO partition also MASK (section Dead-element mask). SCRATCH loads every bit of ``cfg_wdata``, so every configuration pin had a load and timing arcs in the partition's timing view before the mask arrived (R2-3). The top forwards every address of the partition's window, used or not. The other spare addresses read as zero.
 
 Lanes
 -----
@@ -398,7 +398,11 @@ The top routes signals on M1 to M7, and on M7 only over the partitions. M8 and M
 Clock
 =====
 
-The ``clk`` pin is at the southwest corner and is fed by the chip clock generator. The top builds its own trunk with buffers on a non-default rule (double width and spacing) along the strip to its middle, then a balanced binary tree to the four partition clock pins. The top's own registers and SRAMs hang on leaves of the same tree at the depth that matches a partition pin plus the partition's internal insertion. SRAM clock pins are taken off the macro tree and driven from the register tree, because the stock tree clocks macros early.
+The ``clk`` pin is at the southwest corner and is fed by the chip clock generator. The top builds its own trunk of ``BUFx16f`` buffers about every 100 um along the foot of the strip to its middle, then a balanced tree with one buffer for every wire that leaves a fork, down to one buffer under each partition clock pin. The top's clock nets run on M6 and M7, which have about 60% of the resistance of M4 and M5 for each micron, under a rule of double spacing at the default width. A double-width rule left RECTONLY markers on M5 where wide segments met the default-width pin stubs (top-route-1).
+
+The top's own registers and clock gates hang on two trees, one for each half of the strip, each from a tap at its branch point. The tree builder clusters sparse registers by its buffers' load limit and made leaf nets up to 150 um long, with clock-pin slew up to 284 ps at SS, so every leaf whose registers span more than 40 um is split, with a buffer at the centre of each part. The groups on one leaf or behind one clock gate are then delayed to the latest, and the halves and the partition pins to each other, so that the top's registers meet a partition pin plus the partition's internal insertion. SRAM clock pins are taken off the macro tree and driven from the register tree, because the stock tree clocks macros early.
+
+Inside a partition, every clock gate drives its registers through one level of ``BUFx12f`` buffers, each at the centre of at most 24 registers, and the gate's cell is sized by the number of buffers it drives (``ICGx2`` for one, ``ICGx6p67DC`` for more). The tree builder builds only the tree from the clock pin to the gates and the ungated registers. Left to itself, it gave each ``ICGx1`` gate two buffer levels of its own and padded every other branch with delay buffers to match.
 
 Insertion and skew are budgeted at SS as follows.
 
@@ -419,6 +423,50 @@ The partition grid runs on M1 to M6 with pins on M6. The top carries straps on M
 Static IR drop is shared between the levels, since the drops add: 0.5% inside a partition and 1.5% in the top, 2% in all. At the typical corner's 0.7 V that is 3.5 mV and 10.5 mV. A partition fed over its M6 pins drops little, while the top carries the whole die's current from the feed points, which is why the top has the larger share (DR-11).
 
 Each SRAM is taken at 2.5 mW, which is an estimate because the macro is an abstract model. The 18 SRAMs then draw 45 mW, and the four macros alone put about 0.9 W/mm² on a partition core. The power of the cells comes from the workload run of the testbench at the signed-off period and is not estimated here.
+
+Top grid
+--------
+
+The top carries the whole die's current from the bump feed points to the partitions' M6 pins and to its own rails. Each partition draws 43.3 mW in its own sign-off run, which is 61.9 mA on each rail at 0.7 V, and the die 190.7 mW, or 272 mA. The drop analysis sees a partition through its abstract and feeds each of its 19 M6 pins of a rail at the pin's middle, 61.56 um from the partition's west edge, with 3.26 mA each. The partition's current therefore enters the top along one line through its centre, and the grid collects it there. The resistances are those of the sign-off analysis: 0.38 ohm per square on M6 and 0.401 on M7 to M9, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
+
+The first grid dropped 24.6 mV on VDD (3.51%) and 23.9 mV on VSS (3.41%) in run top-signoff-1. Following the worst VDD point back to its bumps through the segment currents gave 9.2 mV along the M6 pin to an M7 strap 4.43 um from its middle, 2.1 mV on M7, about 8 mV on M8 between the bump's M9 strap and the partition's middle, and about 5 mV on M9 and the cuts. Most of the drop was local to the pin, and the partition whose middle happened to sit on a strap of a rail was the best one on that rail.
+
+- M7 over each partition comes from the partition's own grid, with a VDD and a VSS strap 0.36 um either side of the pins' middle. The other M7 straps keep the 10.8 um pitch, so M7 loses no more routing tracks than before.
+- M8 carries the current sideways from the bump columns to the partitions' middles. Its straps are the widest that keep the 1.0 um wide-metal spacing at a 5.4 um pair pitch, and they follow the partitions' pin pairs, so that every M6 pin is a few tenths of a micron from an M8 strap of its rail. A pin's 3.26 mA then runs up to about 10 um along M8 to an M9 strap of its rail, 2.4 ohm at 1.6 mA.
+- M9 carries the current north and south from the pads. Each pad has three straps of its rail under it, 4 um apart, and the two at 4 um either side of its centre hold the feed points of the bump model. Two straps of each rail run between neighbouring pads, 4.25 um apart, because pdngen drops a strap within 2 um of one made by another command.
+- The V6 array at a pin's strap takes the whole pin current, so its 28 cuts set its drop (0.29 ohm, about 1 mV). The V7 and V8 arrays are larger and many.
+
+.. list-table:: Top grid, each rail
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - metal share
+     - sheet (ohm/sq)
+     - cuts to the layer below
+   * - M7
+     - 0.544
+     - 10.8, and a pair at each partition's middle
+     - 5%
+     - 8.0
+     - 4 x 7 (V6, 0.29 ohm)
+   * - M8
+     - 1.7
+     - 5.4
+     - 31%
+     - 1.27
+     - 22 x 7 (V7, 0.053 ohm)
+   * - M9
+     - 2.0 and 1.9
+     - six straps in every 50
+     - 24%
+     - 1.69
+     - 15 x 18 (V8, 0.023 ohm)
+
+The first grid had 15% of M8 (2.71 ohm/sq) and 6% of M9 (6.3 ohm/sq) for each rail. A trial of this grid on the routed layout of top-route-2, judged by the sign-off drop analysis alone, gave 1.47% on VDD and 1.40% on VSS at the partitions' middles. Both rails meet the 1.5% narrowly, so a change of the bump model or of the partition power must be checked again.
+
+The rows' edges at a partition's north and south sides fall on its outline, so the M1 and M2 rails there would lie half inside its footprint and short to its own metal. The grid script cuts them back to the footprint's east and west edges, with a via array for each piece. Cells in the rows along those sides would then reach the cut rail only through their own M1, so the floorplan gives each partition a halo of one row height at its north and south sides, and those rows are not made.
 
 
 Vt plan
@@ -531,3 +579,190 @@ The dead-element mask arrives after closure as an ECO on the routed partition, w
 - SCRATCH gives every ``cfg_wdata`` pin a load and timing arcs, so the pins the mask needs already have budgets in all four contexts.
 - A zero sample gives no phasor, so clearing a channel's half-word in the read-data register drops both its IQ and its phasor contribution.
 - The read-data registers stand apart beside each macro, with room around them for the gating.
+
+
+Dead-element mask
+=================
+
+The dead-element mask lets the host drop single channels whose probe elements have failed. Each partition holds a 32-bit register MASK at offset 0x06 of its configuration window. Bit c set masks channel c of the partition, which is channel 32g + c of the array in partition g, and MASK resets to 0 with every channel active. The mask arrives after RTL freeze as an ECO on the frozen partition database, so it uses the partition's existing ports and leaves the top as it is. The register and what is seen at the ports are given in the interface document, section Dead-element mask.
+
+We chose offset 0x06 because it differs from STATUS (0x00) and SCRATCH (0x01) in at least two address bits. A decoder fault on one address bit therefore cannot turn a SCRATCH connection test into a mask write. The testbench's register test writes only to the one-bit aliases of 0x00 and 0x01 and to 0xFF, so it never writes 0x06.
+
+Clearing at the read-data register
+----------------------------------
+
+A masked channel is cleared as its half-word enters the read-data register. When lane j reads word w, bits 31:0 of ``u_rdreg`` load zero if channel 8j + 2w is masked, and bits 63:32 load zero if channel 8j + 2w + 1 is masked. The lane then sees a sample with I = Q = 0. It adds nothing to the sums of I and Q, and its zero flag gives cos = sin = 0, so it adds nothing to the phasor sums either. A masked channel that carries full-scale samples leaves the partial sums as a channel of zeros would. The bit-exact model applies the mask in the same way, by setting the sample of every masked channel to zero before the datapath.
+
+The clearing is one AND gate per register bit between the macro's ``rd_out`` pin and the flop. This is the gate that the section Read-data register and serializer kept the path free for, and nothing else may join it. The gates go into the free sites that placement kept on either side of every read-data flop. Without its filler cells, the signed-off partition has room for about 1,400 ``AND2x2`` (6 sites each) in the gaps that touch a read-data flop, against the 256 needed, and the area within 2 um of each lane's read-data flops is 48% to 75% free for the copies and the keep selects. The other input of the gate is the keep signal of its half. It comes from the lane's copy of the mask (below), selected by the word index of the read at the previous edge (``read_word`` of the read sequencer, which holds w in the cycle in which ``rd_out`` holds word w).
+
+On the signed-off partition (run group-signoff-4) the ``rd_out`` paths have at least 622 ps of setup slack at SS and 172 ps of hold slack at FF. One gate of about 30 ps fits without a new stage.
+
+One mask value per focal point
+------------------------------
+
+The mask is held twice. MASK sits in the register block (``u_regs``) at the south edge, and it is what the host writes and reads back. Each lane keeps a copy of its own eight bits (MASK bits 8j + 7 to 8j) beside its macro, and only the copy gates the read-data register. The copy loads from MASK at the edge at which the SRAMs take the read of word 0 of a focal point, which is S+1 for a start taken at S (section Read sequencer).
+
+The load enable of lane j's copy is decoded from the inputs of the lane's own macro: ``ce_in`` high, ``we_in`` low and ``addr_in[1:0]`` zero on ``gen_lane[j].u_sram.u_macro``. It is high in the cycle from S to S+1 and in no other. The decode equals the read sequencer's start (``fp_start`` taken at S and a complete slot waiting), so an ``fp_start`` that is ignored loads no copy. We chose it because the ECO finds these pins by name beside each macro and adds one gate there, while the start has no net of its own in the routed netlist and would need a new net across the partition. The RTL patch uses exactly this decode and no other enable, so that the copy flops match in the equivalence check.
+
+A focal point's copy is used in the cycles that end at S+2, S+4, S+6 and S+8, in which the read-data register loads words 0 to 3. The next start is taken at S+8 at the earliest and loads the copy at S+9 or later, so the 32 channels of a focal point in one partition are always cleared with one mask value. With W the edge at which the partition samples the write strobe (t0 + 3 at the top), the rules are:
+
+- MASK and its read-back change at W.
+- A focal point uses the new value when its ``fp_start`` is taken at S ≥ W, and the old value when S < W.
+- A write at S+1, at a later read of the same focal point or at a load of its read-data register therefore leaves that focal point on the old value, also for a channel whose word is read at that edge.
+- The mask acts when a focal point is read, not when its samples are written. Samples buffered before a write are cleared with the new value if their focal point starts at or after W.
+
+The partition sees no line boundary, so the mask cannot be banked per line like N. A write during a line changes the mask from a focal point inside the line, while the line keeps its banked N, so up to LINE_LEN − 1 focal points can use the new mask with the old N. A change that spans several partitions takes one access each, so focal points started between those accesses see the new mask in some partitions and the old one in the others. MASK and N therefore apply together only when the streams stop at a line boundary. The interface states the exact condition, and the integration notes tell the host how to meet it.
+
+Reset
+-----
+
+MASK is a configuration register and takes 0 at every edge at which the partition's ``rst_n`` is low. The reset wins over a write strobe at the same edge. The copies need no reset term. Their clock gates are open during reset, as every ``pcf_clock_gate`` is, so they load MASK at every reset edge and hold 0 from the second one on. The partition sees at least four reset edges (section Reset), so after every reset MASK and the copies are 0 and no channel of the first focal point is masked. A MASK write that was not acknowledged before the reset leaves no trace, as for every other register. ``cfg_rdata`` is 0 in the cycle after every edge at which ``rst_n`` is low, whatever the strobe, so a MASK read strobe at such an edge returns 0 (interface document, section Configuration).
+
+Latency and throughput
+----------------------
+
+The mask adds no cycle. The AND gate sits in the existing cycle from ``rd_out`` to the read-data register, and the copy loads in parallel with the read of word 0. The latency stays 43 cycles from R, and the idle port latency stays 61 cycles. A MASK access takes the same 8 cycles as any other partition access and holds back neither the streams nor the scheduler, so the block still delivers one focal point every 8 cycles.
+
+Implementation
+--------------
+
+We estimate that the ECO adds about 500 cells to each partition, 1.7% of its 30,082. The register names below are fixed for the ECO script, the equivalence check and the scan chain list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 28 18
+
+   * - item
+     - name
+     - cells
+     - placed
+   * - MASK with its decode, clock gate and read-back term
+     - ``u_regs.mask``, gate ``u_regs.u_mask_gate``
+     - 32 scan flops, 1 clock gate, about 70 gates
+     - south edge, beside SCRATCH
+   * - lane copy with its load decode
+     - ``gen_lane[j].u_rdreg.mask_copy``, gate ``gen_lane[j].u_rdreg.u_mask_gate``
+     - 8 scan flops, 1 clock gate and the decode gates a lane
+     - strip beside the lane's macro
+   * - keep select
+     - in ``gen_lane[j].u_rdreg``
+     - two 4:1 selects and their buffers a lane
+     - strip beside the lane's macro
+   * - clearing gates
+     - in ``gen_lane[j].u_rdreg``
+     - 64 ``AND2`` a lane
+     - free sites beside the read-data flops
+
+MASK decodes all eight bits of ``cfg_addr`` together with ``cfg_sel`` and ``cfg_we``, so the aliases of 0x06 stay spare. The RTL patch changes ``pcf_group_regs`` (MASK and its read-back), ``pcf_read_reg`` (copy, load decode, keep select and clearing), ``pcf_read_seq`` (``read_word`` becomes an output) and the wiring of ``pcf_group`` that brings MASK, the macro inputs and ``read_word`` to the lanes. The patched RTL must be equivalent to the ECO netlist.
+
+MASK and its logic need about 20 um² (the 32 scan flops take 11.7 um²). On the signed-off partition, the box 5 um around the SCRATCH flops (x = 18 to 41 um, y = 1 to 9 um) has 175 um², of which 102 um² holds only filler cells, and within 3 um of them 50 um² of 107 um² is free.
+
+Timing
+------
+
+No port, clock or timing exception is added, so the constraints and the partition port budgets stay as they are (document Partition port budgets, section Configuration pins and the mask register). MASK sits at the south edge, which keeps its input paths as short as those of SCRATCH. Only the copies stand at the north end. The figures below are measured on the signed-off partition (run group-signoff-4) or estimated where the path is new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - path
+     - length and load
+     - timing at SS
+   * - ``cfg_*`` pins to MASK
+     - south pins to the south edge, one level of decode, as for SCRATCH
+     - SCRATCH has 425 ps of slack against the 200 ps input budget
+   * - MASK to ``cfg_rdata`` register
+     - one more term in the read-data select
+     - ``cfg_addr`` to ``cfg_rdata`` has 224 ps of slack
+   * - ``cfg_rdata`` register to pin
+     - unchanged, no logic after the register
+     - 251 ps of slack against the 500 ps output budget
+   * - MASK to the lane copies
+     - up to about 140 um (to lane 3), 8 loads a lane
+     - about 150 ps estimated, against 915 ps
+   * - load decode to the copies' clock gates
+     - from the macro's ``ce_in``, ``we_in`` and ``addr_in[1:0]`` nets beside each lane, one gate
+     - the macro inputs have at least 306 ps of slack
+   * - ``read_word`` and copy to the keep signals
+     - up to about 70 um from the ``read_word`` flops (near x = 35 um, y = 83 um) to lane 3, 32 loads on each keep signal
+     - about 350 ps estimated with two buffer levels, against 915 ps
+   * - keep signal through the AND gate to the read-data flop
+     - one gate
+     - 622 ps of slack on ``rd_out``, 172 ps of hold slack at FF
+
+The paths from MASK and from the copies change once per focal point at most, but they are timed as ordinary one-cycle paths, which they meet with room. The ``cfg_wdata`` inputs of MASK see the same −25 ps input minimum as SCRATCH, so they take the same hold padding, for example by tapping the ``cfg_wdata`` nets after the buffers that already pad SCRATCH. Each keep signal drives 32 gates spread along the lane's column of read-data flops (about 18 um), so it is buffered like a small tree to meet the flow's slew, capacitance and fanout limits.
+
+The five new clock gates hang on the routed clock tree at the same depth as the gates beside them:
+
+- ``u_regs.u_mask_gate`` takes its clock from the net that drives the clock pin of ``u_regs.u_scratch_gate.u_icg``,
+- ``gen_lane[j].u_rdreg.u_mask_gate`` takes its clock from the net that drives the clock pin of ``gen_lane[j].u_rdreg.u_gate.u_icg``.
+
+No other tap is allowed, and the existing tree above these nets is not rebuilt. The ECO may buffer below a new gate to match the flops on the neighbouring gate. The 64 new flops count in the partition's insertion and skew figures (``scripts/clock_report.tcl`` on the ECO partition and on the flat timing) like every other register. They must land within the insertion range of the frozen partition (168 to 243 ps at SS in its route run), so the ECO moves neither the earliest nor the latest register, and every pair that they form with a register on a shared path counts against the 30 ps skew share inside a partition.
+
+Scan
+----
+
+The 64 new flops are scan flops (``SDFH``) and join the existing 16 chains, four on each. The frozen chains run in x stripes, and chains 4j to 4j + 3 lie in or next to lane j's column. Chain 4j + k (k = 0 to 3) takes its new flops in this order:
+
+- copy bits 2k and 2k + 1 of lane j, inserted where the chain turns at the north end of its stripe (at the macro's south edge or beside it), which is between its frozen positions h − 1 and h with h half the frozen length rounded down (104 for chains 0 and 8, 105 for the others),
+- MASK bits 8j + 2k and 8j + 2k + 1, appended after its last flop, ahead of ``scan_out``.
+
+Chains 0 and 8 grow from 209 to 213 flops and the other 14 from 210 to 214, within the 400 allowed. ``scan_in`` and ``scan_out`` keep their pins. The five new clock gates take ``test_mode`` like every other gate, so they are open in shift. The ECO writes a new scan chain list, and the scan shift simulation runs through the new flops.
+
+Verification
+------------
+
+The reference model clears the masked channels as above, and the testbench takes N from each case. With MASK at 0 the mask has no effect, and every existing testbench run must pass on the ECO partition with the register-model change only. That change is that the register model reads MASK back at offset 0x06 rather than 0, and its random register traffic leaves 0x06 alone in the existing runs, because those expect unmasked records. The new cases are listed below with the name of their testbench run (``test=NAME``), and every one of them checks each record against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - case
+     - stimulus
+     - also checked
+   * - one channel in each partition (``mask_channels``)
+     - channels 0, 9, 22 and 31 masked in partitions 0 to 3 (one in each lane, words 0 and 3, low and high halves), N = 124
+     -
+   * - a whole partition (``mask_partition``)
+     - MASK = 0xFFFFFFFF in one partition, N = 96, once for each partition
+     - that partition's ``ps_data`` is 0
+   * - four masks (``mask_four``)
+     - four different masks at once (one bit, alternating bits, a dense random mask, a sparse random mask), N = 128 less the masked total
+     -
+   * - full-scale samples (``mask_full_scale``)
+     - masked channels carry I and Q of −32768 and 32767, on every lane and word
+     - records equal those with zeros on the masked channels
+   * - N to the remaining count (``mask_count``)
+     - N = 128 less the masked total, and N = 0 with all 128 channels masked
+     - records of N = 0 are zero
+   * - mask in a reduced aperture (``mask_aperture``)
+     - 64 channels carry signal and the others zero, one masked channel inside the aperture and one outside, N = 63
+     - a coherent point at phase 0 gives W15 = 32768 at G = 256
+   * - mask and N at a line boundary (``mask_line_start``)
+     - streams stopped after the last focal point of a line, four masks and N written after its ``out_last`` record, streams resumed after the last ack, then the same writes with the streams stopped in mid-line
+     - at the boundary every record of the next line uses the new masks and N, in mid-line the rest of the line uses the new masks with the old N
+   * - write in mid-line (``mask_midline``)
+     - MASK of one partition rewritten several times within a line at full rate
+     - each focal point follows S ≥ W, N stays banked per line
+   * - write at each phase (``mask_phase``)
+     - the write strobe placed at each edge from S − 1 to S+8 of one focal point, with the masked channel in the word read at S+1, S+3, S+5 or S+7
+     - the focal point takes the new value only for W ≤ S, the next one always does
+   * - reset in masked traffic, read (``mask_reset_read``)
+     - reset of the minimum length with masks set and the streams running, then a MASK read presented in the first cycle after the reset
+     - first records unmasked, the read has t0 = B3 and returns 0
+   * - reset in masked traffic, write (``mask_reset_write``)
+     - as above, with a MASK write presented in the first cycle after the reset
+     - the write has t0 = B3, and the first focal point after the reset already uses the new value, since W = B6 comes before its S
+   * - ``cfg_rdata`` in reset
+     - ``reset_traffic``, ``reset_min`` and both runs above. A read strobe at a partition reset edge cannot come from the top, because the top's ``cfg_sel`` register resets one edge earlier
+     - each partition's ``cfg_rdata`` is 0 in the cycle after every edge at which its ``rst_n`` is low
+   * - read-back (``mask_registers``)
+     - reset value, walking one, all ones and random values in each partition, writes to the one-bit aliases of 0x06
+     - aliases read 0 and leave MASK alone, a write to one partition leaves the others alone
+   * - workload with a mask (``mask_workload``)
+     - the sustained workload with masks set in all four partitions
+     - 8.00 cycles a point and 43 cycles of latency
+
+The scan shift simulation (through the new chain list), the four-state simulation and the equivalence check of the patched RTL against the ECO netlist run on the ECO partition as on the frozen one. The ECO partition's own sign-off run covers timing, the clock report with the new flops, and the other limits, in all four contexts through the budget check (``make budget-check-top``). The assembled design with the ECO partition's new views must then pass the top's sign-off and the flat timing across both levels, which is the completion criterion of the change.

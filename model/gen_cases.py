@@ -2,6 +2,7 @@ import argparse
 import math
 import random
 import sys
+from collections import namedtuple
 from pathlib import Path
 
 import pcf_model as model
@@ -153,6 +154,240 @@ CASES = {
 }
 
 
+# MASK CASES
+# A mask case adds its MASK writes in access order. STOP holds every stream
+# before the point until all earlier records have left and the writes are
+# acknowledged. FREE is issued once every stream has sent the points before
+# it, with the streams running. PHASE holds the streams until the block is
+# idle, sends the point with two beats of the next one behind it and places
+# t0 at an offset from the edge that takes its last beat 7. AFTER_RESET is
+# presented in the first cycle after the reset that opens the run.
+STOP = 0
+FREE = 1
+PHASE = 2
+AFTER_RESET = 3
+
+MaskWrite = namedtuple("MaskWrite", "kind point group value offset", defaults=(0,))
+
+ALL_CHANNELS = 0xFFFFFFFF
+
+
+def live_point(rng):
+    samples = spread_point(rng, rng.uniform(2000.0, 12000.0), 10.0 ** rng.uniform(0.0, 2.5))
+    return [(1, 1) if sample == (0, 0) else sample for sample in samples]
+
+
+def coherent_point(amplitude, degrees, channels=range(model.CHANNELS)):
+    samples = [(0, 0)] * model.CHANNELS
+    for channel in channels:
+        samples[channel] = polar(amplitude, math.radians(degrees))
+    return samples
+
+
+def stop_writes(point, masks):
+    return [MaskWrite(STOP, point, group, mask) for group, mask in enumerate(masks)]
+
+
+def remaining(masks):
+    return model.CHANNELS - model.masked_count(masks)
+
+
+def case_mask_channels(rng):
+    masks = (1 << 0, 1 << 9, 1 << 22, 1 << 31)
+    lines = [LineSetting(128, 256, 8)] + [LineSetting(remaining(masks), 256, 8)] * 3
+    points = [live_point(rng) for _ in range(32)]
+    return points, lines, stop_writes(8, masks)
+
+
+def case_mask_partition(rng):
+    lines = [LineSetting(128, 256, 8)] + [LineSetting(96, 256, 8)] * 4
+    points = [live_point(rng) for _ in range(40)]
+    writes = [MaskWrite(STOP, 8, 0, ALL_CHANNELS)]
+    for group in range(1, model.GROUPS):
+        writes += [MaskWrite(STOP, 8 * group + 8, group - 1, 0), MaskWrite(STOP, 8 * group + 8, group, ALL_CHANNELS)]
+    return points, lines, writes
+
+
+def four_masks(rng):
+    dense = rng.getrandbits(32) | rng.getrandbits(32) | rng.getrandbits(32)
+    sparse = 0
+    for bit in rng.sample(range(32), 3):
+        sparse |= 1 << bit
+    return (1 << 13, 0x55555555, dense, sparse)
+
+
+def case_mask_four(rng):
+    masks = four_masks(rng)
+    lines = [LineSetting(128, 256, 8)] + [LineSetting(remaining(masks), 256, 8)] * 3
+    points = [live_point(rng) for _ in range(32)]
+    return points, lines, stop_writes(8, masks)
+
+
+def full_scale_masks():
+    # one channel of every lane and word in each partition, low and high halves in turn
+    masks = []
+    for group in range(model.GROUPS):
+        mask = 0
+        for lane in range(model.LANES):
+            for word in range(model.BEATS // 2):
+                mask |= 1 << (8 * lane + 2 * word + (lane + word + group) % 2)
+        masks.append(mask)
+    return tuple(masks)
+
+
+def case_mask_full_scale(rng):
+    masks = full_scale_masks()
+    extremes = [(-32768, 32767), (32767, -32768), (-32768, -32768), (32767, 32767)]
+    points = []
+    for _ in range(24):
+        samples = live_point(rng)
+        for channel in range(model.CHANNELS):
+            if model.channel_masked(masks, channel):
+                samples[channel] = rng.choice(extremes)
+        points.append(samples)
+    lines = [LineSetting(128, 256, 8)] + [LineSetting(remaining(masks), 256, 8)] * 2
+    return points, lines, stop_writes(8, masks)
+
+
+def case_mask_count(rng):
+    masks = [0] * model.GROUPS
+    for channel in rng.sample(range(model.CHANNELS), 10):
+        masks[channel // 32] |= 1 << (channel % 32)
+    masks = tuple(masks)
+    lines = [LineSetting(remaining(masks), 256, 8), LineSetting(0, 256, 8), LineSetting(128, 256, 8)]
+    points = []
+    for index in range(24):
+        points.append(coherent_point(25000.0, rng.uniform(1.0, 89.0)) if index % 2 == 0 else live_point(rng))
+    writes = stop_writes(0, masks) + stop_writes(8, [ALL_CHANNELS] * 4) + stop_writes(16, [0] * 4)
+    return points, lines, writes
+
+
+def case_mask_aperture(rng):
+    aperture = range(32, 96)
+    masks = (1 << 5, 1 << 8, 0, 0)
+    points = [coherent_point(20000.0, 0.0, aperture), coherent_point(20000.0, 10.0, aperture),
+              coherent_point(20000.0, 0.5, aperture)]
+    while len(points) < 16:
+        samples = live_point(rng)
+        points.append([sample if channel in aperture else (0, 0) for channel, sample in enumerate(samples)])
+    lines = [LineSetting(63, 256, 8)] * 2
+    return points, lines, stop_writes(0, masks)
+
+
+def case_mask_line_start(rng):
+    boundary = four_masks(rng)
+    midline = four_masks(rng)
+    lines = [LineSetting(128, 256, 8), LineSetting(remaining(boundary), 256, 8),
+             LineSetting(remaining(boundary), 256, 8), LineSetting(remaining(midline), 256, 8)]
+    points = [live_point(rng) for _ in range(32)]
+    return points, lines, stop_writes(8, boundary) + stop_writes(20, midline)
+
+
+def case_mask_midline(rng):
+    lines = [LineSetting(128, 256, 16), LineSetting(120, 512, 16), LineSetting(128, 256, 16)]
+    points = [live_point(rng) for _ in range(48)]
+    writes = []
+    for point in (3, 5, 8, 11, 13, 19, 22, 26, 29, 37):
+        writes.append(MaskWrite(FREE, point, 1, rng.getrandbits(32) & rng.getrandbits(32)))
+    return points, lines, writes
+
+
+PHASE_OFFSETS = range(-1, 17)
+
+
+def case_mask_phase(rng):
+    # Each block masks one channel of word w (w = 0 to 3) in every lane of a partition and sweeps t0
+    # across the start of its probe points, each followed by a point that the bench holds after two
+    # beats. Writes go in pairs, masking and then unmasking one partition, and the pairs take the
+    # partitions in turn, so every block ends with MASK at 0.
+    points = [live_point(rng)]
+    writes = []
+    for word in range(model.BEATS // 2):
+        for index, offset in enumerate(PHASE_OFFSETS):
+            group = (index // 2 + word) % model.GROUPS
+            channels = [8 * lane + 2 * word + (lane + word) % 2 for lane in range(model.LANES)]
+            samples = live_point(rng)
+            for channel in channels:
+                samples[group * model.GROUP_CHANNELS + channel] = polar(25000.0, rng.uniform(-math.pi, math.pi))
+            value = sum(1 << channel for channel in channels) if index % 2 == 0 else 0
+            writes.append(MaskWrite(PHASE, len(points), group, value, offset))
+            points.append(samples)
+            points.append(live_point(rng))
+    while len(points) % 8 != 0:
+        points.append(live_point(rng))
+    lines = [LineSetting(128, 256, 8)] * (len(points) // 8)
+    return points, lines, writes
+
+
+def case_mask_reset(rng):
+    masks = four_masks(rng)
+    lines = [LineSetting(128, 256, 8)] * 5
+    points = [live_point(rng) for _ in range(40)]
+    return points, lines, stop_writes(8, masks)
+
+
+def case_mask_reset_write(rng):
+    lines = [LineSetting(128, 256, 8)] * 4
+    points = [live_point(rng) for _ in range(32)]
+    return points, lines, [MaskWrite(AFTER_RESET, 0, 2, 0x80F00F01)]
+
+
+def case_mask_workload(rng):
+    points, lines = case_workload(random.Random(CASES["workload"][1]))
+    masks = four_masks(rng)
+    lines = [line._replace(n=remaining(masks)) for line in lines]
+    return points, lines, stop_writes(0, masks)
+
+
+MASK_CASES = {
+    "mask_channels": (case_mask_channels, 11),
+    "mask_partition": (case_mask_partition, 12),
+    "mask_four": (case_mask_four, 13),
+    "mask_full_scale": (case_mask_full_scale, 14),
+    "mask_count": (case_mask_count, 15),
+    "mask_aperture": (case_mask_aperture, 16),
+    "mask_line_start": (case_mask_line_start, 17),
+    "mask_midline": (case_mask_midline, 18),
+    "mask_phase": (case_mask_phase, 19),
+    "mask_reset": (case_mask_reset, 20),
+    "mask_reset_write": (case_mask_reset_write, 21),
+    "mask_workload": (case_mask_workload, 22),
+}
+
+CASES.update(MASK_CASES)
+
+
+def mask_vectors(writes):
+    """Distinct values of the four MASK registers, reset value first, and the index after each write."""
+    vectors = [(model.MASK_RESET,) * model.GROUPS]
+    state = list(vectors[0])
+    after = []
+    for write in writes:
+        state[write.group] = write.value
+        if tuple(state) not in vectors:
+            vectors.append(tuple(state))
+        after.append(vectors.index(tuple(state)))
+    return vectors, after
+
+
+def nominal_masks(points, writes):
+    """Masks of every point when each write lands at the edge given by its kind.
+
+    Points start 16 edges apart. A STOP write lands between the starts of the
+    points on either side of it, and an AFTER_RESET write before the first start.
+    FREE and PHASE writes have no nominal edge, since the bench places them.
+    """
+    registers = [model.MaskRegister() for _ in range(model.GROUPS)]
+    for write in writes:
+        if write.kind == STOP:
+            registers[write.group].write(16 * write.point + 8, write.value)
+        elif write.kind == AFTER_RESET:
+            registers[write.group].write(0, write.value)
+        else:
+            raise ValueError(f"write {write} has no nominal edge")
+    return model.point_masks([16 * point + 16 for point in range(len(points))], registers)
+
+
 # FILE TEXT
 
 def stimulus_word(samples, group, beat):
@@ -163,28 +398,63 @@ def stimulus_word(samples, group, beat):
     return word
 
 
-def case_files(name):
+def build_case(name):
     builder, seed = CASES[name]
-    points, lines = builder(random.Random(seed))
-    outputs = model.run_case(points, lines)
-    if not outputs[-1][1]:
+    built = builder(random.Random(seed))
+    points, lines = built[:2]
+    writes = built[2] if len(built) > 2 else None
+    return points, lines, writes
+
+
+def check_mask_case(name, points, lines, writes, vectors, after):
+    # a PHASE write must change the record of its probe point, or the bench cannot tell old from new
+    before = 0
+    for write, index in zip(writes, after):
+        if write.kind == PHASE:
+            setting = lines[model.line_plan(lines, len(points))[write.point][0]]
+            old, new = (model.point_record(points[write.point], setting.n, setting.gain, vectors[v])
+                        for v in (before, index))
+            if old == new:
+                raise ValueError(f"case {name}: the write at point {write.point} does not change its record")
+        before = index
+
+
+def case_files(name):
+    points, lines, writes = build_case(name)
+    vectors, after = mask_vectors(writes or [])
+    if writes is not None:
+        check_mask_case(name, points, lines, writes, vectors, after)
+
+    # one record of every point for each mask value that it can meet
+    outputs = []
+    for vector in vectors:
+        outputs.append(model.run_case(points, lines, [None if vector == vectors[0] else vector] * len(points)))
+    if not outputs[0][-1][1]:
         raise ValueError(f"case {name} ends inside a line")
 
     stimulus = [f"{stimulus_word(samples, group, beat):032x}"
                 for samples in points for group in range(model.GROUPS) for beat in range(model.BEATS)]
     settings = [f"{line.packed():08x}" for line in lines]
-    expected = [f"{int(last):x}{record:016x}" for record, last in outputs]
+    expected = [f"{int(last):x}{record:016x}"
+                for point in range(len(points)) for record, last in (output[point] for output in outputs)]
     counts = [f"{len(points):08x}", f"{len(lines):08x}"]
 
     def text(words):
         return "\n".join([HEADER] + words) + "\n"
 
-    return {
+    files = {
         f"{name}.stim.hex": text(stimulus),
         f"{name}.lines.hex": text(settings),
         f"{name}.expect.hex": text(expected),
         f"{name}.count.hex": text(counts),
-    }, len(points), len(lines)
+    }
+    if writes is not None:
+        counts += [f"{len(vectors):08x}", f"{len(writes):08x}"]
+        files[f"{name}.count.hex"] = text(counts)
+        files[f"{name}.masks.hex"] = text(["".join(f"{mask:08x}" for mask in reversed(vector)) for vector in vectors])
+        files[f"{name}.writes.hex"] = text([f"{write.point:04x}{write.offset & 0xFF:02x}{write.kind:x}{write.group:x}"
+                                            f"{index:02x}00{write.value:08x}" for write, index in zip(writes, after)])
+    return files, len(points), len(lines)
 
 
 def main():
@@ -205,7 +475,7 @@ def main():
             else:
                 path.parent.mkdir(parents=True, exist_ok=True)
                 path.write_text(content)
-        print(f"{name:12s} {points:4d} points {lines:3d} lines")
+        print(f"{name:16s} {points:4d} points {lines:3d} lines")
 
     if stale:
         print("out of date: " + " ".join(stale))

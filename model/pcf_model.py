@@ -1,3 +1,4 @@
+import functools
 import math
 import numbers
 from collections import namedtuple
@@ -27,6 +28,10 @@ ONE_W15 = 1 << 15
 # LINE SETTINGS
 LINE_MIN = 8
 LINE_MAX = 256
+
+# DEAD-ELEMENT MASK
+MASK_RESET = 0
+MASK_BITS = GROUP_CHANNELS
 
 
 def round_half_away(value):
@@ -118,6 +123,7 @@ def phase_phasor(phase):
     return cosine, phase_sine(phase)
 
 
+@functools.lru_cache(maxsize=None)
 def phasor(i, q):
     i, q = check_sample(i, q)
     if i == 0 and q == 0:
@@ -251,12 +257,73 @@ def unpack_record(record):
     return record >> 48 & 0xFFFF, signed24(record & 0xFFFFFF), signed24(record >> 24 & 0xFFFFFF)
 
 
-def point_detail(samples, n, gain):
-    return weigh(top_sums(samples), n, gain)
+def point_detail(samples, n, gain, masks=None):
+    return weigh(top_sums(apply_masks(samples, masks)), n, gain)
 
 
-def point_record(samples, n, gain):
-    return point_detail(samples, n, gain).record
+def point_record(samples, n, gain, masks=None):
+    return point_detail(samples, n, gain, masks).record
+
+
+# DEAD-ELEMENT MASK
+
+def channel_masked(masks, channel):
+    return masks[channel // GROUP_CHANNELS] >> (channel % GROUP_CHANNELS) & 1 == 1
+
+
+def apply_masks(samples, masks):
+    """Samples with every masked channel cleared, as the read-data registers clear them."""
+    if masks is None:
+        return samples
+    if len(masks) != GROUPS or any(not 0 <= mask < 1 << MASK_BITS for mask in masks):
+        raise ValueError(f"masks {masks} are not {GROUPS} words of {MASK_BITS} bits")
+    if len(samples) != CHANNELS:
+        raise ValueError(f"a focal point has {CHANNELS} channels, got {len(samples)}")
+    return [(0, 0) if channel_masked(masks, channel) else sample for channel, sample in enumerate(samples)]
+
+
+def masked_count(masks):
+    return sum(bin(mask).count("1") for mask in masks)
+
+
+class MaskRegister:
+    """MASK of one partition, and the value that a focal point is cleared with.
+
+    Edges are the partition's clock edges. A write counts at W, the edge at which
+    the partition samples its strobe, and a reset at every edge with rst_n low.
+    """
+
+    def __init__(self):
+        self.events = []
+
+    def write(self, edge, value):
+        self.events.append((edge, 0, value & ((1 << MASK_BITS) - 1)))
+
+    def reset(self, edge):
+        # the reset wins over a write strobe at the same edge
+        self.events.append((edge, 1, MASK_RESET))
+
+    def after(self, edge):
+        value = MASK_RESET
+        for _, _, event_value in sorted(event for event in self.events if event[0] <= edge):
+            value = event_value
+        return value
+
+    def read(self, edge):
+        """Value returned by a read strobe at this edge, which sees the register before the edge."""
+        return self.after(edge - 1)
+
+    def for_start(self, start):
+        """Value that clears a focal point whose fp_start the partition takes at this edge.
+
+        The lane copies load MASK at S+1, so a write at W <= S applies and one at W > S does not.
+        """
+        return self.after(start)
+
+
+def point_masks(starts, registers):
+    """The four masks of every focal point, from its start edge."""
+    return [tuple(register.for_start(start) for register in registers) for start in starts]
 
 
 # LINE SETTINGS AND STRUCTURE
@@ -301,10 +368,15 @@ def line_plan(lines, points):
     return plan
 
 
-def run_case(points, lines):
-    """Records and out_last flags for focal points streamed through lines with banked settings."""
+def run_case(points, lines, masks=None):
+    """Records and out_last flags for focal points streamed through lines with banked settings.
+
+    masks gives the four MASK values of every point, none for the reset value.
+    """
+    if masks is None:
+        masks = [None] * len(points)
     outputs = []
-    for samples, (line, _, last) in zip(points, line_plan(lines, len(points))):
+    for samples, point_mask, (line, _, last) in zip(points, masks, line_plan(lines, len(points))):
         setting = lines[line]
-        outputs.append((point_record(samples, setting.n, setting.gain), last))
+        outputs.append((point_record(samples, setting.n, setting.gain, point_mask), last))
     return outputs

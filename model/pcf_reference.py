@@ -35,7 +35,10 @@ def reference_points(i, q, n, gain):
     return ReferencePoint(r, v, s, w, w * i.sum(axis=-1), w * q.sum(axis=-1))
 
 
-def reference_point(samples, n, gain):
+def reference_point(samples, n, gain, masks=None):
+    if masks is not None:
+        samples = [(0, 0) if masks[channel // 32] >> (channel % 32) & 1 else sample
+                   for channel, sample in enumerate(samples)]
     i = [sample[0] for sample in samples]
     q = [sample[1] for sample in samples]
     point = reference_points(i, q, n, gain)

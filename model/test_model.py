@@ -264,6 +264,176 @@ def test_stimulus_layout():
     assert [int(word, 16) >> 64 for word in expected] == [1 if k % 8 == 7 else 0 for k in range(len(points))]
 
 
+# DEAD-ELEMENT MASK
+
+def test_mask_clears_channels():
+    rng = random.Random(21)
+    samples = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(model.CHANNELS)]
+    masks = (1 << 0, 1 << 9, 1 << 22, 1 << 31)
+    zeroed = list(samples)
+    for channel in (0, 32 + 9, 64 + 22, 96 + 31):
+        zeroed[channel] = (0, 0)
+    assert model.apply_masks(samples, masks) == zeroed
+    assert model.point_record(samples, 124, 256, masks) == model.point_record(zeroed, 124, 256)
+    assert model.point_record(samples, 128, 256, (0, 0, 0, 0)) == model.point_record(samples, 128, 256)
+    assert model.point_record(samples, 124, 256, masks) != model.point_record(samples, 124, 256)
+
+    # bit c of partition g is slot c div 8 of beat c mod 8 on stream g
+    for group, channel in enumerate((0, 9, 22, 31)):
+        marked = [(0, 0)] * model.CHANNELS
+        marked[32 * group + channel] = (-1, -1)
+        word = gen_cases.stimulus_word(marked, group, channel % 8)
+        assert word == 0xFFFFFFFF << (32 * (channel // 8))
+
+    # a whole partition masked adds nothing to the partial sums
+    sums = model.partition_sums(model.apply_masks(samples, (0, 0xFFFFFFFF, 0, 0))[32:64])
+    assert sums == (0, 0, 0, 0)
+
+
+def test_mask_full_scale():
+    masks = gen_cases.full_scale_masks()
+    assert model.masked_count(masks) == 64
+    for lane in range(model.LANES):
+        for word in range(4):
+            halves = {(masks[group] >> (8 * lane + 2 * word)) & 3 for group in range(model.GROUPS)}
+            assert halves == {1, 2}
+    for extreme in [(-32768, 32767), (32767, -32768), (-32768, -32768), (32767, 32767)]:
+        samples = coherent(30.0, 20000.0)
+        zeroed = list(samples)
+        for channel in range(model.CHANNELS):
+            if model.channel_masked(masks, channel):
+                samples[channel] = extreme
+                zeroed[channel] = (0, 0)
+        assert model.point_record(samples, 64, 256, masks) == model.point_record(zeroed, 64, 256)
+        assert model.point_record(samples, 64, 256, masks) >> 48 == 32768
+
+
+def test_mask_count_and_aperture():
+    masks = (0x11, 0, 1 << 31, 0)
+    samples = coherent(10.0)
+    assert model.point_detail(samples, 125, 256, masks).w15 == 32768
+    assert model.point_detail(samples, 128, 256, masks).w15 < 32768
+    assert model.point_record(samples, 0, 256, (0xFFFFFFFF,) * 4) == 0
+    assert model.point_record(samples, 128, 256, (0xFFFFFFFF,) * 4) & ((1 << 48) - 1) == 0
+
+    # 64 channels in the aperture, one masked inside and one outside, N = 63
+    aperture = range(32, 96)
+    masks = (1 << 5, 1 << 8, 0, 0)
+    for degrees, weight in ((0.5, 32768), (10.0, 32768), (0.0, 32640)):
+        samples = gen_cases.coherent_point(20000.0, degrees, aperture)
+        assert model.point_detail(samples, 63, 256, masks).w15 == weight
+        assert model.point_detail(samples, 127, 256, masks).w15 < 10000
+
+
+def test_mask_register_rules():
+    register = model.MaskRegister()
+    assert register.for_start(0) == model.MASK_RESET
+    register.write(100, 0x5)
+    assert register.for_start(99) == 0 and register.for_start(100) == 0x5
+    assert register.read(100) == 0 and register.read(101) == 0x5
+
+    # a write from S + 1 on, at a word read or a read-data load, leaves the point on the old value
+    start = 200
+    for write_edge in range(start - 1, start + 9):
+        register = model.MaskRegister()
+        register.write(write_edge, 0xF0)
+        assert register.for_start(start) == (0xF0 if write_edge <= start else 0)
+        assert register.for_start(start + 8) == 0xF0
+
+    # a reset clears MASK and wins over a write strobe at the same edge
+    register = model.MaskRegister()
+    register.write(10, 0xFFFFFFFF)
+    for edge in range(20, 24):
+        register.reset(edge)
+    register.write(23, 0x1)
+    assert register.for_start(22) == 0 and register.for_start(23) == 0 and register.read(24) == 0
+    register.write(30, 0x1 << 40 | 0x3)
+    assert register.for_start(30) == 0x3
+
+    registers = [model.MaskRegister() for _ in range(model.GROUPS)]
+    registers[2].write(50, 0x80)
+    assert model.point_masks([49, 50], registers) == [(0, 0, 0, 0), (0, 0, 0x80, 0)]
+
+
+def test_mask_rejects_bad_words():
+    for masks in [(1 << 32, 0, 0, 0), (0, 0, 0), (-1, 0, 0, 0)]:
+        try:
+            model.apply_masks([(1, 1)] * model.CHANNELS, masks)
+        except ValueError:
+            continue
+        raise AssertionError(f"masks {masks} were accepted")
+
+
+def test_mask_against_reference():
+    rng = random.Random(23)
+    for index in range(100):
+        centre = rng.uniform(-math.pi, math.pi)
+        samples = []
+        for _ in range(model.CHANNELS):
+            theta = rng.vonmisesvariate(centre, 10.0 ** rng.uniform(-1.0, 3.0))
+            amplitude = rng.uniform(1000.0, 30000.0)
+            samples.append((round(amplitude * math.cos(theta)), round(amplitude * math.sin(theta))))
+        masks = tuple(rng.getrandbits(32) & rng.getrandbits(32) for _ in range(model.GROUPS))
+        n = model.CHANNELS - model.masked_count(masks)
+        result = model.point_detail(samples, n, 256, masks)
+        reference = reference_point(samples, n, 256, masks)
+        assert within_budget(result.w15, 256, reference.w), (index, result.w15, reference.w)
+        kept = model.apply_masks(samples, masks)
+        assert result.sums.sum_i == sum(sample[0] for sample in kept)
+        assert result.sums.sum_q == sum(sample[1] for sample in kept)
+
+
+def test_mask_case_files():
+    for name in gen_cases.MASK_CASES:
+        points, lines, writes = gen_cases.build_case(name)
+        vectors, after = gen_cases.mask_vectors(writes)
+        files, _, _ = gen_cases.case_files(name)
+
+        def words(kind):
+            return [line for line in files[f"{name}.{kind}.hex"].splitlines() if not line.startswith("//")]
+
+        counts = [int(word, 16) for word in words("count")]
+        assert counts == [len(points), len(lines), len(vectors), len(writes)]
+        assert len(words("expect")) == len(points) * len(vectors)
+        for word, vector in zip(words("masks"), vectors):
+            assert [int(word[8 * (3 - group):8 * (4 - group)], 16) for group in range(4)] == list(vector)
+        for word, write, index in zip(words("writes"), writes, after):
+            value = int(word, 16)
+            assert value >> 64 == write.point and (value >> 56 & 0xFF) == write.offset & 0xFF
+            assert (value >> 52 & 0xF, value >> 48 & 0xF, value >> 40 & 0xFF) == (write.kind, write.group, index)
+            assert value & 0xFFFFFFFF == write.value
+
+        # cases whose writes all have a fixed place give the same records from the register rules
+        if all(write.kind in (gen_cases.STOP, gen_cases.AFTER_RESET) for write in writes):
+            nominal = gen_cases.nominal_masks(points, writes)
+            outputs = model.run_case(points, lines, nominal)
+            expected = words("expect")
+            for point, (record, last) in enumerate(outputs):
+                vector = vectors.index(nominal[point])
+                assert int(expected[point * len(vectors) + vector], 16) == int(last) << 64 | record
+
+    # the masked workload streams the workload's samples, with N less the masked channels
+    points, lines = gen_cases.case_workload(random.Random(gen_cases.CASES["workload"][1]))
+    masked_points, masked_lines, writes = gen_cases.build_case("mask_workload")
+    masks = tuple(write.value for write in writes)
+    assert masked_points == points and all(write.kind == gen_cases.STOP and write.point == 0 for write in writes)
+    assert masked_lines == [line._replace(n=128 - model.masked_count(masks)) for line in lines]
+    assert all(masks)
+
+
+def test_mask_phase_case():
+    points, lines, writes = gen_cases.build_case("mask_phase")
+    assert [write.offset for write in writes[:18]] == list(gen_cases.PHASE_OFFSETS)
+    assert [write.point for write in writes] == list(range(1, 2 * len(writes), 2))
+    for first in range(0, len(writes), 2):
+        masking, clearing = writes[first], writes[first + 1]
+        assert masking.group == clearing.group and clearing.value == 0
+        word = first // len(gen_cases.PHASE_OFFSETS)
+        halves = [masking.value >> (8 * lane + 2 * word) & 3 for lane in range(4)]
+        assert halves == [1 << (lane + word) % 2 for lane in range(4)]
+        assert bin(masking.value).count("1") == 4
+    assert {write.group for write in writes} == set(range(4))
+
 def main():
     failed = 0
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]

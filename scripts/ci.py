@@ -27,6 +27,15 @@ AFTER_FLOW = {
     "early-top": ["make", "ci-top", "NUM_THREADS=6"],
 }
 
+# DEAD-ELEMENT MASK
+# The patched copy is written once before any job starts. The patched partition's run follows
+# the frozen one on its three threads, and the patched top takes the last two threads.
+ECO_SOURCE = ["make", "eco-src"]
+ECO_TOP = ("bench-top-eco", ["signoff", "run", "signoff/pcf_top_eco.toml", "--only", "design,bench,coverage,mutants",
+                             "--out", "build/ci/signoff_top_eco", "-j", "2"])
+ECO_GROUP = ("bench-group-eco", ["signoff", "run", "signoff/pcf_group_eco.toml", "--only",
+                                 "design,bench,coverage,mutants", "--out", "build/ci/signoff_group_eco", "-j", "3"])
+
 
 def run(name, command):
     LOGS.mkdir(parents=True, exist_ok=True)
@@ -45,10 +54,23 @@ def run(name, command):
     return passed
 
 
+def run_after(first, then):
+    """Runs a job once the first one has ended, on the same threads."""
+    first.result()
+    return run(*then)
+
+
 def main():
-    results = {}
-    with ThreadPoolExecutor(max_workers=len(JOBS)) as pool:
+    results = {"eco-src": run("eco-src", ECO_SOURCE)}
+    with ThreadPoolExecutor(max_workers=len(JOBS) + len(AFTER_FLOW) + 2) as pool:
         futures = {name: pool.submit(run, name, command) for name, command in JOBS.items()}
+        if results["eco-src"]:
+            futures[ECO_TOP[0]] = pool.submit(run, *ECO_TOP)
+            futures[ECO_GROUP[0]] = pool.submit(run_after, futures["bench-group"], ECO_GROUP)
+        else:
+            for name, _ in (ECO_TOP, ECO_GROUP):
+                print(f"FAIL  {name}  (not run: eco-src failed)", flush=True)
+                results[name] = False
         flow_passed = futures["flow-group"].result()
         for name, command in AFTER_FLOW.items():
             if flow_passed:
