@@ -739,7 +739,7 @@ The reference model clears the masked channels as above, and the testbench takes
      - records of N = 0 are zero
    * - mask in a reduced aperture (``mask_aperture``)
      - 64 channels carry signal and the others zero, one masked channel inside the aperture and one outside, N = 63
-     - a coherent point at phase 0 gives W15 = 32768 at G = 256
+     - a coherent point gives the model's weight: W15 = 32768 at phases of 0.5 and 10 degrees, and 32640 at phase 0, where R16 rounds to 65535
    * - mask and N at a line boundary (``mask_line_start``)
      - streams stopped after the last focal point of a line, four masks and N written after its ``out_last`` record, streams resumed after the last ack, then the same writes with the streams stopped in mid-line
      - at the boundary every record of the next line uses the new masks and N, in mid-line the rest of the line uses the new masks with the old N
@@ -755,6 +755,9 @@ The reference model clears the masked channels as above, and the testbench takes
    * - reset in masked traffic, write (``mask_reset_write``)
      - as above, with a MASK write presented in the first cycle after the reset
      - the write has t0 = B3, and the first focal point after the reset already uses the new value, since W = B6 comes before its S
+   * - every mask case in turn (``mask_all``)
+     - the cases above in one run, which the design's own run list holds beside the frozen runs
+     - as in each case
    * - ``cfg_rdata`` in reset
      - ``reset_traffic``, ``reset_min`` and both runs above. A read strobe at a partition reset edge cannot come from the top, because the top's ``cfg_sel`` register resets one edge earlier
      - each partition's ``cfg_rdata`` is 0 in the cycle after every edge at which its ``rst_n`` is low
