@@ -54,11 +54,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A design that needs no repair is written as routed.
+# A design that needs no repair keeps the routed database. It is copied, not
+# written, because extraction has dropped the router's patches from the wires
+# in this session (11,000 spacing and enclosure markers at sign-off, run
+# group-route-3).
 if {![llength $changed]} {
   utl::info FLW 602 "No cell added or resized; the routed database stands."
   report_stage eco
-  write_db $::env(BUILD_DIR)/eco.odb
+  file copy -force $::env(BUILD_DIR)/route.odb $::env(BUILD_DIR)/eco.odb
   exit
 }
 
@@ -83,7 +86,10 @@ if {![design_is_routed]} {
 }
 
 # CHECKS
+# The database is written ahead of extraction, which drops the router's
+# patches.
 global_connect
+write_db $::env(BUILD_DIR)/eco.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/eco_after.spef
 foreach corner $::env(CORNERS) {
@@ -91,4 +97,3 @@ foreach corner $::env(CORNERS) {
 }
 check_constrained
 report_stage eco
-write_db $::env(BUILD_DIR)/eco.odb
