@@ -146,6 +146,35 @@ Every configuration input (``cfg_sel``, ``cfg_we``, the eight ``cfg_addr`` bits 
 The dead-element mask adds a 32-bit register MASK behind ``cfg_wdata`` at offset 0x06, with the pins and the top unchanged. MASK sits at the south edge beside SCRATCH, so its input paths have one decode of ``cfg_addr``, ``cfg_sel`` and ``cfg_we`` and the same short wire as SCRATCH, well within the 715 ps that the budget leaves. The 8-bit copy in each lane, beside its macro at the north end, loads from MASK over up to about 140 um of wire, about 150 ps at SS. That path lies inside the partition and touches no pin. The partition kept this room by holding every configuration pin to the full budget, and by keeping at most one level of decode between a configuration pin and any register. MASK's inputs see the same −25 ps minimum as SCRATCH, so the ECO pads them in the same way. The read-back adds one term to the ``cfg_rdata`` select ahead of its register, and the register-to-pin path is unchanged.
 
 
+Clock shares
+============
+
+The specification splits the clock between the levels (section Clock): at most 300 ps from the ``clk`` pin to a partition clock pin and 220 ps inside a partition, and of the 100 ps of skew, 30 ps inside a partition, 10 ps between partition pins, 20 ps for the top's own registers and 40 ps for OCV. The project's clock report (``scripts/clock_report.tcl``) gives insertion with the late derate and pairwise skew with the early and late derates on the unshared parts of the two paths, so its skew figure inside a partition holds the partition's share of OCV as well.
+
+.. list-table:: Partition clock, routed (group-route-3, sign-off extraction, ``make clock-report-group``)
+   :header-rows: 1
+
+   * - figure at SS
+     - group-route-2
+     - group-route-3
+     - share
+   * - insertion, latest register, derated
+     - 243.2 ps
+     - 205.8 ps
+     - 220 ps
+   * - spread of late arrivals over the registers
+     - 41 ps (flow estimate)
+     - 25.5 ps
+     - 30 ps
+   * - pairwise skew with OCV on the unshared paths
+     - 59.0 ps
+     - 43.2 ps
+     - 30 ps + OCV
+
+The tree builder gave every clock gate two buffer levels behind the weak ``ICGx1`` of the gate wrapper and padded the other branches with delay buffers to match. The flow now puts one level of buffers behind each gate, each serving at most 24 registers, sizes the gate by the buffers it drives, and builds the tree only above the gates. The registers' spread without OCV is then within the 30 ps share. The pairwise figure adds about 2 × 0.05 × 150 ps of derate on paths that part after the tree's first levels, which the 40 ps of OCV in the split covers. The mask ECO adds 64 flops on the existing tree, for which the insertion keeps 14 ps and the spread 4.5 ps of room.
+
+The top's trunk reached the partition pins at 334 ps at SS (top-signoff-1), because its ``BUFx24`` repeaters stood 67 to 76 um apart, a second buffer sat behind the last leg buffer under each pin, and each fork drove both long wires from one buffer. The trunk now has ``BUFx16f`` about every 100 um, one buffer for each wire that leaves a fork, and runs on M6 and M7. The partition pins then come at 296 to 301 ps in the tree stage's estimate, but the top's own registers still lag a partition's registers (pin plus view latency), so the balance delays the partition pins to 344 ps. A trial that buffers the top's clock gates as the partition does brought the top's registers forward by 45 ps and the pins back to 297 to 299 ps, with no delay at the pins. Neither is routed yet.
+
 Checking the four contexts
 ==========================
 

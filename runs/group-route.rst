@@ -111,3 +111,53 @@ to 0 in four passes (1,056, 656, 33, 0) in 47 minutes.
 The insertion still exceeds the plan's 220 ps at its latest register, and the skew figure of the
 flow's report (which includes the clock gates' own pins) stays at 74 ps. The project's clock
 report, which pairs only registers that share a path, reads 59 ps at SS on run 1. Both are open.
+
+
+pcf_group, route run 3
+=====================
+
+The partition rebuilt from the floorplan on the folded block flow (commits 9746b08 and 3349381),
+with one buffer level behind each clock gate, gates sized by their load, and the tree builder
+limited to the tree above the gates. Floorplan, placement, tree, global and detailed routing ran
+at 8 threads, the routed-repair stage and final at 10.
+
+::
+
+    cts slow    wns   3.4 (3.4)  tns 0.0 hold 32.7 latency 167.17 to 230.80 skew 63.63 mean 196.6
+    cts clock slow  registers 184.8 to 211.2 mean 196.6 (3358) spread 26.4
+    grt slow    wns   4.4 (4.4)  tns 0.0 hold 35.3 latency 171.98 to 238.23 skew 66.26 mean 203.8
+    final slow  wns  18.3 (18.3) tns 0.0 hold 28.3 latency 148.58 to 205.76 skew 57.18 mean 175.8
+    final fast  wns  75.9 (75.9) tns 0.0 hold  3.9 latency  89.05 to 128.66 skew 39.60 mean 108.2
+
+Detailed routing ended with no markers in 25 minutes. The first pass of the new routed-repair stage
+found 3 slew and 7 hold misses on the extracted layout (the flow's constraints leave the test
+inputs free), added 16 cells and then stopped with a segmentation fault while the detailed router
+read its guides on a database that kept its old wires (``Command terminated by signal 11`` after
+769 s). The stage now destroys every wire after the incremental global route and routes again from
+the guides. Run again on the same routed database at 10 threads instead of 8, the stage found no miss and wrote
+the database unchanged (``FLW-0602``). The two passes differ only in the thread count and in the
+stage script's ending, which comes after the repair, so the extraction or the repair is taken to
+depend on the thread count. It was not looked into further, and builds are now run at one stated
+thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow reports)
+     - run 2
+     - run 3
+   * - WNS at SS, final
+     - +13.6 ps
+     - +18.3 ps
+   * - hold at FF, final
+     - +4.0 ps
+     - +3.9 ps
+   * - clock latency at SS, final (derated, gates included)
+     - 168 to 243 ps
+     - 149 to 206 ps
+   * - register arrival spread at SS, global route estimate
+     - 
+     - 28.4 ps
+   * - detailed-route time
+     - 47 min
+     - 25 min

@@ -99,3 +99,54 @@ budget became 500 ps (``doc/budgets.rst``; the sign-off SDCs and ``signoff/pcf_g
 changed, the flow SDC and the layout did not). It gave ``SIGNOFF PASS pcf_group: 27 passed`` and
 rewrote the partition's rows of ``runs/signoff.csv``.
 
+
+
+===============================
+pcf_group, sign-off runs 5 and 6
+===============================
+
+The partition of route run 3 (``runs/group-route.rst``), signed off at 4 cores with ``--record``.
+
+Run 5 failed routing (2,192 corner-spacing findings on M2 to M5), drc (9,574 ``V1.M2.EN.2``, 584
+``M3.S.6``, 99 ``M2.S.6``, 2 ``V1.S.3``) and ir. The router had ended with no markers, but the
+routed-repair stage had written its database after extraction, which drops the router's patches:
+22,270 nets of ``eco.odb`` differed in wire length from ``route.odb``. The stage now copies the
+routed database when it repairs nothing and writes its own database ahead of extraction when it
+does. The timing views came out byte for byte as before, since extraction reads the wires without
+the patches in either case, so the top did not have to start again.
+
+Run 6, on the database with its patches, gave::
+
+    SIGNOFF FAIL pcf_group (not signed off): 27 passed; failed: ir
+    fail drop/VSS: 0.53614 % (at most 0.5), 3.75 mV at clkbuf_1_1__f_clk (64.26, 71.28)
+    pass drop/VDD: 0.26429 % (at most 0.5), 1.85 mV at macro_clkbuf_3_0 (102.654, 101.25)
+
+The worst VSS point is a ``BUFx16f`` of the tree above the clock gates, legalised at the west end of
+a row that stops at an SRAM's keep-out. In the current file of the drop analysis, the VSS M5 straps
+near it carry current at x = 60.78 and 66.18 um and none at 63.48 um, where the 2.7 um pitch would
+put one, so the cell draws over about 2.5 um of M2 rail (read from the current file, not from the
+grid itself). The same row ends at x = 64 um carry the next
+worst points (2.8 mV). Run 4 had no large clock buffer at those row ends and read 0.25%. The grid or
+the placement at those row ends needs a fix, which means rebuilding the partition; it is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 4
+     - run 6
+   * - setup slack, worst corner and mode
+     - +13.3 ps
+     - +18.3 ps
+   * - hold slack, worst corner and mode
+     - +9.9 ps
+     - +8.8 ps
+   * - IR drop VDD / VSS
+     - 0.28% / 0.25%
+     - 0.26% / 0.54% (missed)
+   * - power on test=workload at TT
+     - 43.3 mW
+     - 41.0 mW
+   * - cell area
+     - 
+     - 4,364.5 um²
