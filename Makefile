@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_THREADS ?= 8
+NUM_THREADS ?= 10
 export FLOW_HOME NUM_THREADS
 
 .PHONY: all ci

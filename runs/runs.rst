@@ -199,3 +199,43 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 7,272 (cells and SRAMs)
      - ``group-signoff.rst``
+   * - group-route-3
+     - 3349381 (flow of 8571db9)
+     - detailed route, routed repair, final database, views and GDS
+     - +18.3
+     - 0
+     - +3.9
+     - 0
+     - 0 router markers
+     - 4,365 (cells)
+     - ``group-route.rst``
+   * - group-signoff-5
+     - 8571db9 layout before the fix
+     - full sign-off run: routing, drc and ir failed (router patches lost)
+     - +18.3
+     - 0
+     - +8.8
+     - 0
+     - 10,259 drc findings
+     - 4,365 (cells)
+     - ``group-signoff.rst``
+   * - group-signoff-6
+     - 20ac111
+     - full sign-off run: 27 passed, ir failed (VSS 0.536%)
+     - +18.3
+     - 0
+     - +8.8
+     - 0
+     - drc pass
+     - 4,365 (cells)
+     - ``group-signoff.rst``
+   * - top-route-3
+     - 20ac111
+     - detailed route and routed repair (full re-route after 6 cells)
+     - +3.9
+     - 0
+     - -5.6
+     - 0
+     - 0 router markers
+     - 
+     - ``top-route.rst``

@@ -43,3 +43,35 @@ sign-off's shift mode. The report's violator list also shows max-slew misses (li
 figures of this report include the partitions' clock pins and the SRAMs; the project's clock report
 gives the register figures. Cell and macro area is 55,806 um² (65% of the core rows outside the
 partitions' and SRAMs' footprints, as the flow counts it).
+
+
+pcf_top, route run 3
+====================
+
+The top rebuilt from synthesis on the views of group-route-3, on the folded block flow at 10
+threads (commit 4575a35 and its successors up to 20ac111): the ``BUFx16f`` trunk on M6 and M7,
+leaf nets over 40 um split, the new power grid with the partitions' adjacent rows removed, buffers
+at the four partition outputs that fan out, and scan inputs padded 50 ps beyond sign-off in the
+flow's constraints.
+
+::
+
+    cts clock slow  pins 344.5/343.2/344.5/343.2 view 153.8 registers 483.9 to 529.3 mean 493.2 (3482) spread 45.4
+    partitions from 419.3 to 497.4 ps behind 5 buffers, target 492.9 ps.
+    cts slow   wns  -9.9 (674.5) tns -23.4 hold 12.3
+    grt slow   wns -57.3 (628.0) tns -57.3 hold 19.2
+    eco_unrepaired slow  wns   3.9 (713.9) tns 0.0 hold  8.6 latency 394.99 to 520.87
+    eco_unrepaired fast  wns 137.1 (796.1) tns 0.0 hold -5.6 latency 254.68 to 337.04
+
+Global routing ended with no overflow (M2 16%, M4 12%, M6 7%, M7 0.5% used) after 19 extra
+iterations in its first pass. Detailed routing ended with no markers in 58 minutes. The partition's
+view latency fell from 182.3 to 153.8 ps with its new tree, and the top's own registers, about
+285 ps behind their taps, then came later than a partition's registers: the balance delayed the
+partition pins by 5 buffers, to 344 ps at the tree stage's estimate against the 300 ps share. On
+the extracted layout the routed-repair stage found 3 hold misses at FF (-5.6 ps) and 2 slew misses,
+added 6 cells and routed every net again.
+
+A trial on the placed top of this run that buffers the top's clock gates as the partition does
+(one ``BUFx12f`` level behind each gate, gates sized by load) gave registers at 427.6 to 483.2 ps
+and partition pins at 297 to 299 ps at the tree stage's estimate with no delay at the pins, but a
+register spread of 55.6 ps against 45.4 ps. It was not routed.

@@ -4,54 +4,38 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (run group-route-2): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The routed top level is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
+One `pcf_group` partition after detailed routing (run group-route-3): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of top-route-2 is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
 
 ## Status
 
-Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). `pcf_group` is signed off alone: its sign-off runs 3 and 4 give `SIGNOFF PASS pcf_group` (27 checks, figures in `runs/signoff.csv`). The top is routed to GDS but not signed off, and neither is the assembled design.
+The design is not signed off. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). The late change of the requirements, the dead-element mask, is specified, reviewed and written as RTL and testbench patches that pass on RTL; its layout ECO is not yet through routing.
+
+The partition was rebuilt in this round with a shorter clock tree (group-route-3, commit 3349381 and the flow of 8571db9). Its sign-off run 6 passes 27 checks and misses static IR drop on VSS, 0.536% against 0.5%, so `pcf_group` is not signed off either. TOP_STATUS
 
 Closed:
-- Specification, interface, integration notes, port budgets and design review (`doc/`).
-- Bit-exact model with floating-point reference and error budget; testbench cases generated from it.
-- Full-size RTL of both levels, frozen. `signoff run --only lock,design,bench,coverage,mutants` passes at both levels (11 bench runs, 8.00 cycles per point).
-- `pcf_group` placed, clocked, routed with no router markers, GDS and views written (group-route-2), and signed off (group-signoff-3, and group-signoff-4 with the revised `cfg_rdata` budget): setup +13.3 ps at SS, hold +9.9 ps at FF, IR drop 0.28% against its 0.5% share, power 43.3 mW at TT on the workload.
-- The project's own checks pass on the routed partition: scan shift through its 16 chains, four-state simulation, Vt share, utilisation, latency, clock report and flat timing at SS, TT and FF in both modes (`make checks-group`).
-- CI (`make ci`): lock, model tests, design, bench, coverage and mutants at both levels, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist.
+- Specification, interface, integration notes, port budgets and design review (`doc/`), with the mask added and its review findings M-1 to M-8.
+- Bit-exact model with floating-point reference and error budget; testbench cases generated from it, the mask included.
+- Full-size RTL of both levels, frozen. `signoff run --only lock,design,bench,coverage,mutants` passes at both levels. The partition's three silent mutants are now caught by a clock-gate monitor bench (30/30 and 20/20).
+- One block flow for both levels (`flow/lib/block.mk` and the stage scripts of `flow/lib`), with a routed-repair stage on extracted parasitics between route and final. The top's copies of the place, clock, route and make files are gone.
+- `pcf_group` of group-route-3: routed with no router markers, setup +18.3 ps at SS and hold +8.8 ps at sign-off, power 41.0 mW at TT, clock insertion 205.8 ps at SS against its 220 ps share, register arrival spread 25.5 ps against 30 ps (group-signoff-6, `make clock-report-group`). Its own checks pass: scan shift through 16 chains, four-state run, Vt share 13.0%, utilisation 59.6%, flat timing at SS, TT and FF in both modes.
+- The four-state run's unknown record data after reset is pessimism: the routed netlists started from random flop states (8 seeds) give every record exactly (`make random-init-sim`).
+- The mask's patched design passes design, bench, coverage and mutants at both levels (partition 30/30 and 19/20, top 26/30 and 18/20), and CI runs them beside the frozen design.
+- CI (`make ci`): lock, model tests and cases, design, bench, coverage and mutants at both levels for the frozen and the patched design, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist.
 
 Open:
-- `pcf_top` is routed with no router markers and has its GDS with the four partitions merged in (top-route-2), after a first route stalled at 30 M5 RECTONLY markers on the trunk's double-width rule (top-route-1). Its first full sign-off run (top-signoff-1) passes 24 checks, drc, lvs, equiv and levels among them, and setup at every corner, and misses six: hold on scan inputs (worst -24.1 ps at SS, 6 to 10 endpoints), slew at 12 data pins (0.374 ns against 0.32 ns) and 26 clock pins (214 ps against 60 ps at TT), IR drop (3.51% against the top's 1.5% share) four VSS shorts on M2 at the partitions' clock pins, and the record of its figures. The hold, slew and shorts need an ECO on the routed top, and the drop a denser top grid or more feed points. All are in `signoff/pending`.
-- The checks of the assembled design (`make checks-top`, top-signoff-1): scan shift through all 80 chains, the four-state run of both final netlists, Vt share and utilisation pass. Flat setup passes at every corner (+11.2 ps at SS). Flat hold misses on the same scan inputs (-9.2 ps at SS). Clock insertion reaches 616.5 ps at SS against 600 ps, at 5,160 clock pins, and skew is 93.5 ps (within 100 ps). The port budgets hold in all four contexts except `cfg_rdata`, whose budget assumed a capture register beside the pins that the design never had; it was revised to 500 ps (`doc/budgets.rst`).
-- The top's trunk takes 334 ps against its 300 ps share (364 ps with the two delay buffers that meet the top's registers), and its own registers spread over 45 ps at SS against a 20 ps share (top-clock-2).
-- The partition's clock insertion is 243 ps at its latest register against the plan's 220 ps share, and its register-pair skew 62 ps at SS against a 30 ps share (`make clock-report-group`). The totals across both levels (600 ps, 100 ps) are what the specification limits.
-- The mutant check passes with three functionally silent survivors in the partition (a clock gate's reset term inverted, a clock gate's test enable stuck at 1, a CORDIC stage's valid reset value). No port-level test can see them.
+- `pcf_group` VSS drop 0.536% against 0.5% (group-signoff-6) at a `BUFx16f` of the clock tree legalised at a row end beside an SRAM keep-out, where the drop analysis shows no VSS M5 strap within 2.5 um. Fixing the grid or the placement there rebuilds the partition.
+TOP_OPEN
+- The mask ECO layout stage (`eco/layout.mk`, `flow/lib/run_mask_eco.tcl`) adds 562 cells to the frozen partition with no frozen cell moved, but its first detailed route, which kept the unchanged wires, stopped while reading the guides. The equivalence, sign-off, hand-off views and release are not done.
+- `make signoff` has not been run from a clean checkout in this round; the levels were built by its parts (`make gds-group`, `make gds-top-routed`).
+- The routed-repair stage found 3 slew and 7 hold misses on the partition at 8 threads and none at 10 on the same database (`runs/group-route.rst`). Builds are run at 10 threads (`NUM_THREADS=10`), and the cause is not known.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,520 points).
-- The flow library holds near copies for the top (`flow/pcf_top/flow.mk` beside `flow/lib/block.mk`, `flow/lib/top_place.tcl` beside `run_place.tcl`, `flow/lib/top_route.tcl` beside `run_route.tcl`), and `flow/lib/clock_balance.tcl` walks the clock tree in two places. They are left as they are until the top is signed off, because a change to them rebuilds the top.
 - The simulation-only assertion guard is repeated in five top RTL files.
-- A four-state gate-level run shows the partition's record data unknown after reset, because one accumulator restart bit reads its own unreset flop in the netlist. Control outputs are known.
-- `make views-group` (used by CI) writes placed views into the same folder as the routed views of `make final-group`, so running it after a routed build overwrites them.
 - `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it.
-- Planned cell counts were low: `pcf_group` synthesises to 30,082 cells (plan 26,000) and the top's own logic to 19,375 (plan 15,000).
+- Planned cell counts were low: `pcf_group` synthesises to 30,078 cells (plan 26,000) and the top's own logic to 19,375 (plan 15,000).
 
 ## Targets and measured results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +13.3 ps at SS, hold +9.9 ps at FF | group-signoff-3 |
-| flat timing of both levels, sign-off extraction | WNS >= 0, hold >= 0, every corner and mode | setup +11.2 ps at SS; hold -9.2 ps at SS, -4.1 ps at FF (missed, scan inputs) | `make flat-timing-top-*`, top-signoff-1 |
-| clock, routed `pcf_top` (flow extraction) | WNS >= 0, hold >= 0 | setup +11.2 ps at SS; hold -26.5 ps at SS, -13.7 ps at FF (missed, scan inputs) | top-route-2 |
-| throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
-| latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,520 points (idle port latency 61) | `make latency` |
-| clock insertion | at most 600 ps | flat 616.5 ps at SS (missed), 484.3 at TT, 412.8 at FF; `pcf_group` alone 243 ps at SS | `make clock-report-top-*`, top-signoff-1 |
-| skew across the hierarchy | at most 100 ps | flat 93.5 ps at SS, 75.5 at TT, 65.5 at FF; `pcf_group` alone 62 ps at SS | `make clock-report-top-*`, top-signoff-1 |
-| SLVT share | at most 28% per level | `pcf_group` 13.2%, `pcf_top` 6.9% (routed) | `make vt-share-group`, `make vt-share-top` |
-| static IR drop | 0.5% partition, 1.5% top | `pcf_group` 0.28% (VDD), 0.25% (VSS); `pcf_top` 3.51% (VDD), 3.41% (VSS): missed | group-signoff-3, top-signoff-1 |
-| partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
-| top outline | about 3.6:1 | 562.90 x 156.33 um (3.60:1) | top floorplan at freeze |
-| channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
-| scan chains | at most 400 flops | 80 chains of 209 to 218 flops, shifted through the routed netlists without error | `make scan-sim-top` |
-| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 control | pass at both levels (partition: three silent survivors) | group-signoff-3 |
-| cells | plan 26,000 and 15,000 | 30,082 and 19,375 after synthesis | synthesis reports |
+TARGETS
 
 ## Layout of the repository
 
@@ -75,8 +59,10 @@ The flow needs the tools of this machine image: Yosys (with `read_slang`), OpenR
 
 ## Building and testing
 
-- Test command (CI): `make ci`. It runs the lock check, the model's tests, the design, bench, coverage and mutant checks at both levels, the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist. Its last line is `ci: N passed, M failed`.
-- `make all` builds the partition to its placed views. `make gds-group` routes it and writes its GDS and routed views, and `make signoff-group` signs it off. `make gds-top` builds the top on those views to its GDS, and `make signoff-top` signs it off.
-- `make checks` runs the project's own checks (scan shift, four-state runs, Vt share, utilisation, latency, clock report, flat timing and the partition port budgets in every context) and lists each result in `build/checks/summary.txt`.
+- Test command (CI): `make ci`. It runs the lock check, the model's tests and cases, the design, bench, coverage and mutant checks at both levels for the frozen design and for the mask's patched copy (`make eco-src`), the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist against the partition's placed views. Its last line is `ci: N passed, M failed`. From a clean clone of commit 20ac111 it gave `ci: 10 passed, 0 failed` in 18 minutes, run beside a 10-thread route.
+- Both levels run one block flow, `flow/lib/block.mk` (`make <stage>-group`, `make <stage>-top`), with stages synth, floorplan, place, cts, grt, route, eco (repair on extracted parasitics), final and gds. `make gds-group` routes the partition and writes its GDS and routed views into `build/pcf_group/views/final` (the placed views of `make views-group` go to `views/placed`). `make gds-top-routed` builds the top on the routed views, and `make signoff-group` and `make signoff-top` sign each level off.
+- Runs are made at 10 threads (`NUM_THREADS=10`). The routed-repair stage gave different results at 8 and 10 threads on the same database.
+- `make checks` runs the project's own checks (scan shift, four-state runs, the random-start run of the routed netlists, Vt share, utilisation, latency, clock report, flat timing and the partition port budgets in every context) and lists each result in `build/checks/summary.txt`.
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs sign-off on each and then the checks. It fails unless both levels give `SIGNOFF PASS` and every check passes. It takes hours and runs outside CI.
+- `make eco-src` writes the mask's patched RTL and testbench to `build/eco/src`, and `signoff/pcf_group_eco.toml` and `signoff/pcf_top_eco.toml` judge that copy.
 - `build/` is a local folder, never committed. Every stage is redone when the content of its inputs changes.
