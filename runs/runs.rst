@@ -239,3 +239,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0 router markers
      - 
      - ``top-route.rst``
+   * - top-signoff-2
+     - 20ac111
+     - trial sign-off before the routed repair, and the checks of the assembled design
+     - +3.9
+     - 0
+     - -2.6 (FF)
+     - 0
+     - routing pass
+     - 
+     - ``top-signoff.rst``

@@ -65,3 +65,61 @@ clocks, electrical, record``. drc passed on 183 of the die's 912 windows, and le
 record fails because ``runs/signoff.csv`` has no row for the top yet. The power on the workload
 is 190.7 mW at TT, the four partitions included.
 
+
+
+==================================================
+pcf_top, sign-off run 2 (top-route-3 before repair)
+==================================================
+
+A trial of the full sign-off command on the routed top of top-route-3 before its routed-repair
+stage: the final stage was run on ``route.odb`` in a scratch folder, with its GDS, and judged by a
+copy of ``signoff/pcf_top.toml`` that names those files (5 cores, with the partition of
+group-signoff-6). The repaired top was still routing when it started. The project's checks of the
+assembled design (``make checks-top``) ran on its outputs.
+
+::
+
+    PASS  clocks      (pending row pcf_top:clocks no longer fails)
+    PASS  ir          VDD 1.40% (9.76 mV at u_group2), VSS 1.32% (9.27 mV at u_group0)
+    PASS  routing     (pending row pcf_top:routing no longer fails)
+    OPEN  electrical  slew/func/SS: 5 pins over; worst _29660_/B 0.3429 ns (at most 0.32)
+    OPEN  slack       hold/func/FF: -0.002559 ns, cfg_wdata[7] to u_regs.request_wdata[7]$_DFF_P_/D; 4 of 7903 endpoints miss
+
+Lock, size, structure, equiv, design, bench, coverage, crossings, placement, gatesim, grid, rtl,
+macros, parasitics, corners, power, lvs, exceptions, constrained, sdc and mutants passed as well.
+The new grid meets the top's 1.5% share on both rails, with the partitions' own drop (0.26% and
+0.54%) the total is 1.66% and 1.86% against 2%. The split leaves removed every clock-pin slew miss
+(sign-off's limit at the clock pins passes; the project's clock report reads 92.7 ps at TT at the
+tree's buffer pins, where no constraint sets a limit), and the rails cut at the partitions removed the four M2 shorts.
+
+.. list-table:: Checks of the assembled design (``make checks-top`` on this trial)
+   :header-rows: 1
+
+   * - check
+     - top-signoff-1
+     - this run
+   * - clock insertion at SS
+     - 616.5 ps (missed)
+     - 520.9 ps
+   * - skew at SS / TT / FF
+     - 93.5 / 75.5 / 65.5 ps
+     - 93.9 / 73.1 / 62.5 ps
+   * - flat setup at SS
+     - +11.2 ps
+     - +3.9 ps, with 5 pins over the slew limit
+   * - flat hold at SS / TT / FF
+     - -9.2 / -5.3 / -4.1 ps
+     - +8.6 / +3.2 / -1.0 ps
+   * - port budgets, worst at SS
+     - -3.2 ps (u_group0/ps_valid)
+     - -54.3 ps (u_group0/ps_valid), and ps_data output minimum up to 14.2 ps short
+   * - scan shift, four-state, random start, Vt, utilisation
+     - pass
+     - pass (SLVT 6.6%, utilisation 64.7%)
+
+Two faults came with the changes of this round. The buffer that the top now puts at
+``u_group*/ps_valid`` is a ``BUFx4f`` that repair may not resize, and it is taken to be what
+drives the long wire to the adder tree too slowly (not traced). The partitions' outputs to the
+registers beneath them miss their hold budget of 0 ps by up to 14.2 ps at SS, because the top
+pads hold to the clock-to-output of the partition's view, which is later than the budget's 0 ps.
+The top flow must pad the partition outputs to the budget. Both need a top rebuild.

@@ -10,7 +10,9 @@ One `pcf_group` partition after detailed routing (run group-route-3): the four s
 
 The design is not signed off. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). The late change of the requirements, the dead-element mask, is specified, reviewed and written as RTL and testbench patches that pass on RTL; its layout ECO is not yet through routing.
 
-The partition was rebuilt in this round with a shorter clock tree (group-route-3, commit 3349381 and the flow of 8571db9). Its sign-off run 6 passes 27 checks and misses static IR drop on VSS, 0.536% against 0.5%, so `pcf_group` is not signed off either. TOP_STATUS
+The partition was rebuilt in this round with a shorter clock tree (group-route-3, commit 3349381 and the flow of 8571db9). Its sign-off run 6 passes 27 checks and misses static IR drop on VSS, 0.536% against 0.5%, so `pcf_group` is not signed off either.
+
+The top was rebuilt on that partition (top-route-3, commit 20ac111): a faster trunk on M6 and M7, long clock leaves split, a new power grid and rails kept out of the partitions. A trial of the full sign-off command on its routed database before the routed-repair stage (top-signoff-2) passes clocks, ir (1.40% and 1.32% against 1.5%) and routing, which failed in top-signoff-1, and misses hold by 2.6 ps at 4 endpoints and slew at 5 pins, which the repair stage then fixed in the flow's own figures. The repaired top has not been signed off. The flat checks of the trial pass clock insertion (520.9 ps against 600) and skew (93.9 ps against 100) and miss the partition port budgets, for two faults that this round brought in.
 
 Closed:
 - Specification, interface, integration notes, port budgets and design review (`doc/`), with the mask added and its review findings M-1 to M-8.
@@ -24,18 +26,40 @@ Closed:
 
 Open:
 - `pcf_group` VSS drop 0.536% against 0.5% (group-signoff-6) at a `BUFx16f` of the clock tree legalised at a row end beside an SRAM keep-out, where the drop analysis shows no VSS M5 strap within 2.5 um. Fixing the grid or the placement there rebuilds the partition.
-TOP_OPEN
+- `pcf_top` after its routed repair (top-route-3) is not yet signed off; its flow figures are setup +4.7 ps at SS and hold +0.8 ps at FF.
+- Partition port budgets in the assembled design (top-signoff-2): `u_group0/ps_valid` output maximum 54.3 ps over at SS, taken to be the new pin buffer (a `BUFx4f` that repair may not resize) driving the long wire; and `ps_data` output minimums up to 14.2 ps short at SS, since the top pads hold to the views' clock-to-output rather than to the budget's 0 ps. Flat hold -1.0 ps at FF and slew at 5 adder-tree pins (0.343 ns) in the same trial, which the repair addresses.
+- The trunk reaches the partition pins at 344 ps at the tree stage's estimate against the plan's 300 ps, because the partition's shorter tree left the top's own registers behind and the balance delays the pins. A trial that buffers the top's clock gates as the partition does gives 297 to 299 ps but a wider register spread (55.6 ps); it is not routed (`runs/top-route.rst`). The top's own register spread is 45 ps against a 20 ps share; flat skew is within 100 ps.
 - The mask ECO layout stage (`eco/layout.mk`, `flow/lib/run_mask_eco.tcl`) adds 562 cells to the frozen partition with no frozen cell moved, but its first detailed route, which kept the unchanged wires, stopped while reading the guides. The equivalence, sign-off, hand-off views and release are not done.
 - `make signoff` has not been run from a clean checkout in this round; the levels were built by its parts (`make gds-group`, `make gds-top-routed`).
 - The routed-repair stage found 3 slew and 7 hold misses on the partition at 8 threads and none at 10 on the same database (`runs/group-route.rst`). Builds are run at 10 threads (`NUM_THREADS=10`), and the cause is not known.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,520 points).
 - The simulation-only assertion guard is repeated in five top RTL files.
+- Repeated code found by a duplicate search of this round's change: the buffer placed at the centre of a group of clock sinks is written three times (`flow/lib/clock_gates.tcl`, `flow/lib/clock_balance.tcl`, `flow/lib/run_mask_eco.tcl`), the extraction of all corners twice (`run_eco.tcl`, `run_final.tcl`), and the random-start bench repeats the main bench's stimulus readers. The first two are in the partition's clock and route stamps and are left until the partition is rebuilt for its IR drop.
 - `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it.
 - Planned cell counts were low: `pcf_group` synthesises to 30,078 cells (plan 26,000) and the top's own logic to 19,375 (plan 15,000).
 
 ## Targets and measured results
 
-TARGETS
+| target | limit | measured | run |
+|---|---|---|---|
+| timing, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +18.3 ps at SS, hold +8.8 ps | group-signoff-6 |
+| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +3.9 ps, hold -2.6 ps at FF (4 endpoints) before the routed repair; flow figures after it +4.7 ps and +0.8 ps | top-signoff-2, top-route-3 |
+| flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +3.9 ps at SS; hold +8.6 / +3.2 / -1.0 ps at SS / TT / FF (missed); 5 pins over the slew limit | `make checks-top` on top-signoff-2 |
+| throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
+| latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,520 points (idle port latency 61) | `make latency` |
+| clock insertion | at most 600 ps | flat 520.9 ps at SS, 403.4 at TT, 340.5 at FF; `pcf_group` alone 205.8 ps at SS | `make clock-report-*`, top-signoff-2, group-signoff-6 |
+| skew across the hierarchy | at most 100 ps | flat 93.9 ps at SS, 73.1 at TT, 62.5 at FF; `pcf_group` alone 43.2 ps | as above |
+| SLVT share | at most 28% per level | `pcf_group` 13.0%, `pcf_top` 6.6% | `make vt-share-*` |
+| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.26% VDD, 0.54% VSS (missed); `pcf_top` 1.40% VDD, 1.32% VSS | group-signoff-6, top-signoff-2 |
+| port budgets in four contexts | every port | missed: `ps_valid` output maximum and `ps_data` output minimums | `make budget-check-top-*` on top-signoff-2 |
+| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 562.90 x 156.33 um (87,998 um²) | group-signoff-6, top floorplan |
+| partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
+| top outline | about 3.6:1 | 3.60:1 | top floorplan |
+| channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
+| scan chains | at most 400 flops | 80 chains of 209 to 218 flops, shifted through the routed netlists without error | `make scan-sim-top` on top-signoff-2 |
+| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 control | partition 30/30 and 20/20, top pass | group-signoff-6, top-signoff-2 |
+| cells | plan 26,000 and 15,000 | 30,078 and 19,375 after synthesis | synthesis reports |
 
 ## Layout of the repository
 
