@@ -86,7 +86,11 @@ assembled design (``make checks-top``) ran on its outputs.
     OPEN  slack       hold/func/FF: -0.002559 ns, cfg_wdata[7] to u_regs.request_wdata[7]$_DFF_P_/D; 4 of 7903 endpoints miss
 
 Lock, size, structure, equiv, design, bench, coverage, crossings, placement, gatesim, grid, rtl,
-macros, parasitics, corners, power, lvs, exceptions, constrained, sdc and mutants passed as well.
+macros, parasitics, corners, power, lvs, exceptions, constrained, sdc, mutants and drc (183 of 912
+windows) passed as well. levels failed because the partition's own report says FAIL (its ir), and
+the verdict was ``SIGNOFF FAIL pcf_top (not signed off): 23 passed; failed: routing, ir, clocks,
+levels; open: slack, electrical, record``, where routing, ir and clocks failed only because their
+pending rows no longer had a miss under them. Those rows are removed.
 The new grid meets the top's 1.5% share on both rails, with the partitions' own drop (0.26% and
 0.54%) the total is 1.66% and 1.86% against 2%. The split leaves removed every clock-pin slew miss
 (sign-off's limit at the clock pins passes; the project's clock report reads 92.7 ps at TT at the
