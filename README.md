@@ -4,7 +4,7 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (run group-route-3): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of top-route-2 is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
+One `pcf_group` partition after detailed routing (run group-route-3): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of top-route-3, after its routed repair, is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
 
 ## Status
 
