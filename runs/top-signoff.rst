@@ -127,3 +127,25 @@ drives the long wire to the adder tree too slowly (not traced). The partitions' 
 registers beneath them miss their hold budget of 0 ps by up to 14.2 ps at SS, because the top
 pads hold to the clock-to-output of the partition's view, which is later than the budget's 0 ps.
 The top flow must pad the partition outputs to the budget. Both need a top rebuild.
+
+
+======================================================
+pcf_top, sign-off run 3 (top-route-3 after its repair)
+======================================================
+
+The full sign-off command on the top of top-route-3 after its routed-repair stage (6 cells added,
+every net routed again with no markers), at 10 cores with ``--record``, on the partition of
+group-signoff-6. It was started at the end of the session; what is below is what had ended when the
+records were written.
+
+::
+
+    PASS  clocks, ir (VDD 1.39%, VSS 1.32%), routing, electrical (pending row no longer needed),
+          lock, size, structure, design, equiv, bench, coverage, crossings, gatesim, rtl, placement,
+          grid, mutants, parasitics, corners, lvs, macros, power, constrained, exceptions, sdc
+    OPEN  slack  hold/func/FF: -0.002142 ns, cfg_wdata[6] to u_regs.request_wdata[6]$_DFF_P_/D; 1 of 7903 endpoints miss
+
+The repair cleared the five slew misses and three of the four hold misses. It repaired to a margin
+of 0 ps and its own timing read +0.8 ps at FF, so sign-off reads hold about 3 ps worse than the
+flow on the extracted top; a margin of 5 ps is the next step. drc had not ended, and levels will
+fail on the partition's ir miss. The flat checks were not run on this database.

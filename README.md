@@ -12,7 +12,7 @@ The design is not signed off. Figures below come from the runs named beside them
 
 The partition was rebuilt in this round with a shorter clock tree (group-route-3, commit 3349381 and the flow of 8571db9). Its sign-off run 6 passes 27 checks and misses static IR drop on VSS, 0.536% against 0.5%, so `pcf_group` is not signed off either.
 
-The top was rebuilt on that partition (top-route-3, commit 20ac111): a faster trunk on M6 and M7, long clock leaves split, a new power grid and rails kept out of the partitions. A trial of the full sign-off command on its routed database before the routed-repair stage (top-signoff-2) passes clocks, ir (1.40% and 1.32% against 1.5%) and routing, which failed in top-signoff-1, and misses hold by 2.6 ps at 4 endpoints and slew at 5 pins, which the repair stage then fixed in the flow's own figures. The repaired top has not been signed off. The flat checks of the trial pass clock insertion (520.9 ps against 600) and skew (93.9 ps against 100) and miss the partition port budgets, for two faults that this round brought in.
+The top was rebuilt on that partition (top-route-3, commit 20ac111): a faster trunk on M6 and M7, long clock leaves split, a new power grid and rails kept out of the partitions. A trial of the full sign-off command on its routed database before the routed-repair stage (top-signoff-2) passes clocks, ir (1.40% and 1.32% against 1.5%) and routing, which failed in top-signoff-1, and misses hold by 2.6 ps at 4 endpoints and slew at 5 pins, which the repair stage then fixed in the flow's own figures. On the repaired top, the sign-off run started at the end of the session (top-signoff-3) passes clocks, ir, routing and electrical and misses hold by 2.1 ps at one endpoint; its drc had not ended when this was written, and levels fails on the partition's ir miss. The flat checks of the trial pass clock insertion (520.9 ps against 600) and skew (93.9 ps against 100) and miss the partition port budgets, for two faults that this round brought in.
 
 Closed:
 - Specification, interface, integration notes, port budgets and design review (`doc/`), with the mask added and its review findings M-1 to M-8.
@@ -26,7 +26,7 @@ Closed:
 
 Open:
 - `pcf_group` VSS drop 0.536% against 0.5% (group-signoff-6) at a `BUFx16f` of the clock tree legalised at a row end beside an SRAM keep-out, where the drop analysis shows no VSS M5 strap within 2.5 um. Fixing the grid or the placement there rebuilds the partition.
-- `pcf_top` after its routed repair (top-route-3) is not yet signed off; its flow figures are setup +4.7 ps at SS and hold +0.8 ps at FF.
+- `pcf_top` after its routed repair (top-signoff-3): hold -2.1 ps at FF from `cfg_wdata[6]` to `u_regs.request_wdata[6]`, because the repair stage worked to a 0 ps margin and the flow reads hold about 3 ps better than sign-off; drc of that run had not ended, and its flat checks were not run.
 - Partition port budgets in the assembled design (top-signoff-2): `u_group0/ps_valid` output maximum 54.3 ps over at SS, taken to be the new pin buffer (a `BUFx4f` that repair may not resize) driving the long wire; and `ps_data` output minimums up to 14.2 ps short at SS, since the top pads hold to the views' clock-to-output rather than to the budget's 0 ps. Flat hold -1.0 ps at FF and slew at 5 adder-tree pins (0.343 ns) in the same trial, which the repair addresses.
 - The trunk reaches the partition pins at 344 ps at the tree stage's estimate against the plan's 300 ps, because the partition's shorter tree left the top's own registers behind and the balance delays the pins. A trial that buffers the top's clock gates as the partition does gives 297 to 299 ps but a wider register spread (55.6 ps); it is not routed (`runs/top-route.rst`). The top's own register spread is 45 ps against a 20 ps share; flat skew is within 100 ps.
 - The mask ECO layout stage (`eco/layout.mk`, `flow/lib/run_mask_eco.tcl`) adds 562 cells to the frozen partition with no frozen cell moved, but its first detailed route, which kept the unchanged wires, stopped while reading the guides. The equivalence, sign-off, hand-off views and release are not done.
@@ -43,14 +43,14 @@ Open:
 | target | limit | measured | run |
 |---|---|---|---|
 | timing, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +18.3 ps at SS, hold +8.8 ps | group-signoff-6 |
-| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +3.9 ps, hold -2.6 ps at FF (4 endpoints) before the routed repair; flow figures after it +4.7 ps and +0.8 ps | top-signoff-2, top-route-3 |
+| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | hold -2.1 ps at FF at 1 endpoint (missed), setup met; before the routed repair -2.6 ps at 4 endpoints | top-signoff-3, top-signoff-2 |
 | flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +3.9 ps at SS; hold +8.6 / +3.2 / -1.0 ps at SS / TT / FF (missed); 5 pins over the slew limit | `make checks-top` on top-signoff-2 |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,520 points (idle port latency 61) | `make latency` |
 | clock insertion | at most 600 ps | flat 520.9 ps at SS, 403.4 at TT, 340.5 at FF; `pcf_group` alone 205.8 ps at SS | `make clock-report-*`, top-signoff-2, group-signoff-6 |
 | skew across the hierarchy | at most 100 ps | flat 93.9 ps at SS, 73.1 at TT, 62.5 at FF; `pcf_group` alone 43.2 ps | as above |
 | SLVT share | at most 28% per level | `pcf_group` 13.0%, `pcf_top` 6.6% | `make vt-share-*` |
-| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.26% VDD, 0.54% VSS (missed); `pcf_top` 1.40% VDD, 1.32% VSS | group-signoff-6, top-signoff-2 |
+| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.26% VDD, 0.54% VSS (missed); `pcf_top` 1.39% VDD, 1.32% VSS | group-signoff-6, top-signoff-3 |
 | port budgets in four contexts | every port | missed: `ps_valid` output maximum and `ps_data` output minimums | `make budget-check-top-*` on top-signoff-2 |
 | die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 562.90 x 156.33 um (87,998 um²) | group-signoff-6, top floorplan |
 | partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
@@ -83,7 +83,7 @@ The flow needs the tools of this machine image: Yosys (with `read_slang`), OpenR
 
 ## Building and testing
 
-- Test command (CI): `make ci`. It runs the lock check, the model's tests and cases, the design, bench, coverage and mutant checks at both levels for the frozen design and for the mask's patched copy (`make eco-src`), the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist against the partition's placed views. Its last line is `ci: N passed, M failed`. From a clean clone of commit 20ac111 it gave `ci: 10 passed, 0 failed` in 18 minutes, run beside a 10-thread route.
+- Test command (CI): `make ci`. It runs the lock check, the model's tests and cases, the design, bench, coverage and mutant checks at both levels for the frozen design and for the mask's patched copy (`make eco-src`), the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist against the partition's placed views. Its last line is `ci: N passed, M failed`. From clean clones it gave `ci: 10 passed, 0 failed` in 18 minutes at commit 20ac111 beside a 10-thread route, and in 22 minutes at commit ee89256 at low priority beside a 10-core sign-off run.
 - Both levels run one block flow, `flow/lib/block.mk` (`make <stage>-group`, `make <stage>-top`), with stages synth, floorplan, place, cts, grt, route, eco (repair on extracted parasitics), final and gds. `make gds-group` routes the partition and writes its GDS and routed views into `build/pcf_group/views/final` (the placed views of `make views-group` go to `views/placed`). `make gds-top-routed` builds the top on the routed views, and `make signoff-group` and `make signoff-top` sign each level off.
 - Runs are made at 10 threads (`NUM_THREADS=10`). The routed-repair stage gave different results at 8 and 10 threads on the same database.
 - `make checks` runs the project's own checks (scan shift, four-state runs, the random-start run of the routed netlists, Vt share, utilisation, latency, clock report, flat timing and the partition port budgets in every context) and lists each result in `build/checks/summary.txt`.
