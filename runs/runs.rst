@@ -251,7 +251,7 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - ``top-signoff.rst``
    * - top-signoff-3
      - ee89256 layout of top-route-3 after repair
-     - full sign-off run (drc had not ended at the record): hold -2.1 ps at 1 endpoint, the rest passed so far
+     - full sign-off run, stopped during drc: hold -2.1 ps at 1 endpoint, the rest passed so far
      - +4.7 (flow)
      - 0
      - -2.1 (FF)

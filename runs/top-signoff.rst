@@ -135,8 +135,8 @@ pcf_top, sign-off run 3 (top-route-3 after its repair)
 
 The full sign-off command on the top of top-route-3 after its routed-repair stage (6 cells added,
 every net routed again with no markers), at 10 cores with ``--record``, on the partition of
-group-signoff-6. It was started at the end of the session; what is below is what had ended when the
-records were written.
+group-signoff-6. It was started at the end of the session and stopped during drc, to land between runs, so it
+wrote no record and no verdict. What is below is what had ended by then.
 
 ::
 
@@ -147,5 +147,5 @@ records were written.
 
 The repair cleared the five slew misses and three of the four hold misses. It repaired to a margin
 of 0 ps and its own timing read +0.8 ps at FF, so sign-off reads hold about 3 ps worse than the
-flow on the extracted top; a margin of 5 ps is the next step. drc had not ended, and levels will
+flow on the extracted top; a margin of 5 ps is the next step. drc did not end, and levels would
 fail on the partition's ir miss. The flat checks were not run on this database.

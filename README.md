@@ -12,7 +12,7 @@ The design is not signed off. Figures below come from the runs named beside them
 
 The partition was rebuilt in this round with a shorter clock tree (group-route-3, commit 3349381 and the flow of 8571db9). Its sign-off run 6 passes 27 checks and misses static IR drop on VSS, 0.536% against 0.5%, so `pcf_group` is not signed off either.
 
-The top was rebuilt on that partition (top-route-3, commit 20ac111): a faster trunk on M6 and M7, long clock leaves split, a new power grid and rails kept out of the partitions. A trial of the full sign-off command on its routed database before the routed-repair stage (top-signoff-2) passes clocks, ir (1.40% and 1.32% against 1.5%) and routing, which failed in top-signoff-1, and misses hold by 2.6 ps at 4 endpoints and slew at 5 pins, which the repair stage then fixed in the flow's own figures. On the repaired top, the sign-off run started at the end of the session (top-signoff-3) passes clocks, ir, routing and electrical and misses hold by 2.1 ps at one endpoint; its drc had not ended when this was written, and levels fails on the partition's ir miss. The flat checks of the trial pass clock insertion (520.9 ps against 600) and skew (93.9 ps against 100) and miss the partition port budgets, for two faults that this round brought in.
+The top was rebuilt on that partition (top-route-3, commit 20ac111): a faster trunk on M6 and M7, long clock leaves split, a new power grid and rails kept out of the partitions. A trial of the full sign-off command on its routed database before the routed-repair stage (top-signoff-2) passes clocks, ir (1.40% and 1.32% against 1.5%) and routing, which failed in top-signoff-1, and misses hold by 2.6 ps at 4 endpoints and slew at 5 pins, which the repair stage then fixed in the flow's own figures. On the repaired top, the sign-off run started at the end of the session (top-signoff-3) passes clocks, ir, routing and electrical and misses hold by 2.1 ps at one endpoint; the run was stopped during drc to land between runs, and levels fails on the partition's ir miss. The flat checks of the trial pass clock insertion (520.9 ps against 600) and skew (93.9 ps against 100) and miss the partition port budgets, for two faults that this round brought in.
 
 Closed:
 - Specification, interface, integration notes, port budgets and design review (`doc/`), with the mask added and its review findings M-1 to M-8.
@@ -26,7 +26,7 @@ Closed:
 
 Open:
 - `pcf_group` VSS drop 0.536% against 0.5% (group-signoff-6) at a `BUFx16f` of the clock tree legalised at a row end beside an SRAM keep-out, where the drop analysis shows no VSS M5 strap within 2.5 um. Fixing the grid or the placement there rebuilds the partition.
-- `pcf_top` after its routed repair (top-signoff-3): hold -2.1 ps at FF from `cfg_wdata[6]` to `u_regs.request_wdata[6]`, because the repair stage worked to a 0 ps margin and the flow reads hold about 3 ps better than sign-off; drc of that run had not ended, and its flat checks were not run.
+- `pcf_top` after its routed repair (top-signoff-3): hold -2.1 ps at FF from `cfg_wdata[6]` to `u_regs.request_wdata[6]`, because the repair stage worked to a 0 ps margin and the flow reads hold about 3 ps better than sign-off; that run was stopped during drc, and its flat checks were not run.
 - Partition port budgets in the assembled design (top-signoff-2): `u_group0/ps_valid` output maximum 54.3 ps over at SS, taken to be the new pin buffer (a `BUFx4f` that repair may not resize) driving the long wire; and `ps_data` output minimums up to 14.2 ps short at SS, since the top pads hold to the views' clock-to-output rather than to the budget's 0 ps. Flat hold -1.0 ps at FF and slew at 5 adder-tree pins (0.343 ns) in the same trial, which the repair addresses.
 - The trunk reaches the partition pins at 344 ps at the tree stage's estimate against the plan's 300 ps, because the partition's shorter tree left the top's own registers behind and the balance delays the pins. A trial that buffers the top's clock gates as the partition does gives 297 to 299 ps but a wider register spread (55.6 ps); it is not routed (`runs/top-route.rst`). The top's own register spread is 45 ps against a 20 ps share; flat skew is within 100 ps.
 - The mask ECO layout stage (`eco/layout.mk`, `flow/lib/run_mask_eco.tcl`) adds 562 cells to the frozen partition with no frozen cell moved, but its first detailed route, which kept the unchanged wires, stopped while reading the guides. The equivalence, sign-off, hand-off views and release are not done.
