@@ -9,7 +9,7 @@ ci:
 
 # CHANNEL-GROUP PARTITION
 # Floorplan and scan targets that the floorplan check holds the partition to.
-GROUP_TARGETS := --utilization 54 --aspect 1.2 --macros 4 --keepout 2 \
+GROUP_TARGETS := --utilization 54 --aspect 1.2 --macros 4 --keepout 2 --keepout-east 1 \
   --north "in_valid in_ready in_data" --clock clk --scan-chains 16 --scan-length 400
 GROUP := $(MAKE) -f flow/lib/block.mk BLOCK=pcf_group CHECK_TARGETS='$(GROUP_TARGETS)'
 GROUP_STEPS := synth-group floorplan-group place-group report-group views-group image-group \
@@ -66,10 +66,17 @@ signoff-top: gds-top-routed
 # Both levels from a clean checkout to GDS, the sign-off command on each, then
 # the project's own checks with both verdicts in build/checks/summary.txt. Old
 # reports go first, so that a level whose run did not happen fails.
-.PHONY: signoff
+# The partition's sign-off runs beside the top's build, on fewer jobs.
+PARTITION_SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-group-beside
+signoff-group-beside:
+	signoff run signoff/pcf_group.toml -j $(PARTITION_SIGNOFF_JOBS) $(RECORD)
+
 signoff:
 	rm -f build/signoff/pcf_group/report.json build/signoff/pcf_top/report.json
-	-$(MAKE) signoff-group RECORD=--record
+	$(MAKE) gds-group
+	-$(MAKE) -j2 signoff-group-beside gds-top-routed RECORD=--record
 	-$(MAKE) signoff-top RECORD=--record
 	$(MAKE) signoff-report
 
@@ -78,3 +85,6 @@ include scripts/checks.mk
 
 # DEAD-ELEMENT MASK ECO
 include eco/eco.mk
+
+# HAND-OFF
+include flow/handoff.mk

@@ -146,6 +146,56 @@ Every configuration input (``cfg_sel``, ``cfg_we``, the eight ``cfg_addr`` bits 
 The dead-element mask adds a 32-bit register MASK behind ``cfg_wdata`` at offset 0x06, with the pins and the top unchanged. MASK sits at the south edge beside SCRATCH, so its input paths have one decode of ``cfg_addr``, ``cfg_sel`` and ``cfg_we`` and the same short wire as SCRATCH, well within the 715 ps that the budget leaves. The 8-bit copy in each lane, beside its macro at the north end, loads from MASK over up to about 140 um of wire, about 150 ps at SS. That path lies inside the partition and touches no pin. The partition kept this room by holding every configuration pin to the full budget, and by keeping at most one level of decode between a configuration pin and any register. MASK's inputs see the same −25 ps minimum as SCRATCH, so the ECO pads them in the same way. The read-back adds one term to the ``cfg_rdata`` select ahead of its register, and the register-to-pin path is unchanged.
 
 
+ECO partition
+=============
+
+The mask ECO leaves the budgets unchanged. It adds no port, clock or timing exception and keeps the pins, the outline and the constraints, so the ECO partition must meet every budget of the table above, in all four contexts and in both modes, as the frozen partition does.
+
+What the ECO adds behind the pins is described in the previous section. On the configuration pins it adds the decode and clock gate of MASK beside those of SCRATCH and 32 MASK flops loaded from ``cfg_wdata``, and on the read side one term of the ``cfg_rdata`` select. Behind MASK it adds the lane copies and the clearing gates at the read-data registers, which touch no pin. The table lists these paths with the nearest path of the frozen partition. The frozen figures were measured with OpenSTA on the sign-off netlist and extraction of group-signoff-6 in mode ``func``, except the last row.
+
+.. list-table:: Paths added by the ECO
+   :header-rows: 1
+   :widths: 30 20 26 24
+
+   * - path
+     - budget or room
+     - frozen partition
+     - ECO partition
+   * - ``cfg_sel``, ``cfg_we``, ``cfg_addr`` to the enable of ``u_regs.u_mask_gate``, setup at SS
+     - 715 ps left by the 200 ps input maximum
+     - +242.1 ps to the enable of ``u_regs.u_scratch_gate``
+     - to be filled from the ECO run
+   * - ``cfg_wdata`` to MASK, setup at SS
+     - 715 ps left by the 200 ps input maximum
+     - +451.2 ps to SCRATCH
+     - to be filled from the ECO run
+   * - ``cfg_wdata`` to MASK, hold at FF
+     - −25 ps input minimum
+     - +18.1 ps to SCRATCH
+     - to be filled from the ECO run
+   * - MASK to the ``cfg_rdata`` register, setup at SS
+     - one cycle inside the partition
+     - +235.3 ps from ``cfg_addr``
+     - to be filled from the ECO run
+   * - ``cfg_rdata`` register to pin, setup at SS
+     - 500 ps output maximum
+     - +261.6 ps
+     - to be filled from the ECO run
+   * - MASK to the lane copies, setup at SS
+     - one cycle inside the partition
+     - new path
+     - to be filled from the ECO run
+   * - keep signal through the clearing gate to the read-data register
+     - one cycle inside the partition
+     - ``rd_out`` to the read-data register +619.9 ps at SS, hold +170.9 ps at FF
+     - to be filled from the ECO run
+   * - every partition port in the four contexts, worst margin at SS
+     - the budget table
+     - −54.3 ps, ``u_group0/ps_valid`` output maximum (``make budget-check-top`` on top-signoff-2)
+     - to be filled from the ECO run
+
+No ECO run exists yet, because the ECO layout stage has not finished its detailed route. The first sign-off run of the ECO partition, ``signoff run signoff/pcf_group_eco.toml`` on its routed database, will fill the partition's own rows. The last row comes from ``make budget-check-top`` on the assembled design with the ECO partition's netlist and extraction (``GROUP_OUT`` set to that run's folder).
+
 Clock shares
 ============
 

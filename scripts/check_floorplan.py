@@ -15,7 +15,10 @@ parser.add_argument("--utilization", type=float, required=True, help="starting u
 parser.add_argument("--max-utilization", type=float, default=70.0, help="placed, %%")
 parser.add_argument("--aspect", type=float, required=True, help="core width over height")
 parser.add_argument("--macros", type=int, required=True)
-parser.add_argument("--keepout", type=float, required=True, help="um around each macro")
+parser.add_argument("--keepout", type=float, required=True,
+                    help="um kept free of rows and cells on a macro's pin, south and north sides")
+parser.add_argument("--keepout-east", type=float, required=True,
+                    help="um kept free on the east side of a macro in R0, the side without pins")
 parser.add_argument("--north", required=True, help="ports and buses on the north edge")
 parser.add_argument("--clock", default="clk", help="port at the middle of the south edge")
 parser.add_argument("--scan-chains", type=int, required=True)
@@ -88,16 +91,16 @@ for macro in macros:
     check(f"{name} north edge", box.yMax() == core.yMax()
           and core.xMin() <= box.xMin() and box.xMax() <= core.xMax(),
           f"top {box.yMax() / dbu:.3f} um, core top {core.yMax() / dbu:.3f} um")
-    halo = macro.getHalo()
-    sides = [halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()] if halo else [0, 0, 0, 0]
-    check(f"{name} halo", min(sides) >= keepout, f"{[side / dbu for side in sides]} um")
+    east = round(arguments.keepout_east * dbu)
     zone = (box.xMin() - keepout + 1, box.yMin() - keepout + 1,
-            box.xMax() + keepout - 1, box.yMax() + keepout - 1)
+            box.xMax() + east - 1, box.yMax() + keepout - 1)
     rows = [row.getName() for row in block.getRows() if overlaps(row.getBBox(), *zone)]
-    check(f"{name} rows kept out", not rows, f"{len(rows)} rows within {arguments.keepout} um")
+    check(f"{name} rows kept out", not rows,
+          f"{len(rows)} rows within {arguments.keepout} um ({arguments.keepout_east} um east)")
     cells = [inst.getName() for inst in block.getInsts()
              if inst != macro and inst.isPlaced() and overlaps(inst.getBBox(), *zone)]
-    check(f"{name} cells kept out", not cells, f"{len(cells)} cells within {arguments.keepout} um")
+    check(f"{name} cells kept out", not cells,
+          f"{len(cells)} cells within {arguments.keepout} um ({arguments.keepout_east} um east)")
     others = [other.getName() for other in macros
               if other != macro and overlaps(other.getBBox(), box.xMin(), box.yMin(),
                                              box.xMax(), box.yMax())]

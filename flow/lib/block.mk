@@ -60,7 +60,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO SCAN_EXCLUDE DONT_USE TAP_CELL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CORNERS SLOW_LIBS FAST_LIBS
 FLOORPLAN_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/run_floorplan.tcl scripts/scan.tcl \
-  $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/io.tcl $(BLOCK_DIR)/pdn.tcl
+  $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/io.tcl $(BLOCK_DIR)/pdn.tcl flow/lib/rail_reach.tcl
 $(eval $(call stamp,floorplan,$(BUILD_DIR)/synth.v,$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS)))
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha

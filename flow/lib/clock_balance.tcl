@@ -194,26 +194,9 @@ proc split_long_leaves {roots cell limit} {
       continue
     }
     incr split
-    foreach group [split_by_extent $sinks [expr {$limit * $micron}]] {
-      set x 0
-      set y 0
-      foreach iterm $group {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-      }
+    foreach group [halve_sinks $sinks [list extent_within [expr {$limit * $micron}]]] {
       set name clock_leaf_[incr ::clock_leaf_count]
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
+      centroid_buffer $master $name ${name}_net $net $group
       incr added
     }
   }
@@ -234,8 +217,20 @@ proc sink_extent {iterms} {
             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
 }
 
-proc split_by_extent {iterms limit} {
-  if {[llength $iterms] < 2 || [sink_extent $iterms] <= $limit} {
+# Whether a group of pins spans at most the limit (database units).
+proc extent_within {limit iterms} {
+  expr {[llength $iterms] < 2 || [sink_extent $iterms] <= $limit}
+}
+
+# Whether a group holds at most the limit of pins.
+proc count_within {limit iterms} {
+  expr {[llength $iterms] <= $limit}
+}
+
+# Halves a group of sink pins across its longer side until every part
+# passes the test, a command that takes the part as its last argument.
+proc halve_sinks {iterms fits} {
+  if {[{*}$fits $iterms]} {
     return [list $iterms]
   }
   set points [lmap iterm $iterms {
@@ -250,5 +245,30 @@ proc split_by_extent {iterms limit} {
   set half [expr {[llength $points] / 2}]
   set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
   set second [lmap point [lrange $points $half end] {lindex $point 0}]
-  concat [split_by_extent $first $limit] [split_by_extent $second $limit]
+  concat [halve_sinks $first $fits] [halve_sinks $second $fits]
+}
+
+# One clock buffer at the centroid of a group of sink pins, driven from the
+# input net, with the group moved onto a new clock net at its output.
+proc centroid_buffer {master name net_name input iterms} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
 }

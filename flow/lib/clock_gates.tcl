@@ -28,30 +28,11 @@ proc size_clock_gates {steps} {
   utl::info FLW 321 "Resized $resized clock gates."
 }
 
-# Halves a group of sink pins across its longer side until no part has more
-# than the given number of sinks.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set points [lmap iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    list $iterm $x $y
-  }]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $points] / 2}]
-  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
-  set second [lmap point [lrange $points $half end] {lindex $point 0}]
-  return [concat [split_sinks $first $limit] [split_sinks $second $limit]]
-}
-
 # Every clock gate drives its registers through exactly one level of buffers,
 # each buffer at the centroid of at most the given number of registers, so
-# that every gated branch has the same depth and no long leaf wire.
+# that every gated branch has the same depth and no long leaf wire. The
+# grouping and the buffers come from clock_balance.tcl (halve_sinks,
+# centroid_buffer).
 proc buffer_clock_gates {cell limit} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -68,25 +49,8 @@ proc buffer_clock_gates {cell limit} {
     if {![llength $sinks]} {
       continue
     }
-    foreach group [split_sinks $sinks $limit] {
-      set x 0
-      set y 0
-      foreach iterm $group {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-      }
-      set buffer [odb::dbInst_create $block $master gclkbuf_$index]
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block gclkbuf_net_$index]
-      $net setSigType CLOCK
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$buffer findITerm A] connect $gated
-      [$buffer findITerm Y] connect $net
+    foreach group [halve_sinks $sinks [list count_within $limit]] {
+      centroid_buffer $master gclkbuf_$index gclkbuf_net_$index $gated $group
       incr index
     }
   }

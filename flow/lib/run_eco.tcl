@@ -8,14 +8,8 @@ read_constraints $::env(FLOW_SDC)
 prepare_block
 
 # EXTRACTED PARASITICS
-# The routed design is judged as sign-off reads it, from one extraction that
-# every corner shares.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/eco_before.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/eco_before.spef
-}
+# The routed design is judged as sign-off reads it.
+extract_corners $::env(BUILD_DIR)/eco_before.spef
 report_stage eco_unrepaired
 
 # REPAIR
@@ -90,10 +84,6 @@ if {![design_is_routed]} {
 # patches.
 global_connect
 write_db $::env(BUILD_DIR)/eco.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/eco_after.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/eco_after.spef
-}
+extract_corners $::env(BUILD_DIR)/eco_after.spef
 check_constrained
 report_stage eco

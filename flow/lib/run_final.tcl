@@ -20,16 +20,10 @@ write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v
 
 # EXTRACTION
-# The kit has one set of extraction rules, so every corner reads the same SPEF.
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 prepare_block
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
-}
+extract_corners $::env(BUILD_DIR)/final.spef
 
 # TIMING
 report_stage final

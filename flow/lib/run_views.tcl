@@ -1,3 +1,5 @@
+# A block's own views keep its partitions' real arcs.
+unset -nocomplain ::env(BUDGET_VIEWS)
 source $::env(FLOW_LIB)/setup.tcl
 
 read_db $::env(BUILD_DIR)/$::env(STAGE).odb

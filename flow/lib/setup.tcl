@@ -11,6 +11,30 @@ foreach corner $::env(CORNERS) {
 }
 suppress_message STA 1212
 
+# BUDGET VIEWS
+# A partition's port budget lets its outputs change as early as its mean
+# register clock plus the hold uncertainty, while its timing view gives the
+# later clock-to-output of the routed block. Padded to the views alone, the
+# top's registers under the partitions missed their hold budget by up to
+# 14.2 ps at SS (top-signoff-2). A top therefore reads, for min delays only,
+# a copy of each partition view whose outputs change at the budget. Setup
+# and the written views keep the real arcs.
+if {[info exists ::env(BUDGET_VIEWS)] && $::env(BUDGET_VIEWS) ne ""} {
+  file mkdir $::env(BUILD_DIR)/budget
+  foreach corner $::env(CORNERS) {
+    foreach cell $::env(BUDGET_VIEWS) {
+      set view [lsearch -inline $::env([string toupper $corner]_LIBS) *${cell}_$corner.lib]
+      if {$view eq ""} {
+        utl::error FLW 103 "No $corner view of $cell for its budget."
+      }
+      set budget $::env(BUILD_DIR)/budget/${cell}_${corner}_budget.lib
+      exec python3 $::env(SCRIPTS_DIR)/budget_view.py $view $budget \
+        --uncertainty $::env(BUDGET_HOLD_UNCERTAINTY)
+      read_liberty -corner $corner -min $budget
+    }
+  }
+}
+
 # Every warning while reading the constraints (an object that matches
 # nothing, above all) stops the run.
 proc read_constraints {sdc} {
@@ -34,5 +58,21 @@ proc source_block_step {name} {
   set file $::env(BLOCK_DIR)/$name
   if {[file exists $file]} {
     uplevel #0 [list source $file]
+  }
+}
+
+# EXTRACTION
+# The kit has one set of extraction rules, so every corner reads the same
+# SPEF, as sign-off does. Extraction drops the router's patches from the
+# wires in the session, so a stage writes its database first.
+proc extract_corners {spef} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }

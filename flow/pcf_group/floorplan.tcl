@@ -50,16 +50,76 @@ foreach inst [$block getInsts] {
 }
 
 # KEEP-OUTS
-# No rows are left within 2 um of an SRAM. The strip on the pin side stays
-# open for the router's pin access and the hold buffers on the SRAM inputs.
-set keepout 2.0
+# No rows are left within 2 um of an SRAM on its pin, south and north sides.
+# The strip on the pin side stays open for the router's pin access and the
+# hold buffers on the SRAM inputs. The rows east of an SRAM, on the side
+# without pins, start under the M5 VSS strap nearest to the 2 um line (the
+# grid's M5 pitch and first VSS strap, from pdn.tcl), so that the rail's
+# first cells have a via within reach: a BUFx16f of the clock tree at a row
+# start 2.5 um from the first VSS via dropped 0.536% on VSS against the 0.5%
+# limit (group-signoff-6), through the thin M2 rail alone. The east keep-out
+# lies between 1 um and 3.35 um. An instance halo has one extent for each
+# axis, so the rows are cut here, ahead of the taps.
+set keepout 2000
+set min_east_keepout 1000
+set strap_pitch 2700
+set first_vss_strap [expr {$margin + 240}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# The row start under the VSS strap nearest to the keep-out line east of x.
+proc east_row_start {x} {
+  global keepout min_east_keepout strap_pitch first_vss_strap margin site_width
+  set best ""
+  set index [expr {int(floor(double($x + $keepout - $first_vss_strap) / $strap_pitch))}]
+  foreach step {0 1 2} {
+    set strap [expr {$first_vss_strap + $strap_pitch * ($index + $step)}]
+    set start [expr {$margin + $site_width * (($strap - $margin) / $site_width)}]
+    set distance [expr {abs($start - $x - $keepout)}]
+    if {$start - $x >= $min_east_keepout && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $start]
+    }
+  }
+  lindex $best 1
+}
+
+# Each row that meets a keep-out is cut into the parts west and east of it.
+proc cut_row {row west east} {
+  global block site_width
+  set box [$row getBBox]
+  set site [$row getSite]
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  set first [$box xMin]
+  set last [$box xMax]
+  odb::dbRow_destroy $row
+  set west [expr {$first + $site_width * (($west - $first) / $site_width)}]
+  set east [expr {$first + $site_width * int(ceil(double($east - $first) / $site_width))}]
+  foreach {part from to} [list w $first $west e $east $last] {
+    set sites [expr {($to - $from) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$part $site $from $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set halo [expr {round($keepout * 1e3)}]
-    odb::dbBox_create $inst $halo $halo $halo $halo
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set zone [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+    [east_row_start [$box xMax]] [expr {[$box yMax] + $keepout}]]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] > [lindex $zone 1] && [$row_box yMin] < [lindex $zone 3]
+        && [$row_box xMax] > [lindex $zone 0] && [$row_box xMin] < [lindex $zone 2]} {
+      cut_row $row [lindex $zone 0] [lindex $zone 2]
+    }
   }
 }
 
 # TAPS
+# The rows are already cut, so the taps add no keep-out of their own.
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $keepout -halo_width_y $keepout
+  -halo_width_x 0 -halo_width_y 0

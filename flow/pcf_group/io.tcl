@@ -46,7 +46,7 @@ set taken(south) {}
 foreach inst [$block getInsts] {
   if {[regexp {^gen_lane\\?\[(\d+)\\?\]\.u_sram\.u_macro$} [$inst getName] -> lane]} {
     set strip_west [expr {[$core xMin] + $lane * $column_width}]
-    set strip_east [expr {[[$inst getBBox] xMin] - [[$inst getHalo] xMin]}]
+    set strip_east [expr {[[$inst getBBox] xMin] - $keepout}]
     set slot [lrange [bus in_data 127] [expr {32 * $lane}] [expr {32 * $lane + 31}]]
     if {$lane == 2} {
       set slot [concat in_valid in_ready $slot]

@@ -25,7 +25,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAMs' supply pins are M4 bars across the whole macro. The core's M5
 # straps cross them, so the macro grid only adds the M4 to M5 vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
-  -orient R0 -halo {2.0 2.0 2.0 2.0}
+  -orient R0 -halo {2.0 2.0 0.9 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# The rows east of each SRAM start under a VSS strap (floorplan.tcl), 1 to
+# 2 um from the macro, so the macro grid keeps the core grid's vias out of a
+# 0.9 um margin on that side only.
+source $::env(FLOW_LIB)/rail_reach.tcl
+check_rail_reach 2.0

@@ -125,7 +125,8 @@ set top_rows [lrange [lsort -integer -decreasing -index 0 $strip_rows] 0 39]
 # A partition's output budget assumes a light load at its pin. An output that
 # fans out, or reaches a register that serves several partitions, gets a
 # buffer at the pin, so that the wire beyond falls within the top's part of
-# the path. Repair may not remove or move these buffers.
+# the path. Repair may resize them and pad hold behind them. Setup repair
+# leaves them in place, since these paths have over 400 ps of slack.
 set shared {}
 foreach name [array names owner] {
   if {[llength [lsort -unique $owner($name)]] > 1} {
@@ -160,7 +161,6 @@ foreach inst [$block getInsts] {
 }
 lay_out $pin_buffers $top_rows 1000
 global_connect
-set_dont_touch [lmap entry $pin_buffers {get_cells [[lindex $entry 0] getName]}]
 utl::info FLW 304 "Buffered [llength $pin_buffers] partition outputs at their pins."
 
 lay_out $anchored $top_rows 1000

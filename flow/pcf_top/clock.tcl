@@ -143,15 +143,17 @@ foreach entry $register_sinks {
   $iterm connect $tap([expr {$x < $middle_x ? "west" : "east"}])
 }
 
-# Nets behind a clock gate get a tree only when they are listed. The list is
-# passed as one string, since the tree builder splits it at spaces and Tcl
-# would brace the escaped names.
+# GATED BRANCHES
+# As in the partition, every clock gate drives one level of buffers, each
+# serving at most 24 registers, and is sized by the buffers it drives. Only
+# the two register trees above the gates are built. With the tree builder's
+# own branches behind the gates, the top's registers came 45 ps later than
+# a partition's (pin plus view latency), and the balance delayed the
+# partition pins to 344 ps against the 300 ps share (top-route-3).
+source $::env(FLOW_LIB)/clock_gates.tcl
+buffer_clock_gates BUFx12f_ASAP7_75t_L 24
+size_clock_gates {1 x2 1000 x6p67DC}
 set tree_nets [list [$tap(west) getName] [$tap(east) getName]]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffer -sink_clustering_enable
 split_long_leaves [list $tap(west) $tap(east)] $clock_buffer 40.0
 set_propagated_clock [all_clocks]

@@ -17,6 +17,13 @@ RTL_FILES := $(filter-out $(filter-out $(SHARED_FILES),$(PARTITION_FILES)),\
 MACRO_LEFS += $(PARTITION_VIEWS)/pcf_group.lef
 SLOW_LIBS += $(PARTITION_VIEWS)/pcf_group_slow.lib
 FAST_LIBS += $(PARTITION_VIEWS)/pcf_group_fast.lib
+TYPICAL_LIBS += $(PARTITION_VIEWS)/pcf_group_typical.lib
+
+# Hold is repaired against the partition's output budgets, with the hold
+# uncertainty of the partition's constraints.
+export BUDGET_VIEWS := pcf_group
+export BUDGET_HOLD_UNCERTAINTY := 8
+BLOCK_INPUTS += scripts/budget_view.py
 
 # FLOORPLAN
 PLACE_SITE := asap7sc7p5t
@@ -40,13 +47,15 @@ PLACE_DENSITY := 0.60
 # against the partitions' clock latency in their views.
 SETUP_MARGIN := 0
 HOLD_MARGIN := 10
+CLOCK_FILES := flow/pcf_top/clock.tcl flow/lib/clock_gates.tcl
 TEST_INPUTS := scan_en test_mode
 
 # ROUTED REPAIR
 # Only real misses on the extracted layout are repaired, since every change
-# there routes the design again.
+# there routes the design again. Hold is repaired to 5 ps: at 0 ps the flow
+# read +0.8 ps where sign-off read -2.1 ps (top-signoff-3).
 ECO_SLEW_MARGIN := 0
-ECO_HOLD_MARGIN := 0
+ECO_HOLD_MARGIN := 5
 
 # PICTURES
 # The top is drawn about 4 pixels a micron.
