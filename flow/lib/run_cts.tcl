@@ -24,8 +24,14 @@ estimate_parasitics -placement
 report_stage cts_unrepaired
 
 # REPAIR
+# Hold is repaired on a legal placement. Run straight after setup repair, on
+# the partition of this round's floorplan, it kept none of its buffers and
+# left -56 ps; after legalising first it met its margin.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+source_block_step place.tcl
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # DETAILED PLACEMENT

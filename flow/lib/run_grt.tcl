@@ -25,15 +25,20 @@ report_stage grt_unrepaired
 report_clock_arrivals grt_unrepaired
 
 # REPAIR
+# The repaired cells are legalised and their nets routed again after each
+# repair, since hold is repaired on a legal placement (see run_cts.tcl).
+proc legalise_repairs {report} {
+  global_route -start_incremental
+  source_block_step place.tcl
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/$report
+  estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+legalise_repairs congestion_repair.rpt
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# The repaired cells are legalised and their nets routed again.
-global_route -start_incremental
-source_block_step place.tcl
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
+legalise_repairs congestion_hold.rpt
 check_placement -verbose
 
 # CHECKS
