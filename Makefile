@@ -62,6 +62,11 @@ gds-top-routed: gds-group
 signoff-top: gds-top-routed
 	signoff run signoff/pcf_top.toml -j $(NUM_THREADS) $(RECORD)
 
+# The routed top's own views, for the hand-off.
+.PHONY: views-top-routed
+views-top-routed: gds-top-routed
+	$(TOP) views VIEW_SOURCE=final
+
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then
 # the project's own checks with both verdicts in build/checks/summary.txt. Old

@@ -65,3 +65,11 @@ and on the new floorplan it passes::
 
 The floorplan check in CI takes the east keep-out as a target of its own (1 um). The routed drop
 comes from the partition's next sign-off run.
+
+The floorplan check in CI now takes the keep-out east of each SRAM as a target of its own. Run on
+the placed partition of the closure run with that target raised to 1.5 um, it fails as it should::
+
+    FAIL  gen_lane\[2\].u_sram.u_macro rows kept out 163 rows within 2.0 um (1.5 um east)
+    FAIL  gen_lane\[2\].u_sram.u_macro cells kept out 180 cells within 2.0 um (1.5 um east)
+
+and with the 1 um target of the Makefile every SRAM passes.

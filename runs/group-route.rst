@@ -161,3 +161,47 @@ thread count.
    * - detailed-route time
      - 47 min
      - 25 min
+
+
+Hold repair after the new floorplan (closure run, first start)
+==============================================================
+
+The first start of the closure run (commit 600330c) placed the partition on the floorplan whose
+rows start under the VSS straps. Its tree stage ended with hold at -44.8 ps at SS and -56.7 ps at
+FF after repair, where group-route-3 had +32.7 and +14.6 ps::
+
+    [INFO RSZ-0046] Found 1293 endpoints with hold violations.
+        final |       3 |       0 |            0 |    +1.7% | -56.318 | -5846.928 | u_combiner.ps_data[57]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst endpoints were the heads of the scan chains, fed from ``scan_in`` with its -40 ps input
+minimum. The same stage at 4 threads gave the same result, so the thread count is not the cause.
+Hold repair alone, in a new session on the stage's own output, met its 15 ps margin. The
+difference is that setup repair leaves its new cells unlegalised and setup at -0.3 ps on the scan
+enable tree, and the hold repair that follows kept none of its buffers. Two trials on the placed
+partition of that start, at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - WNS at SS
+     - hold at SS / FF
+     - hold buffers
+   * - as before (setup repair, then hold repair)
+     - -0.3 ps
+     - -44.8 / -56.7 ps
+     - none kept
+   * - hold repair with ``-allow_setup_violations``
+     - -36.9 ps
+     - +30.6 / +14.0 ps
+     - 2,882
+   * - legalised between setup and hold repair
+     - -0.3 ps
+     - +36.8 / +14.9 ps
+     - 1,831
+
+The tree stage and the global-route stage now legalise the setup repair's cells before hold
+repair (commit 3a23a36). The global-route stage on the third trial's output ended at +2.1 ps of
+setup and +37.7 / +3.7 ps of hold. The run was stopped and started again from an empty build
+folder on that commit.

@@ -150,3 +150,52 @@ the placement at those row ends needs a fix, which means rebuilding the partitio
    * - cell area
      - 
      - 4,364.5 um²
+
+
+========================================================
+pcf_group, sign-off run 7 (closure run, first partition)
+========================================================
+
+The full sign-off command on the partition of the closure run (commit 3a23a36, built from an empty
+build folder; the rows east of the SRAMs start under a VSS strap), at 4 jobs beside the top's
+build, with ``--record``. Verdict::
+
+    SIGNOFF FAIL pcf_group (not signed off): 25 passed; failed: ir, drc
+
+The drop is met with room: 0.225% on VDD and 0.238% on VSS (1.67 mV at ``hold5187``, the north
+edge of lane 3), against 0.536% on VSS in run 6. ir still failed, because the pending row of run
+6's miss was still listed (``nothing fails under the pending row pcf_group:ir: remove the row``);
+the row is gone. drc failed on one marker of V1.S.2, the corner spacing of two V1 cuts with M2
+end-caps, at (94.88, 23.93) in the 36 windows of 143 that the deck ran on. The cuts are the pin
+access of ``clknet_leaf_11_clk`` and a neighbour, ``net3435``. The router does not model the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 6
+     - run 7
+   * - setup slack, worst corner and mode
+     - +18.3 ps
+     - +16.7 ps
+   * - hold slack, worst corner and mode
+     - +8.8 ps
+     - +10.2 ps
+   * - IR drop VDD / VSS
+     - 0.26% / 0.54% (missed)
+     - 0.225% / 0.238%
+   * - power on test=workload at TT
+     - 41.0 mW
+     - 41.0 mW
+   * - cell area
+     - 4,364.5 um²
+     - 4,367.5 um²
+   * - drc
+     - pass
+     - 1 marker of V1.S.2
+
+The flow now has a DRC repair stage between the routed repair and fill (``flow/lib/run_drc_eco.tcl``).
+It routes again every net within 0.1 um of a marker listed in ``flow/pcf_group/drc_markers.txt``,
+which ``scripts/drc_markers.py`` writes from a sign-off run's report (here run 7: one marker, two
+nets). The layout is the same at a fixed thread count from the same inputs, so the committed list
+applies to every rebuild of this partition; a changed layout needs a new list from its own run.

@@ -106,3 +106,50 @@ The trunk costs about 37 ps for each 76 um stage (0.49 ps/um) on the clock wire 
 M5's. The trunk still misses its 300 ps share, and the top's spread its 20 ps share, while the
 total insertion and the window of both levels' registers stay within 600 ps and 100 ps. Hold repair
 after the tree inserted 2,481 buffers at 1,812 endpoints.
+
+
+Clock gates buffered at the top, hold to the partition budgets (top-cts trial 4)
+================================================================================
+
+The tree stage was run again on the placed top of top-route-3 (with the pin buffers' dont_touch
+taken off, as the new anchors script leaves them) and the partition views of group-route-3, with
+the top's clock gates buffered and sized as the partition's are, and with hold repaired against
+the partitions' output budgets. The stage's own clock report, at SS::
+
+    cts clock slow  pins 298.8/297.5/298.3/297.0 view 153.8 registers 427.6 to 483.2 mean 447.9 (3482) spread 55.6 skew 55.6
+    cts slow  wns    -3.9 (674.5) tns      -7.0 hold    14.7 latency 395.97 to 518.28 skew 122.31 mean 447.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree stage, SS
+     - top-route-3
+     - trial 4
+   * - partition clock pins
+     - 343.2 to 344.5 ps
+     - 297.0 to 298.8 ps
+   * - top's registers
+     - 483.9 to 529.3 ps
+     - 427.6 to 483.2 ps
+   * - WNS / hold (hold at FF)
+     - -9.9 / +5.1 ps
+     - -3.9 / +7.5 ps
+   * - hold buffers
+     - 1,712
+     - 3,276
+
+The partition pins now come within the 300 ps share, by 1.2 ps. The top's register spread grew
+from 45.4 to 55.6 ps against its 20 ps share; the total window of both levels stays inside the
+600 ps of insertion. The balance no longer delays the partition pins, but still pads the gated
+branches to the latest group (306 buffers on 41 leaf nets and 46 gates).
+
+The views' clock-to-output is later than a partition output's budget allows (the flip-flop's own
+delay and the path to the pin come on top of the mean register clock), so the top's hold repair
+now reads, for min delays only, a copy of each view whose outputs change at the budget: the mean
+clock latency of the view plus the 8 ps hold uncertainty of the partition (161.8 ps at SS, 106.9 ps
+at FF, ``scripts/budget_view.py``). Setup and the views that the top writes keep the real arcs. A
+first attempt with a ``set_min_delay`` on each output could not hold two corners at once, since an
+exception has one value for every corner. The extra 1,564 hold buffers are the cost of the budget;
+on top-route-3's flat timing those paths read up to 14.2 ps short at SS. A first run of the stage
+stopped in hold repair (``RSZ-3009 insert_buffer failed on drvr_pin 'u_group3/ps_valid'``), because
+the pin buffer behind ``ps_valid`` was dont_touch; the pin buffers are now left to repair.

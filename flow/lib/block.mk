@@ -126,10 +126,22 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call timed,eco) $(OPENROAD) -log $(LOGS)/eco.log flow/lib/run_eco.tcl > /dev/null
 	@grep -E "^eco |FLW-0601|Number of violations" $(LOGS)/eco.log | tail -6
 
+# DRC REPAIR
+# The nets at the markers of the rules that the block's last sign-off run
+# failed, listed in the block's drc_markers.txt, are routed again.
+export DRC_MARKERS := $(BLOCK_DIR)/drc_markers.txt
+DRC_FILES := flow/lib/setup.tcl flow/lib/stage_report.tcl flow/lib/run_drc_eco.tcl \
+  scripts/marker_nets.py $(wildcard $(DRC_MARKERS))
+$(eval $(call stamp,drc,$(BUILD_DIR)/eco.odb,$(DRC_FILES),))
+
+$(BUILD_DIR)/drc.odb: $(STAMPS)/drc.sha
+	$(call timed,drc) $(OPENROAD) -log $(LOGS)/drc.log flow/lib/run_drc_eco.tcl > /dev/null
+	@grep -E "FLW-080|Number of violations" $(LOGS)/drc.log | tail -3
+
 # FILL, FINAL DATABASE, NETLIST AND PARASITICS
 FINAL_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
   flow/lib/run_final.tcl
-$(eval $(call stamp,final,$(BUILD_DIR)/eco.odb,$(FINAL_FILES),FILL_CELLS RCX_RULES))
+$(eval $(call stamp,final,$(BUILD_DIR)/drc.odb,$(FINAL_FILES),FILL_CELLS RCX_RULES))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(STAMPS)/final.sha
 	$(call timed,final) $(OPENROAD) -log $(LOGS)/final.log flow/lib/run_final.tcl > /dev/null
@@ -212,11 +224,12 @@ report: $(REPORTS)/placed_slow.rpt
 views: $(VIEWS)/$(BLOCK).lef
 image: $(BUILD_DIR)/$(BLOCK)_placed.png
 
-.PHONY: cts grt route eco final gds routed-image
+.PHONY: cts grt route eco drc final gds routed-image
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+drc: $(BUILD_DIR)/drc.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/final/$(BLOCK).gds
 routed-image: $(BUILD_DIR)/$(BLOCK)_routed.png

@@ -51,11 +51,13 @@ foreach inst [$block getInsts] {
 # A design that needs no repair keeps the routed database. It is copied, not
 # written, because extraction has dropped the router's patches from the wires
 # in this session (11,000 spacing and enclosure markers at sign-off, run
-# group-route-3).
+# group-route-3). The copy takes the time of the copying, or make would run
+# the stage again.
 if {![llength $changed]} {
   utl::info FLW 602 "No cell added or resized; the routed database stands."
   report_stage eco
   file copy -force $::env(BUILD_DIR)/route.odb $::env(BUILD_DIR)/eco.odb
+  file mtime $::env(BUILD_DIR)/eco.odb [clock seconds]
   exit
 }
 

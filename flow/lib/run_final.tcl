@@ -2,7 +2,7 @@ source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
 
-read_db $::env(BUILD_DIR)/eco.odb
+read_db $::env(BUILD_DIR)/drc.odb
 
 # FILL
 # Every gap in the rows gets a filler of its row's threshold flavour. The taps

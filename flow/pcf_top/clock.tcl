@@ -154,7 +154,11 @@ source $::env(FLOW_LIB)/clock_gates.tcl
 buffer_clock_gates BUFx12f_ASAP7_75t_L 24
 size_clock_gates {1 x2 1000 x6p67DC}
 set tree_nets [list [$tap(west) getName] [$tap(east) getName]]
-clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffer -sink_clustering_enable
+
+# Without dummy loads, whose floating outputs the tree walks below cannot
+# follow. The balance pads the groups afterwards.
+clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffer -sink_clustering_enable \
+  -dont_use_dummy_load
 split_long_leaves [list $tap(west) $tap(east)] $clock_buffer 40.0
 set_propagated_clock [all_clocks]
 
