@@ -199,3 +199,21 @@ It routes again every net within 0.1 um of a marker listed in ``flow/pcf_group/d
 which ``scripts/drc_markers.py`` writes from a sign-off run's report (here run 7: one marker, two
 nets). The layout is the same at a fixed thread count from the same inputs, so the committed list
 applies to every rebuild of this partition; a changed layout needs a new list from its own run.
+
+
+=================================================================
+pcf_group, sign-off run 8 (closure run, after the DRC repair)
+=================================================================
+
+The same command on the partition after the DRC repair stage had routed the two marked nets again
+(commit 47bfaae), at 4 jobs beside the top's build. Verdict::
+
+    SIGNOFF FAIL pcf_group (not signed off): 26 passed; failed: drc
+
+Every check but drc passes: setup +16.6 ps, hold +10.2 ps, IR drop 0.225% and 0.238%, power 41.0 mW
+at TT, clock slew 27.9 ps at TT against 60 ps. drc failed on the same V1.S.2 marker at
+(94.88, 23.93): routed again, the two nets took the same pin access, and the cuts came back where
+they were. The cuts sit at the shared row edge of two stacked ``ICGx6p67DC`` gates. The DRC repair
+stage now also moves the first cell with a pin at a marker by one or two sites into free space of
+its row and routes all of that cell's nets again; that version is on trial, and the row
+``pcf_group:drc`` stays in ``signoff/pending`` until a sign-off run shows the marker gone.

@@ -259,3 +259,33 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - routing pass
      - 
      - ``top-signoff.rst``
+   * - group-route-4
+     - 3a23a36, DRC repair at 47bfaae
+     - closure run's partition to GDS, DRC repair of two nets
+     - +20.4
+     - 0
+     - +1.1
+     - 0
+     - 0 router markers
+     - 
+     - ``closure-run.rst``
+   * - group-signoff-7
+     - 3a23a36
+     - full sign-off run: 25 passed, ir failed on a stale pending row (0.238% met), drc 1 marker
+     - +16.7
+     - 0
+     - +10.2
+     - 0
+     - V1.S.2 x1
+     - 4,367 (cells)
+     - ``group-signoff.rst``
+   * - group-signoff-8
+     - 47bfaae
+     - full sign-off run: 26 passed, drc 1 marker (V1.S.2 at the same place after the repair)
+     - +16.6
+     - 0
+     - +10.2
+     - 0
+     - V1.S.2 x1
+     - 4,367 (cells)
+     - ``group-signoff.rst``

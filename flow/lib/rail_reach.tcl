@@ -44,7 +44,7 @@ proc rail_reach {block} {
         set xs [lsort -integer $xs]
         set reach [expr {max([lindex $xs 0] - [$box xMin], [$box xMax] - [lindex $xs end])}]
       } else {
-        set reach [$box dx]
+        set reach [$box getDX]
       }
       if {$reach > [lindex $worst 0]} {
         set worst [list $reach "row [$row getName], rail at y = [expr {$y / 1e3}] um"]

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # The markers are those of the judged rules in the block's last sign-off
 # run. The router does not model them (V1.S.2, the corner spacing of two V1
 # cuts with M2 end-caps), so every net within 0.1 um of a marker loses its
-# wires and is routed again.
+# wires and is routed again, with a cell moved as below.
 set nets {}
 if {[file exists $::env(DRC_MARKERS)]} {
   write_def $::env(BUILD_DIR)/drc_before.def
@@ -32,8 +32,93 @@ if {![llength $nets]} {
   file mtime $::env(BUILD_DIR)/drc.odb [clock seconds]
   exit
 }
+
+# MARKED CELLS
+# Routing the nets again alone put the cuts back where they were (group-
+# signoff-8), since the pin access is the same. The first cell with a pin
+# within 0.1 um of a marker therefore moves by one or two sites to free
+# space in its row, and all of its nets are routed again with the marked ones.
+set micron [$block getDbUnitsPerMicron]
+set margin [expr {round(0.1 * $micron)}]
+set site [[lindex [$block getRows] 0] getSite]
+set step [$site getWidth]
+
+proc overlaps {box x1 y1 x2 y2} {
+  expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
+}
+
+proc free_at {inst x} {
+  global block
+  set box [$inst getBBox]
+  set x2 [expr {$x + [$box getDX]}]
+  set inside 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= $x && [$row_box xMax] >= $x2} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other isPlaced] && [overlaps [$other getBBox] $x [$box yMin] $x2 [$box yMax]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set file [open $::env(DRC_MARKERS)]
+set moved {}
+foreach line [split [read $file] \n] {
+  if {[llength $line] != 5 || [string match #* $line]} {
+    continue
+  }
+  lassign [lmap value [lrange $line 1 end] {expr {round($value * $micron)}}] x1 y1 x2 y2
+  set candidates {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getName] in $moved} {
+        continue
+      }
+      if {[overlaps [$iterm getBBox] [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+            [expr {$x2 + $margin}] [expr {$y2 + $margin}]]} {
+        lappend candidates [$inst getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $candidates] {
+    set inst [$block findInst $name]
+    set x [lindex [$inst getLocation] 0]
+    set target ""
+    foreach offset [list $step [expr {-$step}] [expr {2 * $step}] [expr {-2 * $step}]] {
+      if {[free_at $inst [expr {$x + $offset}]]} {
+        set target [expr {$x + $offset}]
+        break
+      }
+    }
+    if {$target ne ""} {
+      $inst setLocation $target [lindex [$inst getLocation] 1]
+      lappend moved $name
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+      utl::info FLW 805 "Moved $name by [expr {($target - $x) / double($micron)}] um."
+      break
+    }
+  }
+}
+close $file
+global_connect
 foreach net $nets {
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 utl::info FLW 803 "[llength $nets] nets at DRC markers routed again: [join [lmap net $nets {$net getName}] {, }]"
 

@@ -1,0 +1,53 @@
+===========
+Closure run
+===========
+
+``make signoff NUM_THREADS=10`` in a fresh clone with an empty build folder, at commit 3a23a36,
+started at 04:07 UTC. The partition was built to GDS in 52 minutes (group-route-4) and signed off
+beside the top's build (group-signoff-7). Two faults stopped it:
+
+- The partition failed sign-off on one DRC marker (V1.S.2) and on a pending row whose miss was
+  gone (``runs/group-signoff.rst``, run 7).
+- The top stopped in the tree stage after 41 s of clock work::
+
+      Error: run_cts.tcl, 13 invalid command name "NULL"
+          invoked from within "$net getITerms" (procedure "walk_clock_tree" line 9)
+          invoked from within "split_long_leaves [list $tap(west) $tap(east)] $clock_buffer 40.0"
+
+  The tree builder had put dummy loads on the top's register trees, buffers with no net on their
+  output, and the walk that finds long leaves follows every buffer's output. The trial of the tree
+  stage on top-route-3's placement had had none on the nets that it walked. The top now builds its
+  register trees with ``-dont_use_dummy_load``; a trial of the stage on this run's placement came
+  through the tree with the partition pins at 297.2 to 299.2 ps at SS.
+
+Commit 47bfaae holds both fixes. The run was resumed at 05:48 in the same build folder: the
+partition's stages through routing kept their results, because their inputs' content had not
+changed, and the routed repair (no change, 94 s), the new DRC repair stage (two nets routed
+again, 0 router markers, 17 minutes), fill, views and GDS were run again. The partition's views
+changed with it, so the top was built again from synthesis.
+
+.. list-table:: Partition of the closure run (flow figures at SS, hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - WNS
+     - hold
+     - register clock at SS
+   * - tree (cts)
+     - +3.5 ps (reg to reg), -0.3 ps on the scan enable
+     - +14.9 ps
+     - 186.4 to 216.4 ps, spread 30.0 ps
+   * - global route (grt)
+     - +2.1 ps
+     - +3.7 ps
+     - 191.0 to 227.2 ps, spread 36.2 ps
+   * - detailed route
+     - 
+     - 
+     - 0 router markers, 28 minutes
+   * - final, after the DRC repair
+     - +20.4 ps
+     - +1.1 ps
+     - latency 149.9 to 215.1 ps (derated)
+
+What follows is written as the run goes on.
