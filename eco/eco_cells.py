@@ -396,6 +396,7 @@ def main():
     # NETLIST CHANGES
     lines = []
     inverters = {}
+    reused = set()
     counter = 0
 
     def new_name(kind):
@@ -408,6 +409,7 @@ def main():
         if kind == "new":
             return synth_net_name[(key[0], payload[1])]
         source = nearest(payload, point)
+        reused.add(source)
         if kind == "frozen":
             return frozen.odb.get(source, source)
         if source not in inverters:
@@ -456,12 +458,14 @@ def main():
         rewired.append((register, pin))
 
     # DEAD FROZEN CELLS
+    # A net that the new cells read stays driven, even where the frozen cells
+    # no longer read it.
     released = set(rewired)
     dead = set()
     candidates = [frozen.instances[register][1][pin] for register, pin in rewired]
     while candidates:
         net = candidates.pop()
-        if net in frozen.ports or net not in frozen.driver:
+        if net in frozen.ports or net not in frozen.driver or net in reused:
             continue
         if any(load[0] not in dead and load not in released for load in frozen.loads[net]):
             continue

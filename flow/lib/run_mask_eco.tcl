@@ -2,7 +2,7 @@ source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
 source $::env(FLOW_LIB)/clock_arrivals.tcl
-source $::env(FLOW_LIB)/clock_gates.tcl
+source $::env(FLOW_LIB)/clock_balance.tcl
 
 read_db $::env(FROZEN_DIR)/final.odb
 set ::clock_tree_built 1
@@ -13,18 +13,14 @@ set db [ord::get_db]
 
 # FROZEN CELLS
 # Every placed cell is locked, so that legalisation moves only the ECO cells.
-# The fillers are taken out and put back after routing wherever no ECO cell
-# took their sites.
-set fillers {}
+# The fillers are taken out and placed again after routing.
 set frozen [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match FILLER* $master]} {
-    lassign [$inst getLocation] x y
-    lappend fillers [list [$inst getName] $master $x $y [$inst getOrient]]
     continue
   }
-  dict set frozen [$inst getName] $master
+  dict set frozen [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
 foreach inst [$block getInsts] {
@@ -38,6 +34,8 @@ global_route -start_incremental
 # The cell list comes from the resynthesised RTL. Its plain flops become scan
 # flops of the same drive and flavour, as scan.tcl swaps them.
 set touched {}
+set rewired [dict create]
+set removed 0
 set file [open $::env(ECO_CELLS)]
 foreach line [split [read $file] \n] {
   switch [lindex $line 0] {
@@ -58,6 +56,7 @@ foreach line [split [read $file] \n] {
     rewire {
       lassign $line - name pin net
       set iterm [[$block findInst $name] findITerm $pin]
+      dict set rewired $name/$pin 1
       lappend touched [[$iterm getNet] getName] $net
       $iterm disconnect
       $iterm connect [$block findNet $net]
@@ -71,6 +70,7 @@ foreach line [split [read $file] \n] {
       }
       dict unset frozen [lindex $line 1]
       odb::dbInst_destroy $inst
+      incr removed
     }
   }
 }
@@ -93,8 +93,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 set clock_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set index 0
-foreach {gate neighbour} $taps {
-  set gate [$block findInst $gate]
+set gate_buffers [dict create]
+foreach {name neighbour} $taps {
+  set gate [$block findInst $name]
   set clock [[[$block findInst $neighbour] findITerm CLK] getNet]
   [$gate findITerm CLK] connect $clock
   set gated [[$gate findITerm GCLK] getNet]
@@ -103,30 +104,12 @@ foreach {gate neighbour} $taps {
     if {![$iterm isInputSignal]} continue
     set iterm
   }]
-  set groups [split_sinks $sinks 24]
+  set groups [halve_sinks $sinks [list count_within 24]]
   foreach group $groups {
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-    }
-    set buffer [odb::dbInst_create $block $clock_master eco_gclkbuf_$index]
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block eco_gclkbuf_net_$index]
-    $net setSigType CLOCK
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $net
+    dict lappend gate_buffers $name \
+      [centroid_buffer $clock_master eco_gclkbuf_$index eco_gclkbuf_net_$index $gated $group]
     incr index
   }
-  set size [expr {[llength $groups] <= 1 ? "x2" : "x6p67DC"}]
-  $gate swapMaster [$db findMaster ICG${size}_ASAP7_75t_L]
 }
 
 # SCAN CHAINS
@@ -205,37 +188,181 @@ close $file
 
 # REPAIR
 # The frozen paths have positive slack on their extracted parasitics, which
-# stand for every net that the ECO did not change, so only the new paths are
-# repaired. Marking the frozen cells dont_touch stopped the repair at loads
-# such as the scan_out buffers, which new nets must reach.
+# stand for every net that the ECO did not change, so only the ECO's own nets
+# are repaired. Several frozen endpoints read under the hold margin at the
+# fast corner in the flow, and above it at sign-off.
 detailed_placement
+
+# A frozen net that the ECO extends keeps the short wire of its frozen
+# extraction, which hid slews of 560 ps on new branches across the lanes. The
+# frozen parasitics are therefore read without the ECO's nets, which are
+# estimated from placement instead.
+proc read_frozen_parasitics {source target skipped} {
+  set plain [dict create]
+  foreach name [dict keys $skipped] {
+    dict set plain [string map {\\ {}} $name] 1
+  }
+  set in [open $source]
+  set out [open $target w]
+  set dropped [dict create]
+  set skip 0
+  while {[gets $in line] >= 0} {
+    if {[string match {[*]D_NET *} $line]} {
+      set skip [dict exists $dropped [lindex [split $line] 1]]
+    } elseif {[regexp {^([*][0-9]+) (.+)$} $line -> index name]
+              && [dict exists $plain [string map {\\ {}} $name]]} {
+      dict set dropped $index 1
+    }
+    if {!$skip} {
+      puts $out $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $target
+  }
+}
+
+set eco_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set eco_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach name $touched {
+  dict set eco_nets $name 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || ![dict exists $eco_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set kept_spef $::env(BUILD_DIR)/frozen_kept.spef
+read_frozen_parasitics $::env(FROZEN_DIR)/final.spef $kept_spef $eco_nets
+report_stage eco_mask_placed
+
+# A new gate drives fewer flops than its neighbour. The gate and its buffers
+# take the sizes that bring its flops closest to the neighbour's mean arrival
+# at the slow corner, with buffers no weaker than BUFx4f for the clock slew.
+set corner [lindex $::env(CORNERS) 0]
+foreach {name neighbour} $taps {
+  set gate [$block findInst $name]
+  set target [mean_arrival [clock_sinks [[[$block findInst $neighbour] findITerm GCLK] getNet]] $corner]
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  set buffers [dict get $gate_buffers $name]
+  set gate_sizes [expr {[llength $buffers] > 1 ? {ICGx6p67DC ICGx3} : {ICGx2 ICGx1}}]
+  set best {}
+  foreach gate_size $gate_sizes {
+    $gate swapMaster [$db findMaster ${gate_size}_ASAP7_75t_L]
+    foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f} {
+      foreach buffer $buffers {
+        $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+      }
+      set mean [mean_arrival $sinks $corner]
+      if {![llength $best] || abs($mean - $target) < abs([lindex $best 2] - $target)} {
+        set best [list $gate_size $size $mean]
+      }
+    }
+  }
+  lassign $best gate_size size mean
+  $gate swapMaster [$db findMaster ${gate_size}_ASAP7_75t_L]
+  foreach buffer $buffers {
+    $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+  }
+  utl::info FLW 616 [format "%s: %s and %s, mean arrival %.1f ps against %.1f ps" $name $gate_size $size \
+    $mean $target]
+}
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FROZEN_DIR)/final.spef
+  read_spef -corner $corner $kept_spef
 }
-report_stage eco_mask_placed
+
+# Slew is repaired with the frozen and the clock nets marked dont_touch. Hold
+# repair inserts nothing while they are marked, so it leaves out the frozen
+# endpoints by false paths instead, for this session only.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach net $held {
+  $net setDoNotTouch 0
+}
+# An endpoint is the ECO's own when its flop is new, its input was rewired
+# or a new cell drives it. Frozen flops that merely share a net with a new
+# load, such as a scan enable, keep their frozen paths.
+set eco_driven [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set eco_driven [[$iterm getNet] getName] 1
+    }
+  }
+}
+set frozen_ends {}
+foreach pin [all_registers -data_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set name [[$iterm getInst] getName]
+  set net [$iterm getNet]
+  if {[dict exists $frozen $name] && ![dict exists $rewired $name/[[$iterm getMTerm] getName]]
+      && ($net eq "NULL" || ![dict exists $eco_driven [$net getName]])} {
+    lappend frozen_ends $pin
+  }
+}
+foreach port [all_outputs] {
+  set net [[sta::sta_to_db_port $port] getNet]
+  if {$net ne "NULL" && ![dict exists $eco_driven [$net getName]]} {
+    lappend frozen_ends $port
+  }
+}
+set_false_path -hold -to $frozen_ends
+repair_timing -hold -hold_margin $::env(MASK_HOLD_MARGIN)
+unset_path_exceptions -hold -to $frozen_ends
+report_stage eco_mask_repaired
 detailed_placement
 check_placement -verbose
 
 set added {}
 set moved 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $frozen $name]} {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
+    lassign [dict get $frozen $name] master x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      incr moved
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
   } else {
     lappend added $inst
   }
 }
+if {$moved} {
+  utl::error FLW 614 "$moved frozen cells moved."
+}
 
 # ROUTE
-# The changed nets get new guides and lose their old wires. The other wires
-# stay, unless ECO_REROUTE is "all", which routes every net again from its
-# guides as the routed repair does.
+# The changed nets get new guides and lose their old wires, and the other
+# wires stay. With ECO_REROUTE set to "all", every net is routed again from
+# its guides.
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_mask_eco.rpt
 set rerouted {}
 foreach inst $added {
@@ -263,46 +390,60 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 611 "[llength $added] cells added, [llength $rerouted] nets rerouted."
+utl::info FLW 611 "[llength $added] cells added, $removed removed, $resized frozen cells resized,\
+  $moved moved, [llength $rerouted] nets rerouted."
 write_db $::env(BUILD_DIR)/eco_placed.odb
 
-detailed_route -output_drc $::env(REPORTS)/mask_eco_drc.rpt -output_maze $::env(LOGS)/mask_eco_maze.log \
-  -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that kept its wires. That net then loses its wires as well, and the route
+# starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS)/mask_eco_drc.rpt \
+      -output_maze $::env(LOGS)/mask_eco_maze.log -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set nets {}
+  foreach line [split $log \n] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {\S+} $line] {
+      set word [string trimright $word .,:]
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+          set net [[$inst findITerm $pin] getNet]
+        }
+      }
+      if {$net ne "NULL" && $net ne "" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  if {![llength $nets] || $attempt >= 4} {
+    error $message
+  }
+  foreach net [lsort -unique $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 615 "Route $attempt stopped at DRT-1231, [llength $nets] more nets lose their wires."
+}
 check_antennas -report_file $::env(REPORTS)/mask_eco_antennas.rpt
 if {![design_is_routed]} {
   utl::error FLW 612 "The design has unrouted nets after the mask ECO."
 }
+write_db $::env(BUILD_DIR)/eco_routed.odb
 
 # FILL
-set taken [dict create]
-foreach inst $added {
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master x y orient
-  set master [$db findMaster $master]
-  set right [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {$free} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-utl::info FLW 613 "$restored of [llength $fillers] fillers put back."
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+# Gaps that the ECO left alone get the same fillers, under the same names, as
+# in the frozen partition.
+filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 check_supplies
@@ -313,11 +454,6 @@ write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
-}
+extract_corners $::env(BUILD_DIR)/final.spef
 check_constrained
 report_stage mask_eco

@@ -1,0 +1,71 @@
+=================================================
+Mask ECO on the routed partition (eco-layout-3)
+=================================================
+
+The ECO stage (``eco/layout.mk``, ``flow/lib/run_mask_eco.tcl``) on a copy of group-route-3's
+routed partition, at 4 threads, with the patched RTL synthesised as the frozen one was. It is the
+development base, not the frozen base of the closure run, which had not passed sign-off.
+
+::
+
+    make -f eco/layout.mk eco-group ECO_BUILD=build/h_eco2/eco3 FROZEN_DIR=build/h_eco2/frozen NUM_THREADS=4
+    signoff run signoff/pcf_group_eco.toml -D eco=build/h_eco2/eco3 -D frozen=build/h_eco2/frozen -j 4
+    SIGNOFF FAIL pcf_group_eco (not signed off): 28 passed; failed: ir, record
+
+equiv passes (the patched RTL's netlist against the ECO netlist), and so do frozen, slack, clocks,
+electrical, drc, lvs, routing, placement, gatesim, bench, coverage and mutants. ir fails on the
+base's own miss, VSS 0.537% at the clock buffer that group-signoff-6 named (the closure run's
+floorplan removes it), and record has no row yet for ``pcf_group_eco``.
+
+Earlier runs of the stage found three faults, each fixed at its cause:
+
+- The dead-cell sweep removed the drivers of frozen nets that the new logic reuses, which left 9
+  undriven pins and failed equivalence at 64 registers (``cfg_rdata``, ``mask``). It now removes
+  60 cells of the old ``cfg_rdata`` select, not 71.
+- The frozen SPEF, read for the whole design, gave the ECO's new nets stale parasitics and hid
+  slews of about 560 ps on branches across the lanes. The new nets are now estimated from
+  placement.
+- With a 5 ps hold margin, sign-off read -4.9 ps at FF from ``u_regs.cfg_rdata[16]`` to the scan
+  input of ``u_regs.mask[10]``, since the new clock branches came out up to 14 ps later after
+  routing than at placement. The ECO's own endpoints are repaired to 20 ps (44 hold buffers), and
+  sign-off reads +8.5 ps.
+
+.. list-table:: Frozen base (group-signoff-6) and ECO (eco-layout-3), sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup, func SS / TT / FF
+     - 18.3 / 57.3 / 75.9 ps
+     - 13.1 / 48.8 / 67.8 ps
+   * - hold, func SS / TT / FF
+     - 28.3 / 18.7 / 8.8 ps
+     - 28.2 / 17.9 / 8.5 ps
+   * - IR drop VDD / VSS
+     - 0.264% / 0.536%
+     - 0.265% / 0.537%
+   * - insertion at SS (clock report)
+     - 148.6 to 205.8 ps
+     - 149.2 to 207.8 ps
+   * - power at TT
+     - 41.0 mW
+     - 41.16 mW
+   * - placed cells, cell area, utilisation
+     - 31,881, 4,364 um², 59.6%
+     - 32,425, 4,432 um², 60.1%
+   * - wire length
+     - 111,858 um
+     - 120,570 um
+
+604 cells were added and 60 removed, no frozen cell moved, and three frozen cells were upsized in
+place by slew repair (``_32460_``, ``sin_index[6]``, ``read_word[1]``); the frozen check passes
+with them. The chains are 213 and 214 flops long, and the scan shift simulation passes. The worst
+setup path is now ``rst_n`` to ``in_ready`` at 13.1 ps, since the new cells load a reused reset
+buffer net. The latest register moved by 2 ps (205.8 to 207.8 ps), where the specification asks
+the ECO to move neither end of the insertion range. Mutants pass, with one silent survivor on a new
+lane gate's reset term, which needs a better test. The stage took 49 minutes (detailed route 34)
+and sign-off about 30.
+
+Not run: the ECO on the closure run's partition, the assembly with the ECO partition, flat timing
+and the port budgets with the ECO partition.
