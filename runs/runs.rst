@@ -289,3 +289,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - V1.S.2 x1
      - 4,367 (cells)
      - ``group-signoff.rst``
+   * - eco-layout-3
+     - db4fe66 (stage), base group-route-3
+     - mask ECO on the routed partition, sign-off: 28 passed, ir (base) and record failed
+     - +13.1
+     - 0
+     - +8.5
+     - 0
+     - drc pass
+     - 4,432 (cells)
+     - ``eco-layout.rst``
