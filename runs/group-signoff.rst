@@ -217,3 +217,16 @@ they were. The cuts sit at the shared row edge of two stacked ``ICGx6p67DC`` gat
 stage now also moves the first cell with a pin at a marker by one or two sites into free space of
 its row and routes all of that cell's nets again; that version is on trial, and the row
 ``pcf_group:drc`` stays in ``signoff/pending`` until a sign-off run shows the marker gone.
+
+A trial of the repair stage that moves a cell, on the closure run's partition at 4 threads
+(``gen_lane[2]...gen_stage[6].u_stage.u_gate.u_icg`` moved by 0.054 um, five nets routed again,
+0 router markers), with ``signoff run --only drc`` on a configuration of its own pointed at the
+trial's files, read::
+
+    FAIL  drc  fail rule/V1.S.2: 1 of '...' at (92.88, 23.93) in pcf_group; stock blocks have none
+
+The marker moved with the gate, from its east part to its west end: both markers lie on pins of
+that ``ICGx6p67DC`` at its north edge, next to the cells of the row above. Moving the cell does not
+remove the cause, so the row ``pcf_group:drc`` stays open. Candidates for the next round are to keep
+the large gates' north-edge pins apart from the row above at placement, or to give the router pin
+access that keeps V1 off those pin ends.
