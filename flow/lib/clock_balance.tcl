@@ -21,12 +21,16 @@ proc walk_clock_tree {roots {through_gates 0}} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[string match BUF* [$master getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
       } elseif {[string match ICG* [$master getName]]} {
         if {[$iterm getMTerm] eq [$master findMTerm CLK]} {
           lappend gates $inst
-          if {$through_gates} {
-            lappend nets [[$inst findITerm GCLK] getNet]
+          set output [[$inst findITerm GCLK] getNet]
+          if {$through_gates && $output ne "NULL"} {
+            lappend nets $output
           }
         }
       } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {

@@ -10,7 +10,7 @@ One `pcf_group` partition after detailed routing (group-route-4, the closure run
 
 The design is not signed off yet. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). The late change of the requirements, the dead-element mask, is specified, reviewed and written as RTL and testbench patches that pass on RTL. Its layout ECO runs on the routed partition of group-route-3, the development base, and passes 28 sign-off checks with equivalence and the frozen table; it fails only the base's own IR drop and has no record row yet (`runs/eco-layout.rst`).
 
-The closure run (`make signoff` from a clean checkout and an empty build folder) started at commit 3a23a36. Its partition met the IR drop that the previous round missed (0.225% and 0.238% against 0.5%, group-signoff-7) and failed sign-off on one DRC marker (V1.S.2, the corner spacing of two V1 cuts) and on a pending row that no longer had a miss under it. Its top stopped in the tree stage, where the tree builder's dummy loads left floating clock buffers that the leaf split could not follow. Both were fixed (a DRC repair stage for the sign-off's markers, a top tree without dummy loads, commit 47bfaae), and the run was resumed in the same build folder at that commit: the partition's stages through routing were reused, since their inputs had not changed, and everything from the routed repair on was run again. The partition's sign-off run 8 then passed every check but drc, whose V1.S.2 marker came back at the same place after its two nets were routed again; the repair stage now also moves a cell at a marker by a site, which is on trial. The top of the run was in detailed routing when this was written; `runs/closure-run.rst` records what had ended.
+The closure run (`make signoff` from a clean checkout and an empty build folder) started at commit 3a23a36. Its partition met the IR drop that the previous round missed (0.225% and 0.238% against 0.5%, group-signoff-7) and failed sign-off on one DRC marker (V1.S.2, the corner spacing of two V1 cuts) and on a pending row that no longer had a miss under it. Its top stopped in the tree stage, where the tree builder's dummy loads left floating clock buffers that the leaf split could not follow. Both were fixed (a DRC repair stage for the sign-off's markers, a top tree without dummy loads, commit 47bfaae), and the run was resumed in the same build folder at that commit: the partition's stages through routing were reused, since their inputs had not changed, and everything from the routed repair on was run again. The partition's sign-off run 8 then passed every check but drc, whose V1.S.2 marker came back at the same place after its two nets were routed again; moving the gate at the marker by a site, in a trial of the repair stage, moved the marker to the gate's other end, so the cause is that gate's pin access and is open. The top of the run was in detailed routing when this was written; `runs/closure-run.rst` records what had ended.
 
 Closed:
 - Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
@@ -25,13 +25,13 @@ Closed:
 
 Open:
 - SIGNOFF PASS at both levels from one `make signoff`: the run in progress was resumed once, so it is not one run from an empty folder.
-- `pcf_group` DRC: one V1.S.2 marker at (94.88, 23.93), the pin access of two stacked `ICGx6p67DC` gates (group-signoff-8).
+- `pcf_group` DRC: one V1.S.2 marker at (94.88, 23.93), on a north-edge pin of an `ICGx6p67DC` gate beside the row above (group-signoff-8); neither routing its nets again nor moving the gate by a site removed it (`runs/group-signoff.rst`).
 - The partition clock pins come at 296.8 to 299.0 ps at the closure run's tree stage and at 303.0 to 304.8 ps at its global-route estimate, against the 300 ps share; the routed figure is not measured yet.
 - The mask ECO on the closure run's partition (it was run on group-route-3 only), its `--record` run, the assembly with the ECO partition (`signoff/pcf_top_eco.toml`), flat timing and the port budgets with it, the hand-off (`make handoff`, which fails while the ECO partition's files are missing) and release 1.0. `make signoff` does not run the ECO yet.
 - The ECO's latest register moved by 2 ps (205.8 to 207.8 ps at SS), where the specification asks it to move neither end of the insertion range, and one mutant on a new lane gate's reset term survives in the patched partition.
 - The top's own register spread is 55.0 ps at the closure run's tree stage against its 20 ps share; flat skew stayed within 100 ps in the last assembled run (93.9 ps, top-signoff-2).
 - The partition's register arrival spread read 36.2 ps at global route in the closure run, against its 30 ps share (28.4 ps in group-route-3).
-- The tree walk in `flow/lib/clock_balance.tcl` stops on a clock buffer with a floating output; the top now builds its trees without dummy loads, but the walk itself is not guarded.
+- The tree walk in `flow/lib/clock_balance.tcl` now passes over a clock buffer with a floating output; that change comes after the closure run, whose partition and top were built without it.
 - The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,520 points).
 - The simulation-only assertion guard is repeated in five top RTL files.
