@@ -50,4 +50,32 @@ changed with it, so the top was built again from synthesis.
      - +1.1 ps
      - latency 149.9 to 215.1 ps (derated)
 
-What follows is written as the run goes on.
+The top of the run, built on those views (flow figures at SS, hold at FF, with the partition
+outputs held to their budget for min delays):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS
+     - hold
+     - clock at SS
+   * - tree (cts), 16.6 minutes
+     - -5.5 ps
+     - +9.5 ps
+     - partition pins 296.8 to 299.0 ps (view 158.8 ps), registers 428.5 to 483.5 ps, spread 55.0 ps
+   * - global route (grt), 12.3 minutes
+     - -31.4 ps
+     - +9.9 ps
+     - partition pins 303.0 to 304.8 ps, registers 436.6 to 493.5 ps, spread 56.8 ps
+   * - detailed route, 61.6 minutes
+     - 
+     - 
+     - 0 router markers
+   * - routed repair (eco), before repair, extracted
+     - +11.4 ps
+     - -4.2 ps
+     - registers 345.2 to 480.2 ps (derated latency)
+
+The routed repair added 3 buffers for slew and 46 for hold, and routed every net again. That
+re-route, fill, GDS and the top's sign-off were still to come when this was written.
