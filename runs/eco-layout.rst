@@ -69,3 +69,23 @@ and sign-off about 30.
 
 Not run: the ECO on the closure run's partition, the assembly with the ECO partition, flat timing
 and the port budgets with the ECO partition.
+
+
+ECO on the closure run's partition (eco-layout-4)
+=================================================
+
+The same stage on a copy of the closure run's routed partition (group-route-4, the partition of
+group-signoff-8), at 4 threads. The cell list matched the patched synthesis as before (69
+registers, 465 gates, 5 inverters, 288 frozen inputs rewired, 60 frozen cells removed), the five
+new gates were sized to their neighbours' arrival, and the stage then stopped at its legality
+check::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     u_readseq.read_word\[0\]$_SDFF_PN0_ (SDFHx2_ASAP7_75t_L) overlaps _32457_ (AND3x1_ASAP7_75t_R)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Slew repair had upsized a frozen flop in place (``read_word[0]`` drives the new keep selects), and
+on this placement the larger cell reaches into its neighbour. On group-route-3 the three frozen
+cells that it upsized had room. A frozen cell may be resized only where the larger master fits in
+its own sites and the free sites beside it, or the slew must be repaired with a buffer on the new
+branch instead; neither is written yet, and the ECO on this base is open.

@@ -27,7 +27,7 @@ Open:
 - SIGNOFF PASS at both levels from one `make signoff`: the run in progress was resumed once, so it is not one run from an empty folder.
 - `pcf_group` DRC: one V1.S.2 marker at (94.88, 23.93), on a north-edge pin of an `ICGx6p67DC` gate beside the row above (group-signoff-8); neither routing its nets again nor moving the gate by a site removed it (`runs/group-signoff.rst`).
 - The partition clock pins come at 296.8 to 299.0 ps at the closure run's tree stage and at 303.0 to 304.8 ps at its global-route estimate, against the 300 ps share; the routed figure is not measured yet.
-- The mask ECO on the closure run's partition (it was run on group-route-3 only), its `--record` run, the assembly with the ECO partition (`signoff/pcf_top_eco.toml`), flat timing and the port budgets with it, the hand-off (`make handoff`, which fails while the ECO partition's files are missing) and release 1.0. `make signoff` does not run the ECO yet.
+- The mask ECO on the closure run's partition: the stage stopped at its legality check, because slew repair upsized a frozen flop in place into its neighbour (`runs/eco-layout.rst`, eco-layout-4); then its `--record` run, the assembly with the ECO partition (`signoff/pcf_top_eco.toml`), flat timing and the port budgets with it, the hand-off (`make handoff`, which fails while the ECO partition's files are missing) and release 1.0. `make signoff` does not run the ECO yet.
 - The ECO's latest register moved by 2 ps (205.8 to 207.8 ps at SS), where the specification asks it to move neither end of the insertion range, and one mutant on a new lane gate's reset term survives in the patched partition.
 - The top's own register spread is 55.0 ps at the closure run's tree stage against its 20 ps share; flat skew stayed within 100 ps in the last assembled run (93.9 ps, top-signoff-2).
 - The partition's register arrival spread read 36.2 ps at global route in the closure run, against its 30 ps share (28.4 ps in group-route-3).
