@@ -89,3 +89,10 @@ on this placement the larger cell reaches into its neighbour. On group-route-3 t
 cells that it upsized had room. A frozen cell may be resized only where the larger master fits in
 its own sites and the free sites beside it, or the slew must be repaired with a buffer on the new
 branch instead; neither is written yet, and the ECO on this base is open.
+
+A second try held every frozen cell dont_touch during slew repair, so that the new loads of a
+frozen driver would be buffered instead. Repair then stopped on a new net::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_net_984
+
+That change was taken back. The stage as committed is the one of eco-layout-3.
