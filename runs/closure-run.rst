@@ -77,5 +77,9 @@ outputs held to their budget for min delays):
      - -4.2 ps
      - registers 345.2 to 480.2 ps (derated latency)
 
-The routed repair added 3 buffers for slew and 46 for hold, and routed every net again. That
-re-route, fill, GDS and the top's sign-off were still to come when this was written.
+The routed repair added 3 buffers for slew and 46 for hold, resized one cell, and routed every net
+again in 53 minutes with no router markers. Fill and extraction took 9 minutes. The top's flow then
+read setup +4.9 ps at SS and hold +3.9 ps at FF on its final extraction (hold at the partition
+outputs held to their budget), with register clock latency 345.4 to 480.3 ps at SS (derated).
+The top's sign-off run had started when this was written. The routed top is pictured in
+``runs/pcf_top_routed.png`` (top-route-4).

@@ -299,3 +299,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 4,432 (cells)
      - ``eco-layout.rst``
+   * - top-route-4
+     - 47bfaae
+     - closure run's top to GDS: routed repair of 49 cells, every net routed again
+     - +4.9
+     - 0
+     - +3.9
+     - 0
+     - 0 router markers
+     - 
+     - ``closure-run.rst``

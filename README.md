@@ -4,13 +4,13 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (group-route-4, the closure run at commit 47bfaae): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the previous round (top-route-3, after its routed repair) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
+One `pcf_group` partition after detailed routing (group-route-4, the closure run at commit 47bfaae): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the closure run (top-route-4, after its routed repair) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
 
 ## Status
 
 The design is not signed off yet. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). The late change of the requirements, the dead-element mask, is specified, reviewed and written as RTL and testbench patches that pass on RTL. Its layout ECO runs on the routed partition of group-route-3, the development base, and passes 28 sign-off checks with equivalence and the frozen table; it fails only the base's own IR drop and has no record row yet (`runs/eco-layout.rst`).
 
-The closure run (`make signoff` from a clean checkout and an empty build folder) started at commit 3a23a36. Its partition met the IR drop that the previous round missed (0.225% and 0.238% against 0.5%, group-signoff-7) and failed sign-off on one DRC marker (V1.S.2, the corner spacing of two V1 cuts) and on a pending row that no longer had a miss under it. Its top stopped in the tree stage, where the tree builder's dummy loads left floating clock buffers that the leaf split could not follow. Both were fixed (a DRC repair stage for the sign-off's markers, a top tree without dummy loads, commit 47bfaae), and the run was resumed in the same build folder at that commit: the partition's stages through routing were reused, since their inputs had not changed, and everything from the routed repair on was run again. The partition's sign-off run 8 then passed every check but drc, whose V1.S.2 marker came back at the same place after its two nets were routed again; moving the gate at the marker by a site, in a trial of the repair stage, moved the marker to the gate's other end, so the cause is that gate's pin access and is open. The top of the run was routed with no router markers and was being routed again after its routed repair (49 cells) when this was written; `runs/closure-run.rst` records what had ended.
+The closure run (`make signoff` from a clean checkout and an empty build folder) started at commit 3a23a36. Its partition met the IR drop that the previous round missed (0.225% and 0.238% against 0.5%, group-signoff-7) and failed sign-off on one DRC marker (V1.S.2, the corner spacing of two V1 cuts) and on a pending row that no longer had a miss under it. Its top stopped in the tree stage, where the tree builder's dummy loads left floating clock buffers that the leaf split could not follow. Both were fixed (a DRC repair stage for the sign-off's markers, a top tree without dummy loads, commit 47bfaae), and the run was resumed in the same build folder at that commit: the partition's stages through routing were reused, since their inputs had not changed, and everything from the routed repair on was run again. The partition's sign-off run 8 then passed every check but drc, whose V1.S.2 marker came back at the same place after its two nets were routed again; moving the gate at the marker by a site, in a trial of the repair stage, moved the marker to the gate's other end, so the cause is that gate's pin access and is open. The top of the run (top-route-4) routed with no router markers, and after its routed repair (49 cells, every net routed again, no markers) its flow read setup +4.9 ps at SS and hold +3.9 ps at FF; its sign-off run had started when this was written; `runs/closure-run.rst` records what had ended.
 
 Closed:
 - Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
