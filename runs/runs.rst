@@ -309,3 +309,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0 router markers
      - 
      - ``closure-run.rst``
+   * - top-signoff-4
+     - 47bfaae
+     - full sign-off run: 26 passed; slack failed only on a stale pending row, levels on the partition's drc
+     - +4.9
+     - 0
+     - +2.3
+     - 0
+     - drc pass
+     - 3,944 (cells)
+     - ``top-signoff.rst``

@@ -149,3 +149,40 @@ The repair cleared the five slew misses and three of the four hold misses. It re
 of 0 ps and its own timing read +0.8 ps at FF, so sign-off reads hold about 3 ps worse than the
 flow on the extracted top; a margin of 5 ps is the next step. drc did not end, and levels would
 fail on the partition's ir miss. The flat checks were not run on this database.
+
+
+=====================================================
+pcf_top, sign-off run 4 (closure run, top-route-4)
+=====================================================
+
+The full sign-off command on the closure run's top (commit 47bfaae), at 10 jobs with ``--record``,
+after the partition's run 8. Verdict::
+
+    SIGNOFF FAIL pcf_top (not signed off): 26 passed; failed: slack, levels
+
+slack passed all 36 of its timing items (setup +4.9 ps, hold +2.3 ps, the worst of every corner and
+mode) and failed only on the pending row of top-signoff-3's hold miss, which no longer had a miss
+under it; the row is gone. levels fails because the partition's own run says FAIL, on its one DRC
+marker. Every other check passes, drc, routing, clocks and electrical included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - top-signoff-3
+     - top-signoff-4
+   * - setup / hold, worst corner and mode
+     - met / -2.1 ps at FF
+     - +4.9 / +2.3 ps
+   * - IR drop VDD / VSS
+     - 1.39% / 1.32%
+     - 1.39% / 1.32%
+   * - clock latency, skew of the top's own registers
+     - 
+     - 406.8 ps, 68.9 ps
+   * - power at TT (four partitions included)
+     - 
+     - 182.6 mW
+   * - drc
+     - not ended
+     - pass

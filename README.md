@@ -10,7 +10,7 @@ One `pcf_group` partition after detailed routing (group-route-4, the closure run
 
 The design is not signed off yet. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). The late change of the requirements, the dead-element mask, is specified, reviewed and written as RTL and testbench patches that pass on RTL. Its layout ECO runs on the routed partition of group-route-3, the development base, and passes 28 sign-off checks with equivalence and the frozen table; it fails only the base's own IR drop and has no record row yet (`runs/eco-layout.rst`).
 
-The closure run (`make signoff` from a clean checkout and an empty build folder) started at commit 3a23a36. Its partition met the IR drop that the previous round missed (0.225% and 0.238% against 0.5%, group-signoff-7) and failed sign-off on one DRC marker (V1.S.2, the corner spacing of two V1 cuts) and on a pending row that no longer had a miss under it. Its top stopped in the tree stage, where the tree builder's dummy loads left floating clock buffers that the leaf split could not follow. Both were fixed (a DRC repair stage for the sign-off's markers, a top tree without dummy loads, commit 47bfaae), and the run was resumed in the same build folder at that commit: the partition's stages through routing were reused, since their inputs had not changed, and everything from the routed repair on was run again. The partition's sign-off run 8 then passed every check but drc, whose V1.S.2 marker came back at the same place after its two nets were routed again; moving the gate at the marker by a site, in a trial of the repair stage, moved the marker to the gate's other end, so the cause is that gate's pin access and is open. The top of the run (top-route-4) routed with no router markers, and after its routed repair (49 cells, every net routed again, no markers) its flow read setup +4.9 ps at SS and hold +3.9 ps at FF; its sign-off run had started when this was written; `runs/closure-run.rst` records what had ended.
+The closure run (`make signoff` from a clean checkout and an empty build folder) started at commit 3a23a36. Its partition met the IR drop that the previous round missed (0.225% and 0.238% against 0.5%, group-signoff-7) and failed sign-off on one DRC marker (V1.S.2, the corner spacing of two V1 cuts) and on a pending row that no longer had a miss under it. Its top stopped in the tree stage, where the tree builder's dummy loads left floating clock buffers that the leaf split could not follow. Both were fixed (a DRC repair stage for the sign-off's markers, a top tree without dummy loads, commit 47bfaae), and the run was resumed in the same build folder at that commit: the partition's stages through routing were reused, since their inputs had not changed, and everything from the routed repair on was run again. The partition's sign-off run 8 then passed every check but drc, whose V1.S.2 marker came back at the same place after its two nets were routed again; moving the gate at the marker by a site, in a trial of the repair stage, moved the marker to the gate's other end, so the cause is that gate's pin access and is open. The top of the run (top-route-4) routed with no router markers, and after its routed repair (49 cells, every net routed again, no markers) its sign-off run (top-signoff-4) passes every check but two: slack, whose 36 timing items all pass (setup +4.9 ps, hold +2.3 ps), failed only on a pending row that no longer had a miss under it, and levels fails on the partition's DRC marker; `runs/closure-run.rst` records what had ended.
 
 Closed:
 - Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
@@ -40,19 +40,19 @@ Open:
 
 ## Targets and measured results
 
-The partition's figures come from the closure run (group-signoff-8, commit 47bfaae). The top of that run is still being built, so the top's and the flat figures are those of the previous round's top (top-route-3, commits 20ac111 and ee89256) and will change with it.
+The partition's and the top's sign-off figures come from the closure run (group-signoff-8 and top-signoff-4, commit 47bfaae). The flat figures, the budgets and the scan runs of the assembled design are those of the previous round's top (top-route-3, commits 20ac111 and ee89256) unless marked, since the closure run's own checks had not ended when this was written.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | timing, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps | group-signoff-8 (commit 47bfaae) |
-| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | hold -2.1 ps at FF at 1 endpoint (missed), setup met; before the routed repair -2.6 ps at 4 endpoints | top-signoff-3, top-signoff-2 |
+| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +4.9 ps, hold +2.3 ps, every corner and mode | top-signoff-4 (commit 47bfaae) |
 | flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +3.9 ps at SS; hold +8.6 / +3.2 / -1.0 ps at SS / TT / FF (missed); 5 pins over the slew limit | `make checks-top` on top-signoff-2 |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,520 points (idle port latency 61) | `make latency` |
 | clock insertion | at most 600 ps | flat 520.9 ps at SS, 403.4 at TT, 340.5 at FF; `pcf_group` alone 205.8 ps at SS | `make clock-report-*`, top-signoff-2, group-signoff-6 |
 | skew across the hierarchy | at most 100 ps | flat 93.9 ps at SS, 73.1 at TT, 62.5 at FF; `pcf_group` alone 43.2 ps | as above |
 | SLVT share | at most 28% per level | `pcf_group` 13.0%, `pcf_top` 6.6% | `make vt-share-*` |
-| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS; `pcf_top` 1.39% VDD, 1.32% VSS (previous top) | group-signoff-8, top-signoff-3 |
+| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS; `pcf_top` 1.39% VDD, 1.32% VSS | group-signoff-8, top-signoff-4 |
 | port budgets in four contexts | every port | missed: `ps_valid` output maximum and `ps_data` output minimums | `make budget-check-top-*` on top-signoff-2 |
 | DRC, partition | no judged marker | 1 marker of V1.S.2 (missed) | group-signoff-8 |
 | die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 562.90 x 156.33 um (87,998 um²) | group-signoff-8, top floorplan |
