@@ -2,15 +2,31 @@ name,figure,value
 pcf_group,bench_cycles_per_point,8
 pcf_group,bench_cycles_per_point_line256,8
 pcf_group,bench_cycles_per_point_line8,8
-pcf_group,cell_area_um2,4364.45
+pcf_group,cell_area_um2,4367.47
 pcf_group,core_area_um2,12149.2
 pcf_group,die_area_um2,12632.1
 pcf_group,excepted_endpoints,0
 pcf_group,exceptions,4
-pcf_group,hold_slack_ns,0.008789
+pcf_group,hold_slack_ns,0.010163
 pcf_group,period_ns,0.943
-pcf_group,power_mw,40.9954
-pcf_group,setup_slack_ns,0.018258
+pcf_group,power_mw,41.0096
+pcf_group,setup_slack_ns,0.016557
 pcf_group,synth_cells,30078
 pcf_group,timed_endpoints,14422
-pcf_group,wire_length_um,111858
+pcf_group,wire_length_um,112397
+pcf_top,bench_cycles_per_point,8
+pcf_top,bench_cycles_per_point_line256,8
+pcf_top,bench_cycles_per_point_line8,8
+pcf_top,cell_area_um2,3944.47
+pcf_top,core_area_um2,86448.7
+pcf_top,die_area_um2,87997.5
+pcf_top,excepted_endpoints,4
+pcf_top,exceptions,8
+pcf_top,hold_slack_ns,0.002338
+pcf_top,max_delays_ns,0.943
+pcf_top,period_ns,0.943
+pcf_top,power_mw,182.634
+pcf_top,setup_slack_ns,0.004873
+pcf_top,synth_cells,19369
+pcf_top,timed_endpoints,16174
+pcf_top,wire_length_um,203102
