@@ -83,3 +83,22 @@ read setup +4.9 ps at SS and hold +3.9 ps at FF on its final extraction (hold at
 outputs held to their budget), with register clock latency 345.4 to 480.3 ps at SS (derated).
 The top's sign-off run had started when this was written. The routed top is pictured in
 ``runs/pcf_top_routed.png`` (top-route-4).
+
+Project checks (``make signoff-report``, as far as they had run)
+=================================================================
+
+Passed on the closure run: the floorplan checks of both levels, utilisation (59.6% and 64.9%),
+SLVT share (13.1% and 5.8%), scan shift through all 80 chains (209 to 218 flops, 0 mismatches),
+the four-state runs (RTL and gates), the random-start run (8 seeds, 256 records), latency (43
+cycles), and the partition's clock report and flat timing at SS, TT and FF in both modes
+(insertion 215.1 ps at SS, setup +16.6 ps, hold +10.2 ps at FF).
+
+Failed: the two sign-off verdicts (above), and the assembled clock report at SS::
+
+    clock-report-top-SS-func     FAIL  insertion 480.3 ps, skew 101.6 ps, clock slew 135.8 ps at SS func; skew 101.6 ps over 100 ps
+
+Insertion fell from 520.9 to 480.3 ps, and skew rose from 93.9 to 101.6 ps: the top's own register
+spread widened with its buffered clock gates (55 ps at the tree stage against a 20 ps share).
+
+Not reached when this was written: the assembled clock report at TT and FF, flat timing of the
+assembled design, and the partition budgets in the four contexts.

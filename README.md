@@ -29,7 +29,8 @@ Open:
 - The partition clock pins come at 296.8 to 299.0 ps at the closure run's tree stage and at 303.0 to 304.8 ps at its global-route estimate, against the 300 ps share; the routed figure is not measured yet.
 - The mask ECO on the closure run's partition: the stage stopped at its legality check, because slew repair upsized a frozen flop in place into its neighbour (`runs/eco-layout.rst`, eco-layout-4); then its `--record` run, the assembly with the ECO partition (`signoff/pcf_top_eco.toml`), flat timing and the port budgets with it, the hand-off (`make handoff`, which fails while the ECO partition's files are missing) and release 1.0. `make signoff` does not run the ECO yet.
 - The ECO's latest register moved by 2 ps (205.8 to 207.8 ps at SS), where the specification asks it to move neither end of the insertion range, and one mutant on a new lane gate's reset term survives in the patched partition.
-- The top's own register spread is 55.0 ps at the closure run's tree stage against its 20 ps share; flat skew stayed within 100 ps in the last assembled run (93.9 ps, top-signoff-2).
+- Flat skew across the hierarchy is 101.6 ps at SS against 100 ps on the closure run (insertion 480.3 ps): the top's own register spread widened to 55 ps at the tree stage, against its 20 ps share, when its clock gates were buffered.
+- The closure run's flat timing, its clock reports at TT and FF and the partition budgets in the four contexts had not run when this was written.
 - The partition's register arrival spread read 36.2 ps at global route in the closure run, against its 30 ps share (28.4 ps in group-route-3).
 - The tree walk in `flow/lib/clock_balance.tcl` now passes over a clock buffer with a floating output; that change comes after the closure run, whose partition and top were built without it.
 - The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run.
@@ -49,9 +50,9 @@ The partition's and the top's sign-off figures come from the closure run (group-
 | flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +3.9 ps at SS; hold +8.6 / +3.2 / -1.0 ps at SS / TT / FF (missed); 5 pins over the slew limit | `make checks-top` on top-signoff-2 |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,520 points (idle port latency 61) | `make latency` |
-| clock insertion | at most 600 ps | flat 520.9 ps at SS, 403.4 at TT, 340.5 at FF; `pcf_group` alone 205.8 ps at SS | `make clock-report-*`, top-signoff-2, group-signoff-6 |
-| skew across the hierarchy | at most 100 ps | flat 93.9 ps at SS, 73.1 at TT, 62.5 at FF; `pcf_group` alone 43.2 ps | as above |
-| SLVT share | at most 28% per level | `pcf_group` 13.0%, `pcf_top` 6.6% | `make vt-share-*` |
+| clock insertion | at most 600 ps | flat 480.3 ps at SS; `pcf_group` alone 215.1 ps at SS | `make clock-report-*` on the closure run |
+| skew across the hierarchy | at most 100 ps | flat 101.6 ps at SS (missed); `pcf_group` alone 49.3 ps | as above |
+| SLVT share | at most 28% per level | `pcf_group` 13.1%, `pcf_top` 5.8% | `make vt-share-*` on the closure run |
 | static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS; `pcf_top` 1.39% VDD, 1.32% VSS | group-signoff-8, top-signoff-4 |
 | port budgets in four contexts | every port | missed: `ps_valid` output maximum and `ps_data` output minimums | `make budget-check-top-*` on top-signoff-2 |
 | DRC, partition | no judged marker | 1 marker of V1.S.2 (missed) | group-signoff-8 |
@@ -59,7 +60,7 @@ The partition's and the top's sign-off figures come from the closure run (group-
 | partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
 | top outline | about 3.6:1 | 3.60:1 | top floorplan |
 | channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
-| scan chains | at most 400 flops | 80 chains of 209 to 218 flops, shifted through the routed netlists without error | `make scan-sim-top` on top-signoff-2 |
+| scan chains | at most 400 flops | 80 chains of 209 to 218 flops, shifted through the routed netlists without error | `make scan-sim-top` on the closure run |
 | coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | partition 90% of all and 80% of control by its own bench alone, pass; top pass | group-signoff-8, top-signoff-2 |
 | cells | plan 26,000 and 15,000 | 30,078 and 19,375 after synthesis | synthesis reports |
