@@ -25,6 +25,8 @@ PARTITION_CHAINS := u_group0:0 u_group1:16 u_group2:32 u_group3:48
 # utilisation bar is the flow's placement bar, and holds for the routed
 # database as well.
 CHECK_TIMEOUT ?= 3600
+# Checks run side by side, each single-threaded but random-init-sim (three).
+CHECK_JOBS ?= 4
 MAX_SLVT_PCT ?= 28
 MAX_INSERTION_PS ?= 600
 MAX_SKEW_PS ?= 100
@@ -61,7 +63,7 @@ RUN_CHECK = python3 scripts/run_check.py --timeout $(CHECK_TIMEOUT) --results $(
 define gather
 	@mkdir -p $(CHECKS)/results
 	@rm -f $(foreach name,$(1),$(CHECKS)/results/$(name).txt)
-	-@$(MAKE) --no-print-directory -k $(1)
+	-@$(MAKE) --no-print-directory -k -j$(CHECK_JOBS) $(1)
 	@for name in $(1); do \
 	  cat $(CHECKS)/results/$$name.txt 2>/dev/null || printf '%-28s FAIL  did not run\n' $$name; \
 	done > $(CHECKS)/summary.txt

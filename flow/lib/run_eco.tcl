@@ -25,6 +25,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set ::clock_edits 0
+source_block_step eco.tcl
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -53,7 +55,7 @@ foreach inst [$block getInsts] {
 # in this session (11,000 spacing and enclosure markers at sign-off, run
 # group-route-3). The copy takes the time of the copying, or make would run
 # the stage again.
-if {![llength $changed]} {
+if {![llength $changed] && !$::clock_edits} {
   utl::info FLW 602 "No cell added or resized; the routed database stands."
   report_stage eco
   file copy -force $::env(BUILD_DIR)/route.odb $::env(BUILD_DIR)/eco.odb
@@ -71,7 +73,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 601 "[llength $changed] cells added or resized, every net routed again."
+utl::info FLW 601 "[llength $changed] cells added or resized, $::clock_edits clock buffers removed, every net routed again."
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $::env(LOGS)/eco_maze.log \

@@ -1,0 +1,97 @@
+# ROUTED TRIM
+# The balance at the tree stage works on placement estimates, and left the
+# top's registers 52 ps apart there and 77 ps apart on the extracted layout,
+# the delayed ones the latest (top-route-4). Walking down from the roots, each
+# chain of delay buffers above a register later than the high quantile of the
+# registers' arrivals loses as many of its last buffers as keeps every
+# register below it at or above the low quantile. Chains above a macro stay.
+# Returns the number of buffers removed.
+proc trim_clock_delays {roots corner low high} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set entries [walk_clock_tree $roots 1]
+  set arrival [dict create]
+  foreach entry $entries {
+    foreach iterm [lindex $entry 1] {
+      dict set arrival $iterm [mean_arrival_of $iterm $corner]
+    }
+  }
+  set times [lsort -real [dict values $arrival]]
+  set target [lindex $times [expr {int($low * ([llength $times] - 1))}]]
+  set late [lindex $times [expr {int($high * ([llength $times] - 1))}]]
+  set shift [dict create]
+  set removed 0
+  set chains 0
+  foreach entry $entries {
+    set net [lindex $entry 0]
+    set end [$net getFirstOutput]
+    if {$end eq "NULL" || ![string match clock_delay_* [[$end getInst] getName]]} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] == 1 && [string match clock_delay_* [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+    set sinks [clock_sinks $net 1]
+    if {![llength $sinks] || [lsearch -exact [lmap iterm $sinks {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} {
+      continue
+    }
+
+    # The chain, from its last buffer up, as long as each buffer drives only
+    # the next.
+    set chain [list [$end getInst]]
+    while 1 {
+      set input [[[lindex $chain end] findITerm A] getNet]
+      set driver [$input getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]] ||
+          [llength [lmap iterm [$input getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]] != 1} {
+        break
+      }
+      lappend chain [$driver getInst]
+    }
+    set now [lmap iterm $sinks {
+      expr {[dict get $arrival $iterm] - ([dict exists $shift $iterm] ? [dict get $shift $iterm] : 0.0)}
+    }]
+    set earliest [tcl::mathfunc::min {*}$now]
+    if {[tcl::mathfunc::max {*}$now] <= $late} {
+      continue
+    }
+    set out [mean_arrival_of $end $corner]
+    set count 0
+    set saving 0.0
+    foreach buffer $chain {
+      set step [expr {$out - [mean_arrival_of [$buffer findITerm A] $corner]}]
+      if {$earliest - $step < $target} {
+        break
+      }
+      incr count
+      set saving $step
+    }
+    if {!$count} {
+      continue
+    }
+
+    # The sinks move to the input of the last buffer kept out.
+    set input [[[lindex $chain [expr {$count - 1}]] findITerm A] getNet]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    foreach iterm $sinks {
+      dict set shift $iterm [expr {([dict exists $shift $iterm] ? [dict get $shift $iterm] : 0.0) + $saving}]
+    }
+    incr removed $count
+    incr chains
+  }
+  set after [lsort -real [dict values [dict map {iterm time} $arrival {
+    expr {$time - ([dict exists $shift $iterm] ? [dict get $shift $iterm] : 0.0)}
+  }]]]
+  utl::info FLW 314 [format "Trimmed %d chains by %d buffers, from over %.1f ps to no less than %.1f ps; registers %.1f to %.1f ps before, %.1f to %.1f ps expected." \
+    $chains $removed $late $target [lindex $times 0] [lindex $times end] [lindex $after 0] [lindex $after end]]
+  return $removed
+}
