@@ -95,3 +95,63 @@ proc trim_clock_delays {roots corner low high} {
     $chains $removed $late $target [lindex $times 0] [lindex $times end] [lindex $after 0] [lindex $after end]]
   return $removed
 }
+
+# A clock gate whose registers all come before the low quantile gets delay
+# buffers at its clock pin, as many as bring its mean nearest the median
+# without its latest register passing the high quantile. The buffers are
+# placed beside the gate and legalised with the repair's cells. Returns the
+# number of buffers added.
+proc lift_clock_gates {roots corner low high cell} {
+  sta::worst_slack_cmd max
+  set entries [walk_clock_tree $roots 1]
+  set times {}
+  foreach entry $entries {
+    foreach iterm [lindex $entry 1] {
+      lappend times [mean_arrival_of $iterm $corner]
+    }
+  }
+  set times [lsort -real $times]
+  set early [lindex $times [expr {int($low * ([llength $times] - 1))}]]
+  set middle [lindex $times [expr {([llength $times] - 1) / 2}]]
+  set late [lindex $times [expr {int($high * ([llength $times] - 1))}]]
+
+  # The step is the mean delay of the balance's buffers on this layout, and
+  # new buffers are numbered on from theirs.
+  set steps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_delay_(\d+)$} [$inst getName] -> number]} {
+      set ::clock_delay_count [expr {max($::clock_delay_count, $number)}]
+      lappend steps [expr {[mean_arrival_of [$inst findITerm Y] $corner] - [mean_arrival_of [$inst findITerm A] $corner]}]
+    }
+  }
+  set step [expr {[llength $steps] ? [tcl::mathfunc::max 10.0 [expr ([join $steps +]) / [llength $steps]]] : 20.0}]
+
+  set added 0
+  set lifted 0
+  foreach entry $entries {
+    foreach gate [lindex $entry 3] {
+      set sinks [clock_sinks [[$gate findITerm GCLK] getNet] 1]
+      if {![llength $sinks]} {
+        continue
+      }
+      set arrivals [lmap iterm $sinks {mean_arrival_of $iterm $corner}]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      if {$latest >= $early} {
+        continue
+      }
+      set mean [expr ([join $arrivals +]) / [llength $arrivals]]
+      set count [expr {round(($middle - $mean) / $step)}]
+      while {$count > 0 && $latest + $count * $step > $late} {
+        incr count -1
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        delay_clock_pin [$gate findITerm CLK] $cell
+      }
+      incr added $count
+      incr lifted [expr {$count > 0}]
+    }
+  }
+  utl::info FLW 315 [format "Lifted %d clock gates by %d buffers of %.1f ps, from under %.1f ps toward %.1f ps." \
+    $lifted $added $step $early $middle]
+  return $added
+}
