@@ -39,6 +39,37 @@ module pcf_gate_monitor (
     if (input_gate ? pcf_top_tb.input_stopped[group] : pcf_top_tb.gates_quiet)
       pcf_top_tb.fail($sformatf("%m: gated clock rose in a quiet window"));
 
+  // OPEN IN RESET
+  // Every gate must pass each edge at which the reset of its own level is
+  // asserted, because the gated registers take their reset values there. The
+  // lane mask copies have no reset term and are cleared only this way. The
+  // edge's flag is read at the rising edge and judged at the falling one.
+  bit reset_edge = 1'b0;
+  bit pulsed = 1'b0;
+  int reset_edges = 0;
+
+  always @(posedge clk)
+    if (group >= 0)
+      reset_edge = pcf_top_tb.edge_count > pcf_top_tb.GROUP_RESET_DELAY && pcf_top_tb.group_reset;
+    else
+      reset_edge = pcf_top_tb.edge_count > pcf_top_tb.TOP_RESET_DELAY && pcf_top_tb.top_reset;
+
+  always @(posedge gated_clk)
+    pulsed = 1'b1;
+
+  always @(negedge clk) begin
+    if (reset_edge) begin
+      reset_edges++;
+      if (!pulsed)
+        pcf_top_tb.fail($sformatf("%m: gated clock stopped at an edge with reset asserted"));
+    end
+    pulsed = 1'b0;
+  end
+
+  final
+    if (reset_edges == 0 && pcf_top_tb.errors == 0)
+      $error("%m: no reset edge was watched");
+
 endmodule
 
 bind ICGx1_ASAP7_75t_L pcf_gate_monitor u_gate_monitor (
