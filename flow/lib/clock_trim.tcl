@@ -4,9 +4,26 @@
 # the delayed ones the latest (top-route-4). Walking down from the roots, each
 # chain of delay buffers above a register later than the high quantile of the
 # registers' arrivals loses as many of its last buffers as keeps every
-# register below it at or above the low quantile. Chains above a macro stay.
+# register below it at or above the low quantile, and leaves each of them
+# the given setup slack (ps) at its data inputs. Chains above a macro stay.
 # Returns the number of buffers removed.
-proc trim_clock_delays {roots corner low high} {
+# Worst setup slack (ps) at an instance's data inputs or at its outputs.
+proc setup_slack {inst direction} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne $direction || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [sta::find_pin [$inst getName]/[$mterm getName]] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc trim_clock_delays {roots corner low high {keep 10.0}} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set entries [walk_clock_tree $roots 1]
@@ -20,6 +37,10 @@ proc trim_clock_delays {roots corner low high} {
   set target [lindex $times [expr {int($low * ([llength $times] - 1))}]]
   set late [lindex $times [expr {int($high * ([llength $times] - 1))}]]
   set shift [dict create]
+  set slack [dict create]
+  foreach iterm [dict keys $arrival] {
+    dict set slack $iterm [setup_slack [$iterm getInst] INPUT]
+  }
   set removed 0
   set chains 0
   foreach entry $entries {
@@ -56,12 +77,15 @@ proc trim_clock_delays {roots corner low high} {
     if {[tcl::mathfunc::max {*}$now] <= $late} {
       continue
     }
+    set room [expr {[tcl::mathfunc::min {*}[lmap iterm $sinks {
+      expr {[dict get $slack $iterm] - ([dict exists $shift $iterm] ? [dict get $shift $iterm] : 0.0)}
+    }]] - $keep}]
     set out [mean_arrival_of $end $corner]
     set count 0
     set saving 0.0
     foreach buffer $chain {
       set step [expr {$out - [mean_arrival_of [$buffer findITerm A] $corner]}]
-      if {$earliest - $step < $target} {
+      if {$earliest - $step < $target || $step > $room} {
         break
       }
       incr count
@@ -98,10 +122,11 @@ proc trim_clock_delays {roots corner low high} {
 
 # A clock gate whose registers all come before the low quantile gets delay
 # buffers at its clock pin, as many as bring its mean nearest the median
-# without its latest register passing the high quantile. The buffers are
-# placed beside the gate and legalised with the repair's cells. Returns the
-# number of buffers added.
-proc lift_clock_gates {roots corner low high cell} {
+# without its latest register passing the high quantile, and leave the paths
+# that its registers launch the given setup slack (ps). The buffers are placed
+# beside the gate and legalised with the repair's cells. Returns the number
+# of buffers added.
+proc lift_clock_gates {roots corner low high cell {keep 10.0}} {
   sta::worst_slack_cmd max
   set entries [walk_clock_tree $roots 1]
   set times {}
@@ -141,7 +166,8 @@ proc lift_clock_gates {roots corner low high cell} {
       }
       set mean [expr ([join $arrivals +]) / [llength $arrivals]]
       set count [expr {round(($middle - $mean) / $step)}]
-      while {$count > 0 && $latest + $count * $step > $late} {
+      set room [expr {[tcl::mathfunc::min {*}[lmap iterm $sinks {setup_slack [$iterm getInst] OUTPUT}]] - $keep}]
+      while {$count > 0 && ($latest + $count * $step > $late || $count * $step > $room)} {
         incr count -1
       }
       for {set index 0} {$index < $count} {incr index} {
