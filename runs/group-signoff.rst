@@ -230,3 +230,34 @@ that ``ICGx6p67DC`` at its north edge, next to the cells of the row above. Movin
 remove the cause, so the row ``pcf_group:drc`` stays open. Candidates for the next round are to keep
 the large gates' north-edge pins apart from the row above at placement, or to give the router pin
 access that keeps V1 off those pin ends.
+
+
+=======================================================
+pcf_group, DRC repair with a cut keep-out (drc trial 3)
+=======================================================
+
+A closer look at the marker put it elsewhere than the rows above say. The ``ICGx6p67DC`` cell
+carries V1 cuts and an M2 strap in its own ``CLK`` pin, with a short M1 finger beside each end cut.
+The marker box (94.878 to 94.888, 23.919 to 23.943) runs from the corner of the pin's east cut, at
+mid-height of the cell, to a cut that the router dropped on that finger for the same net. The two
+cuts belong to one net, and the router keeps no corner spacing between a cut of its own and a cut
+inside a cell. Moving the cell by a site changed which finger lined up with the routing grid, so
+the router took the west finger instead.
+
+The DRC repair stage now leaves the cell in place. For each listed marker it finds the one pin cut
+that the marker touches and puts a V1 obstruction over the marker, widened by 50 nm, on the side
+away from that cut; it routes the marked nets again and removes the obstructions before it writes
+the database. On the closure run's partition at 4 threads (``build/drcfix3``, commit 7f1db7f)::
+
+    [INFO FLW-0805] V1 keep-out 94.828 23.869 94.887 23.993 at marker 94.878 23.91925 94.888 23.94275.
+    [INFO FLW-0803] 2 nets at DRC markers routed again: clknet_leaf_11_clk, net3435
+    [INFO DRT-0199]   Number of violations = 0.
+
+The router's count fell from 26 to 14 and then to 0 over three passes, and the stage took 50
+minutes at 4 threads. ``signoff run --only drc`` on a configuration pointed at the trial's files
+gave::
+
+    PASS  drc          3 of 3 items passed, 1415 s
+
+on the same 36 windows as run 8, whose unjudged markers in the stock rules are unchanged (15,577)
+less the V1.S.2 marker. The full sign-off of this layout comes from the second closure run.
