@@ -177,10 +177,10 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
    endfunction
  
    // ENGINE STATE
-@@ -396,6 +436,20 @@
-   int line_gate = 0;
+@@ -397,6 +437,20 @@
    bit post_reset_access = 1'b0;
    int post_reset_choice = 0;
+   bit post_reset_n = 1'b0;                   // the first access after reset writes N with its reset value
 +  int post_reset_mask_read = -1;             // partition whose MASK is read in the first cycle after reset
 +
 +  // MASK WRITES
@@ -198,7 +198,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
  
    stream_mode_e stream_mode [4] = '{default: STREAM_FULL};
    int stream_percent [4] = '{default: 100};
-@@ -509,6 +563,10 @@
+@@ -510,6 +564,10 @@
      end
      records_out = 0;
      first_t0_after_reset = 0;
@@ -209,7 +209,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
      length_writes = 0;
      line_first = 0;
      line_candidates.delete();
-@@ -516,10 +574,23 @@
+@@ -517,10 +575,23 @@
      // a write held through reset would change line 0, so it becomes a read
      cfg_finished += cfg_queue.size();
      cfg_queue.delete();
@@ -234,7 +234,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
      if (!cfg_active && post_reset_access) begin
        logic [15:0] choices [9] = '{ADDR_ID, ADDR_N, ADDR_GAIN, ADDR_LINE_LEN, ADDR_RECIP,
                                     16'h0101, 16'h0201, 16'h0301, 16'h0401};
-@@ -564,6 +635,74 @@
+@@ -571,6 +642,74 @@
      end
    endfunction
  
@@ -309,7 +309,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
    // ENGINE
    always @(negedge clk) begin : engine
      bit in_taken [4];
-@@ -622,7 +761,7 @@
+@@ -629,7 +768,7 @@
  
      // STREAMS
      for (int g = 0; g < 4; g++) begin
@@ -318,7 +318,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
               && (stream_budget[g] < 0 || stream_sent[g] < stream_budget[g]);
        case (stream_mode[g])
          STREAM_RANDOM: rate = random_range(ENGINE, 0, 99) < stream_percent[g];
-@@ -760,20 +899,24 @@
+@@ -767,20 +906,24 @@
          if (records_out >= run_points) begin
            fail($sformatf("record %0d beyond the %0d focal points sent", records_out, run_points));
          end else begin
@@ -347,7 +347,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
            record_edge[records_out] = edge_count;
            records_out++;
          end
-@@ -816,6 +959,12 @@
+@@ -823,6 +966,12 @@
            block_ack_edge = edge_count + (cfg_we && cfg_addr == ADDR_N ? ACK_DELAY_N : ACK_DELAY);
            block_check = cfg_we || cfg_now.check != CHECK_NONE;
            block_expect = cfg_we ? 32'd0 : cfg_now.check == CHECK_VALUE ? cfg_now.value : model_read(cfg_addr);
@@ -360,7 +360,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
            if (cfg_we && cfg_addr == ADDR_LINE_LEN && length_writes < MAX_WRITES) begin
              length_t0[length_writes] = block_t0;
              length_ack[length_writes] = block_ack_edge;
-@@ -940,7 +1089,8 @@
+@@ -947,7 +1096,8 @@
      end
      line = next_change(0);
      while (line < plan_lines && plan_start[line] < run_points) begin
@@ -370,7 +370,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
          @(posedge clk);
          if (epoch != my_epoch)
            return;
-@@ -965,6 +1115,85 @@
+@@ -972,6 +1122,85 @@
      end
    end
  
@@ -456,7 +456,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
    // RUN ENDINGS
    task automatic finish_epoch();
      wait_records(run_points);
-@@ -1334,7 +1563,8 @@
+@@ -1356,7 +1585,8 @@
          6: addr = 16'(random_range(TRAFFIC, 1, 4) * 256 + random_range(TRAFFIC, 2, 255));
          default: addr = 16'(random_range(TRAFFIC, 16'h0500, 16'hffff));
        endcase
@@ -466,7 +466,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
          cfg_push(1'b1, addr, random_word(TRAFFIC), CHECK_MODEL, '0, ticket);
        else
          cfg_push(1'b0, addr, '0, addr[7:0] == OFFSET_STATUS && addr >= ADDR_GROUP && addr < ADDR_UNMAPPED
-@@ -1370,6 +1600,150 @@
+@@ -1392,6 +1622,150 @@
      finish_epoch();
    endtask
  
@@ -617,7 +617,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
    // MAIN
    initial begin : main
      int seed = 1;
-@@ -1431,13 +1805,39 @@
+@@ -1453,13 +1827,39 @@
          next_case = "random";
          watchdog_edges = 12000;
        end
@@ -658,7 +658,7 @@ diff -ruN a/tb/pcf_top_tb.sv b/tb/pcf_top_tb.sv
      if (test_name == "stream_rates")
        stream_budget = '{-1, (SLOTS - 1) * 8, 3, 0};
      wait_epoch(1);
-@@ -1453,7 +1853,16 @@
+@@ -1475,7 +1875,16 @@
        "reset_min": test_reset_min();
        "registers": test_registers();
        "random": test_random();

@@ -11,3 +11,10 @@ partition_run = "pcf_group_eco"
 
 # The patched design's own runs are the frozen design's and mask_all, which takes every mask case
 # in turn. The partition's configuration runs each case on its own as well.
+
+# GATE MONITORS
+# As for the frozen top, with the patched partition's new clock gates watched as well.
+[[extra_bench]]
+top = "pcf_top_tb"
+files = ["build/eco/src/tb/pcf_top_tb.sv", "tests/gate_check/pcf_gate_monitor.sv"]
+plusargs = ["+test=workload +gate_check", "+test=stream_rates +gate_check", "+test=mask_workload +gate_check"]
