@@ -153,3 +153,53 @@ exception has one value for every corner. The extra 1,564 hold buffers are the c
 on top-route-3's flat timing those paths read up to 14.2 ps short at SS. A first run of the stage
 stopped in hold repair (``RSZ-3009 insert_buffer failed on drvr_pin 'u_group3/ps_valid'``), because
 the pin buffer behind ``ps_valid`` was dont_touch; the pin buffers are now left to repair.
+
+
+Routed trim (top trial 5)
+=========================
+
+Flat skew on the closure run was 101.6 ps at SS (top-signoff-4), against 100 ps. Every pair over
+90 ps was between two of the top's own registers, nearly all from ``u_regs.gen_bank[1]`` (launch at
+466.8 ps, late derate) to ``u_coh.recip9`` (capture at 412.3 ps), with 13.5 ps of pessimism removed.
+The bank registers hang behind one balance buffer each. Read at the slow corner on the extracted
+layout (the routed-repair stage's own extraction), the top's registers spread from 373.9 to
+442.8 ps. Those behind the balance's delay chains were the latest, while the forward registers'
+gate (41 registers) was the earliest by 8 ps. At the tree stage the same registers had spanned
+52 ps, so the balance's placement estimate already left them apart, and routing widened the gap.
+
+The routed-repair stage of the top now measures the tree on the extracted layout before repair
+(``flow/lib/clock_trim.tcl``, called from ``flow/pcf_top/eco.tcl``). A clock gate whose registers
+all lie in the earliest tenth gets delay buffers toward the median, and a delay chain above
+registers in the latest tenth loses its last buffers, so long as every register below it stays at
+or above the median and keeps 10 ps of setup slack. On top-route-4's layout this adds one buffer
+at the forward gate and removes 282 of the 1,323 balance buffers.
+
+A trial on a copy of top-route-4's routed database (``build/skewtrial``, at 6 threads) ran the
+first version of the stage, which trimmed the chains without the slack limit and lifted no gate
+(284 buffers removed, 173 cells added or resized by repair, every net routed again). The project's
+clock report on its netlist and extraction, with the closure run's partition, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, func
+     - top-signoff-4
+     - trial 5
+   * - insertion, latest register
+     - 480.3 ps
+     - 475.7 ps
+   * - skew, register pairs
+     - 101.6 ps
+     - 96.6 ps
+   * - worst pair
+     - bank register to ``u_coh.recip9``, setup
+     - forward register to ``u_regs.gen_group[2]``, hold
+   * - setup at SS, flow extraction
+     - +4.9 ps
+     - -1.8 ps
+
+The trial's figures come from OpenROAD's extraction, not sign-off's. Its setup miss was a register
+(``u_tree.gen_pair[0].partial_i[20]``) that had relied on its late clock, hence the 10 ps slack
+limit. Its worst pair starts at the forward gate, hence the lift. An estimate from
+top-signoff-4's pairs, shifted by what the final version removes and adds, gives 92.5 ps. The
+second closure run builds the final version.
