@@ -195,23 +195,32 @@ detailed_placement
 
 # A frozen net that the ECO extends keeps the short wire of its frozen
 # extraction, which hid slews of 560 ps on new branches across the lanes. The
-# frozen parasitics are therefore read without the ECO's nets, which are
-# estimated from placement instead.
-proc read_frozen_parasitics {source target skipped} {
+# frozen parasitics are therefore kept without the ECO's nets, which are
+# estimated from placement instead. Returns the names of the kept nets.
+proc keep_frozen_parasitics {source target skipped} {
   set plain [dict create]
   foreach name [dict keys $skipped] {
     dict set plain [string map {\\ {}} $name] 1
   }
   set in [open $source]
   set out [open $target w]
+  set names [dict create]
   set dropped [dict create]
+  set kept [dict create]
   set skip 0
   while {[gets $in line] >= 0} {
     if {[string match {[*]D_NET *} $line]} {
-      set skip [dict exists $dropped [lindex [split $line] 1]]
-    } elseif {[regexp {^([*][0-9]+) (.+)$} $line -> index name]
-              && [dict exists $plain [string map {\\ {}} $name]]} {
-      dict set dropped $index 1
+      set index [lindex [split $line] 1]
+      set skip [dict exists $dropped $index]
+      if {!$skip} {
+        dict set kept [dict get $names $index] 1
+      }
+    } elseif {[regexp {^([*][0-9]+) (.+)$} $line -> index name]} {
+      set name [string map {\\ {}} $name]
+      dict set names $index $name
+      if {[dict exists $plain $name]} {
+        dict set dropped $index 1
+      }
     }
     if {!$skip} {
       puts $out $line
@@ -221,8 +230,55 @@ proc read_frozen_parasitics {source target skipped} {
   }
   close $in
   close $out
-  estimate_parasitics -placement
+  return $kept
+}
+
+# read_spef drops every net that its file leaves out, even an estimated one.
+# Each corner therefore reads one file, the kept parasitics with the
+# placement estimate of all other nets appended in the kept file's units.
+proc read_eco_parasitics {kept_spef kept} {
+  set estimate $::env(BUILD_DIR)/estimate.spef
+  estimate_parasitics -placement -spef_file $estimate
+  set multipliers {FF 1e-15 PF 1e-12 NF 1e-9 OHM 1 KOHM 1e3}
   foreach corner $::env(CORNERS) {
+    set source [file rootname $estimate]_$corner.spef
+    foreach file [list $kept_spef $source] {
+      set in [open $file]
+      while {[gets $in line] >= 0 && ![string match {[*]D_NET *} $line]} {
+        if {[regexp {^[*]([CR])_UNIT (\S+) (\S+)} $line -> kind value unit]} {
+          dict set units $file $kind [expr {$value * [dict get $multipliers $unit]}]
+        }
+      }
+      close $in
+    }
+    set scale_c [expr {[dict get $units $source C] / [dict get $units $kept_spef C]}]
+    set scale_r [expr {[dict get $units $source R] / [dict get $units $kept_spef R]}]
+
+    set target $::env(BUILD_DIR)/parasitics_$corner.spef
+    file copy -force $kept_spef $target
+    set in [open $source]
+    set out [open $target a]
+    set sections [dict create *CONN {} *CAP $scale_c *RES $scale_r *END {}]
+    set copy 0
+    set scale {}
+    while {[gets $in line] >= 0} {
+      if {[regexp {^[*]D_NET (\S+) (\S+)$} $line -> name total]} {
+        set copy [expr {![dict exists $kept [string map {\\ {}} $name]]}]
+        set line "*D_NET $name [expr {$total * $scale_c}]"
+      } elseif {[dict exists $sections $line]} {
+        set scale [dict get $sections $line]
+      } elseif {$scale ne "" && [regexp {^([0-9]+ .*) (\S+)$} $line -> head value]} {
+        set line "$head [expr {$value * $scale}]"
+      }
+      if {$copy} {
+        puts $out $line
+      }
+      if {$line eq "*END"} {
+        set copy 0
+      }
+    }
+    close $in
+    close $out
     read_spef -corner $corner $target
   }
 }
@@ -242,17 +298,24 @@ foreach name $touched {
   dict set eco_nets $name 1
 }
 set held {}
+set frozen_driven {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
+  set driver [$net getFirstOutput]
   if {[$net getSigType] eq "CLOCK" || ![dict exists $eco_nets [$net getName]]} {
     $net setDoNotTouch 1
     lappend held $net
+  } elseif {$driver ne "NULL" && [dict exists $frozen [[$driver getInst] getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+    lappend frozen_driven $net
   }
 }
 set kept_spef $::env(BUILD_DIR)/frozen_kept.spef
-read_frozen_parasitics $::env(FROZEN_DIR)/final.spef $kept_spef $eco_nets
+set kept_nets [keep_frozen_parasitics $::env(FROZEN_DIR)/final.spef $kept_spef $eco_nets]
+read_eco_parasitics $kept_spef $kept_nets
 report_stage eco_mask_placed
 
 # A new gate drives fewer flops than its neighbour. The gate and its buffers
@@ -286,15 +349,44 @@ foreach {name neighbour} $taps {
   utl::info FLW 616 [format "%s: %s and %s, mean arrival %.1f ps against %.1f ps" $name $gate_size $size \
     $mean $target]
 }
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $kept_spef
-}
+read_eco_parasitics $kept_spef $kept_nets
 
-# Slew is repaired with the frozen and the clock nets marked dont_touch. Hold
-# repair inserts nothing while they are marked, so it leaves out the frozen
-# endpoints by false paths instead, for this session only.
+# Slew is repaired with the frozen nets, the clock nets and every net with a
+# frozen driver marked dont_touch, so that only new cells are sized. Left
+# open, such a net let repair upsize its frozen driver in place, where the
+# larger cell overlapped its neighbour. Hold repair inserts nothing while
+# they are marked, so it leaves out the frozen endpoints by false paths
+# instead, for this session only.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+
+# Where a frozen driver misses a limit with its new loads, those loads move
+# behind a buffer of their own, which the second repair sizes.
+set load_buffers 0
+foreach net $frozen_driven {
+  utl::teeStringBegin
+  report_check_types -net [sta::find_net [$net getName]] -max_slew -max_capacitance -max_fanout -violators
+  if {![string match *VIOLATED* [utl::teeStringEnd]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![dict exists $frozen [$inst getName]]} {
+      lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads]} {
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [sta::find_net [$net getName]] -load_pins $loads \
+      -buffer_name eco_loadbuf -net_name eco_loadbuf_net
+    $net setDoNotTouch 1
+    incr load_buffers
+  }
+}
+if {$load_buffers} {
+  utl::info FLW 617 "$load_buffers frozen drivers had their new loads buffered."
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+}
 foreach net $held {
   $net setDoNotTouch 0
 }
@@ -355,8 +447,8 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-if {$moved} {
-  utl::error FLW 614 "$moved frozen cells moved."
+if {$moved || $resized} {
+  utl::error FLW 614 "$moved frozen cells moved and $resized resized."
 }
 
 # ROUTE
