@@ -85,6 +85,22 @@ signoff:
 	-$(MAKE) signoff-top RECORD=--record
 	$(MAKE) signoff-report
 
+# MASK ECO
+# The ECO edits the frozen partition's routed database (eco/layout.mk), at
+# fewer threads so that it can run beside the top. Its sign-off and the
+# assembly with its views follow.
+ECO_THREADS ?= 4
+
+.PHONY: eco-layout signoff-eco signoff-top-eco
+eco-layout: gds-group eco-src
+	$(MAKE) -f eco/layout.mk eco-group NUM_THREADS=$(ECO_THREADS)
+
+signoff-eco: eco-layout
+	signoff run signoff/pcf_group_eco.toml -j $(ECO_THREADS) $(RECORD)
+
+signoff-top-eco: signoff-eco gds-top-routed
+	signoff run signoff/pcf_top_eco.toml -j $(NUM_THREADS) $(RECORD)
+
 # PROJECT CHECKS
 include scripts/checks.mk
 
