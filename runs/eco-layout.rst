@@ -96,3 +96,83 @@ frozen driver would be buffered instead. Repair then stopped on a new net::
     [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_net_984
 
 That change was taken back. The stage as committed is the one of eco-layout-3.
+
+
+ECO stage with frozen drivers held (eco-layout-5)
+=================================================
+
+Two faults in the stage were found on the closure run's partition (a copy in ``build/frozen4``):
+
+- Nets with a frozen driver were open to slew repair, which upsized three frozen drivers of the
+  new mask selects in place (``read_word[0]`` drives 25 new loads). Holding the frozen instances
+  instead fails at a new flop whose net also feeds a frozen scan-out buffer, because the resizer
+  will not put a buffer ahead of a held load pin (RSZ-3006).
+- ``read_spef`` of the kept frozen parasitics drops the placement estimate of every net that the
+  file leaves out, so the stage's timing saw the 988 new nets with pin loads only. It read 203 ps
+  of slew on ``read_word[0]``, against 474 ps after routing. A first run with only the hold fix
+  failed sign-off on slew (55 pins, up to 480 ps against 320 ps) and setup (-44.0 ps).
+
+The stage now holds every net with a frozen driver during slew repair, and where one of them still
+misses its slew or capacitance limit, it moves the net's new loads behind a ``BUFx4f`` that a second
+repair sizes (FLW-617). The placement estimate of the new nets is written to SPEF and read with the
+kept frozen parasitics, after the edit and again after the gates are sized. The legality check
+also stops the run when a frozen cell is resized. On the copy of the closure run's partition, at
+4 threads, the stage added 650 cells, removed 60, resized and moved no frozen cell and routed
+1,120 nets again (53 minutes). Its sign-off passed 27 checks with setup +6.2 ps, equiv and frozen,
+and failed only on the base's own DRC marker, on a pending row whose miss had gone (ir) and on the
+missing record row.
+
+
+ECO on the second closure run's partition (eco-layout-6, eco-signoff-2): SIGNOFF PASS
+=====================================================================================
+
+The same stage on the partition of group-signoff-9, the frozen base named in the README, at
+commit 3c86d0f and 4 threads, beside the top's build (``make -f eco/layout.mk eco-group``, 51
+minutes, 46 of them in the stage)::
+
+    [INFO FLW-0617] 3 frozen drivers had their new loads buffered.
+    [INFO RSZ-0032] Inserted 66 hold buffers.
+    [INFO FLW-0611] 650 cells added, 60 removed, 0 frozen cells resized, 0 moved, 1120 nets rerouted.
+
+``signoff run signoff/pcf_group_eco.toml -D frozen=<base> -j 4 --record`` then gave (25 minutes)::
+
+    SIGNOFF PASS pcf_group_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen base (group-signoff-9)
+     - ECO partition
+   * - setup at SS
+     - +16.6 ps
+     - +6.7 ps (``rst_n`` to ``u_regs.cfg_rdata[16]``)
+   * - hold
+     - +10.2 ps
+     - +10.2 ps
+   * - IR drop, VDD / VSS
+     - 0.225% / 0.238%
+     - 0.226% / 0.239%
+   * - port skew at SS, latest port register
+     - 18.3 ps, 196.5 ps
+     - 17.4 ps, 196.9 ps
+   * - clock slew at TT
+     - 27.9 ps
+     - 29.6 ps
+   * - registers, cell area, wire length
+     - 3,358, 4,367 um², 112,397 um
+     - 3,422, 4,439 um², 121,401 um
+   * - power at TT, ``test=workload``
+     - 41.0 mW
+     - 41.2 mW
+   * - equivalence, frozen table, DRC
+     - 
+     - 3,422 of 3,422 registers and 111 of 111 outputs proved; 0 changes; 0 judged markers
+
+The new cells load the reused reset buffer net, which takes 10 ps from the worst setup path. The
+latest register of the partition is a frozen one (``u_combiner.ps_data[40]``), and it now comes
+0.4 ps later at SS, from the load that the new branches add to the shared tree. The specification
+asks the ECO to move neither end of the insertion range, so this is listed as a miss of 0.4 ps.
+The ECO partition's register arrivals stay inside the frozen range otherwise (flow report 150.3 to
+215.5 ps, against 149.9 to 215.1 ps). The assembly of the top with this partition, its flat timing
+and the port budgets in the four contexts had not run when this was written.

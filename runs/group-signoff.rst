@@ -261,3 +261,47 @@ gave::
 
 on the same 36 windows as run 8, whose unjudged markers in the stock rules are unchanged (15,577)
 less the V1.S.2 marker. The full sign-off of this layout comes from the second closure run.
+
+
+===========================================================
+pcf_group, sign-off run 9 (second closure run): SIGNOFF PASS
+===========================================================
+
+``make signoff NUM_THREADS=10`` in a fresh clone with an empty build folder, started at commit
+1220ad2 (``runs/closure-run-2.rst``). The partition's stages through the routed repair gave a
+database identical to the first closure run's (the same ``route.odb``, byte for byte), and the DRC
+repair stage placed the same keep-out as its trial and routed the two nets again with 0 router
+markers in 16 minutes. Sign-off ran at 4 jobs beside the top's build::
+
+    SIGNOFF PASS pcf_group: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 8
+     - run 9
+   * - setup at SS
+     - +16.6 ps
+     - +16.6 ps (``scan_in[1]`` to a CORDIC stage's scan input)
+   * - hold
+     - +10.2 ps
+     - +10.2 ps
+   * - IR drop, VDD / VSS
+     - 0.225% / 0.238%
+     - 0.225% / 0.238%
+   * - judged DRC markers
+     - 1 (V1.S.2)
+     - 0, on the same 36 of 143 windows
+   * - power at TT, ``test=workload``
+     - 41.0 mW
+     - 41.0 mW
+   * - clock slew at TT / port skew at SS
+     - 27.9 ps / 18.3 ps
+     - 27.9 ps / 18.3 ps
+   * - mutants, all / control
+     - 90% / 80%
+     - 100% / 100%, with the gate monitor's reset check
+
+This run's partition database is the frozen base of the mask ECO. The sign-off's own drc draws 36
+windows of the die with its default seed, so the other 107 windows were not checked by it.

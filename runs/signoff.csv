@@ -10,10 +10,25 @@ pcf_group,exceptions,4
 pcf_group,hold_slack_ns,0.010163
 pcf_group,period_ns,0.943
 pcf_group,power_mw,41.0096
-pcf_group,setup_slack_ns,0.016557
+pcf_group,setup_slack_ns,0.016612
 pcf_group,synth_cells,30078
 pcf_group,timed_endpoints,14422
 pcf_group,wire_length_um,112397
+pcf_group_eco,bench_cycles_per_point,8
+pcf_group_eco,bench_cycles_per_point_line256,8
+pcf_group_eco,bench_cycles_per_point_line8,8
+pcf_group_eco,cell_area_um2,4439.39
+pcf_group_eco,core_area_um2,12149.2
+pcf_group_eco,die_area_um2,12632.1
+pcf_group_eco,excepted_endpoints,0
+pcf_group_eco,exceptions,4
+pcf_group_eco,hold_slack_ns,0.010242
+pcf_group_eco,period_ns,0.943
+pcf_group_eco,power_mw,41.1721
+pcf_group_eco,setup_slack_ns,0.00672
+pcf_group_eco,synth_cells,30616
+pcf_group_eco,timed_endpoints,14688
+pcf_group_eco,wire_length_um,121401
 pcf_top,bench_cycles_per_point,8
 pcf_top,bench_cycles_per_point_line256,8
 pcf_top,bench_cycles_per_point_line8,8
