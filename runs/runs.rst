@@ -319,3 +319,63 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 3,944 (cells)
      - ``top-signoff.rst``
+   * - drc trial 3
+     - 7f1db7f
+     - DRC repair with a V1 keep-out on group-route-4's partition, ``signoff --only drc``: pass
+     - 
+     - 
+     - 
+     - 
+     - 0 judged markers
+     - 
+     - ``group-signoff.rst``
+   * - top trial 5
+     - 96bb883 (trim without the slack limit)
+     - routed clock trim on top-route-4: flat skew 96.6 ps at SS (OpenROAD extraction)
+     - -1.8
+     - -1.8
+     - +2.4
+     - 0
+     - 0 router markers
+     - 
+     - ``top-clock.rst``
+   * - eco-layout-5
+     - 3c86d0f (stage), base group-route-4
+     - mask ECO with frozen drivers held, sign-off: 27 passed; drc (base marker), ir (stale row), record failed
+     - +6.2
+     - 0
+     - +10.2
+     - 0
+     - V1.S.2 x1 (base)
+     - 4,439 (cells)
+     - ``eco-layout.rst``
+   * - group-route-5
+     - 1220ad2
+     - second closure run's partition to GDS, DRC repair with a keep-out
+     - +20.1
+     - 0
+     - +1.1
+     - 0
+     - 0 router markers
+     - 
+     - ``closure-run-2.rst``
+   * - group-signoff-9
+     - 1220ad2, pending list at 06f2edb
+     - full sign-off run: SIGNOFF PASS, 27 passed
+     - +16.6
+     - 0
+     - +10.2
+     - 0
+     - drc pass
+     - 4,367 (cells)
+     - ``group-signoff.rst``
+   * - eco-layout-6, eco-signoff-2
+     - 3c86d0f, base group-route-5
+     - mask ECO on the frozen base, sign-off: SIGNOFF PASS, 29 passed
+     - +6.7
+     - 0
+     - +10.2
+     - 0
+     - drc pass
+     - 4,439 (cells)
+     - ``eco-layout.rst``

@@ -115,7 +115,7 @@ proc trim_clock_delays {roots corner low high {keep 10.0}} {
   set after [lsort -real [dict values [dict map {iterm time} $arrival {
     expr {$time - ([dict exists $shift $iterm] ? [dict get $shift $iterm] : 0.0)}
   }]]]
-  utl::info FLW 314 [format "Trimmed %d chains by %d buffers, from over %.1f ps to no less than %.1f ps; registers %.1f to %.1f ps before, %.1f to %.1f ps expected." \
+  utl::info FLW 316 [format "Trimmed %d chains by %d buffers, from over %.1f ps to no less than %.1f ps; registers %.1f to %.1f ps before, %.1f to %.1f ps expected." \
     $chains $removed $late $target [lindex $times 0] [lindex $times end] [lindex $after 0] [lindex $after end]]
   return $removed
 }

@@ -1,0 +1,74 @@
+====================
+Second closure run
+====================
+
+``make signoff NUM_THREADS=10`` in a fresh clone with an empty build folder, started at commit
+1220ad2 at 12:29 UTC (``build`` a link to a new folder under ``/var/cache``). At 13:38, while the
+partition's DRC repair stage ran and before either sign-off run began, the clone was moved forward
+to commit 06f2edb. The commits between change the mask ECO stage script, which ``make signoff``
+does not run, a run record, and ``signoff/pending``, from which the rows of the partition's DRC
+marker, the ECO's IR drop and the top's levels were taken out once the DRC trial had passed. No
+stage of the flow reads those files, and none was run again. Without the change, sign-off would
+have failed the partition's drc on a pending row with no miss under it.
+
+Partition
+=========
+
+The partition's stages through the routed repair gave the same database as the first closure run
+(``route.odb`` identical byte for byte). The DRC repair stage put its V1 keep-out beside the known
+marker and routed two nets again in 16 minutes with 0 router markers.
+
+.. list-table:: Partition (flow figures at SS, hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - WNS
+     - hold
+     - register clock at SS
+   * - tree (cts), 4.3 minutes
+     - +3.5 ps (reg to reg), -0.3 ps on the scan enable
+     - +14.9 ps
+     - 186.4 to 216.4 ps, spread 30.0 ps
+   * - global route (grt), 9.3 minutes
+     - +2.1 ps
+     - +3.7 ps
+     - 191.0 to 227.2 ps, spread 36.2 ps
+   * - detailed route, 30.7 minutes
+     - 
+     - 
+     - 0 router markers
+   * - routed repair, DRC repair (15.7 minutes), final
+     - +20.1 ps
+     - +1.1 ps
+     - latency 149.9 to 215.1 ps (derated)
+
+Its sign-off run, group-signoff-9, gave ``SIGNOFF PASS pcf_group: 27 passed`` (``runs/group-signoff.rst``).
+That database is the frozen base of the mask ECO, whose own run on it (eco-layout-6) gave
+``SIGNOFF PASS pcf_group_eco: 29 passed`` (``runs/eco-layout.rst``).
+
+Top
+===
+
+The top was built on the partition's routed views. The tree stage's balance put two buffers ahead
+of the partition pins this time (partition registers from 426.1 to 457.0 ps against a target of
+453.4 ps), 849 buffers ahead of single registers and 327 on 42 leaf nets and 46 gates.
+
+.. list-table:: Top (flow figures at SS, hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - WNS
+     - hold
+     - clock at SS
+   * - tree (cts), 13.7 minutes
+     - -2.4 ps
+     - +9.5 ps
+     - partition pins 297.7 to 299.6 ps (view 158.8 ps), registers 435.6 to 498.3 ps, spread 62.6 ps
+   * - global route (grt), 10.8 minutes
+     - -25.9 ps
+     - +10.0 ps
+     - partition pins 303.1 to 305.2 ps, registers 441.6 to 506.1 ps, spread 64.5 ps
+   * - detailed route, 42.9 minutes
+     - 
+     - 
+     - 0 router markers

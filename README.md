@@ -4,36 +4,41 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (group-route-4, the closure run at commit 47bfaae): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the closure run (top-route-4, after its routed repair) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
+One `pcf_group` partition after detailed routing (group-route-5, the second closure run, started at commit 1220ad2): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the first closure run (top-route-4, after its routed repair) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
 
 ## Status
 
-The design is not signed off yet. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run. The RTL is frozen (see the specification, section RTL freeze). The late change of the requirements, the dead-element mask, is specified, reviewed and written as RTL and testbench patches that pass on RTL. Its layout ECO runs on the routed partition of group-route-3, the development base, and passes 28 sign-off checks with equivalence and the frozen table; it fails only the base's own IR drop and has no record row yet (`runs/eco-layout.rst`).
+The design is not signed off as a whole yet. The partition and the mask ECO partition are: in the second closure run, `pcf_group` gave `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-9), and the mask ECO on that run's routed partition gave `SIGNOFF PASS pcf_group_eco: 29 passed` (eco-signoff-2), with equivalence to the patched RTL and the frozen table passing. The top of the same run was in its routed-repair stage when this was written, so the top's sign-off, the flat checks and the assembly with the ECO partition are still to come. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
 
-The closure run (`make signoff` from a clean checkout and an empty build folder) started at commit 3a23a36. Its partition met the IR drop that the previous round missed (0.225% and 0.238% against 0.5%, group-signoff-7) and failed sign-off on one DRC marker (V1.S.2, the corner spacing of two V1 cuts) and on a pending row that no longer had a miss under it. Its top stopped in the tree stage, where the tree builder's dummy loads left floating clock buffers that the leaf split could not follow. Both were fixed (a DRC repair stage for the sign-off's markers, a top tree without dummy loads, commit 47bfaae), and the run was resumed in the same build folder at that commit: the partition's stages through routing were reused, since their inputs had not changed, and everything from the routed repair on was run again. The partition's sign-off run 8 then passed every check but drc, whose V1.S.2 marker came back at the same place after its two nets were routed again; moving the gate at the marker by a site, in a trial of the repair stage, moved the marker to the gate's other end, so the cause is that gate's pin access and is open. The top of the run (top-route-4) routed with no router markers, and after its routed repair (49 cells, every net routed again, no markers) its sign-off run (top-signoff-4) passes every check but two: slack, whose 36 timing items all pass (setup +4.9 ps, hold +2.3 ps), failed only on a pending row that no longer had a miss under it, and levels fails on the partition's DRC marker; `runs/closure-run.rst` records what had ended.
+The second closure run is `make signoff NUM_THREADS=10` from a fresh clone with an empty build folder, started at commit 1220ad2 (`runs/closure-run-2.rst`). During the partition's DRC repair stage, before any sign-off began, the clone was moved to commit 06f2edb, whose only changes for `make signoff` are three rows taken out of `signoff/pending`. The partition's database from that run is the frozen base of the mask ECO.
+
+Changes in this round:
+- The partition's one DRC marker (V1.S.2) lay between a cut inside a clock gate's `CLK` pin and a router cut on that pin's M1 finger. The DRC repair stage now routes the marked nets again under a V1 obstruction beside the marker, away from the pin's own cut, and removes the obstruction afterwards. The marker is gone in a trial and in group-signoff-9.
+- The top's routed-repair stage trims the clock tree on the extracted layout before repair: delay chains above the latest registers lose buffers, down to the median and never below 10 ps of setup slack, and clock gates whose registers are all early gain buffers. A trial of the first version on the first closure run's top gave 96.6 ps of flat skew against 101.6 ps (`runs/top-clock.rst`).
+- The mask ECO stage holds every net with a frozen driver during repair, buffers the new loads of those drivers, and times the new nets with their placement estimate. No frozen cell is moved or resized.
+- Mutant survivors got better tests: the gate monitor checks that every gate is open in reset, the top configurations run the gate monitor, and `reset_min` writes N across resets.
+- The project's checks run four at a time (`CHECK_JOBS`).
 
 Closed:
 - Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
 - Bit-exact model with floating-point reference and error budget; testbench cases generated from it, the mask included.
 - Full-size RTL of both levels, frozen. `signoff run --only lock,design,bench,coverage,mutants` passes at both levels, for the frozen and the patched design.
-- One block flow for both levels (`flow/lib/block.mk`), with a routed-repair stage on extracted parasitics and a DRC repair stage for sign-off's markers between routing and fill.
-- Partition IR drop: the rows east of each SRAM now start under a VSS strap, and the grid script fails when a rail runs more than 2 um past its last via (`runs/group-ir.rst`).
-- Top clock: the top's clock gates drive one buffer level each and are sized by load, as the partition's are; the balance no longer delays the partition pins (`runs/top-clock.rst`).
-- Top hold against the partition budgets: the top's hold repair reads, for min delays only, a copy of each partition view whose outputs change at the budget (`scripts/budget_view.py`), and the pin buffers are left to repair.
-- The mask ECO stage (`eco/layout.mk`, `flow/lib/run_mask_eco.tcl`): the patched RTL's cones copied into the routed partition, 604 cells added and 60 removed with no frozen cell moved, the new flops on the scan chains (213 and 214 flops) and the clock tree, routed, filled, with GDS and views; sign-off's equivalence and frozen checks pass on group-route-3's partition.
-- CI (`make ci`): 10 passed, 0 failed from a clean clone at commit 3a23a36, in 29 minutes at low priority beside a 10-thread build (18 minutes on an idle machine at commit 20ac111).
+- `pcf_group` signed off from a clean build (group-signoff-9): setup +16.6 ps, hold +10.2 ps, IR drop 0.225% and 0.238%, no judged DRC marker, mutants 100%.
+- The mask ECO on that partition, signed off (eco-signoff-2): 650 cells added and 60 removed, no frozen cell moved or resized, the new flops on the scan chains (213 and 214 flops) and the clock tree, setup +6.7 ps, equivalence and frozen checks passing (`runs/eco-layout.rst`).
+- One block flow for both levels (`flow/lib/block.mk`), with a routed-repair stage on extracted parasitics and a DRC repair stage for sign-off's markers between routing and fill. `make eco-layout`, `make signoff-eco` and `make signoff-top-eco` run the ECO and its sign-off after the frozen build.
+- Each level's timing views are written one corner a session.
 
 Open:
-- SIGNOFF PASS at both levels from one `make signoff`: the run in progress was resumed once, so it is not one run from an empty folder.
-- `pcf_group` DRC: one V1.S.2 marker at (94.88, 23.93), on a north-edge pin of an `ICGx6p67DC` gate beside the row above (group-signoff-8); neither routing its nets again nor moving the gate by a site removed it (`runs/group-signoff.rst`).
-- The partition clock pins come at 296.8 to 299.0 ps at the closure run's tree stage and at 303.0 to 304.8 ps at its global-route estimate, against the 300 ps share; the routed figure is not measured yet.
-- The mask ECO on the closure run's partition: the stage stopped at its legality check, because slew repair upsized a frozen flop in place into its neighbour (`runs/eco-layout.rst`, eco-layout-4); then its `--record` run, the assembly with the ECO partition (`signoff/pcf_top_eco.toml`), flat timing and the port budgets with it, the hand-off (`make handoff`, which fails while the ECO partition's files are missing) and release 1.0. `make signoff` does not run the ECO yet.
-- The ECO's latest register moved by 2 ps (205.8 to 207.8 ps at SS), where the specification asks it to move neither end of the insertion range, and one mutant on a new lane gate's reset term survives in the patched partition.
-- Flat skew across the hierarchy is 101.6 ps at SS against 100 ps on the closure run (insertion 480.3 ps): the top's own register spread widened to 55 ps at the tree stage, against its 20 ps share, when its clock gates were buffered.
-- The closure run's flat timing, its clock reports at TT and FF and the partition budgets in the four contexts had not run when this was written.
-- The partition's register arrival spread read 36.2 ps at global route in the closure run, against its 30 ps share (28.4 ps in group-route-3).
-- The tree walk in `flow/lib/clock_balance.tcl` now passes over a clock buffer with a floating output; that change comes after the closure run, whose partition and top were built without it.
+- `pcf_top` from the second closure run: sign-off, flat timing and skew, the partition budgets in four contexts, scan shift, four-state and random-start runs on its netlists. The first closure run's top (top-signoff-4) passed 26 sign-off checks; its flat skew was 101.6 ps at SS against 100 ps.
+- The assembly of the top with the ECO partition (`signoff/pcf_top_eco.toml`), flat timing and budgets with it, the hand-off (`make handoff`) and release 1.0.
+- The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS, from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range.
+- `make signoff` does not run the ECO; the ECO of eco-layout-6 was run by its own target on the second closure run's partition.
+- The partition clock pins came at 303.1 to 305.2 ps at the second closure run's global-route estimate, against the 300 ps share; the routed figure is not measured yet.
+- The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off port skew is 18.3 ps.
 - The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run.
+- Sign-off's drc runs its deck on 36 of the partition's 143 windows (its default seed); the other windows were not checked.
+- Two mutants survive in the top configurations (7 in both, 0 in the patched top). No run that starts from reset can reach them: `LINE_LEN` is at least 8, and `read_word` is read only with `read_done`, which resets to 0. They are listed, not killed.
+- The gate monitor's runs do not count at a release, where only the design's own testbench is counted: there the frozen top is at 93.3% and 90%, the patched top at 90% and 90%, and mutant 102 of the patched partition survives.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,520 points).
 - The simulation-only assertion guard is repeated in five top RTL files.
 - `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it.
@@ -41,28 +46,28 @@ Open:
 
 ## Targets and measured results
 
-The partition's and the top's sign-off figures come from the closure run (group-signoff-8 and top-signoff-4, commit 47bfaae). The flat figures, the budgets and the scan runs of the assembled design are those of the previous round's top (top-route-3, commits 20ac111 and ee89256) unless marked, since the closure run's own checks had not ended when this was written.
+The partition's and the ECO partition's figures come from the second closure run (group-signoff-9, started at commit 1220ad2) and from the ECO run on it (eco-signoff-2, commit 3c86d0f). The top's figures come from the first closure run (top-signoff-4, commit 47bfaae), and the flat figures, the budgets and the scan runs of the assembled design from the top of the run named in each row, since the second closure run's top had not been signed off when this was written.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps | group-signoff-8 (commit 47bfaae) |
+| timing, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps; ECO partition +6.7 ps and +10.2 ps | group-signoff-9, eco-signoff-2 |
 | timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +4.9 ps, hold +2.3 ps, every corner and mode | top-signoff-4 (commit 47bfaae) |
 | flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +3.9 ps at SS; hold +8.6 / +3.2 / -1.0 ps at SS / TT / FF (missed); 5 pins over the slew limit | `make checks-top` on top-signoff-2 |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,520 points (idle port latency 61) | `make latency` |
-| clock insertion | at most 600 ps | flat 480.3 ps at SS; `pcf_group` alone 215.1 ps at SS | `make clock-report-*` on the closure run |
-| skew across the hierarchy | at most 100 ps | flat 101.6 ps at SS (missed); `pcf_group` alone 49.3 ps | as above |
-| SLVT share | at most 28% per level | `pcf_group` 13.1%, `pcf_top` 5.8% | `make vt-share-*` on the closure run |
-| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS; `pcf_top` 1.39% VDD, 1.32% VSS | group-signoff-8, top-signoff-4 |
+| clock insertion | at most 600 ps | flat 480.3 ps at SS; `pcf_group` alone 215.1 ps at SS | `make clock-report-*` on the first closure run |
+| skew across the hierarchy | at most 100 ps | flat 101.6 ps at SS (missed); `pcf_group` alone 49.3 ps | as above; 96.6 ps in top trial 5 |
+| SLVT share | at most 28% per level | `pcf_group` 13.1%, `pcf_top` 5.8% | `make vt-share-*` on the first closure run |
+| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS (ECO partition 0.226%, 0.239%); `pcf_top` 1.39% VDD, 1.32% VSS | group-signoff-9, eco-signoff-2, top-signoff-4 |
 | port budgets in four contexts | every port | missed: `ps_valid` output maximum and `ps_data` output minimums | `make budget-check-top-*` on top-signoff-2 |
-| DRC, partition | no judged marker | 1 marker of V1.S.2 (missed) | group-signoff-8 |
-| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 562.90 x 156.33 um (87,998 um²) | group-signoff-8, top floorplan |
+| DRC, partition | no judged marker | none, on 36 of 143 windows; none on the ECO partition | group-signoff-9, eco-signoff-2 |
+| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 562.90 x 156.33 um (87,998 um²) | group-signoff-9, top floorplan |
 | partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
 | top outline | about 3.6:1 | 3.60:1 | top floorplan |
 | channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
-| scan chains | at most 400 flops | 80 chains of 209 to 218 flops, shifted through the routed netlists without error | `make scan-sim-top` on the closure run |
+| scan chains | at most 400 flops | 80 chains of 209 to 218 flops, shifted through the routed netlists without error; ECO partition chains of 213 and 214 flops | `make scan-sim-top` on the first closure run, eco-layout-6 |
 | coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 control | partition 90% of all and 80% of control by its own bench alone, pass; top pass | group-signoff-8, top-signoff-2 |
+| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs) | group-signoff-9, eco-signoff-2, `signoff --only mutants` on the top configurations |
 | cells | plan 26,000 and 15,000 | 30,078 and 19,375 after synthesis | synthesis reports |
 
 ## Layout of the repository
@@ -92,5 +97,7 @@ The flow needs the tools of this machine image: Yosys (with `read_slang`), OpenR
 - Runs are made at 10 threads (`NUM_THREADS=10`). The routed-repair stage gave different results at 8 and 10 threads on the same database.
 - `make checks` runs the project's own checks (scan shift, four-state runs, the random-start run of the routed netlists, Vt share, utilisation, latency, clock report, flat timing and the partition port budgets in every context) and lists each result in `build/checks/summary.txt`.
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs sign-off on each (the partition's beside the top's build) and then the checks. It fails unless both levels give `SIGNOFF PASS` and every check passes. It takes hours and runs outside CI.
+- `make eco-layout` runs the mask ECO stage on the frozen partition in `build/pcf_group` (at `ECO_THREADS`, 4 by default), `make signoff-eco` signs the ECO partition off, and `make signoff-top-eco` signs off the top with the ECO partition's views. `make -f eco/layout.mk eco-group FROZEN_DIR=<folder>` runs the stage on another frozen build.
+- The project's checks run `CHECK_JOBS` at a time (4 by default).
 - `make eco-src` writes the mask's patched RTL and testbench to `build/eco/src`, and `signoff/pcf_group_eco.toml` and `signoff/pcf_top_eco.toml` judge that copy.
 - `build/` is a local folder, never committed. Every stage is redone when the content of its inputs changes.
