@@ -151,7 +151,7 @@ ECO partition
 
 The mask ECO leaves the budgets unchanged. It adds no port, clock or timing exception and keeps the pins, the outline and the constraints, so the ECO partition must meet every budget of the table above, in all four contexts and in both modes, as the frozen partition does.
 
-What the ECO adds behind the pins is described in the previous section. On the configuration pins it adds the decode and clock gate of MASK beside those of SCRATCH and 32 MASK flops loaded from ``cfg_wdata``, and on the read side one term of the ``cfg_rdata`` select. Behind MASK it adds the lane copies and the clearing gates at the read-data registers, which touch no pin. The table lists these paths with the nearest path of the frozen partition. The frozen figures were measured with OpenSTA on the sign-off netlist and extraction of group-signoff-6 in mode ``func``, except the last row.
+What the ECO adds behind the pins is described in the previous section. On the configuration pins it adds the decode and clock gate of MASK beside those of SCRATCH and 32 MASK flops loaded from ``cfg_wdata``, and on the read side one term of the ``cfg_rdata`` select. Behind MASK it adds the lane copies and the clearing gates at the read-data registers, which touch no pin. The table lists these paths with the nearest path of the frozen partition. Both columns were measured with OpenSTA in mode ``func`` on a sign-off netlist and its extraction, of group-signoff-9 for the frozen partition and of eco-signoff-2 for the ECO partition, except the last row. Each figure is the worst slack over the pins named, setup at SS and hold at FF.
 
 .. list-table:: Paths added by the ECO
    :header-rows: 1
@@ -163,38 +163,42 @@ What the ECO adds behind the pins is described in the previous section. On the c
      - ECO partition
    * - ``cfg_sel``, ``cfg_we``, ``cfg_addr`` to the enable of ``u_regs.u_mask_gate``, setup at SS
      - 715 ps left by the 200 ps input maximum
-     - +242.1 ps to the enable of ``u_regs.u_scratch_gate``
-     - to be filled from the ECO run
+     - +246.3 ps to the enable of ``u_regs.u_scratch_gate``
+     - +231.5 ps
    * - ``cfg_wdata`` to MASK, setup at SS
      - 715 ps left by the 200 ps input maximum
-     - +451.2 ps to SCRATCH
-     - to be filled from the ECO run
+     - +423.6 ps to SCRATCH
+     - +393.4 ps
    * - ``cfg_wdata`` to MASK, hold at FF
      - −25 ps input minimum
-     - +18.1 ps to SCRATCH
-     - to be filled from the ECO run
+     - +20.7 ps to SCRATCH
+     - +30.0 ps
    * - MASK to the ``cfg_rdata`` register, setup at SS
      - one cycle inside the partition
-     - +235.3 ps from ``cfg_addr``
-     - to be filled from the ECO run
+     - +256.1 ps from ``cfg_addr``
+     - +584.7 ps, and +232.9 ps from ``cfg_addr``
    * - ``cfg_rdata`` register to pin, setup at SS
      - 500 ps output maximum
-     - +261.6 ps
-     - to be filled from the ECO run
+     - +253.0 ps
+     - +255.4 ps
    * - MASK to the lane copies, setup at SS
      - one cycle inside the partition
      - new path
-     - to be filled from the ECO run
+     - +599.1 ps
    * - keep signal through the clearing gate to the read-data register
      - one cycle inside the partition
-     - ``rd_out`` to the read-data register +619.9 ps at SS, hold +170.9 ps at FF
-     - to be filled from the ECO run
+     - ``rd_out`` to the read-data register +617.1 ps at SS, hold +172.1 ps at FF
+     - +394.1 ps at SS from ``u_readseq.read_word``, hold +60.0 ps at FF from a lane copy, and ``rd_out`` through the gate +592.3 ps at SS, hold +182.7 ps at FF
    * - every partition port in the four contexts, worst margin at SS
      - the budget table
      - −54.3 ps, ``u_group0/ps_valid`` output maximum (``make budget-check-top`` on top-signoff-2)
-     - to be filled from the ECO run
+     - not run yet
 
-No ECO run exists yet, because the ECO layout stage has not finished its detailed route. The first sign-off run of the ECO partition, ``signoff run signoff/pcf_group_eco.toml`` on its routed database, will fill the partition's own rows. The last row comes from ``make budget-check-top`` on the assembled design with the ECO partition's netlist and extraction (``GROUP_OUT`` set to that run's folder).
+The ECO figures come from eco-signoff-2, the sign-off run of eco-layout-6, which is the ECO on the partition signed off in group-signoff-9. That run gives SIGNOFF PASS. Every added path passes. The tightest are the hold of MASK's data inputs at FF, with +30.0 ps, and the setup of the MASK gate's enable at SS, with +231.5 ps. Inside the partition the keep select from ``u_readseq.read_word`` to the read-data registers of lane 3 is the tightest at SS, and the clearing gate costs the worst ``rd_out`` path 24.8 ps.
+
+The ECO also slows some frozen paths behind the configuration pins. MASK loads from the same gated ``cfg_wdata`` nets as SCRATCH for most bits, so the hold buffers that the ECO added on them leave ``cfg_wdata`` to SCRATCH with +364.1 ps at SS, 59.5 ps less than before. The longer read select costs the paths from ``cfg_addr`` to the ``cfg_rdata`` register 23.2 ps. The partition's worst setup path after the ECO runs from ``rst_n`` to the ``cfg_rdata`` register, with +6.7 ps at SS against +158.2 ps in the frozen partition. The ECO rebuilt the read enable of that register, and its new gate takes the inverted reset from far along the partition's reset tree, where the frozen gate took ``rst_n`` a few buffers from the pin.
+
+The last row needs the assembled design with the ECO partition, which is not built yet. It will come from ``make budget-check-top`` on that design, with the ECO partition's netlist and extraction (``GROUP_OUT`` set to the folder of its sign-off run).
 
 Clock shares
 ============
