@@ -73,7 +73,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 601 "[llength $changed] cells added or resized, $::clock_edits clock buffers removed, every net routed again."
+utl::info FLW 601 "[llength $changed] cells added or resized, $::clock_edits clock buffers added or removed, every net routed again."
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $::env(LOGS)/eco_maze.log \
