@@ -72,3 +72,26 @@ of the partition pins this time (partition registers from 426.1 to 457.0 ps agai
      - 
      - 
      - 0 router markers
+
+The routed repair first read the extracted layout (setup +9.4 ps at SS, hold -1.8 ps at FF,
+registers 355.0 to 490.3 ps derated) and then trimmed the tree::
+
+    [INFO FLW-0315] Lifted 3 clock gates by 3 buffers of 22.1 ps, from under 393.6 ps toward 404.6 ps.
+    [INFO FLW-0314] Trimmed 215 chains by 215 buffers, from over 429.5 ps to no less than 405.1 ps; registers 384.7 to 451.9 ps before, 384.7 to 448.8 ps expected.
+    [INFO FLW-0601] 218 cells added or resized, 218 clock buffers removed, every net routed again.
+
+In this run the trim's message still had the leaf split's number (FLW-0314), and the last line
+counted the three added buffers as removed. Both are corrected after the run.
+
+After the trim, repair added 215 cells, and every net was routed again with 0 router markers. The
+stage's own extraction then read setup +1.1 ps at SS and hold +3.4 ps at FF, with registers from
+355.7 to 482.5 ps (derated, against 355.0 to 490.3 ps before). The project's clock report on that
+database's netlist and extraction (OpenROAD's, not sign-off's), with this run's partition from
+group-signoff-9, gave at SS in mode func::
+
+    skew, register pairs               86.9    100  u_coh.gain_sum18[20]$_DFF_P_/CLK to u_coh.gen_sums[9].sum_i[1]$_DFF_P_/CLK (hold, pessimism 32.3 removed)
+    SUMMARY insertion 482.5 ps, skew 86.9 ps, clock slew 142.2 ps at SS func
+
+The run was in the top's fill stage when the session ended, so the top's sign-off, the project's
+checks on the assembled design and the flat figures on sign-off's extraction were not reached.
+The run was stopped with the session, and its top is not signed off.

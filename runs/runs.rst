@@ -379,3 +379,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 4,439 (cells)
      - ``eco-layout.rst``
+   * - top-route-5
+     - 1220ad2
+     - second closure run's top through routed repair with the clock trim (3 gates lifted, 215 chains trimmed); stopped in fill at the session's end
+     - +1.1
+     - 0
+     - +3.4
+     - 0
+     - 0 router markers
+     - 
+     - ``closure-run-2.rst``
