@@ -92,6 +92,16 @@ group-signoff-9, gave at SS in mode func::
     skew, register pairs               86.9    100  u_coh.gain_sum18[20]$_DFF_P_/CLK to u_coh.gen_sums[9].sum_i[1]$_DFF_P_/CLK (hold, pessimism 32.3 removed)
     SUMMARY insertion 482.5 ps, skew 86.9 ps, clock slew 142.2 ps at SS func
 
-The run was in the top's fill stage when the session ended, so the top's sign-off, the project's
-checks on the assembled design and the flat figures on sign-off's extraction were not reached.
-The run was stopped with the session, and its top is not signed off.
+Fill, the final database and the GDS followed, and the top's sign-off run (top-signoff-5) began
+at about 15:57. When the session landed at 16:20 it had passed 17 checks, slack among them (36 of
+36 items), and failed electrical::
+
+    FAIL  electrical   11 of 13 items passed, 714 s
+            fail slew/func/SS: 8 pins over; worst _29610_/A 0.3436 ns (at most 0.32), _29613_/A 0.3435 ns (at most 0.32)
+
+The eight pins lie on four nets of the adder tree and the coherence sums (``_00320_`` among them).
+The routed repair sizes for slew on its estimates before it routes every net again, and nothing
+repairs slew after that route; the first closure run's top had no such pin. drc, ir, routing and
+the remaining checks, the project's checks on the assembled design and the flat figures on
+sign-off's extraction had not finished, and the run stops with the session. Its top is not signed
+off.

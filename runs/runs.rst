@@ -381,7 +381,7 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - ``eco-layout.rst``
    * - top-route-5
      - 1220ad2
-     - second closure run's top through routed repair with the clock trim (3 gates lifted, 215 chains trimmed); stopped in fill at the session's end
+     - second closure run's top to GDS with the routed clock trim (3 gates lifted, 215 chains trimmed); its sign-off (top-signoff-5) had failed electrical on 8 slew pins at the session's end
      - +1.1
      - 0
      - +3.4

@@ -8,7 +8,7 @@ One `pcf_group` partition after detailed routing (group-route-5, the second clos
 
 ## Status
 
-The design is not signed off as a whole yet. The partition and the mask ECO partition are: in the second closure run, `pcf_group` gave `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-9), and the mask ECO on that run's routed partition gave `SIGNOFF PASS pcf_group_eco: 29 passed` (eco-signoff-2), with equivalence to the patched RTL and the frozen table passing. The top of the same run had passed its routed repair, with the clock trim, when the session ended, so the top's sign-off, the flat checks and the assembly with the ECO partition are still to come. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
+The design is not signed off as a whole yet. The partition and the mask ECO partition are: in the second closure run, `pcf_group` gave `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-9), and the mask ECO on that run's routed partition gave `SIGNOFF PASS pcf_group_eco: 29 passed` (eco-signoff-2), with equivalence to the patched RTL and the frozen table passing. The top of the same run passed its routed repair with the clock trim, and its sign-off run was under way and had failed electrical on 8 pins of slew when the session landed, so the top, the flat checks and the assembly with the ECO partition are not signed off. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
 
 The second closure run is `make signoff NUM_THREADS=10` from a fresh clone with an empty build folder, started at commit 1220ad2 (`runs/closure-run-2.rst`). During the partition's DRC repair stage, before any sign-off began, the clone was moved to commit 06f2edb, whose only changes for `make signoff` are three rows taken out of `signoff/pending`. The partition's database from that run is the frozen base of the mask ECO.
 
@@ -29,7 +29,7 @@ Closed:
 - Each level's timing views are written one corner a session.
 
 Open:
-- `pcf_top` from the second closure run: sign-off, flat timing and skew, the partition budgets in four contexts, scan shift, four-state and random-start runs on its netlists. The run was stopped with the session in the top's fill stage. After its routed repair and clock trim, the top read setup +1.1 ps at SS and hold +3.4 ps at FF in the flow's own extraction, and the project's clock report on that database gave 86.9 ps of flat skew at SS (OpenROAD's extraction at the top, `runs/closure-run-2.rst`). The first closure run's top (top-signoff-4) passed 26 sign-off checks; its flat skew was 101.6 ps at SS against 100 ps.
+- `pcf_top` from the second closure run: its sign-off run (top-signoff-5) had passed 17 checks, slack among them, and failed electrical on 8 pins over the 0.32 ns slew limit at SS (worst 0.344 ns) when the session landed, because the routed repair sizes for slew before it routes every net again and nothing repairs after that route. Its other sign-off checks, flat timing and skew, the partition budgets in four contexts, and the scan shift, four-state and random-start runs on its netlists were not reached, and the run stops with the session. After its routed repair and clock trim, the top read setup +1.1 ps at SS and hold +3.4 ps at FF in the flow's own extraction, and the project's clock report on that database gave 86.9 ps of flat skew at SS (OpenROAD's extraction at the top, `runs/closure-run-2.rst`). The first closure run's top (top-signoff-4) passed 26 sign-off checks; its flat skew was 101.6 ps at SS against 100 ps.
 - The assembly of the top with the ECO partition (`signoff/pcf_top_eco.toml`), flat timing and budgets with it, the hand-off (`make handoff`) and release 1.0.
 - The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS, from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range.
 - `make signoff` does not run the ECO; the ECO of eco-layout-6 was run by its own target on the second closure run's partition.
