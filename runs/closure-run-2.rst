@@ -93,7 +93,7 @@ group-signoff-9, gave at SS in mode func::
     SUMMARY insertion 482.5 ps, skew 86.9 ps, clock slew 142.2 ps at SS func
 
 Fill, the final database and the GDS followed, and the top's sign-off run (top-signoff-5) began
-at about 15:57. When the session landed at 16:20 it had passed 17 checks, slack among them (36 of
+at about 15:57. When the session landed at 16:20 it had passed 22 checks, slack among them (36 of
 36 items), and failed electrical::
 
     FAIL  electrical   11 of 13 items passed, 714 s

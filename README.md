@@ -29,7 +29,7 @@ Closed:
 - Each level's timing views are written one corner a session.
 
 Open:
-- `pcf_top` from the second closure run: its sign-off run (top-signoff-5) had passed 17 checks, slack among them, and failed electrical on 8 pins over the 0.32 ns slew limit at SS (worst 0.344 ns) when the session landed, because the routed repair sizes for slew before it routes every net again and nothing repairs after that route. Its other sign-off checks, flat timing and skew, the partition budgets in four contexts, and the scan shift, four-state and random-start runs on its netlists were not reached, and the run stops with the session. After its routed repair and clock trim, the top read setup +1.1 ps at SS and hold +3.4 ps at FF in the flow's own extraction, and the project's clock report on that database gave 86.9 ps of flat skew at SS (OpenROAD's extraction at the top, `runs/closure-run-2.rst`). The first closure run's top (top-signoff-4) passed 26 sign-off checks; its flat skew was 101.6 ps at SS against 100 ps.
+- `pcf_top` from the second closure run: its sign-off run (top-signoff-5) had passed 22 checks, slack among them, and failed electrical on 8 pins over the 0.32 ns slew limit at SS (worst 0.344 ns) when the session landed, because the routed repair sizes for slew before it routes every net again and nothing repairs after that route. Its other sign-off checks, flat timing and skew, the partition budgets in four contexts, and the scan shift, four-state and random-start runs on its netlists were not reached, and the run stops with the session. After its routed repair and clock trim, the top read setup +1.1 ps at SS and hold +3.4 ps at FF in the flow's own extraction, and the project's clock report on that database gave 86.9 ps of flat skew at SS (OpenROAD's extraction at the top, `runs/closure-run-2.rst`). The first closure run's top (top-signoff-4) passed 26 sign-off checks; its flat skew was 101.6 ps at SS against 100 ps.
 - The assembly of the top with the ECO partition (`signoff/pcf_top_eco.toml`), flat timing and budgets with it, the hand-off (`make handoff`) and release 1.0.
 - The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS, from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range.
 - `make signoff` does not run the ECO; the ECO of eco-layout-6 was run by its own target on the second closure run's partition.
