@@ -68,22 +68,43 @@ views-top-routed: gds-top-routed
 	$(TOP) views VIEW_SOURCE=final
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each, then
-# the project's own checks with both verdicts in build/checks/summary.txt. Old
-# reports go first, so that a level whose run did not happen fails.
-# The partition's sign-off runs beside the top's build, on fewer jobs.
+# Both levels from a clean checkout to GDS, the mask ECO on the routed
+# partition, the sign-off command on the frozen partition, the ECO
+# partition, the top and the top with the ECO partition, then the project's
+# own checks on both assemblies and the hand-off. Old reports go first, so
+# that a level whose run did not happen fails. The partition's sign-off, the
+# ECO and its sign-off run one after the other beside the top's build, on
+# fewer jobs; the two top sign-off runs share the machine, and so do the two
+# sets of checks.
 PARTITION_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 7
+SIGNOFF_CHECK_JOBS ?= 3
+SIGNOFF_LEVELS := pcf_group pcf_group_eco pcf_top pcf_top_eco
 
-.PHONY: signoff signoff-group-beside
-signoff-group-beside:
-	signoff run signoff/pcf_group.toml -j $(PARTITION_SIGNOFF_JOBS) $(RECORD)
+.PHONY: signoff signoff-partitions-beside signoff-tops
+signoff-partitions-beside:
+	-signoff run signoff/pcf_group.toml -j $(PARTITION_SIGNOFF_JOBS) $(RECORD)
+	-$(MAKE) eco-layout
+	-signoff run signoff/pcf_group_eco.toml -j $(ECO_THREADS) $(RECORD)
+
+signoff-tops: signoff-run-top signoff-run-top-eco
+.PHONY: signoff-run-top signoff-run-top-eco
+signoff-run-top:
+	-signoff run signoff/pcf_top.toml -j $(TOP_SIGNOFF_JOBS) $(RECORD)
+signoff-run-top-eco:
+	-signoff run signoff/pcf_top_eco.toml -j $(TOP_SIGNOFF_JOBS) $(RECORD)
 
 signoff:
-	rm -f build/signoff/pcf_group/report.json build/signoff/pcf_top/report.json
+	rm -rf $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level)/report.json) $(HANDOFF)
 	$(MAKE) gds-group
-	-$(MAKE) -j2 signoff-group-beside gds-top-routed RECORD=--record
-	-$(MAKE) signoff-top RECORD=--record
-	$(MAKE) signoff-report
+	-$(MAKE) -j2 signoff-partitions-beside views-top-routed RECORD=--record
+	-$(MAKE) -j2 signoff-tops RECORD=--record
+	-$(MAKE) -j2 signoff-report signoff-report-eco CHECK_JOBS=$(SIGNOFF_CHECK_JOBS)
+	-$(MAKE) handoff
+	@status=0; for summary in $(CHECKS)/summary.txt $(ECO_CHECKS_DIR)/summary.txt; do \
+	  if test -s $$summary && ! grep -q '^[^ ]* *FAIL' $$summary; then echo "signoff: every line of $$summary passes"; \
+	  else echo "signoff: $$summary has a failed line or is missing"; status=1; fi; done; \
+	  test -d $(HANDOFF) || { echo "signoff: no hand-off in $(HANDOFF)"; status=1; }; exit $$status
 
 # MASK ECO
 # The ECO edits the frozen partition's routed database (eco/layout.mk), at

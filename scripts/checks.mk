@@ -90,6 +90,30 @@ checks-top:
 signoff-report:
 	$(call gather,signoff-verdict-group signoff-verdict-top $(RTL_CHECKS) $(GROUP_CHECKS) $(TOP_CHECKS))
 
+# ASSEMBLY WITH THE ECO PARTITION
+# The same checks on the ECO partition and on the top assembled with it, in a
+# folder of their own. The ECO partition has no placed database, so its
+# floorplan check is the frozen one's, and the top's own layout, whose
+# floorplan, utilisation and Vt share the frozen checks judge, is unchanged.
+ECO_CHECKS_DIR ?= build/checks-eco
+ECO_CHECK_INPUTS := CHECKS=$(ECO_CHECKS_DIR) GROUP_BUILD=build/pcf_group_eco GROUP_OUT=build/signoff/pcf_group_eco \
+  TOP_OUT=build/signoff/pcf_top_eco GROUP_BUDGETS=signoff/pcf_group_eco.toml
+ECO_ASSEMBLY_CHECKS := $(filter-out floorplan-check-group,$(GROUP_CHECKS)) \
+  $(filter-out floorplan-check-top utilization-top vt-share-top,$(TOP_CHECKS))
+
+.PHONY: checks-eco signoff-report-eco checks-eco-gather signoff-report-eco-gather
+checks-eco:
+	$(MAKE) --no-print-directory $(ECO_CHECK_INPUTS) checks-eco-gather
+
+signoff-report-eco:
+	$(MAKE) --no-print-directory $(ECO_CHECK_INPUTS) signoff-report-eco-gather
+
+checks-eco-gather:
+	$(call gather,$(ECO_ASSEMBLY_CHECKS))
+
+signoff-report-eco-gather:
+	$(call gather,signoff-verdict-group signoff-verdict-top $(ECO_ASSEMBLY_CHECKS))
+
 # SIGN-OFF VERDICTS
 # A level counts only with SIGNOFF PASS. OPEN, with its misses on the
 # pending list, exits 0 from sign-off and still fails here.

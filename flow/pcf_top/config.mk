@@ -53,8 +53,11 @@ TEST_INPUTS := scan_en test_mode
 # ROUTED REPAIR
 # Only real misses on the extracted layout are repaired, since every change
 # there routes the design again. Hold is repaired to 5 ps: at 0 ps the flow
-# read +0.8 ps where sign-off read -2.1 ps (top-signoff-3).
-ECO_SLEW_MARGIN := 0
+# read +0.8 ps where sign-off read -2.1 ps (top-signoff-3). Slew is repaired
+# with 20% of margin, since routing every net again moves slews: on the
+# second closure run's top, nets under the 0.32 ns limit at repair came out
+# at up to 0.344 ns after that route (top-signoff-5).
+ECO_SLEW_MARGIN := 20
 ECO_HOLD_MARGIN := 5
 
 # PICTURES
