@@ -20,94 +20,10 @@ if {![llength $instances]} {
 }
 
 # PARTITION CONSTRAINTS
-# The partition's SDC for this mode is evaluated with stand-ins for the SDC
-# commands, which record its clock, uncertainty, port delays and constant
-# ports by port pattern. Sign-off's own helpers are left out, and the port
-# delays then name the clock alone, as before the tree.
-set reader [interp create]
-$reader eval {
-  set period ""
-  set clock_ports {}
-  set uncertainty {setup 0 hold 0}
-  set delays {}
-  set constants {}
-
-  proc unknown {args} {}
-  proc patterns {words} {
-    concat {*}[lsearch -all -inline -not -glob $words -*]
-  }
-  proc get_ports {args} { patterns $args }
-  proc get_clocks {args} { patterns $args }
-  proc at_mean_arrival {clock} { list -clock $clock }
-  proc mean_clock_arrival {args} { return 0.0 }
-  rename source tcl_source
-  proc source {file} {
-    if {[file dirname [file normalize $file]] ne "/opt/signoff"} {
-      uplevel #0 [list tcl_source $file]
-    }
-  }
-
-  proc create_clock {args} {
-    set sources {}
-    for {set index 0} {$index < [llength $args]} {incr index} {
-      set word [lindex $args $index]
-      if {$word eq "-period" && $::period eq ""} {
-        set period [lindex $args $index+1]
-      }
-      if {$word in {-name -period -waveform}} {
-        incr index
-      } elseif {![string match -* $word]} {
-        lappend sources {*}$word
-      }
-    }
-    if {[llength $sources] && $::period eq ""} {
-      set ::period $period
-      set ::clock_ports $sources
-    }
-  }
-  proc set_clock_uncertainty {args} {
-    set value [lindex [lsearch -all -inline -not -glob [lrange $args 0 end-1] -*] 0]
-    foreach check {setup hold} {
-      if {"-$check" in $args || ("-setup" ni $args && "-hold" ni $args)} {
-        dict set ::uncertainty $check $value
-      }
-    }
-  }
-  proc set_case_analysis {value ports} {
-    foreach port $ports {
-      lappend ::constants $port $value
-    }
-  }
-  proc port_delay {direction words} {
-    set sides {}
-    set values {}
-    for {set index 0} {$index < [llength $words]} {incr index} {
-      set word [lindex $words $index]
-      if {$word in {-clock -reference_pin}} {
-        incr index
-      } elseif {$word in {-max -min}} {
-        lappend sides [string range $word 1 end]
-      } elseif {[string is double -strict $word] || ![string match -* $word]} {
-        lappend values $word
-      }
-    }
-    lassign $values delay ports
-    foreach port $ports {
-      foreach side [expr {[llength $sides] ? $sides : {min max}}] {
-        lappend ::delays [list $direction $port $side $delay]
-      }
-    }
-  }
-  proc set_input_delay {args} { port_delay input $args }
-  proc set_output_delay {args} { port_delay output $args }
-}
-$reader eval [list source $::env(BLOCK_SDC)]
+source [file join [file dirname [info script]] block_sdc.tcl]
+set block_sdc [read_block_sdc $::env(BLOCK_SDC)]
 foreach name {period clock_ports uncertainty delays constants} {
-  set block_$name [$reader eval [list set $name]]
-}
-interp delete $reader
-if {$block_period eq "" || ![llength $block_clock_ports]} {
-  error "$::env(BLOCK_SDC) creates no clock on a port"
+  set block_$name [dict get $block_sdc $name]
 }
 
 # A port name matches an SDC pattern by its bit or its whole bus, with the

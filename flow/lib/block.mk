@@ -117,12 +117,12 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
 # ROUTED REPAIR
 # Slew, setup and hold are repaired once more on extracted parasitics, and
 # the cells that this adds or resizes are placed and routed incrementally.
-export FILL_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_HOLD_MARGIN
+export FILL_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 BLOCK_ECO_STEPS := $(wildcard $(BLOCK_DIR)/eco.tcl)
 ECO_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
   flow/lib/run_eco.tcl $(BLOCK_PLACE_STEPS) \
   $(if $(BLOCK_ECO_STEPS),$(BLOCK_ECO_STEPS) flow/lib/clock_balance.tcl flow/lib/clock_trim.tcl)
-$(eval $(call stamp,eco,$(BUILD_DIR)/route.odb,$(ECO_FILES),ECO_SLEW_MARGIN ECO_HOLD_MARGIN RCX_RULES CORNERS))
+$(eval $(call stamp,eco,$(BUILD_DIR)/route.odb,$(ECO_FILES),ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES CORNERS))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call timed,eco) $(OPENROAD) -log $(LOGS)/eco.log flow/lib/run_eco.tcl > /dev/null

@@ -28,7 +28,7 @@ global_route -start_incremental
 set ::clock_edits 0
 source_block_step eco.tcl
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 set changed {}

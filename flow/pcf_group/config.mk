@@ -35,6 +35,7 @@ TEST_INPUTS := scan_en test_mode
 # Only real misses on the extracted layout are repaired, since every change
 # there routes the design again.
 ECO_SLEW_MARGIN := 0
+ECO_SETUP_MARGIN := 0
 ECO_HOLD_MARGIN := 0
 
 # PICTURES

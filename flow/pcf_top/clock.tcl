@@ -151,8 +151,14 @@ foreach entry $register_sinks {
 # a partition's (pin plus view latency), and the balance delayed the
 # partition pins to 344 ps against the 300 ps share (top-route-3).
 source $::env(FLOW_LIB)/clock_gates.tcl
+# The gates drive 2 to 8 buffers, and are of the ICGx5 kind rather than the
+# duty-cycle ICGx6p67DC: its enable needs 77 ps of setup at SS against 46 ps,
+# and the near-sum gates take ps_valid from the partitions as their enable,
+# whose output budget leaves the top 200 ps. With ICGx6p67DC they missed it
+# by up to 54.3 ps at SS (second closure run); swapped to ICGx5 in the flat
+# timing of the same layout, by 26.1 ps.
 buffer_clock_gates BUFx12f_ASAP7_75t_L 24
-size_clock_gates {1 x2 1000 x6p67DC}
+size_clock_gates {1 x2 1000 x5}
 set tree_nets [list [$tap(west) getName] [$tap(east) getName]]
 
 # Without dummy loads, whose floating outputs the tree walks below cannot

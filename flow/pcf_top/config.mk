@@ -19,11 +19,11 @@ SLOW_LIBS += $(PARTITION_VIEWS)/pcf_group_slow.lib
 FAST_LIBS += $(PARTITION_VIEWS)/pcf_group_fast.lib
 TYPICAL_LIBS += $(PARTITION_VIEWS)/pcf_group_typical.lib
 
-# Hold is repaired against the partition's output budgets, with the hold
-# uncertainty of the partition's constraints.
+# Hold and setup are repaired against the partition's output budgets, read
+# from the partition's constraints (flow/lib/setup.tcl, BUDGET VIEWS).
 export BUDGET_VIEWS := pcf_group
-export BUDGET_HOLD_UNCERTAINTY := 8
-BLOCK_INPUTS += scripts/budget_view.py
+export BUDGET_SDC := constraints/pcf_group.func.sdc
+BLOCK_INPUTS += scripts/budget_view.py scripts/block_sdc.tcl $(BUDGET_SDC)
 
 # FLOORPLAN
 PLACE_SITE := asap7sc7p5t
@@ -58,6 +58,10 @@ TEST_INPUTS := scan_en test_mode
 # second closure run's top, nets under the 0.32 ns limit at repair came out
 # at up to 0.344 ns after that route (top-signoff-5).
 ECO_SLEW_MARGIN := 20
+# Setup is repaired to 5 ps: routing every net again moved the top's worst
+# path from +1.1 ps (second closure run) to -0.7 ps in a trial with the slew
+# margin above (top trial 6).
+ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 5
 
 # PICTURES

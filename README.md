@@ -96,7 +96,8 @@ The flow needs the tools of this machine image: Yosys (with `read_slang`), OpenR
 - Both levels run one block flow, `flow/lib/block.mk` (`make <stage>-group`, `make <stage>-top`), with stages synth, floorplan, place, cts, grt, route, eco (repair on extracted parasitics), drc (the nets at the markers of the block's last sign-off run, listed in `flow/<block>/drc_markers.txt`, routed again), final and gds. `make gds-group` routes the partition and writes its GDS and routed views into `build/pcf_group/views/final` (the placed views of `make views-group` go to `views/placed`). `make gds-top-routed` builds the top on the routed views, `make views-top-routed` writes the top's own views, and `make signoff-group` and `make signoff-top` sign each level off. `make handoff` gathers the hand-off views of the frozen partition, the ECO partition and the top into `build/handoff` and fails on any missing file.
 - Runs are made at 10 threads (`NUM_THREADS=10`). The routed-repair stage gave different results at 8 and 10 threads on the same database.
 - `make checks` runs the project's own checks (scan shift, four-state runs, the random-start run of the routed netlists, Vt share, utilisation, latency, clock report, flat timing and the partition port budgets in every context) and lists each result in `build/checks/summary.txt`.
-- `make signoff` rebuilds both levels from a clean checkout to GDS, runs sign-off on each (the partition's beside the top's build) and then the checks. It fails unless both levels give `SIGNOFF PASS` and every check passes. It takes hours and runs outside CI.
+- `make checks-eco` runs the same checks on the ECO partition and the top assembled with it. It leaves out the floorplan checks, since the ECO partition has no placed database, and the top's own utilisation and Vt share, which are unchanged.
+- `make signoff` rebuilds both levels from a clean checkout to GDS and runs the mask ECO on the routed partition. It signs off the frozen partition, then builds the ECO partition and signs it off, beside the top's build. Then it signs off the top and the top with the ECO partition side by side. The project's checks run on both assemblies (`build/checks/summary.txt` with the frozen partition, `build/checks-eco/summary.txt` with the ECO partition), and `make handoff` follows. It fails unless every line of both summaries passes, each holding its sign-off verdicts, and the hand-off is written. It takes hours and runs outside CI.
 - `make eco-layout` runs the mask ECO stage on the frozen partition in `build/pcf_group` (at `ECO_THREADS`, 4 by default), `make signoff-eco` signs the ECO partition off, and `make signoff-top-eco` signs off the top with the ECO partition's views. `make -f eco/layout.mk eco-group FROZEN_DIR=<folder>` runs the stage on another frozen build.
 - The project's checks run `CHECK_JOBS` at a time (4 by default).
 - `make eco-src` writes the mask's patched RTL and testbench to `build/eco/src`, and `signoff/pcf_group_eco.toml` and `signoff/pcf_top_eco.toml` judge that copy.
