@@ -52,17 +52,19 @@ TEST_INPUTS := scan_en test_mode
 
 # ROUTED REPAIR
 # Only real misses on the extracted layout are repaired, since every change
-# there routes the design again. Hold is repaired to 5 ps: at 0 ps the flow
-# read +0.8 ps where sign-off read -2.1 ps (top-signoff-3). Slew is repaired
+# there routes the design again. Hold is repaired to 10 ps: at 0 ps the flow
+# read +0.8 ps where sign-off read -2.1 ps (top-signoff-3), and at 5 ps the
+# full route after the repair left -2.8 ps at FF in the third closure run
+# (top-route-6) and -2.4 ps in top trial 7. Slew is repaired
 # with 20% of margin, since routing every net again moves slews: on the
 # second closure run's top, nets under the 0.32 ns limit at repair came out
 # at up to 0.344 ns after that route (top-signoff-5).
 ECO_SLEW_MARGIN := 20
 # Setup is repaired to 5 ps: routing every net again moved the top's worst
-# path from +1.1 ps (second closure run) to -0.7 ps in a trial with the slew
-# margin above (top trial 6).
+# path from +1.1 ps (second closure run) to -0.7 ps with the slew margin
+# above (top trial 6, and the third closure run, top-route-6).
 ECO_SETUP_MARGIN := 5
-ECO_HOLD_MARGIN := 5
+ECO_HOLD_MARGIN := 10
 
 # PICTURES
 # The top is drawn about 4 pixels a micron.
