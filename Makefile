@@ -92,7 +92,7 @@ signoff-tops: signoff-run-top signoff-run-top-eco
 signoff-run-top:
 	-signoff run signoff/pcf_top.toml -j $(TOP_SIGNOFF_JOBS) $(RECORD)
 signoff-run-top-eco:
-	-signoff run signoff/pcf_top_eco.toml -j $(TOP_SIGNOFF_JOBS) $(RECORD)
+	-$(MAKE) gds-top-eco && signoff run signoff/pcf_top_eco.toml -j $(TOP_SIGNOFF_JOBS) $(RECORD)
 
 signoff:
 	rm -rf $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level)/report.json) $(HANDOFF)
@@ -120,6 +120,7 @@ signoff-eco: eco-layout
 	signoff run signoff/pcf_group_eco.toml -j $(ECO_THREADS) $(RECORD)
 
 signoff-top-eco: signoff-eco gds-top-routed
+	$(MAKE) gds-top-eco
 	signoff run signoff/pcf_top_eco.toml -j $(NUM_THREADS) $(RECORD)
 
 # PROJECT CHECKS

@@ -37,11 +37,25 @@ SIGNOFF_LAYOUTS = $(GROUP_BUILD)/final.def:$(GROUP_OUT)/layout/final.def \
   $(ECO_BUILD)/final.def:$(ECO_OUT)/layout/final.def $(TOP_BUILD)/final.def:$(TOP_OUT)/layout/final.def
 MERGE_INPUTS = $(TOP_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_VIEWS)/pcf_group.lef
 HANDOFF_INPUTS = $(sort $(foreach entry,$(GROUP_HANDOFF) $(ECO_HANDOFF) $(TOP_HANDOFF),$(firstword $(subst :, ,$(entry)))) \
-  $(subst :, ,$(SIGNOFF_LAYOUTS)) $(MERGE_INPUTS))
+  $(subst :, ,$(SIGNOFF_LAYOUTS)) $(TOP_ECO_GDS))
 missing_inputs = $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
 
 copy_files = mkdir -p $(HANDOFF_NEW)/$(1); \
   for entry in $(2); do cp $${entry%%:*} $(HANDOFF_NEW)/$(1)/$${entry\#*:} || exit 1; done
+
+# ASSEMBLED TOP WITH THE ECO PARTITION
+# The top's own layout, streamed with the ECO partition's GDS and abstract in
+# place of the frozen one's. The top's ECO sign-off judges this GDS, and the
+# hand-off carries it.
+TOP_ECO_GDS ?= build/pcf_top_eco/final.gds
+.PHONY: gds-top-eco
+gds-top-eco: $(TOP_ECO_GDS)
+$(TOP_ECO_GDS): $(MERGE_INPUTS) flow/lib/stream_gds.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/lib/stream_gds.py --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_VIEWS)/pcf_group.lef --gds $(CELL_GDS) $(ECO_BUILD)/final.gds \
+	  --def $(TOP_BUILD)/final.def --design pcf_top --empty 'fakeram_.*' --out $(@:.gds=.new.gds)
+	mv $(@:.gds=.new.gds) $@
 
 .PHONY: handoff
 handoff:
@@ -61,12 +75,10 @@ handoff:
 	@$(call copy_files,pcf_group,$(GROUP_HANDOFF))
 	@$(call copy_files,pcf_group_eco,$(ECO_HANDOFF))
 	@$(call copy_files,pcf_top,$(TOP_HANDOFF))
+	mkdir -p $(HANDOFF_NEW)/pcf_top_eco
 
 # ASSEMBLED TOP WITH THE ECO PARTITION
-	mkdir -p $(HANDOFF_NEW)/pcf_top_eco
-	$(PYTHON_EXE) flow/lib/stream_gds.py --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_VIEWS)/pcf_group.lef --gds $(CELL_GDS) $(ECO_BUILD)/final.gds \
-	  --def $(TOP_BUILD)/final.def --design pcf_top --empty 'fakeram_.*' --out $(HANDOFF_NEW)/pcf_top_eco/pcf_top.gds
+	cp $(TOP_ECO_GDS) $(HANDOFF_NEW)/pcf_top_eco/pcf_top.gds
 
 # MANIFEST
 	cd $(HANDOFF_NEW) && find * -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256

@@ -61,10 +61,10 @@ inputs) came out at up to 0.344 ns. Trial 6 ran the routed-repair stage on a cop
 ``route.odb`` (10 threads) with a slew margin of 20%: slew repair resized 14 cells and added 55
 buffers on 35 nets, and the flow's report after the full route listed no pin over the limit.
 Setup read -0.7 ps at SS on the path that read +1.1 ps in top-route-5
-(``u_tree.sum_c[18]`` to ``u_coh.square_rows1[20]``). The trial's hold figure (-2.8 ps at FF)
-does not count: it ran without the partition's budget views, which the stage's make target
-exports and the trial's script did not. The third closure run has the slew margin; the setup
-margin of 5 ps for the routed repair came after it.
+(``u_tree.sum_c[18]`` to ``u_coh.square_rows1[20]``), and hold -2.8 ps at FF. The third closure
+run's top (top-route-6) has the same ``route.odb`` as top-route-5, and its routed repair gave the
+same figures to 0.1 ps. The routed repair's setup margin of 5 ps and hold margin of 10 ps came
+after it.
 
 Top trial 7: budget views for setup and ICGx5 gates
 ---------------------------------------------------
@@ -107,4 +107,5 @@ pessimism is left in. Three misses remain for the next full build to judge:
   the west. The flow times their drivers by the partition view's output model and reads them under
   the limit, while flat timing, with the partition's own output cell and extraction, reads up to
   0.331 ns. Sign-off times the partitions by their views as well.
-- The hold miss at FF follows the full route of the routed repair, as in trial 6.
+- The hold miss at FF follows the full route of the routed repair, as in trial 6; the hold margin
+  of 10 ps came after both trials.

@@ -6,6 +6,7 @@ design = "design.json"
 views = "final"
 partition = "build/pcf_group"
 partition_run = "pcf_group"
+top_gds = "build/pcf_top/final.gds"
 
 # GATE MONITORS
 # The main bench sees only the top's ports. These runs bind a monitor into every clock gate cell,

@@ -8,6 +8,9 @@ design = "build/eco/src/design.json"
 views = "final"
 partition = "build/pcf_group_eco"
 partition_run = "pcf_group_eco"
+# The top's own layout streamed with the ECO partition's GDS (make gds-top-eco). The frozen top's GDS
+# holds the frozen partition's drawing, which the ECO partition's abstract does not match.
+top_gds = "build/pcf_top_eco/final.gds"
 
 # The patched design's own runs are the frozen design's and mask_all, which takes every mask case
 # in turn. The partition's configuration runs each case on its own as well.
