@@ -389,3 +389,53 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0 router markers
      - 
      - ``closure-run-2.rst``
+   * - top trial 6
+     - 9d6c4f5 flow, base top-route-5
+     - routed repair with a 20% slew margin, on a copy of top-route-5's ``route.odb``
+     - -0.7
+     - -0.7
+     - -2.8
+     - 0
+     - no slew pin over the limit in the flow's report
+     - 
+     - ``top-budget.rst``
+   * - top trial 7
+     - 547b0ce flow (gates swapped in the stage), base top-route-5
+     - routed repair with the budget views for setup and ICGx5 gates, 4 threads; ``ps_valid`` budget +2.1 ps in the flat check
+     - -18.8 (budget view)
+     - -24.6
+     - -2.4
+     - 0
+     - 4 ``cfg_rdata`` slew pins in flat timing
+     - 
+     - ``top-budget.rst``
+   * - group-signoff-10
+     - 9d6c4f5
+     - third closure run's partition, same databases as the second: SIGNOFF PASS, 27 passed
+     - +16.6
+     - 0
+     - +10.2
+     - 0
+     - drc pass
+     - 4,367 (cells)
+     - ``closure-run-3.rst``
+   * - eco-layout-7, eco-signoff-3
+     - 9d6c4f5, base group-route-6
+     - mask ECO in ``make signoff``: SIGNOFF PASS, 28 passed
+     - +6.7
+     - 0
+     - +10.2
+     - 0
+     - drc pass
+     - 4,439 (cells)
+     - ``closure-run-3.rst``
+   * - top-route-6, top-signoff-6, top-eco-signoff-1
+     - 9d6c4f5
+     - third closure run's top to GDS and both top sign-offs: SIGNOFF FAIL on slack (and, with the ECO partition, on the GDS named)
+     - -0.7
+     - -0.7
+     - -2.8
+     - 0
+     - 0 router markers, drc pass
+     - 3,883 (cells)
+     - ``closure-run-3.rst``

@@ -4,71 +4,86 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (group-route-5, the second closure run, started at commit 1220ad2): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the first closure run (top-route-4, after its routed repair) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
+One `pcf_group` partition after detailed routing (group-route-6, the third closure run, commit 9d6c4f5; the same layout as group-route-5): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the same run (top-route-6) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
 
 ## Status
 
-The design is not signed off as a whole yet. The partition and the mask ECO partition are: in the second closure run, `pcf_group` gave `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-9), and the mask ECO on that run's routed partition gave `SIGNOFF PASS pcf_group_eco: 29 passed` (eco-signoff-2), with equivalence to the patched RTL and the frozen table passing. The top of the same run passed its routed repair with the clock trim, and its sign-off run was under way and had failed electrical on 8 pins of slew when the session landed, so the top, the flat checks and the assembly with the ECO partition are not signed off. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
+The design is not signed off as a whole. The third closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit 9d6c4f5 with an empty build folder (`runs/closure-run-3.rst`, 4 h 42 min), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
 
-The second closure run is `make signoff NUM_THREADS=10` from a fresh clone with an empty build folder, started at commit 1220ad2 (`runs/closure-run-2.rst`). During the partition's DRC repair stage, before any sign-off began, the clone was moved to commit 06f2edb, whose only changes for `make signoff` are three rows taken out of `signoff/pending`. The partition's database from that run is the frozen base of the mask ECO.
+- `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-10). Its database is the frozen base of the mask ECO; it is byte for byte the second closure run's.
+- `SIGNOFF PASS pcf_group_eco: 28 passed` (eco-signoff-3, the mask ECO on that partition).
+- `SIGNOFF FAIL pcf_top: 27 passed; failed: slack` (top-signoff-6): setup -0.66 ps at SS and hold -2.84 ps at FF, on one and two endpoints.
+- `SIGNOFF FAIL pcf_top_eco: 25 passed; failed: drc, lvs, slack` (top-eco-signoff-1): slack as for the top. drc and lvs failed because the configuration named the frozen top's GDS; this is fixed since (commit a464a1d), and lvs passed on the new GDS in a separate run, while drc has not been run on it.
+- Project checks: 38 passed and 7 failed with the frozen partition, 32 passed and 7 failed with the ECO partition. The failures: the top's verdict; flat setup -0.7 ps at SS and hold -2.8 ps at FF; one flat-only slew pin (0.3225 ns at a `cfg_rdata` load); and the `ps_valid` output budget at SS (-56.1 ps, -57.3 ps with the ECO partition).
+
+Release 1.0 is not made. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
 
 Changes in this round:
-- The partition's one DRC marker (V1.S.2) lay between a cut inside a clock gate's `CLK` pin and a router cut on that pin's M1 finger. The DRC repair stage now routes the marked nets again under a V1 obstruction beside the marker, away from the pin's own cut, and removes the obstruction afterwards. The marker is gone in a trial and in group-signoff-9.
-- The top's routed-repair stage trims the clock tree on the extracted layout before repair: delay chains above the latest registers lose buffers, down to the median and never below 10 ps of setup slack, and clock gates whose registers are all early gain buffers. A trial of the first version on the first closure run's top gave 96.6 ps of flat skew against 101.6 ps (`runs/top-clock.rst`).
-- The mask ECO stage holds every net with a frozen driver during repair, buffers the new loads of those drivers, and times the new nets with their placement estimate. No frozen cell is moved or resized.
-- Mutant survivors got better tests: the gate monitor checks that every gate is open in reset, the top configurations run the gate monitor, and `reset_min` writes N across resets.
-- The project's checks run four at a time (`CHECK_JOBS`).
+- `make signoff` now also runs the mask ECO, signs off all four configurations, runs the checks on both assemblies (`make checks-eco`) and writes the hand-off.
+- The top's routed repair sizes for slew with 20% margin: sign-off's electrical check, which failed on 8 pins in the second closure run, passed in the third (`runs/top-budget.rst`, trial 6).
+- After the run, these changes were committed but have not been through a full build:
+  - The top's routed repair repairs setup to 5 ps and hold to 10 ps, since routing every net again after the repair moved setup from 0 to -0.7 ps and hold from +5 to -2.8 ps.
+  - The top's flow times partition outputs at their budget for setup as well as hold (`scripts/budget_view.py`, `flow/lib/setup.tcl`).
+  - The top's clock gates are ICGx5 in place of the duty-cycle ICGx6p67DC, which needs 77 ps of enable setup at SS.
+  - A trial of the routed repair with the budget views and ICGx5 gates gave +2.1 ps on the `ps_valid` budget at SS (top trial 7, `runs/top-budget.rst`).
+  - `make gds-top-eco` streams the top with the ECO partition's GDS for its sign-off and the hand-off.
+  - A build of the top alone at commit 575028d on the third closure run's partition views (top trial 8) was started and had not finished at the landing.
 
 Closed:
 - Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
 - Bit-exact model with floating-point reference and error budget; testbench cases generated from it, the mask included.
 - Full-size RTL of both levels, frozen. `signoff run --only lock,design,bench,coverage,mutants` passes at both levels, for the frozen and the patched design.
-- `pcf_group` signed off from a clean build (group-signoff-9): setup +16.6 ps, hold +10.2 ps, IR drop 0.225% and 0.238%, no judged DRC marker, mutants 100%.
-- The mask ECO on that partition, signed off (eco-signoff-2): 650 cells added and 60 removed, no frozen cell moved or resized, the new flops on the scan chains (213 and 214 flops) and the clock tree, setup +6.7 ps, equivalence and frozen checks passing (`runs/eco-layout.rst`).
-- One block flow for both levels (`flow/lib/block.mk`), with a routed-repair stage on extracted parasitics and a DRC repair stage for sign-off's markers between routing and fill. `make eco-layout`, `make signoff-eco` and `make signoff-top-eco` run the ECO and its sign-off after the frozen build.
-- Each level's timing views are written one corner a session.
+- `pcf_group` signed off from a clean `make signoff` (group-signoff-10): setup +16.6 ps, hold +10.2 ps, IR drop 0.225% and 0.238%, no judged DRC marker, mutants 100%.
+- The mask ECO on that partition, signed off within the same run (eco-signoff-3): 650 cells added and 60 removed, no frozen cell moved or resized, the new flops on the scan chains (213 and 214 flops) and the clock tree, setup +6.7 ps, equivalence and frozen checks passing (`runs/eco-layout.rst`).
+- The top's slew limit and clock: sign-off's electrical check passes, and the flat clock report passes at every corner (insertion 482.2 ps, skew 87.0 ps at SS).
+- One block flow for both levels (`flow/lib/block.mk`), with a routed-repair stage on extracted parasitics and a DRC repair stage for sign-off's markers between routing and fill.
+- `make handoff` writes GDS, LEF, Liberty for each corner, netlists, SPEF for each corner and the SDC of each mode for the frozen partition, the ECO partition and the top, and the assembled top GDS with the ECO partition. The third closure run wrote 42 files.
 
 Open:
-- `pcf_top` from the second closure run: its sign-off run (top-signoff-5) had passed 22 checks, slack among them, and failed electrical on 8 pins over the 0.32 ns slew limit at SS (worst 0.344 ns) when the session landed, because the routed repair sizes for slew before it routes every net again and nothing repairs after that route. Its other sign-off checks, flat timing and skew, the partition budgets in four contexts, and the scan shift, four-state and random-start runs on its netlists were not reached, and the run stops with the session. After its routed repair and clock trim, the top read setup +1.1 ps at SS and hold +3.4 ps at FF in the flow's own extraction, and the project's clock report on that database gave 86.9 ps of flat skew at SS (OpenROAD's extraction at the top, `runs/closure-run-2.rst`). The first closure run's top (top-signoff-4) passed 26 sign-off checks; its flat skew was 101.6 ps at SS against 100 ps.
-- The assembly of the top with the ECO partition (`signoff/pcf_top_eco.toml`), flat timing and budgets with it, the hand-off (`make handoff`) and release 1.0.
+- `pcf_top` and `pcf_top_eco` are not signed off: setup -0.66 ps at SS (`u_tree.sum_c[18]` to `u_coh.square_rows1[20]`) and hold -2.84 ps at FF (a scan join into `u_regs.gen_bank[1]`), in sign-off and in flat timing. The margins committed since have not been through a full build.
+- The `ps_valid` output budget at SS, -56.1 ps at `u_group0`. `ps_valid` enables the top's near-sum clock gates, which are clocked about 100 ps before the partition's mean register clock, and the flow timed the partition's real output rather than its budget. The fix is committed, with a trial at +2.1 ps (`runs/top-budget.rst`), not yet in a full build.
+- Flat timing at SS reads one top load of a partition's `cfg_rdata` at 0.3225 ns against 0.32 ns. The partition's BUFx2 output drives about 35 fF of top wire. The partition's timing view, which the flow and sign-off use, reads it under the limit. A trial showed four such pins.
+- `pcf_top_eco`'s drc has not been run on the GDS streamed with the ECO partition.
+- Release 1.0: `make signoff` has not given `SIGNOFF PASS` at all four configurations from one clean run.
 - The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS, from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range.
-- `make signoff` does not run the ECO; the ECO of eco-layout-6 was run by its own target on the second closure run's partition.
-- The partition clock pins came at 303.1 to 305.2 ps at the second closure run's global-route estimate, against the 300 ps share; the routed figure is not measured yet.
+- The partition clock pins came at 303.1 to 305.2 ps at the global-route estimate, against the 300 ps share; the routed figure is not measured.
 - The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off port skew is 18.3 ps.
 - The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run.
 - Sign-off's drc runs its deck on 36 of the partition's 143 windows (its default seed); the other windows were not checked.
 - Two mutants survive in the top configurations (7 in both, 0 in the patched top). No run that starts from reset can reach them: `LINE_LEN` is at least 8, and `read_word` is read only with `read_done`, which resets to 0. They are listed, not killed.
 - The gate monitor's runs do not count at a release, where only the design's own testbench is counted: there the frozen top is at 93.3% and 90%, the patched top at 90% and 90%, and mutant 102 of the patched partition survives.
-- Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,520 points).
+- Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,541 points).
 - The simulation-only assertion guard is repeated in five top RTL files.
 - `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it.
-- Planned cell counts were low: `pcf_group` synthesises to 30,078 cells (plan 26,000) and the top's own logic to 19,375 (plan 15,000).
+- Planned cell counts were low: `pcf_group` synthesises to 30,078 cells (plan 26,000) and the top's own logic to 19,369 (plan 15,000).
 
 ## Targets and measured results
 
-The partition's and the ECO partition's figures come from the second closure run (group-signoff-9, started at commit 1220ad2) and from the ECO run on it (eco-signoff-2, commit 3c86d0f). The top's figures come from the first closure run (top-signoff-4, commit 47bfaae), and the flat figures, the budgets and the scan runs of the assembled design from the top of the run named in each row, since the second closure run's top had not been signed off when this was written.
+All figures come from the third closure run (`make signoff` at commit 9d6c4f5), on sign-off's extraction, unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing, routed `pcf_group` (sign-off extraction) | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps; ECO partition +6.7 ps and +10.2 ps | group-signoff-9, eco-signoff-2 |
-| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +4.9 ps, hold +2.3 ps, every corner and mode | top-signoff-4 (commit 47bfaae) |
-| flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +3.9 ps at SS; hold +8.6 / +3.2 / -1.0 ps at SS / TT / FF (missed); 5 pins over the slew limit | `make checks-top` on top-signoff-2 |
+| timing, routed `pcf_group` | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps at FF; ECO partition +6.7 ps and +10.2 ps | group-signoff-10, eco-signoff-3 |
+| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup -0.66 ps at SS, hold -2.84 ps at FF (missed) | top-signoff-6 |
+| flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup -0.7 ps at SS (missed), +115.1 ps at TT, +153.2 ps at FF; hold +10.4 / +2.9 / -2.8 ps at SS / TT / FF (missed at FF); one slew pin at SS (missed); the same with the ECO partition | `make checks`, `make checks-eco` |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
-| latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,520 points (idle port latency 61) | `make latency` |
-| clock insertion | at most 600 ps | flat 480.3 ps at SS; `pcf_group` alone 215.1 ps at SS | `make clock-report-*` on the first closure run |
-| skew across the hierarchy | at most 100 ps | flat 101.6 ps at SS (missed); `pcf_group` alone 49.3 ps; 86.9 ps on the second closure run's routed repair, with OpenROAD's extraction at the top | as above; `runs/closure-run-2.rst` |
-| SLVT share | at most 28% per level | `pcf_group` 13.1%, `pcf_top` 5.8% | `make vt-share-*` on the first closure run |
-| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS (ECO partition 0.226%, 0.239%); `pcf_top` 1.39% VDD, 1.32% VSS | group-signoff-9, eco-signoff-2, top-signoff-4 |
-| port budgets in four contexts | every port | missed: `ps_valid` output maximum and `ps_data` output minimums | `make budget-check-top-*` on top-signoff-2 |
-| DRC, partition | no judged marker | none, on 36 of 143 windows; none on the ECO partition | group-signoff-9, eco-signoff-2 |
-| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 562.90 x 156.33 um (87,998 um²) | group-signoff-9, top floorplan |
+| latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,541 points (idle port latency 61) | `make latency` |
+| clock insertion | at most 600 ps | flat 482.2 ps at SS; `pcf_group` alone 215.1 ps | `make clock-report-*` |
+| skew across the hierarchy | at most 100 ps | flat 87.0 ps at SS; `pcf_group` alone 48.8 ps | `make clock-report-*` |
+| clock-tree slew | sign-off's limit at every pin | flat 143.0 ps at SS in the project's report; sign-off clock checks pass | `make clock-report-*`, top-signoff-6 |
+| SLVT share | at most 28% per level | `pcf_group` 13.1% (ECO partition 12.9%), `pcf_top` 5.9% | `make vt-share-*` |
+| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS (ECO partition 0.239%); `pcf_top` 1.39% VDD, 1.32% VSS (1.40% with the ECO partition) | group-signoff-10, eco-signoff-3, top-signoff-6 |
+| port budgets in four contexts | every port, every corner and mode | TT and FF pass (worst margin +15.8 ps); SS misses `ps_valid` output max by 56.1 ps (57.3 ps with the ECO partition) | `make budget-check-top-*` |
+| DRC | no judged marker | none at any level; the top with the ECO partition was judged on the wrong GDS | group-signoff-10, eco-signoff-3, top-signoff-6 |
+| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 87,998 um² (562.90 x 156.33 um) | group-signoff-10, top-signoff-6 |
 | partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
 | top outline | about 3.6:1 | 3.60:1 | top floorplan |
 | channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
-| scan chains | at most 400 flops | 80 chains of 209 to 218 flops, shifted through the routed netlists without error; ECO partition chains of 213 and 214 flops | `make scan-sim-top` on the first closure run, eco-layout-6 |
-| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs) | group-signoff-9, eco-signoff-2, `signoff --only mutants` on the top configurations |
-| cells | plan 26,000 and 15,000 | 30,078 and 19,375 after synthesis | synthesis reports |
+| scan chains | at most 400 flops | 80 chains of 209 to 218 flops (213 to 218 with the ECO partition), shifted through the routed netlists without error | `make scan-sim-top` |
+| four-state and random start | first record exact after reset | pass: 0 unknown controls; 8 seeds, 256 records, 0 failing | `make x-sim-*`, `make random-init-sim` |
+| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | top-signoff-6, group-signoff-10 |
+| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs) | group-signoff-10, eco-signoff-3, top-signoff-6, top-eco-signoff-1 |
+| cells | plan 26,000 and 15,000 | 30,078 and 19,369 after synthesis | synthesis reports |
 
 ## Layout of the repository
 
