@@ -109,3 +109,33 @@ pessimism is left in. Three misses remain for the next full build to judge:
   0.331 ns. Sign-off times the partitions by their views as well.
 - The hold miss at FF follows the full route of the routed repair, as in trial 6; the hold margin
   of 10 ps came after both trials.
+
+Top trial 8: the top's full build with the changes (unfinished)
+---------------------------------------------------------------
+
+A build of the top alone at commit 575028d (budget views, ICGx5 gates, routed-repair margins of
+5 ps and 10 ps) on the third closure run's partition views, at 10 threads and low priority beside
+that run's sign-off, was started at 20:24 UTC. At the landing it had reached detailed routing:
+
+.. list-table:: Flow figures at SS (hold at FF), against the third closure run's top
+   :header-rows: 1
+
+   * - stage
+     - third closure run
+     - trial 8
+   * - tree: WNS, hold
+     - -2.4 ps, +9.5 ps
+     - -13.8 ps, +9.6 ps (the budget views for setup count now)
+   * - tree: partition clock pins
+     - 297.7 to 299.6 ps
+     - 313.6 to 315.4 ps
+   * - global route: WNS, hold
+     - -25.9 ps, +10.0 ps
+     - -12.5 ps, +9.6 ps
+   * - global route: partition clock pins
+     - 303.1 to 305.2 ps
+     - 319.6 to 320.9 ps
+
+The ICGx5 gates come later than the duty-cycle gates, so the top's registers do too, and the
+tree's balance delays the partition pins to match: 16 ps more against the plan's 300 ps share.
+That cost is to be weighed against the ``ps_valid`` budget before the next full run.
