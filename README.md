@@ -42,6 +42,7 @@ Closed:
 Open:
 - `pcf_top` and `pcf_top_eco` are not signed off: setup -0.66 ps at SS (`u_tree.sum_c[18]` to `u_coh.square_rows1[20]`) and hold -2.84 ps at FF (a scan join into `u_regs.gen_bank[1]`), in sign-off and in flat timing. The margins committed since have not been through a full build.
 - The `ps_valid` output budget at SS, -56.1 ps at `u_group0`. `ps_valid` enables the top's near-sum clock gates, which are clocked about 100 ps before the partition's mean register clock, and the flow timed the partition's real output rather than its budget. The fix is committed, with a trial at +2.1 ps (`runs/top-budget.rst`), not yet in a full build.
+- In the top's build with those changes (top trial 8, unfinished at the landing), the ICGx5 gates come later than the duty-cycle gates. The partition clock pins then came 16 ps later at global route (319.6 to 320.9 ps, against the 300 ps share).
 - Flat timing at SS reads one top load of a partition's `cfg_rdata` at 0.3225 ns against 0.32 ns. The partition's BUFx2 output drives about 35 fF of top wire. The partition's timing view, which the flow and sign-off use, reads it under the limit. A trial showed four such pins.
 - `pcf_top_eco`'s drc has not been run on the GDS streamed with the ECO partition.
 - Release 1.0: `make signoff` has not given `SIGNOFF PASS` at all four configurations from one clean run.
