@@ -71,7 +71,7 @@ Budgets
 
 Hold is padded on the side that captures. The partition pads its own input paths, so every input minimum is negative. The top pads whatever captures a partition output, so every output minimum is 0 ps, which only promises that the output does not change before the partition's own clock edge. The top's view of the partition shows the outputs' clock-to-output arcs, and both the north band and the south strip have room for the buffers.
 
-Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF. The budgets stand in ``constraints/pcf_group.*.sdc`` and as ``[[timing.port]]`` entries in ``signoff/pcf_group.toml``, which hold the SDC to them.
+Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF. The 4 fF is a budget on the top as well. In the third closure run a partition ``BUFx2`` drove about 35 fF of top wire to the read mux of ``cfg_rdata``, and flat timing read 0.3225 ns of slew at the far end against the 0.32 ns limit, where the top's flow, reading the partition's timing view, saw no miss. The top's placement therefore puts a ``BUFx4`` at the pin of every partition output whose top net spans more than 20 um (``flow/pcf_top/ports.tcl``), before its slew repair. The budgets stand in ``constraints/pcf_group.*.sdc`` and as ``[[timing.port]]`` entries in ``signoff/pcf_group.toml``, which hold the SDC to them.
 
 The partition keeps 943 − 28 − budget of each cycle for its own side of a port path:
 

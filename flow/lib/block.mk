@@ -67,12 +67,13 @@ $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(OPENROAD) -log $(LOGS)/floorplan.log flow/lib/run_floorplan.tcl > /dev/null
 
 # PLACEMENT, SCAN CHAINS AND REPAIR
-# Optional steps of a block: anchors.tcl ahead of global placement, place.tcl
-# ahead of every legalisation.
-BLOCK_PLACE_STEPS := $(wildcard $(BLOCK_DIR)/anchors.tcl $(BLOCK_DIR)/place.tcl)
+# Optional steps of a block: anchors.tcl ahead of global placement, ports.tcl
+# ahead of repair, place.tcl ahead of every legalisation.
+BLOCK_PLACE_STEPS := $(wildcard $(BLOCK_DIR)/anchors.tcl $(BLOCK_DIR)/ports.tcl $(BLOCK_DIR)/place.tcl)
 export PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT SCAN_MAX_LENGTH SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
+export PARTITION_MASTER PORT_BUFFER_SPAN PORT_BUFFER_CELL
 PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT SCAN_MAX_LENGTH SCAN_ENABLE_FANOUT \
-  SCAN_ENABLE_BUFFER DONT_USE CORNERS
+  SCAN_ENABLE_BUFFER DONT_USE CORNERS PARTITION_MASTER PORT_BUFFER_SPAN PORT_BUFFER_CELL
 PLACE_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/fanout.tcl \
   flow/lib/run_place.tcl scripts/scan.tcl $(BLOCK_PLACE_STEPS)
 $(eval $(call stamp,place,$(BUILD_DIR)/floorplan.odb,$(PLACE_FILES),$(PLACE_SETTINGS)))

@@ -34,6 +34,7 @@ write_db $::env(BUILD_DIR)/global_place.odb
 
 # REPAIR
 buffer_ports
+source_block_step ports.tcl
 estimate_parasitics -placement
 repair_design
 report_worst_slack -max

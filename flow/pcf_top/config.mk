@@ -41,6 +41,12 @@ SCAN_ENABLE_BUFFER := BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
 
 # PLACEMENT
 PLACE_DENSITY := 0.60
+# Partition outputs whose top net spans more than 20 um (about 4 fF of
+# wire, the partition's output load budget) get a buffer at the pin
+# (flow/pcf_top/ports.tcl).
+PARTITION_MASTER := pcf_group
+PORT_BUFFER_SPAN := 20
+PORT_BUFFER_CELL := BUFx4_ASAP7_75t_$(PRIMARY_TAG)
 
 # CLOCK TREE AND REPAIR
 # The top builds its own trunk and register trees, and times its registers
