@@ -125,9 +125,10 @@ signoff-verdict-group signoff-verdict-top: signoff-verdict-%:
 # Gate-level runs take their cell models from the slow Liberty of every
 # flavour. The clock gate and the SRAM have models of their own.
 MODEL_LIBERTY := $(foreach library,$(call cell_libs,SS),--liberty $(library))
-# The partition's clock gates are resized by load, and the larger gates are
-# modelled on ICGx1.
-GATE_SIZES := --model tests/models/ICGx2_ASAP7_75t_L.sv --model tests/models/ICGx6p67DC_ASAP7_75t_L.sv
+# Both levels resize their clock gates by load (the top to ICGx5 at most),
+# and the larger gates are modelled on ICGx1.
+GATE_SIZES := --model tests/models/ICGx2_ASAP7_75t_L.sv --model tests/models/ICGx5_ASAP7_75t_L.sv \
+  --model tests/models/ICGx6p67DC_ASAP7_75t_L.sv
 SCAN_MODELS := --model tests/models/ICGx1_ASAP7_75t_L.sv $(GATE_SIZES) --model tests/models/fakeram_256x64.sv
 X_MODELS := --model tests/x_check/ICGx1_ASAP7_75t_L.sv $(GATE_SIZES) --model tests/models/fakeram_256x64.sv
 
