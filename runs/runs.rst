@@ -439,3 +439,43 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0 router markers, drc pass
      - 3,883 (cells)
      - ``closure-run-3.rst``
+   * - top trial 8
+     - 575028d, base group-route-6 views
+     - top alone with budget views and ICGx5 gates, through global route (routing stopped at the session's end)
+     - -12.5
+     - -12.6
+     - +9.6
+     - 
+     - 
+     - 
+     - ``top-budget.rst``
+   * - group-signoff-11
+     - 1e1e545
+     - fourth closure run's partition, same databases as the third: SIGNOFF PASS, 27 passed
+     - +16.6
+     - 0
+     - +10.2
+     - 0
+     - drc pass
+     - 4,367 (cells)
+     - ``closure-run-4.rst``
+   * - eco-layout-8, eco-signoff-4
+     - 1e1e545, base group-route-7
+     - mask ECO in ``make signoff``: SIGNOFF PASS, 28 passed
+     - +6.7
+     - 0
+     - +10.2
+     - 0
+     - drc pass
+     - 4,439 (cells)
+     - ``closure-run-4.rst``
+   * - top-route-7, top-signoff-7, top-eco-signoff-2
+     - 1e1e545
+     - fourth closure run's top to GDS and both top sign-offs: SIGNOFF PASS; project checks fail on skew 107.7 ps at SS and, for want of an ICGx5 model, on the gate-level runs
+     - +6.8 (sign-off)
+     - 0
+     - +2.1
+     - 0
+     - 0 router markers, drc pass
+     - 3,865 (cells)
+     - ``closure-run-4.rst``

@@ -4,50 +4,46 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (group-route-6, the third closure run, commit 9d6c4f5; the same layout as group-route-5): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the same run (top-route-6) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
+One `pcf_group` partition after detailed routing (group-route-7, the fourth closure run, commit 1e1e545; the same layout as group-route-5 and 6): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the same run (top-route-7) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
 
 ## Status
 
-The design is not signed off as a whole. The third closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit 9d6c4f5 with an empty build folder (`runs/closure-run-3.rst`, 4 h 42 min), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
+All four sign-off configurations give `SIGNOFF PASS`, but the project's own checks do not all pass, so release 1.0 is not made. The fourth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit 1e1e545 with an empty build folder (`runs/closure-run-4.rst`, 4 h 5 min), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
 
-- `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-10). Its database is the frozen base of the mask ECO; it is byte for byte the second closure run's.
-- `SIGNOFF PASS pcf_group_eco: 28 passed` (eco-signoff-3, the mask ECO on that partition).
-- `SIGNOFF FAIL pcf_top: 27 passed; failed: slack` (top-signoff-6): setup -0.66 ps at SS and hold -2.84 ps at FF, on one and two endpoints.
-- `SIGNOFF FAIL pcf_top_eco: 25 passed; failed: drc, lvs, slack` (top-eco-signoff-1): slack as for the top. drc and lvs failed because the configuration named the frozen top's GDS; this is fixed since (commit a464a1d), and lvs passed on the new GDS in a separate run, while drc has not been run on it.
-- Project checks: 38 passed and 7 failed with the frozen partition, 32 passed and 7 failed with the ECO partition. The failures: the top's verdict; flat setup -0.7 ps at SS and hold -2.8 ps at FF; one flat-only slew pin (0.3225 ns at a `cfg_rdata` load); and the `ps_valid` output budget at SS (-56.1 ps, -57.3 ps with the ECO partition).
+- `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-11). Its database is the frozen base of the mask ECO; it is byte for byte that of the second and third closure runs.
+- `SIGNOFF PASS pcf_group_eco: 28 passed` (eco-signoff-4, the mask ECO on that partition).
+- `SIGNOFF PASS pcf_top: 28 passed` (top-signoff-7): setup +6.8 ps at SS, hold +2.05 ps at FF.
+- `SIGNOFF PASS pcf_top_eco: 28 passed` (top-eco-signoff-2), on the GDS streamed with the ECO partition.
+- Project checks: 40 passed and 5 failed with the frozen partition, 34 passed and 5 failed with the ECO partition. The failures:
+  - the flat clock report at SS, skew 107.7 ps against 100 ps (both modes);
+  - the scan-shift, four-state and random-start runs of the top's netlist, which had no simulation model of the top's ICGx5 clock gate and stopped. With the model added (commit 1420d10), all three passed on this run's databases for both assemblies, in a second run of those checks outside the clean run.
+- Passing among them: flat setup and hold at every corner and mode, the port budgets in all four contexts, insertion, clock-tree slew, Vt share, utilisation, latency and the partition's own checks.
 
-Release 1.0 is not made. Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
+Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
 
 Changes in this round:
-- `make signoff` now also runs the mask ECO, signs off all four configurations, runs the checks on both assemblies (`make checks-eco`) and writes the hand-off.
-- The top's routed repair sizes for slew with 20% margin: sign-off's electrical check, which failed on 8 pins in the second closure run, passed in the third (`runs/top-budget.rst`, trial 6).
-- After the run, these changes were committed but have not been through a full build:
-  - The top's routed repair repairs setup to 5 ps and hold to 10 ps, since routing every net again after the repair moved setup from 0 to -0.7 ps and hold from +5 to -2.8 ps.
-  - The top's flow times partition outputs at their budget for setup as well as hold (`scripts/budget_view.py`, `flow/lib/setup.tcl`).
-  - The top's clock gates are ICGx5 in place of the duty-cycle ICGx6p67DC, which needs 77 ps of enable setup at SS.
-  - A trial of the routed repair with the budget views and ICGx5 gates gave +2.1 ps on the `ps_valid` budget at SS (top trial 7, `runs/top-budget.rst`).
-  - `make gds-top-eco` streams the top with the ECO partition's GDS for its sign-off and the hand-off.
-  - A build of the top alone at commit 575028d on the third closure run's partition views (top trial 8) was started and had not finished at the landing.
+- The top's routed repair repairs setup to 5 ps and hold to 10 ps; its flow times partition outputs at their budget for setup; its clock gates are ICGx5. Sign-off slack and the `ps_valid` budget (+11.9 ps at SS) now pass.
+- The top buffers every partition output whose net spans more than 20 um, the partition's 4 fF output load (`flow/pcf_top/ports.tcl`, 160 nets). The flat-only slew pin at a `cfg_rdata` load is gone.
+- `make gds-top-eco` streams the top with the ECO partition's GDS: drc and lvs pass on it.
+- The gate-level checks have a model of ICGx5 (after the run).
 
 Closed:
 - Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
 - Bit-exact model with floating-point reference and error budget; testbench cases generated from it, the mask included.
 - Full-size RTL of both levels, frozen. `signoff run --only lock,design,bench,coverage,mutants` passes at both levels, for the frozen and the patched design.
-- `pcf_group` signed off from a clean `make signoff` (group-signoff-10): setup +16.6 ps, hold +10.2 ps, IR drop 0.225% and 0.238%, no judged DRC marker, mutants 100%.
-- The mask ECO on that partition, signed off within the same run (eco-signoff-3): 650 cells added and 60 removed, no frozen cell moved or resized, the new flops on the scan chains (213 and 214 flops) and the clock tree, setup +6.7 ps, equivalence and frozen checks passing (`runs/eco-layout.rst`).
-- The top's slew limit and clock: sign-off's electrical check passes, and the flat clock report passes at every corner (insertion 482.2 ps, skew 87.0 ps at SS).
+- `SIGNOFF PASS` for `pcf_group`, `pcf_group_eco`, `pcf_top` and `pcf_top_eco` from one clean `make signoff` (fourth closure run, commit 1e1e545).
+- The mask ECO on the frozen partition (eco-layout-8): 650 cells added and 60 removed, no frozen cell moved or resized, the new flops on the scan chains (213 and 214 flops) and the clock tree, equivalence and frozen checks passing (`runs/eco-layout.rst`).
+- Flat timing at SS, TT and FF in both modes, and the partition port budgets in all four contexts, on both assemblies.
 - One block flow for both levels (`flow/lib/block.mk`), with a routed-repair stage on extracted parasitics and a DRC repair stage for sign-off's markers between routing and fill.
-- `make handoff` writes GDS, LEF, Liberty for each corner, netlists, SPEF for each corner and the SDC of each mode for the frozen partition, the ECO partition and the top, and the assembled top GDS with the ECO partition. The third closure run wrote 42 files.
+- `make handoff` writes GDS, LEF, Liberty for each corner (one corner a session), netlists, SPEF for each corner and the SDC of each mode for the frozen partition, the ECO partition and the top, and the assembled top GDS with the ECO partition: 42 files in the fourth closure run.
 
 Open:
-- `pcf_top` and `pcf_top_eco` are not signed off: setup -0.66 ps at SS (`u_tree.sum_c[18]` to `u_coh.square_rows1[20]`) and hold -2.84 ps at FF (a scan join into `u_regs.gen_bank[1]`), in sign-off and in flat timing. The margins committed since have not been through a full build.
-- The `ps_valid` output budget at SS, -56.1 ps at `u_group0`. `ps_valid` enables the top's near-sum clock gates, which are clocked about 100 ps before the partition's mean register clock, and the flow timed the partition's real output rather than its budget. The fix is committed, with a trial at +2.1 ps (`runs/top-budget.rst`), not yet in a full build.
-- In the top's build with those changes (top trial 8, unfinished at the landing), the ICGx5 gates come later than the duty-cycle gates. The partition clock pins then came 16 ps later at global route (319.6 to 320.9 ps, against the 300 ps share).
-- Flat timing at SS reads one top load of a partition's `cfg_rdata` at 0.3225 ns against 0.32 ns. The partition's BUFx2 output drives about 35 fF of top wire. The partition's timing view, which the flow and sign-off use, reads it under the limit. A trial showed four such pins.
-- `pcf_top_eco`'s drc has not been run on the GDS streamed with the ECO partition.
-- Release 1.0: `make signoff` has not given `SIGNOFF PASS` at all four configurations from one clean run.
+- Release 1.0: the clean run's project checks did not all pass.
+- Skew across the hierarchy at SS: 107.7 ps against 100 ps in the flat clock report (87.0 ps in the third closure run). The top's ICGx5 gates are weaker than the ICGx6p67DC gates they replaced: `u_coh.gen_gate[1]` drives 41.5 fF at 115 ps of slew, and the buffer behind it takes 73.5 ps. ICGx5 was chosen for the enable setup of the near-sum gates, which `ps_valid` drives; the other gates could keep the stronger cell. Not tried yet.
+- The scan-shift, four-state and random-start runs of the top passed on the fourth closure run's databases only in a second run with the ICGx5 model, not in the clean run.
+- The partition clock pins came at 319.8 to 321.0 ps at the top's global-route estimate, against the 300 ps share, since the slower gates make the top's registers later and the balance delays the pins to match. The routed figure is not measured.
+- `runs/` has no picture of the ECO partition.
 - The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS, from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range.
-- The partition clock pins came at 303.1 to 305.2 ps at the global-route estimate, against the 300 ps share; the routed figure is not measured.
 - The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off port skew is 18.3 ps.
 - The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run.
 - Sign-off's drc runs its deck on 36 of the partition's 143 windows (its default seed); the other windows were not checked.
@@ -60,30 +56,30 @@ Open:
 
 ## Targets and measured results
 
-All figures come from the third closure run (`make signoff` at commit 9d6c4f5), on sign-off's extraction, unless a row names another run.
+All figures come from the fourth closure run (`make signoff` at commit 1e1e545), on sign-off's extraction, unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing, routed `pcf_group` | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps at FF; ECO partition +6.7 ps and +10.2 ps | group-signoff-10, eco-signoff-3 |
-| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup -0.66 ps at SS, hold -2.84 ps at FF (missed) | top-signoff-6 |
-| flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup -0.7 ps at SS (missed), +115.1 ps at TT, +153.2 ps at FF; hold +10.4 / +2.9 / -2.8 ps at SS / TT / FF (missed at FF); one slew pin at SS (missed); the same with the ECO partition | `make checks`, `make checks-eco` |
+| timing, routed `pcf_group` | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps at FF; ECO partition +6.7 ps and +10.2 ps | group-signoff-11, eco-signoff-4 |
+| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +6.8 ps at SS, hold +2.05 ps at FF; the same with the ECO partition | top-signoff-7, top-eco-signoff-2 |
+| flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +6.8 ps at SS, +116.3 ps at TT, +149.8 ps at FF; hold +17.5 / +6.9 / +2.1 ps at SS / TT / FF; no slew or capacitance violation; the same with the ECO partition | `make checks`, `make checks-eco` |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,541 points (idle port latency 61) | `make latency` |
-| clock insertion | at most 600 ps | flat 482.2 ps at SS; `pcf_group` alone 215.1 ps | `make clock-report-*` |
-| skew across the hierarchy | at most 100 ps | flat 87.0 ps at SS; `pcf_group` alone 48.8 ps | `make clock-report-*` |
-| clock-tree slew | sign-off's limit at every pin | flat 143.0 ps at SS in the project's report; sign-off clock checks pass | `make clock-report-*`, top-signoff-6 |
-| SLVT share | at most 28% per level | `pcf_group` 13.1% (ECO partition 12.9%), `pcf_top` 5.9% | `make vt-share-*` |
-| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS (ECO partition 0.239%); `pcf_top` 1.39% VDD, 1.32% VSS (1.40% with the ECO partition) | group-signoff-10, eco-signoff-3, top-signoff-6 |
-| port budgets in four contexts | every port, every corner and mode | TT and FF pass (worst margin +15.8 ps); SS misses `ps_valid` output max by 56.1 ps (57.3 ps with the ECO partition) | `make budget-check-top-*` |
-| DRC | no judged marker | none at any level; the top with the ECO partition was judged on the wrong GDS | group-signoff-10, eco-signoff-3, top-signoff-6 |
-| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 87,998 um² (562.90 x 156.33 um) | group-signoff-10, top-signoff-6 |
+| clock insertion | at most 600 ps | flat 502.6 ps at SS; `pcf_group` alone 215.1 ps | `make clock-report-*` |
+| skew across the hierarchy | at most 100 ps | flat 107.7 ps at SS (missed), 89.5 ps at TT, 79.9 ps at FF; `pcf_group` alone 48.8 ps | `make clock-report-*` |
+| clock-tree slew | sign-off's limit at every pin | flat 163.6 ps at SS in the project's report; sign-off clock checks pass | `make clock-report-*`, top-signoff-7 |
+| SLVT share | at most 28% per level | `pcf_group` 13.1% (ECO partition 12.9%), `pcf_top` 5.8% | `make vt-share-*` |
+| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS (ECO partition 0.226% and 0.239%); `pcf_top` 1.39% VDD, 1.32% VSS (1.40% and 1.33% with the ECO partition) | group-signoff-11, eco-signoff-4, top-signoff-7, top-eco-signoff-2 |
+| port budgets in four contexts | every port, every corner and mode | pass: worst margin +11.9 ps at `u_group0/ps_valid` (output max) at SS, +10.7 ps with the ECO partition | `make budget-check-top-*` |
+| DRC | no judged marker | none at any level, the top with the ECO partition on its own GDS | group-signoff-11, eco-signoff-4, top-signoff-7, top-eco-signoff-2 |
+| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 87,998 um² (562.90 x 156.33 um) | group-signoff-11, top-signoff-7 |
 | partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
 | top outline | about 3.6:1 | 3.60:1 | top floorplan |
 | channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
-| scan chains | at most 400 flops | 80 chains of 209 to 218 flops (213 to 218 with the ECO partition), shifted through the routed netlists without error | `make scan-sim-top` |
-| four-state and random start | first record exact after reset | pass: 0 unknown controls; 8 seeds, 256 records, 0 failing | `make x-sim-*`, `make random-init-sim` |
-| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | top-signoff-6, group-signoff-10 |
-| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs) | group-signoff-10, eco-signoff-3, top-signoff-6, top-eco-signoff-1 |
+| scan chains | at most 400 flops | 80 chains of 209 to 218 flops (213 to 218 with the ECO partition); shifted through the routed netlists without error only in a second run with the ICGx5 model (the clean run's check had no model) | `make scan-sim-top` |
+| four-state and random start | first record exact after reset | 0 unknown controls; 8 seeds, 256 records, 0 failing; for the top's netlist only in the second run with the ICGx5 model | `make x-sim-*`, `make random-init-sim` |
+| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | top-signoff-7, group-signoff-11 |
+| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs) | group-signoff-11, eco-signoff-4, top-signoff-7, top-eco-signoff-2 |
 | cells | plan 26,000 and 15,000 | 30,078 and 19,369 after synthesis | synthesis reports |
 
 ## Layout of the repository
