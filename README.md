@@ -17,7 +17,7 @@ All four sign-off configurations give `SIGNOFF PASS`, but the project's own chec
 - Project checks: 40 passed and 5 failed with the frozen partition, 34 passed and 5 failed with the ECO partition. The failures:
   - the flat clock report at SS, skew 107.7 ps against 100 ps (both modes);
   - the scan-shift, four-state and random-start runs of the top's netlist, which had no simulation model of the top's ICGx5 clock gate and stopped. With the model added (commit 1420d10), all three passed on this run's databases for both assemblies, in a second run of those checks outside the clean run.
-- Passing among them: flat setup and hold at every corner and mode, the port budgets in all four contexts, insertion, clock-tree slew, Vt share, utilisation, latency and the partition's own checks.
+- Passing among them: flat setup and hold at every corner and mode, the port budgets in all four contexts, insertion, Vt share, utilisation, latency and the partition's own checks. Clock-tree slew passes in sign-off's clock checks; the project's report gives it without judging it.
 
 Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
 
