@@ -88,5 +88,13 @@ $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_N
 	done
 
 .PHONY: mask-eco
-mask-eco: $(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef
+mask-eco: $(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef \
+  $(BUILD_DIR)/pcf_group_eco_routed.png
+
+# PICTURE
+# Drawn from the ECO database as the frozen partition's routed picture is.
+export IMAGE_WIDTH
+$(BUILD_DIR)/pcf_group_eco_routed.png: $(BUILD_DIR)/final.odb flow/lib/run_image.tcl
+	STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_THREADS) \
+	  -log $(LOGS)/routed_image.log flow/lib/run_image.tcl > /dev/null
 endif

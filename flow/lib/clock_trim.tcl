@@ -7,8 +7,47 @@
 # register below it at or above the low quantile, and leaves each of them
 # the given setup slack (ps) at its data inputs. Chains above a macro stay.
 # Returns the number of buffers removed.
+# Each edit below leaves the nets that it touches without parasitics, and
+# timing on them then reads as if they had no wire, which misled the edits
+# after it (a trial on the fourth closure run's routed top). Every arrival
+# and slack is therefore read once, by pin name, and the first reading,
+# from the extracted layout before any edit, stands for the whole trim.
+set ::trim_readings [dict create]
+proc reading {key script} {
+  if {![dict exists $::trim_readings $key]} {
+    dict set ::trim_readings $key [uplevel 1 $script]
+  }
+  dict get $::trim_readings $key
+}
+rename mean_arrival_of live_mean_arrival_of
+proc mean_arrival_of {iterm corner} {
+  reading [list arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName] $corner] \
+    [list live_mean_arrival_of $iterm $corner]
+}
+
+# Reads every pin of the trees below the roots, and the setup slacks of their
+# registers, before the first edit.
+proc read_clock_trees {roots corner} {
+  sta::worst_slack_cmd max
+  foreach entry [walk_clock_tree $roots 1] {
+    set net [lindex $entry 0]
+    foreach iterm [$net getITerms] {
+      mean_arrival_of $iterm $corner
+    }
+    foreach iterm [lindex $entry 1] {
+      foreach direction {INPUT OUTPUT} {
+        setup_slack [$iterm getInst] $direction
+      }
+    }
+  }
+  utl::info FLW 319 "Read [dict size $::trim_readings] clock arrivals and slacks before the trim."
+}
+
 # Worst setup slack (ps) at an instance's data inputs or at its outputs.
 proc setup_slack {inst direction} {
+  reading [list slack [$inst getName] $direction] [list live_setup_slack $inst $direction]
+}
+proc live_setup_slack {inst direction} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -120,6 +159,31 @@ proc trim_clock_delays {roots corner low high {keep 10.0}} {
   return $removed
 }
 
+# The registers' arrivals at the given fractions of their sorted list.
+proc arrival_quantiles {entries corner fractions} {
+  set times {}
+  foreach entry $entries {
+    foreach iterm [lindex $entry 1] {
+      lappend times [mean_arrival_of $iterm $corner]
+    }
+  }
+  set times [lsort -real $times]
+  lmap fraction $fractions {lindex $times [expr {int($fraction * ([llength $times] - 1))}]}
+}
+
+# The step is the mean delay of the balance's buffers on this layout, and
+# new buffers are numbered on from theirs.
+proc delay_step {corner} {
+  set steps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_delay_(\d+)$} [$inst getName] -> number]} {
+      set ::clock_delay_count [expr {max($::clock_delay_count, $number)}]
+      lappend steps [expr {[mean_arrival_of [$inst findITerm Y] $corner] - [mean_arrival_of [$inst findITerm A] $corner]}]
+    }
+  }
+  expr {[llength $steps] ? [tcl::mathfunc::max 10.0 [expr ([join $steps +]) / [llength $steps]]] : 20.0}
+}
+
 # A clock gate whose registers all come before the low quantile gets delay
 # buffers at its clock pin, as many as bring its mean nearest the median
 # without its latest register passing the high quantile, and leave the paths
@@ -129,27 +193,8 @@ proc trim_clock_delays {roots corner low high {keep 10.0}} {
 proc lift_clock_gates {roots corner low high cell {keep 10.0}} {
   sta::worst_slack_cmd max
   set entries [walk_clock_tree $roots 1]
-  set times {}
-  foreach entry $entries {
-    foreach iterm [lindex $entry 1] {
-      lappend times [mean_arrival_of $iterm $corner]
-    }
-  }
-  set times [lsort -real $times]
-  set early [lindex $times [expr {int($low * ([llength $times] - 1))}]]
-  set middle [lindex $times [expr {([llength $times] - 1) / 2}]]
-  set late [lindex $times [expr {int($high * ([llength $times] - 1))}]]
-
-  # The step is the mean delay of the balance's buffers on this layout, and
-  # new buffers are numbered on from theirs.
-  set steps {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clock_delay_(\d+)$} [$inst getName] -> number]} {
-      set ::clock_delay_count [expr {max($::clock_delay_count, $number)}]
-      lappend steps [expr {[mean_arrival_of [$inst findITerm Y] $corner] - [mean_arrival_of [$inst findITerm A] $corner]}]
-    }
-  }
-  set step [expr {[llength $steps] ? [tcl::mathfunc::max 10.0 [expr ([join $steps +]) / [llength $steps]]] : 20.0}]
+  lassign [arrival_quantiles $entries $corner [list $low 0.5 $high]] early middle late
+  set step [delay_step $corner]
 
   set added 0
   set lifted 0
@@ -180,4 +225,95 @@ proc lift_clock_gates {roots corner low high cell {keep 10.0}} {
   utl::info FLW 315 [format "Lifted %d clock gates by %d buffers of %.1f ps, from under %.1f ps toward %.1f ps." \
     $lifted $added $step $early $middle]
   return $added
+}
+
+# A leaf net that clocks only registers, driven by a buffer below the trees'
+# taps, gets delay buffers at its driver's input while its registers' mean
+# lies over half a buffer before the target quantile, as long as its latest
+# register stays at or before the high quantile and the paths that its
+# registers launch keep the given setup slack (ps). The early end of the
+# arrivals then moves up toward the bulk. Returns the number of buffers
+# added.
+proc lift_leaf_groups {roots corner target_quantile high cell {keep 10.0}} {
+  sta::worst_slack_cmd max
+  set entries [walk_clock_tree $roots 1]
+  lassign [arrival_quantiles $entries $corner [list $target_quantile $high]] target late
+  set step [delay_step $corner]
+  set roots [lmap net $roots {$net getName}]
+
+  set added 0
+  set lifted 0
+  foreach entry $entries {
+    lassign $entry net registers macros gates
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {![llength $registers] || [llength $macros] || [llength $gates] || [llength $loads] != [llength $registers] ||
+        [lsearch -exact $roots [$net getName]] >= 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrivals [lmap iterm $registers {mean_arrival_of $iterm $corner}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr ([join $arrivals +]) / [llength $arrivals]]
+    set count [expr {round(($target - $mean) / $step)}]
+    if {$count <= 0} {
+      continue
+    }
+    set room [expr {[tcl::mathfunc::min {*}[lmap iterm $registers {setup_slack [$iterm getInst] OUTPUT}]] - $keep}]
+    while {$count > 0 && ($latest + $count * $step > $late || $count * $step > $room)} {
+      incr count -1
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      delay_clock_pin [[$driver getInst] findITerm A] $cell
+    }
+    incr added $count
+    incr lifted [expr {$count > 0}]
+  }
+  utl::info FLW 317 [format "Lifted %d leaf nets by %d buffers of %.1f ps toward %.1f ps, none past %.1f ps." \
+    $lifted $added $step $target $late]
+  return $added
+}
+
+# The long-leaf split at the tree stage puts a second level of buffers below
+# a clock gate's buffer wherever its registers spread far, and those
+# registers came 25 to 50 ps after the rest of their gate (fourth closure
+# run, the latest of the top). Each gate buffer that drives only such split
+# buffers is taken out, and its split buffers hang on the gate's output as
+# its other buffers do. Returns the number of buffers removed.
+proc collapse_gate_splits {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    foreach iterm [$gated getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+      }
+      set output [[$buffer findITerm Y] getNet]
+      set loads [lmap load [$output getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+      if {![llength $loads] || [llength [lmap load $loads {
+        if {[string match clock_leaf_* [[$load getInst] getName]]} continue else {set load}
+      }]]} {
+        continue
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $gated
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  utl::info FLW 318 "Took out $removed gate buffers above split leaves."
+  return $removed
 }

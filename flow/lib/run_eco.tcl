@@ -14,41 +14,75 @@ report_stage eco_unrepaired
 
 # REPAIR
 # The placed cells are locked, so that legalisation moves only the cells that
-# the repair adds or resizes.
+# the repair adds or resizes. With clock_steps, the block's own clock edits
+# (eco.tcl) come first. Returns the cells added or resized.
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+proc routed_repair {clock_steps} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
 
-global_route -start_incremental
-set ::clock_edits 0
-source_block_step eco.tcl
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  global_route -start_incremental
+  if {$clock_steps} {
+    source_block_step eco.tcl
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  source_block_step place.tcl
+  detailed_placement
+  check_placement -verbose
+  foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
+  return $changed
 }
-source_block_step place.tcl
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+
+# The repaired nets get new guides from an incremental global route. The
+# detailed router then starts from the guides alone: on a database that kept
+# its old wires, it stopped with a segmentation fault while it read the
+# guides (run group-route-3). The database is written ahead of extraction,
+# which drops the router's patches.
+proc route_again {changed} {
+  set block [ord::get_db_block]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  utl::info FLW 601 "[llength $changed] cells added or resized, $::clock_edits clock buffers added or removed, every net routed again."
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $::env(LOGS)/eco_maze.log \
+    -verbose 1
+  check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+  if {![design_is_routed]} {
+    utl::error FLW 402 "The design has unrouted nets after the ECO."
+  }
+  global_connect
+  write_db $::env(BUILD_DIR)/eco.odb
+  extract_corners $::env(BUILD_DIR)/eco_after.spef
 }
+
+set ::clock_edits 0
+set changed [routed_repair 1]
 
 # A design that needs no repair keeps the routed database. It is copied, not
 # written, because extraction has dropped the router's patches from the wires
@@ -62,32 +96,20 @@ if {![llength $changed] && !$::clock_edits} {
   file mtime $::env(BUILD_DIR)/eco.odb [clock seconds]
   exit
 }
+route_again $changed
 
-# The repaired nets get new guides from an incremental global route. The
-# detailed router then starts from the guides alone: on a database that kept
-# its old wires, it stopped with a segmentation fault while it read the
-# guides (run group-route-3).
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# SECOND PASS
+# The clock edits leave their nets without parasitics until they are routed,
+# and timing read the edited branches up to 64 ps early at FF. Hold repaired
+# on that estimate missed by 9.7 ps on the routed layout (trial on the
+# fourth closure run's routed top). After clock edits, the routed and
+# extracted design is therefore repaired and routed once more.
+if {$::clock_edits} {
+  report_stage eco_clock
+  set changed [routed_repair 0]
+  if {[llength $changed]} {
+    route_again $changed
   }
 }
-utl::info FLW 601 "[llength $changed] cells added or resized, $::clock_edits clock buffers added or removed, every net routed again."
-
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $::env(LOGS)/eco_maze.log \
-  -verbose 1
-check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
-if {![design_is_routed]} {
-  utl::error FLW 402 "The design has unrouted nets after the ECO."
-}
-
-# CHECKS
-# The database is written ahead of extraction, which drops the router's
-# patches.
-global_connect
-write_db $::env(BUILD_DIR)/eco.odb
-extract_corners $::env(BUILD_DIR)/eco_after.spef
 check_constrained
 report_stage eco
