@@ -479,3 +479,23 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0 router markers, drc pass
      - 3,865 (cells)
      - ``closure-run-4.rst``
+   * - clock-trim-1
+     - 57d7ed1 without its second repair pass
+     - the top's routed repair stage on top-route-7's ``route.odb`` with the new clock trim: flat skew 88.8 ps at SS; flat hold -6.9 ps at FF under lifted nets
+     - -9.9
+     - -9.9
+     - -9.7
+     - 0
+     - 0 router markers
+     - not read
+     - ``top-clock-trim.rst``
+   * - clock-trim-2
+     - 57d7ed1
+     - the second repair pass on clock-trim-1's database, to GDS: flat skew 89.5 ps at SS; flat setup +9.6 ps at SS, hold +7.1 ps at FF; the top's sign-off layout checks pass (run with --only, so goals fails for want of the bench)
+     - -9.3
+     - -9.3
+     - +7.1
+     - 0
+     - 0 router markers
+     - not read
+     - ``top-clock-trim.rst``

@@ -4,7 +4,7 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (group-route-7, the fourth closure run, commit 1e1e545; the same layout as group-route-5 and 6): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the same run (top-route-7) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end.
+One `pcf_group` partition after detailed routing (group-route-7, the fourth closure run, commit 1e1e545; the same layout as group-route-5 and 6): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the same run (top-route-7) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end. The partition after the mask ECO of the same run (eco-layout-8) is in `runs/pcf_group_eco_routed.png`.
 
 ## Status
 
@@ -19,13 +19,14 @@ All four sign-off configurations give `SIGNOFF PASS`, but the project's own chec
   - the scan-shift, four-state and random-start runs of the top's netlist, which had no simulation model of the top's ICGx5 clock gate and stopped. With the model added (commit 1420d10), all three passed on this run's databases for both assemblies, in a second run of those checks outside the clean run.
 - Passing among them: flat setup and hold at every corner and mode, the port budgets in all four contexts, insertion, Vt share, utilisation, latency and the partition's own checks. Clock-tree slew passes in sign-off's clock checks; the project's report gives it without judging it.
 
+Since that run, commit 57d7ed1 changes the top's routed repair stage to close the skew (`runs/top-clock-trim.rst`). On the fourth closure run's routed top, as a trial of that stage (clock-trim-2), the flat skew at SS is 89.5 ps, flat setup +9.6 ps at SS and flat hold +7.1 ps at FF in both modes, and the top's sign-off passes every layout check that it ran (setup +9.6 ps, hold +7.1 ps, IR drop 1.39%, drc and lvs). A fifth closure run, `make signoff NUM_THREADS=10` from a fresh clone at 57d7ed1, started at 06:07 UTC and had not finished when this README was written; its results are not in this README.
+
 Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
 
-Changes in this round:
-- The top's routed repair repairs setup to 5 ps and hold to 10 ps; its flow times partition outputs at their budget for setup; its clock gates are ICGx5. Sign-off slack and the `ps_valid` budget (+11.9 ps at SS) now pass.
-- The top buffers every partition output whose net spans more than 20 um, the partition's 4 fF output load (`flow/pcf_top/ports.tcl`, 160 nets). The flat-only slew pin at a `cfg_rdata` load is gone.
-- `make gds-top-eco` streams the top with the ECO partition's GDS: drc and lvs pass on it.
-- The gate-level checks have a model of ICGx5 (after the run).
+Changes after the fourth closure run:
+- The gate-level checks have a model of ICGx5 (1420d10).
+- The top's routed clock trim reads every clock arrival before its first edit, lifts early leaf nets toward the upper quartile and takes out gate buffers that drive only split buffers; after clock edits the routed repair runs a second pass on the routed, extracted layout (57d7ed1). Trials on the fourth closure run's layout: `runs/top-clock-trim.rst`.
+- The mask ECO stage draws the ECO partition (`build/pcf_group_eco/pcf_group_eco_routed.png`).
 
 Closed:
 - Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
@@ -39,10 +40,9 @@ Closed:
 
 Open:
 - Release 1.0: the clean run's project checks did not all pass.
-- Skew across the hierarchy at SS: 107.7 ps against 100 ps in the flat clock report (87.0 ps in the third closure run). The top's ICGx5 gates are weaker than the ICGx6p67DC gates they replaced: `u_coh.gen_gate[1]` drives 41.5 fF at 115 ps of slew, and the buffer behind it takes 73.5 ps. ICGx5 was chosen for the enable setup of the near-sum gates, which `ps_valid` drives; the other gates could keep the stronger cell. Not tried yet.
+- Skew across the hierarchy at SS: 107.7 ps against 100 ps in the fourth closure run's flat clock report. The latest registers hang below a second buffer level that the long-leaf split puts under clock gate buffers, 25 to 50 ps after the rest of their gate; swapping the gates to ICGx6p67DC in the same timing gave 105.0 ps, so the gate kind is not the main cause. The routed trim of 57d7ed1 gives 89.5 ps on that layout (trial clock-trim-2), not yet from a clean build.
 - The scan-shift, four-state and random-start runs of the top passed on the fourth closure run's databases only in a second run with the ICGx5 model, not in the clean run.
-- The partition clock pins came at 319.8 to 321.0 ps at the top's global-route estimate, against the 300 ps share, since the slower gates make the top's registers later and the balance delays the pins to match. The routed figure is not measured.
-- `runs/` has no picture of the ECO partition.
+- The partition clock pins come at 319.8 to 321.0 ps at the top's global-route estimate, over the 300 ps share; on the routed layout of the fourth closure run they come at 287.3 to 292.2 ps (the flow's extraction, read for `runs/top-clock-trim.rst`). No project check reports this figure.
 - The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS, from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range.
 - The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off port skew is 18.3 ps.
 - The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run.
@@ -66,7 +66,7 @@ All figures come from the fourth closure run (`make signoff` at commit 1e1e545),
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,541 points (idle port latency 61) | `make latency` |
 | clock insertion | at most 600 ps | flat 502.6 ps at SS; `pcf_group` alone 215.1 ps | `make clock-report-*` |
-| skew across the hierarchy | at most 100 ps | flat 107.7 ps at SS (missed), 89.5 ps at TT, 79.9 ps at FF; `pcf_group` alone 48.8 ps | `make clock-report-*` |
+| skew across the hierarchy | at most 100 ps | flat 107.7 ps at SS (missed), 89.5 ps at TT, 79.9 ps at FF; `pcf_group` alone 48.8 ps; 89.5 ps at SS on the same layout with the routed trim of 57d7ed1 (trial clock-trim-2) | `make clock-report-*` |
 | clock-tree slew | sign-off's limit at every pin | flat 163.6 ps at SS in the project's report; sign-off clock checks pass | `make clock-report-*`, top-signoff-7 |
 | SLVT share | at most 28% per level | `pcf_group` 13.1% (ECO partition 12.9%), `pcf_top` 5.8% | `make vt-share-*` |
 | static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS (ECO partition 0.226% and 0.239%); `pcf_top` 1.39% VDD, 1.32% VSS (1.40% and 1.33% with the ECO partition) | group-signoff-11, eco-signoff-4, top-signoff-7, top-eco-signoff-2 |
