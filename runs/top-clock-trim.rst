@@ -73,7 +73,9 @@ top's budget-view timing of ``u_group0/ps_valid``, which the closure run's sign-
 +6.8 ps. The flat figures come from the project's ``scripts/clock_report.tcl`` and
 ``scripts/flat_timing.tcl`` on the trial's netlist and the flow's extraction, with the partitions'
 sign-off extraction of the fourth closure run. At TT, the same flat clock report gives 67.2 ps
-(89.5 ps in the fourth closure run).
+(89.5 ps in the fourth closure run). The project's clock report, as changed after commit cc120b3 to add the
+late arrival at the first cell inside each partition, gives 290.6, 291.2, 292.8 and 288.5 ps at SS
+for ``u_group0`` to ``u_group3`` on clock-trim-2's layout (``delaybuf_0_/A`` of each).
 
 ``signoff run signoff/pcf_top.toml --only size,equiv,structure,crossings,placement,macros,grid,
 routing,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,

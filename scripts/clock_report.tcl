@@ -5,6 +5,8 @@ foreach name {MAX_INSERTION MAX_SKEW MODE} {
   }
 }
 set max_insertion $::env(MAX_INSERTION)
+# The specification's share from the clk pin to a partition clock pin.
+set partition_clock_share 300
 set max_skew $::env(MAX_SKEW)
 set mode $::env(MODE)
 
@@ -147,6 +149,30 @@ if {$gate_pair ne ""} {
 lassign [lindex $tree_slews 0] slew slew_pin
 line [format "%-30s %8.1f %6s  %s" "slew on the clock tree" $slew $clock_slew_limit $slew_pin]
 line "[llength $registers] register clock pins, [llength $tree_slews] clock tree pins, [llength $gates] clock gates"
+
+# PARTITION CLOCK ENTRY
+# For each hierarchical instance below the top, the late arrival at the
+# first cell inside it on the clock path of its first register: its clock
+# pin plus the wire to that cell, against the share of the specification
+# (section Clock). Reported, not judged.
+foreach instance [get_cells -quiet -filter "is_hierarchical == 1"] {
+  set name [get_full_name $instance]
+  set inside [lsearch -inline -glob [lmap pin $registers {get_full_name $pin}] $name/*]
+  if {$inside eq ""} {
+    continue
+  }
+  set polarity 0
+  foreach node [tree_path [get_pins $inside]] {
+    set driver [lindex $node 0]
+    if {[string match $name/* [get_full_name $driver]]} {
+      set entry [clock_input [$driver instance]]
+      line [format "%-30s %8.1f %6s  %s (share %s ps, not judged)" "partition clock entry" \
+              [arrival $entry max $polarity] "" [get_full_name $entry] $::partition_clock_share]
+      break
+    }
+    set polarity [lindex $node 1]
+  }
+}
 
 set late_pins [lmap entry $insertion { if {[lindex $entry 0] > $max_insertion} { lindex $entry 1 } else continue }]
 if {[llength $late_pins]} {

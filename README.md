@@ -42,7 +42,7 @@ Open:
 - Release 1.0: the clean run's project checks did not all pass.
 - Skew across the hierarchy at SS: 107.7 ps against 100 ps in the fourth closure run's flat clock report. The latest registers hang below a second buffer level that the long-leaf split puts under clock gate buffers, 25 to 50 ps after the rest of their gate; swapping the gates to ICGx6p67DC in the same timing gave 105.0 ps, so the gate kind is not the main cause. The routed trim of 57d7ed1 gives 89.5 ps on that layout (trial clock-trim-2), not yet from a clean build.
 - The scan-shift, four-state and random-start runs of the top passed on the fourth closure run's databases only in a second run with the ICGx5 model, not in the clean run.
-- The partition clock pins come at 319.8 to 321.0 ps at the top's global-route estimate, over the 300 ps share; on the routed layout of the fourth closure run they come at 287.3 to 292.2 ps (the flow's extraction, read for `runs/top-clock-trim.rst`). No project check reports this figure.
+- The partition clock pins come at 319.8 to 321.0 ps at the top's global-route estimate, over the 300 ps share; on the routed layout of the fourth closure run they come at 287.3 to 292.2 ps (the flow's extraction, read for `runs/top-clock-trim.rst`). The flat clock report now gives the late arrival at the first cell inside each partition (288.5 to 292.8 ps at SS on clock-trim-2's layout), reported and not judged.
 - The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS, from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range.
 - The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off port skew is 18.3 ps.
 - The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run.
