@@ -227,7 +227,7 @@ The specification splits the clock between the levels (section Clock): at most 3
 
 The tree builder gave every clock gate two buffer levels behind the weak ``ICGx1`` of the gate wrapper and padded the other branches with delay buffers to match. The flow now puts one level of buffers behind each gate, each serving at most 24 registers, sizes the gate by the buffers it drives, and builds the tree only above the gates. The registers' spread without OCV is then within the 30 ps share. The pairwise figure adds about 2 × 0.05 × 150 ps of derate on paths that part after the tree's first levels, which the 40 ps of OCV in the split covers. The mask ECO adds 64 flops on the existing tree, for which the insertion keeps 14 ps and the spread 4.5 ps of room.
 
-The top's trunk reached the partition pins at 334 ps at SS (top-signoff-1), because its ``BUFx24`` repeaters stood 67 to 76 um apart, a second buffer sat behind the last leg buffer under each pin, and each fork drove both long wires from one buffer. The trunk now has ``BUFx16f`` about every 100 um, one buffer for each wire that leaves a fork, and runs on M6 and M7. The partition pins then come at 296 to 301 ps in the tree stage's estimate, but the top's own registers still lag a partition's registers (pin plus view latency), so the balance delays the partition pins to 344 ps. A trial that buffers the top's clock gates as the partition does brought the top's registers forward by 45 ps and the pins back to 297 to 299 ps, with no delay at the pins. Neither is routed yet. The top's gates are now ICGx5, whose enable setup suits the near-sum gates behind ``ps_valid``. In the fourth closure run (commit 1e1e545) the partition pins came at 319.8 to 321.0 ps at the global-route estimate, but at 287.3 to 292.2 ps on the routed layout (the flow's extraction, read in ``runs/top-clock-trim.rst``), within the 300 ps share. Its flat skew at SS was 107.7 ps, over the 100 ps limit. The latest registers hung below a second buffer level that the long-leaf split puts under a clock gate's buffer, 25 to 50 ps after the rest of their gate, and the routed trim had taken a whole net's delay buffers out at once and brought its registers about 30 ps earlier than it counted. The routed repair stage of the top now reads every clock arrival before its first edit, lifts early leaf nets toward the upper quartile, takes out gate buffers that drive only split buffers, and repairs once more on the routed layout after those edits. On the fourth closure run's routed top this gave a flat skew of 89.5 ps at SS (trial clock-trim-2). The fifth closure run judges it from a clean build.
+The top's trunk reached the partition pins at 334 ps at SS (top-signoff-1), because its ``BUFx24`` repeaters stood 67 to 76 um apart, a second buffer sat behind the last leg buffer under each pin, and each fork drove both long wires from one buffer. The trunk now has ``BUFx16f`` about every 100 um, one buffer for each wire that leaves a fork, and runs on M6 and M7. The partition pins then come at 296 to 301 ps in the tree stage's estimate, but the top's own registers still lag a partition's registers (pin plus view latency), so the balance delays the partition pins to 344 ps. A trial that buffers the top's clock gates as the partition does brought the top's registers forward by 45 ps and the pins back to 297 to 299 ps, with no delay at the pins. Neither is routed yet. The top's gates are now ICGx5, whose enable setup suits the near-sum gates behind ``ps_valid``. In the fourth closure run (commit 1e1e545) the partition pins came at 319.8 to 321.0 ps at the global-route estimate, but at 287.3 to 292.2 ps on the routed layout (the flow's extraction, read in ``runs/top-clock-trim.rst``), within the 300 ps share. Its flat skew at SS was 107.7 ps, over the 100 ps limit. The latest registers hung below a second buffer level that the long-leaf split puts under a clock gate's buffer, 25 to 50 ps after the rest of their gate, and the routed trim had taken a whole net's delay buffers out at once and brought its registers about 30 ps earlier than it counted. The routed repair stage of the top now reads every clock arrival before its first edit, lifts early leaf nets toward the upper quartile, takes out gate buffers that drive only split buffers, and repairs once more on the routed layout after those edits. On the fourth closure run's routed top this gave a flat skew of 89.5 ps at SS (trial clock-trim-2). The sixth closure run (commit d588768) gave 89.1 ps at SS from a clean build, with the partition clock entries at 288.4 to 292.8 ps in the flat clock report.
 
 Checking the four contexts
 ==========================

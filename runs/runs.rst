@@ -499,3 +499,43 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0 router markers
      - not read
      - ``top-clock-trim.rst``
+   * - fifth closure run
+     - 57d7ed1
+     - ``make signoff`` stopped by the end of its session in the top's routed repair stage, after group-signoff-12's verdict (SIGNOFF PASS, 27 passed); no top result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``closure-run-6.rst``
+   * - release-preview-1
+     - 1e1e545
+     - ``signoff run --release`` of ``pcf_group`` and ``pcf_group_eco`` on the fourth closure run's databases (the same as the sixth run's): SIGNOFF PASS, 28 and 29 passed; at a release, mutants 90% and 80% in the partition and 90% and 75% in the ECO partition, the survivors all in clock gate terms and valid reset values
+     - +16.6
+     - 0
+     - +10.2
+     - 0
+     - drc pass
+     - 4,367 (cells)
+     - ``closure-run-6.rst``
+   * - group-signoff-12, eco-layout-9, eco-signoff-5
+     - d588768
+     - sixth closure run's partition and mask ECO, same databases as the fourth run: SIGNOFF PASS, 27 and 28 passed
+     - +16.6, +6.7
+     - 0
+     - +10.2
+     - 0
+     - drc pass
+     - 4,367 and 4,439 (cells)
+     - ``closure-run-6.rst``
+   * - top-route-8, top-signoff-8, top-eco-signoff-3
+     - d588768
+     - sixth closure run's top to GDS with the routed clock trim and second repair pass, both top sign-offs: SIGNOFF PASS, 28 passed; every project check passes on both assemblies (flat skew 89.1 ps at SS)
+     - +8.9 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0 router markers, drc pass
+     - 3,936 (cells)
+     - ``closure-run-6.rst``

@@ -32,32 +32,32 @@ pcf_group_eco,wire_length_um,121401
 pcf_top,bench_cycles_per_point,8
 pcf_top,bench_cycles_per_point_line256,8
 pcf_top,bench_cycles_per_point_line8,8
-pcf_top,cell_area_um2,3864.52
+pcf_top,cell_area_um2,3936.13
 pcf_top,core_area_um2,86448.7
 pcf_top,die_area_um2,87997.5
 pcf_top,excepted_endpoints,4
 pcf_top,exceptions,8
-pcf_top,hold_slack_ns,0.002051
+pcf_top,hold_slack_ns,0.008028
 pcf_top,max_delays_ns,0.943
 pcf_top,period_ns,0.943
-pcf_top,power_mw,182.645
-pcf_top,setup_slack_ns,0.006804
+pcf_top,power_mw,182.933
+pcf_top,setup_slack_ns,0.008884
 pcf_top,synth_cells,19369
 pcf_top,timed_endpoints,16174
-pcf_top,wire_length_um,200456
+pcf_top,wire_length_um,200074
 pcf_top_eco,bench_cycles_per_point,8
 pcf_top_eco,bench_cycles_per_point_line256,8
 pcf_top_eco,bench_cycles_per_point_line8,8
-pcf_top_eco,cell_area_um2,3864.52
+pcf_top_eco,cell_area_um2,3936.13
 pcf_top_eco,core_area_um2,86448.7
 pcf_top_eco,die_area_um2,87997.5
 pcf_top_eco,excepted_endpoints,4
 pcf_top_eco,exceptions,8
-pcf_top_eco,hold_slack_ns,0.002051
+pcf_top_eco,hold_slack_ns,0.008028
 pcf_top_eco,max_delays_ns,0.943
 pcf_top_eco,period_ns,0.943
-pcf_top_eco,power_mw,183.296
-pcf_top_eco,setup_slack_ns,0.006804
+pcf_top_eco,power_mw,183.583
+pcf_top_eco,setup_slack_ns,0.008884
 pcf_top_eco,synth_cells,19369
 pcf_top_eco,timed_endpoints,16174
-pcf_top_eco,wire_length_um,200456
+pcf_top_eco,wire_length_um,200074

@@ -89,4 +89,4 @@ bench that measures ``bench_cycles_per_point`` was left out of the run::
 Its figures: setup +9.6 ps, hold +7.1 ps, IR drop 1.39%, no DRC marker, 3,940.5 um² of cells
 (3,864.5 um² in top-signoff-7). Shift at SS, the port
 budgets, the gate-level runs and the assembly with the ECO partition were not run on the trials;
-the fifth closure run judges them.
+the sixth closure run judged them from a clean build, and they passed (``closure-run-6.rst``).

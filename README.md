@@ -4,51 +4,41 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (group-route-7, the fourth closure run, commit 1e1e545; the same layout as group-route-5 and 6): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the same run (top-route-7) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end. The partition after the mask ECO of the same run (eco-layout-8) is in `runs/pcf_group_eco_routed.png`.
+One `pcf_group` partition after detailed routing (the sixth closure run, commit d588768, whose partition databases are byte for byte those of group-route-5 to 7): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the same run (top-route-8) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end. The partition after the mask ECO of the same run (eco-layout-9) is in `runs/pcf_group_eco_routed.png`.
 
 ## Status
 
-All four sign-off configurations give `SIGNOFF PASS`, but the project's own checks do not all pass, so release 1.0 is not made. The fourth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit 1e1e545 with an empty build folder (`runs/closure-run-4.rst`, 4 h 5 min), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
+Release 1.0. The sixth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit d588768 with an empty build folder (`runs/closure-run-6.rst`, 4 h 45 min, exit code 0), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
 
-- `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-11). Its database is the frozen base of the mask ECO; it is byte for byte that of the second and third closure runs.
-- `SIGNOFF PASS pcf_group_eco: 28 passed` (eco-signoff-4, the mask ECO on that partition).
-- `SIGNOFF PASS pcf_top: 28 passed` (top-signoff-7): setup +6.8 ps at SS, hold +2.05 ps at FF.
-- `SIGNOFF PASS pcf_top_eco: 28 passed` (top-eco-signoff-2), on the GDS streamed with the ECO partition.
-- Project checks: 40 passed and 5 failed with the frozen partition, 34 passed and 5 failed with the ECO partition. The failures:
-  - the flat clock report at SS, skew 107.7 ps against 100 ps (both modes);
-  - the scan-shift, four-state and random-start runs of the top's netlist, which had no simulation model of the top's ICGx5 clock gate and stopped. With the model added (commit 1420d10), all three passed on this run's databases for both assemblies, in a second run of those checks outside the clean run.
-- Passing among them: flat setup and hold at every corner and mode, the port budgets in all four contexts, insertion, Vt share, utilisation, latency and the partition's own checks. Clock-tree slew passes in sign-off's clock checks; the project's report gives it without judging it.
+- `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-12). Its database is the frozen base of the mask ECO; it is byte for byte that of the second to fourth closure runs.
+- `SIGNOFF PASS pcf_group_eco: 28 passed` (eco-signoff-5, the mask ECO on that partition).
+- `SIGNOFF PASS pcf_top: 28 passed` (top-signoff-8): setup +8.9 ps at SS, hold +8.0 ps at FF.
+- `SIGNOFF PASS pcf_top_eco: 28 passed` (top-eco-signoff-3), on the GDS streamed with the ECO partition.
+- Project checks: 45 of 45 passed with the frozen partition and 39 of 39 with the ECO partition, the flat skew at SS (89.1 ps) and the gate-level runs of the top included.
+- The hand-off: 42 files in `build/handoff`, listed with their sha256.
 
-Since that run, commit 57d7ed1 changes the top's routed repair stage to close the skew (`runs/top-clock-trim.rst`). On the fourth closure run's routed top, as a trial of that stage (clock-trim-2), the flat skew at SS is 89.5 ps, flat setup +9.6 ps at SS and flat hold +7.1 ps at FF in both modes, and the top's sign-off passes every layout check that it ran (setup +9.6 ps, hold +7.1 ps, IR drop 1.39%, drc and lvs). A fifth closure run, `make signoff NUM_THREADS=10` from a fresh clone at 57d7ed1, started at 06:07 UTC and had not finished when this README was written; its results are not in this README.
-
-Figures below come from the runs named beside them, and `runs/runs.rst` gives the commit of each run.
-
-Changes after the fourth closure run:
-- The gate-level checks have a model of ICGx5 (1420d10).
-- The top's routed clock trim reads every clock arrival before its first edit, lifts early leaf nets toward the upper quartile and takes out gate buffers that drive only split buffers; after clock edits the routed repair runs a second pass on the routed, extracted layout (57d7ed1). Trials on the fourth closure run's layout: `runs/top-clock-trim.rst`.
-- The mask ECO stage draws the ECO partition (`build/pcf_group_eco/pcf_group_eco_routed.png`).
+`signoff run --release` passed on the frozen and the ECO partition (release-preview-1, on the fourth closure run's partition databases, which are those of the sixth). The tops were not run with `--release` in this record.
 
 Closed:
 - Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
 - Bit-exact model with floating-point reference and error budget; testbench cases generated from it, the mask included.
 - Full-size RTL of both levels, frozen. `signoff run --only lock,design,bench,coverage,mutants` passes at both levels, for the frozen and the patched design.
-- `SIGNOFF PASS` for `pcf_group`, `pcf_group_eco`, `pcf_top` and `pcf_top_eco` from one clean `make signoff` (fourth closure run, commit 1e1e545).
-- The mask ECO on the frozen partition (eco-layout-8): 650 cells added and 60 removed, no frozen cell moved or resized, the new flops on the scan chains (213 and 214 flops) and the clock tree, equivalence and frozen checks passing (`runs/eco-layout.rst`).
+- `SIGNOFF PASS` for `pcf_group`, `pcf_group_eco`, `pcf_top` and `pcf_top_eco`, and every project check passing, from one clean `make signoff` (sixth closure run, commit d588768).
+- Skew across the hierarchy: 89.1 ps at SS, 67.0 ps at TT and 57.4 ps at FF, after the top's routed clock trim (`runs/top-clock-trim.rst`).
+- The mask ECO on the frozen partition (eco-layout-9, the same as eco-layout-8): 650 cells added and 60 removed, no frozen cell moved or resized, the new flops on the scan chains (213 and 214 flops) and the clock tree, equivalence and frozen checks passing (`runs/eco-layout.rst`).
 - Flat timing at SS, TT and FF in both modes, and the partition port budgets in all four contexts, on both assemblies.
 - One block flow for both levels (`flow/lib/block.mk`), with a routed-repair stage on extracted parasitics and a DRC repair stage for sign-off's markers between routing and fill.
-- `make handoff` writes GDS, LEF, Liberty for each corner (one corner a session), netlists, SPEF for each corner and the SDC of each mode for the frozen partition, the ECO partition and the top, and the assembled top GDS with the ECO partition: 42 files in the fourth closure run.
+- `make handoff` writes GDS, LEF, Liberty for each corner (one corner a session), netlists, SPEF for each corner and the SDC of each mode for the frozen partition, the ECO partition and the top, and the assembled top GDS with the ECO partition.
 
 Open:
-- Release 1.0: the clean run's project checks did not all pass.
-- Skew across the hierarchy at SS: 107.7 ps against 100 ps in the fourth closure run's flat clock report. The latest registers hang below a second buffer level that the long-leaf split puts under clock gate buffers, 25 to 50 ps after the rest of their gate; swapping the gates to ICGx6p67DC in the same timing gave 105.0 ps, so the gate kind is not the main cause. The routed trim of 57d7ed1 gives 89.5 ps on that layout (trial clock-trim-2), not yet from a clean build.
-- The scan-shift, four-state and random-start runs of the top passed on the fourth closure run's databases only in a second run with the ICGx5 model, not in the clean run.
-- The partition clock pins come at 319.8 to 321.0 ps at the top's global-route estimate, over the 300 ps share; on the routed layout of the fourth closure run they come at 287.3 to 292.2 ps (the flow's extraction, read for `runs/top-clock-trim.rst`). The flat clock report now gives the late arrival at the first cell inside each partition (288.5 to 292.8 ps at SS on clock-trim-2's layout), reported and not judged.
-- The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS, from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range.
-- The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off port skew is 18.3 ps.
+- The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS (215.1 to 215.5 ps), from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range (`signoff/pending`).
+- The flat clock report reads 179.6 ps of slew at SS at `gclkbuf_0/A`, a gate buffer's input. The SDC sets no clock transition limit, so the report gives it without judging it; sign-off's clock checks pass.
+- The partition clock entries come at 288.4 to 292.8 ps at SS in the flat clock report, within the 300 ps share. The report gives them without judging them. At the top's global-route estimate they read 319.8 to 321.0 ps.
+- The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off register skew is 29.8 ps and the port skew 18.3 ps.
 - The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run.
 - Sign-off's drc runs its deck on 36 of the partition's 143 windows (its default seed); the other windows were not checked.
 - Two mutants survive in the top configurations (7 in both, 0 in the patched top). No run that starts from reset can reach them: `LINE_LEN` is at least 8, and `read_word` is read only with `read_done`, which resets to 0. They are listed, not killed.
-- The gate monitor's runs do not count at a release, where only the design's own testbench is counted: there the frozen top is at 93.3% and 90%, the patched top at 90% and 90%, and mutant 102 of the patched partition survives.
+- The gate monitor's runs do not count at a release, where only the design's own testbench is counted. There the partition's mutants stand at 90% and 80% and the ECO partition's at 90% and 75%, with survivors in clock gate reset and test terms and in valid reset values (release-preview-1), and the frozen top at 93.3% and 90%, the patched top at 90% and 90%. The main testbench sees only the top's ports, where these mutants change nothing.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,541 points).
 - The simulation-only assertion guard is repeated in five top RTL files.
 - `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it.
@@ -56,30 +46,30 @@ Open:
 
 ## Targets and measured results
 
-All figures come from the fourth closure run (`make signoff` at commit 1e1e545), on sign-off's extraction, unless a row names another run.
+All figures come from the sixth closure run (`make signoff` at commit d588768), on sign-off's extraction, unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing, routed `pcf_group` | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps at FF; ECO partition +6.7 ps and +10.2 ps | group-signoff-11, eco-signoff-4 |
-| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +6.8 ps at SS, hold +2.05 ps at FF; the same with the ECO partition | top-signoff-7, top-eco-signoff-2 |
-| flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +6.8 ps at SS, +116.3 ps at TT, +149.8 ps at FF; hold +17.5 / +6.9 / +2.1 ps at SS / TT / FF; no slew or capacitance violation; the same with the ECO partition | `make checks`, `make checks-eco` |
+| timing, routed `pcf_group` | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps at FF; ECO partition +6.7 ps and +10.2 ps | group-signoff-12, eco-signoff-5 |
+| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +8.9 ps at SS, hold +8.0 ps at FF; the same with the ECO partition | top-signoff-8, top-eco-signoff-3 |
+| flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +8.9 ps at SS, +124.3 ps at TT, +162.2 ps at FF; hold +14.8 / +12.7 / +8.0 ps at SS / TT / FF; no slew or capacitance violation; with the ECO partition the same but for setup +125.5 ps at TT and +161.2 ps at FF | `make checks`, `make checks-eco` |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,541 points (idle port latency 61) | `make latency` |
-| clock insertion | at most 600 ps | flat 502.6 ps at SS; `pcf_group` alone 215.1 ps | `make clock-report-*` |
-| skew across the hierarchy | at most 100 ps | flat 107.7 ps at SS (missed), 89.5 ps at TT, 79.9 ps at FF; `pcf_group` alone 48.8 ps; 89.5 ps at SS on the same layout with the routed trim of 57d7ed1 (trial clock-trim-2) | `make clock-report-*` |
-| clock-tree slew | sign-off's limit at every pin | flat 163.6 ps at SS in the project's report; sign-off clock checks pass | `make clock-report-*`, top-signoff-7 |
-| SLVT share | at most 28% per level | `pcf_group` 13.1% (ECO partition 12.9%), `pcf_top` 5.8% | `make vt-share-*` |
-| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS (ECO partition 0.226% and 0.239%); `pcf_top` 1.39% VDD, 1.32% VSS (1.40% and 1.33% with the ECO partition) | group-signoff-11, eco-signoff-4, top-signoff-7, top-eco-signoff-2 |
-| port budgets in four contexts | every port, every corner and mode | pass: worst margin +11.9 ps at `u_group0/ps_valid` (output max) at SS, +10.7 ps with the ECO partition | `make budget-check-top-*` |
-| DRC | no judged marker | none at any level, the top with the ECO partition on its own GDS | group-signoff-11, eco-signoff-4, top-signoff-7, top-eco-signoff-2 |
-| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 87,998 um² (562.90 x 156.33 um) | group-signoff-11, top-signoff-7 |
+| clock insertion | at most 600 ps | flat 494.6 ps at SS; `pcf_group` alone 215.1 ps (ECO partition 215.5 ps) | `make clock-report-*` |
+| skew across the hierarchy | at most 100 ps | flat 89.1 ps at SS, 67.0 ps at TT, 57.4 ps at FF; `pcf_group` alone 48.8 ps | `make clock-report-*` |
+| clock-tree slew | sign-off's limit at every pin | flat 179.6 ps at SS in the project's report, not judged; sign-off clock checks pass | `make clock-report-*`, top-signoff-8 |
+| SLVT share | at most 28% per level | `pcf_group` 13.1% (ECO partition 12.9%), `pcf_top` 5.6% | `make vt-share-*` |
+| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS (ECO partition 0.226% and 0.239%); `pcf_top` 1.39% VDD, 1.32% VSS (1.40% and 1.33% with the ECO partition) | group-signoff-12, eco-signoff-5, top-signoff-8, top-eco-signoff-3 |
+| port budgets in four contexts | every port, every corner and mode | pass: worst margin +12.0 ps at `u_group0/ps_valid` (output max) at SS, +10.8 ps with the ECO partition | `make budget-check-top-*` |
+| DRC | no judged marker | none at any level, the top with the ECO partition on its own GDS | group-signoff-12, eco-signoff-5, top-signoff-8, top-eco-signoff-3 |
+| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 87,998 um² (562.90 x 156.33 um) | group-signoff-12, top-signoff-8 |
 | partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
 | top outline | about 3.6:1 | 3.60:1 | top floorplan |
 | channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
-| scan chains | at most 400 flops | 80 chains of 209 to 218 flops (213 to 218 with the ECO partition); shifted through the routed netlists without error only in a second run with the ICGx5 model (the clean run's check had no model) | `make scan-sim-top` |
-| four-state and random start | first record exact after reset | 0 unknown controls; 8 seeds, 256 records, 0 failing; for the top's netlist only in the second run with the ICGx5 model | `make x-sim-*`, `make random-init-sim` |
-| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7% | top-signoff-7, group-signoff-11 |
-| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs) | group-signoff-11, eco-signoff-4, top-signoff-7, top-eco-signoff-2 |
+| scan chains | at most 400 flops | 80 chains of 209 to 218 flops (213 to 218 with the ECO partition), shifted through the routed netlists with 0 mismatches | `make scan-sim-top` |
+| four-state and random start | first record exact after reset | 0 unknown controls; 8 seeds, 256 records, 0 failing; on both assemblies | `make x-sim-*`, `make random-init-sim` |
+| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7%, by the design's own testbench alone | top-signoff-8, group-signoff-12 |
+| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs); at a release, partition 90% and 80%, ECO partition 90% and 75% | group-signoff-12, eco-signoff-5, top-signoff-8, top-eco-signoff-3, release-preview-1 |
 | cells | plan 26,000 and 15,000 | 30,078 and 19,369 after synthesis | synthesis reports |
 
 ## Layout of the repository
