@@ -2,7 +2,7 @@
 Plumbago-PCF design review
 ==========================
 
-The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass of our own over the fixed plan, and they changed the line buffer, the reset and the partition's register block. Rows M-1 to M-8 are the review of the dead-element mask, made on its specification before the RTL patch was written.
+The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass of our own over the fixed plan, and they changed the line buffer, the reset and the partition's register block. Rows M-1 to M-8 are the review of the dead-element mask, made on its specification before the RTL patch was written. Rows P-1 onwards are findings on release 1.0 and on the power changes of release 1.1.
 
 The cover column names the testbench run (``test=NAME``), script or sign-off check that shows the fix holds. A cover marked planned does not exist yet or has not run on a routed layout. Every testbench run named below passes in ``signoff run --only design,bench`` at both levels.
 
@@ -145,3 +145,8 @@ The cover column names the testbench run (``test=NAME``), script or sign-off che
      - low
      - The chains grow to 213 and 214 flops in a fixed order, 102 um² are free within 5 um of SCRATCH against about 20 um² needed, and the verification of the mask lists the budget check and the flat timing.
      - scan shift simulation of the ECO partition, ``make budget-check-top`` and flat timing with the ECO partition's views (planned)
+   * - P-1
+     - ``pcf_group`` elaborated with ``LANES`` = 2 or 3, which the plan accepts, though only the four-lane partition is built. Its combiner and read sequencer assume four lanes, so such a build gives a wrong partition without a message.
+     - low
+     - Any ``LANES`` other than 4 is refused at elaboration with an error.
+     - elaboration of ``pcf_group`` with ``LANES`` = 2 and 3 in Yosys (read_slang), Icarus and Verilator, run by hand: each reports the error

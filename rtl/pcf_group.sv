@@ -1,6 +1,6 @@
 // Channel-group partition of 32 channels: sample buffer, phase lanes and lane combiner.
 module pcf_group #(
-  parameter int LANES = 4              // only the four-lane build is implemented
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,6 +21,13 @@ module pcf_group #(
   input  logic [31:0]  cfg_wdata,
   output logic [31:0]  cfg_rdata
 );
+
+  // LANE COUNT
+  // Only the four-lane build is implemented. The plan allows two to four lanes, and a
+  // build with another count would elaborate into a wrong partition, so it is refused here.
+  if (LANES != 4) begin : gen_lanes_refused
+    $error("pcf_group: LANES = %0d, only 4 lanes are implemented", LANES);
+  end
 
   // SCAN
   // Chains are stitched into the netlist after synthesis.
