@@ -468,6 +468,113 @@ The first grid had 15% of M8 (2.71 ohm/sq) and 6% of M9 (6.3 ohm/sq) for each ra
 
 The rows' edges at a partition's north and south sides fall on its outline, so the M1 and M2 rails there would lie half inside its footprint and short to its own metal. The grid script cuts them back to the footprint's east and west edges, with a via array for each piece. Cells in the rows along those sides would then reach the cut rail only through their own M1, so the floorplan gives each partition a halo of one row height at its north and south sides, and those rows are not made.
 
+Logic power
+-----------
+
+The figures below are release 1.0's logic power, which is sign-off's power less its macro power, at the typical corner in functional mode with the activity of the testbench's workload run. They come from the sixth closure run (group-signoff-12 and top-signoff-8) through ``scripts/power_breakdown.py`` (``make power-breakdown-group``, ``make power-breakdown-top``). Its sequential, clock and combinational sums equal sign-off's own. The four partitions and the top's own logic draw 83.8 mW.
+
+.. list-table:: Logic power by kind, mW
+   :header-rows: 1
+
+   * - kind
+     - ``pcf_group``
+     - ``pcf_top``
+   * - sequential
+     - 6.687
+     - 1.157
+   * - clock network
+     - 3.193
+     - 5.473
+   * - combinational logic
+     - 7.304
+     - 0.533
+   * - hold buffers
+     - 0.626
+     - 0.260
+   * - slew buffers
+     - 0.943
+     - 0.044
+   * - port, wire, scan enable and repair buffers
+     - 0.223
+     - 0.455
+   * - total
+     - 18.976
+     - 7.922
+
+.. list-table:: Logic power by unit (the four lanes summed)
+   :header-rows: 1
+
+   * - level
+     - unit
+     - mW
+     - share
+   * - ``pcf_group``
+     - ``u_cordic``
+     - 10.435
+     - 55.0%
+   * - ``pcf_group``
+     - ``u_phasor``
+     - 2.102
+     - 11.1%
+   * - ``pcf_group``
+     - ``u_write``
+     - 1.853
+     - 9.8%
+   * - ``pcf_group``
+     - ``u_iq_sum`` and ``u_phasor_sum``
+     - 2.266
+     - 11.9%
+   * - ``pcf_group``
+     - ``u_serializer``
+     - 0.977
+     - 5.1%
+   * - ``pcf_group``
+     - ``u_combiner``
+     - 0.503
+     - 2.7%
+   * - ``pcf_group``
+     - ``u_rdreg``
+     - 0.446
+     - 2.3%
+   * - ``pcf_group``
+     - ``u_readseq``, ``u_regs``, SRAM clock and lane flags
+     - 0.392
+     - 2.1%
+   * - ``pcf_top``
+     - ``u_coh``
+     - 2.777
+     - 35.1%
+   * - ``pcf_top``
+     - ``u_regs``
+     - 1.094
+     - 13.8%
+   * - ``pcf_top``
+     - partition port registers
+     - 1.033
+     - 13.0%
+   * - ``pcf_top``
+     - ``u_tree``
+     - 0.925
+     - 11.7%
+   * - ``pcf_top``
+     - ``u_linebuf``
+     - 0.807
+     - 10.2%
+   * - ``pcf_top``
+     - ``u_sched``
+     - 0.633
+     - 8.0%
+   * - ``pcf_top``
+     - partition clock pins and sample buffers
+     - 0.408
+     - 5.2%
+   * - ``pcf_top``
+     - ``u_outq`` and ``u_rst_sync``
+     - 0.243
+     - 3.1%
+
+The lanes run on 92.8% of the workload's edges, so the partition's power is mostly its datapath. Still, about 3.6 mW of its 6.7 mW of flop power follows the clock alone, and the 204 ``BUFx12f`` gate buffers take 1.8 mW. The top's datapath is clocked on about one edge in 8, and its power is mostly clock. The top's 896 ``BUFx12f`` delay buffers, which hold its registers level with the partitions' insertion, take 3.67 mW, 46% of the top's logic power. Scan-path hold buffers switch in functional mode as well. The run record Release 1.0, logic power gives the whole breakdown.
+
 
 Vt plan
 =======

@@ -278,3 +278,55 @@ $(BUDGET_CORNER_TARGETS): budget-check-top-%: $(foreach mode,$(TIMING_MODES),bud
 $(BUDGET_TARGETS): budget-check-top-%: $(TIMING_LIBS)
 	$(RUN_CHECK) env $(call budget_inputs,$(call corner_of,$*),$(call mode_of,$*)) \
 	  REPORT=$(CHECKS)/budget/pcf_top/$*.rpt sta -no_splash -exit scripts/budget_check.tcl
+
+# POWER BREAKDOWN
+# Sign-off's power table of each level by unit and kind, for reading only, so
+# it stays out of the summary. The flow's netlist is read because it holds
+# the fill and tap cells that the table lists.
+POWER_LIBERTY := $(foreach library,$(call cell_libs,TT),--liberty $(library)) \
+  $(foreach library,$(MACRO_LIBS),--macro $(library))
+power_inputs = --netlist $(1)/final.v --power $(2)/power/instances.tsv --report $(2)/report.json $(POWER_LIBERTY)
+
+.PHONY: power-breakdown power-breakdown-group power-breakdown-top
+power-breakdown: power-breakdown-group power-breakdown-top
+
+power-breakdown-group:
+	@mkdir -p $(CHECKS)/power
+	python3 scripts/power_breakdown.py $(call power_inputs,$(GROUP_BUILD),$(GROUP_OUT)) \
+	  > $(CHECKS)/power/pcf_group.txt.new || { cat $(CHECKS)/power/pcf_group.txt.new; exit 1; }
+	@mv $(CHECKS)/power/pcf_group.txt.new $(CHECKS)/power/pcf_group.txt
+
+power-breakdown-top:
+	@mkdir -p $(CHECKS)/power
+	python3 scripts/power_breakdown.py $(call power_inputs,$(TOP_BUILD),$(TOP_OUT)) --macro $(GROUP_BUILD)/final.v \
+	  > $(CHECKS)/power/pcf_top.txt.new || { cat $(CHECKS)/power/pcf_top.txt.new; exit 1; }
+	@mv $(CHECKS)/power/pcf_top.txt.new $(CHECKS)/power/pcf_top.txt
+
+# STAGE POWER
+# The testbench's workload on the netlist of one stage database, at the
+# typical corner in functional mode: make stage-power-group STAGE=placed.
+# The partition is measured as u_group0 under the top's RTL, and the top
+# with its partitions as RTL. A routed stage can read its extraction with
+# SPEF=<file> in place of the estimate.
+STAGE ?= placed
+SPEF ?=
+POWER_VIEWS ?= $(GROUP_BUILD)/views/final
+stage_power_inputs = --platform $(PLATFORM_DIR) $(foreach library,$(TYPICAL_LIBS),--liberty $(library)) \
+  $(foreach library,$(call cell_libs,SS),--model-liberty $(library)) $(SCAN_MODELS) \
+  --bench tb/pcf_top_tb.sv --dump tests/power/pcf_power_dump.sv \
+  --parasitics $(if $(filter grt,$(STAGE)),global_routing,placement) $(if $(SPEF),--spef $(SPEF)) \
+  --report $(CHECKS)/power/$(1)_$(STAGE).txt --table $(CHECKS)/power/$(1)_$(STAGE).tsv \
+  --work $(CHECKS)/power/work-$(1)-$(STAGE) --timeout $(CHECK_TIMEOUT)
+
+.PHONY: stage-power-group stage-power-top
+stage-power-group: ODB ?= $(GROUP_BUILD)/$(STAGE).odb
+stage-power-group:
+	python3 scripts/stage_power.py --block pcf_group --odb $(ODB) --instance pcf_top_tb.dut.u_group0 \
+	  --sdc $(SDC_DIR)/pcf_group.func.sdc $(foreach file,$(TOP_ONLY_RTL),--source $(file)) \
+	  $(call stage_power_inputs,pcf_group)
+
+stage-power-top: ODB ?= $(TOP_BUILD)/$(STAGE).odb
+stage-power-top:
+	python3 scripts/stage_power.py --block pcf_top --odb $(ODB) --instance pcf_top_tb.dut \
+	  --sdc $(SDC_DIR)/pcf_top.func.sdc $(foreach file,$(GROUP_RTL),--source $(file)) \
+	  --liberty $(POWER_VIEWS)/pcf_group_typical.lib $(call stage_power_inputs,pcf_top)
