@@ -150,3 +150,8 @@ The cover column names the testbench run (``test=NAME``), script or sign-off che
      - low
      - Any ``LANES`` other than 4 is refused at elaboration with an error.
      - elaboration of ``pcf_group`` with ``LANES`` = 2 and 3 in Yosys (read_slang), Icarus and Verilator, run by hand: each reports the error
+   * - P-2
+     - The CORDIC's stages carry direction bits in place of the 14-bit angle, and the last stage forms the angle from them (a power change of release 1.1). A base constant, rounding term, iteration 9 term or bit index that is off by one gives a wrong phase, and the new sum lengthens the last stage. No failing case was found: the base 11852, the half turn 8192, the rounding 8 and the iteration 9 term 10 were recomputed modulo 2^14, and the fields of stages 0 to 7 neither overlap nor leave gaps.
+     - none
+     - No fix. The angle sum is within 8 ps of the y-sign path of the same stage in synthesis at SS, and the routed run reads the ``out_phase`` endpoints.
+     - enumeration of all 2,048 combinations of half turn, direction bits and iteration 9 sign; the old and new CORDIC side by side in simulation (10 million valid outputs, and 12.6 million with resets in mid-traffic, 0 mismatches) and a bounded proof of 22 cycles (abc bmc3) of the angle and direction logic with free inputs, the two copies sharing their x and y logic; ``signoff run --only design,bench,coverage,mutants`` at both levels and on the ECO partition; the routed partition's setup report

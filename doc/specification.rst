@@ -60,7 +60,7 @@ Signed values are two's complement. The widths below hold every value that the d
      - signed
    * - CORDIC angle a
      - 14
-     - unsigned, 16384 is a full circle
+     - unsigned, 16384 is a full circle, formed in the last CORDIC stage only
    * - phase
      - 10
      - unsigned, 1024 is a full circle, wraps by itself
@@ -166,6 +166,13 @@ x and y are 19-bit signed, updated together from their old values, and ``>>>`` i
 The first step shifts a weak sample up until its larger magnitude reaches bit 14. The angle does not change, and the integer iterations then lose no more phase on a weak sample than on a full-scale one. Without it, a sample of amplitude 16 LSB had 3.2 degrees of rms phase error and one of 4 LSB had 10.7 degrees. The coherent sums of I and Q use the original samples. The pre-rotation by half a circle brings every sample into the right half-plane, where ten iterations converge. The largest magnitude is 32768 · sqrt(2) times the CORDIC gain of 1.65, about 76,300, which fits 19 bits with room to spare.
 
 Two dependent iterations did not fit one 943 ps stage (the second iteration's direction waits for the first adder's sign), so the CORDIC runs one iteration a stage for iterations 0 to 7 and folds iterations 8 and 9 with the final rounding into one stage. The normalising shift shares the stage of iteration 0. After ten iterations the residual angle is at most atan(2^-9), about 0.11 degrees, which is a third of the 0.35 degree phase step. More iterations would rarely change the rounded phase, and a 14-iteration CORDIC cost about 8,000 cells a partition for no accuracy (DR-12). The error budget below confirms the count.
+
+The stages carry no angle. Each stage registers its direction (1 when y < 0) beside x and y, so stage k hands on the half-turn flag and k + 1 direction bits, 44 flops a lane in all. A 14-bit angle in every stage took 112 flops in the RTL, of which synthesis kept 84. The last stage forms the angle from the directions. With half = 1 for a pre-rotated sample and u[i] = 1 where iteration i turned up, the definition's sum regroups as::
+
+    a + 8 = 8192 * half + 8 - (ALPHA[0] + ... + ALPHA[9])
+            + 2 * (u[0] * ALPHA[0] + ... + u[9] * ALPHA[9])     (mod 2^14)
+
+so the phase is unchanged bit for bit. Each term 2 · u[i] · ALPHA[i] is zero or a constant with a few set bits, and the sum of iterations 0 to 8 with the constant is a small adder tree fed from registers. The term of iteration 9 is 0 or 10, and the sign of y from the iteration 8 adder selects between the two candidates, as it did when the stages carried the angle.
 
 Phasor stage
 ------------
@@ -293,7 +300,7 @@ The latency runs from the edge R, at which a partition's SRAMs take the read of 
    * - SRAM read, read-data register, serializer with normalising shift count
      - 3
      - R+3
-   * - CORDIC vectoring (shift and iteration 0, iterations 1 to 7, iterations 8 and 9 with rounding)
+   * - CORDIC vectoring (shift and iteration 0, iterations 1 to 7, iterations 8 and 9 with the angle and rounding)
      - 9
      - R+12
    * - phasor table fold and read
@@ -402,7 +409,9 @@ The ``clk`` pin is at the southwest corner and is fed by the chip clock generato
 
 The top's own registers and clock gates hang on two trees, one for each half of the strip, each from a tap at its branch point. The tree builder clusters sparse registers by its buffers' load limit and made leaf nets up to 150 um long, with clock-pin slew up to 284 ps at SS, so every leaf whose registers span more than 40 um is split, with a buffer at the centre of each part. The groups on one leaf or behind one clock gate are then delayed to the latest, and the halves and the partition pins to each other, so that the top's registers meet a partition pin plus the partition's internal insertion. SRAM clock pins are taken off the macro tree and driven from the register tree, because the stock tree clocks macros early.
 
-Inside a partition, every clock gate drives its registers through one level of ``BUFx12f`` buffers, each at the centre of at most 24 registers, and the gate's cell is sized by the number of buffers it drives (``ICGx2`` for one, ``ICGx6p67DC`` for more). The tree builder builds only the tree from the clock pin to the gates and the ungated registers. Left to itself, it gave each ``ICGx1`` gate two buffer levels of its own and padded every other branch with delay buffers to match.
+Inside a partition, every clock gate drives its registers through one level of buffers, each at the centre of at most 24 registers. The tree builder builds only the tree from the clock pin to the gates and the ungated registers. Left to itself, it gave each ``ICGx1`` gate two buffer levels of its own and padded every other branch with delay buffers to match. Once the tree stands, each gate and its buffers take the pair of cells, from ``ICGx1`` with ``BUFx2`` up to ``ICGx6p67DC`` with ``BUFx12f``, that brings the mean arrival of the gate's registers nearest the mean of all gated registers, the cheaper pair winning within 2 ps. Release 1.0 put a ``BUFx12f`` behind every gate and an ``ICGx6p67DC`` at every gate with more than one buffer. Those buffers took 1.8 mW of the partition's 19.0 mW on the workload, and at 12 to 23 registers each they drove a tenth of their rated load.
+
+In the top, the delay that holds the top's registers level with the partitions is made of ``BUFx2`` cells. Each of them drives only the next one or a single pin, where a ``BUFx2`` gives about 23 ps at SS for 0.8 fJ a cycle against about 19 ps for 4 fJ from the ``BUFx12f`` of release 1.0, whose 896 delay buffers took 3.7 mW of the top's 7.9 mW. The top's gate buffers and the buffers that split its long leaves are sized by their register count.
 
 Insertion and skew are budgeted at SS as follows.
 
@@ -642,6 +651,11 @@ The outlines at freeze follow from the partition's 54% starting utilisation and 
      - 2,712 um² and two SRAMs
      - 560.74 × 154.17 um
      - 562.90 × 156.33 um (3.60:1), 0.0880 mm²
+
+Release 1.1 changes the RTL twice, for the reasons given:
+
+- The CORDIC's stages carry one direction bit for each iteration in place of the 14-bit angle, and the last stage forms the angle from them. The reason is the power report of release 1.0 (run record Release 1.0, logic power), in which the CORDIC took 55% of the partition's logic power and its angle registers and adders ran on every cycle. It removes 160 flops a partition, and the phase is the same for every input (review row P-2).
+- ``pcf_group`` refuses any ``LANES`` but 4 at elaboration (review row P-1).
 
 
 Error budget

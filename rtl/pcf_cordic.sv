@@ -43,7 +43,14 @@ module pcf_cordic (
   logic               zero  [STAGES+1];
   logic signed [18:0] x     [STAGES+1];
   logic signed [18:0] y     [STAGES+1];
-  logic [13:0]        angle [STAGES+1];
+
+  // Stage k takes the half turn and k directions and appends its own, so each field is one bit
+  // wider than the one before it. The fields are packed end to end.
+  function automatic int field(input int stage);
+    return stage * (stage + 1) / 2;
+  endfunction
+
+  logic [field(STAGES+1)-1:0] directions;
 
   // NORMALISATION
   // A shifted sample fits 16 bits unless the shift is zero, so only the low 16 bits go through the
@@ -62,31 +69,30 @@ module pcf_cordic (
   assign zero[0] = in_zero;
   assign x[0] = 19'(signed'({in_x[16], shifted_x}));
   assign y[0] = 19'(signed'({in_y[16], shifted_y}));
-  assign angle[0] = {in_half, 13'd0};
+  assign directions[0] = in_half;
 
   // ITERATIONS 0 TO 7
   for (genvar stage = 0; stage < STAGES; stage++) begin : gen_stage
     pcf_cordic_stage #(
-      .SHIFT (stage),
-      .ALPHA (alpha(stage))
+      .SHIFT (stage)
     ) u_stage (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_mode (test_mode),
-      .in_valid  (valid[stage]),
-      .in_first  (first[stage]),
-      .in_last   (last[stage]),
-      .in_zero   (zero[stage]),
-      .in_x      (x[stage]),
-      .in_y      (y[stage]),
-      .in_angle  (angle[stage]),
-      .out_valid (valid[stage+1]),
-      .out_first (first[stage+1]),
-      .out_last  (last[stage+1]),
-      .out_zero  (zero[stage+1]),
-      .out_x     (x[stage+1]),
-      .out_y     (y[stage+1]),
-      .out_angle (angle[stage+1])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_mode      (test_mode),
+      .in_valid       (valid[stage]),
+      .in_first       (first[stage]),
+      .in_last        (last[stage]),
+      .in_zero        (zero[stage]),
+      .in_x           (x[stage]),
+      .in_y           (y[stage]),
+      .in_directions  (directions[field(stage) +: stage + 1]),
+      .out_valid      (valid[stage+1]),
+      .out_first      (first[stage+1]),
+      .out_last       (last[stage+1]),
+      .out_zero       (zero[stage+1]),
+      .out_x          (x[stage+1]),
+      .out_y          (y[stage+1]),
+      .out_directions (directions[field(stage + 1) +: stage + 2])
     );
   end
 
@@ -100,13 +106,43 @@ module pcf_cordic (
   logic [13:0]        angle_up;
   logic [13:0]        angle_down;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [STAGES:0]    last_directions;
+  logic [STAGES:0]    turned_down;      // iterations 0 to 8
+  logic [13:0]        rise [STAGES+1];
   logic               gated_clk;
 
   assign negative = y[STAGES][18];
   assign x_step = x[STAGES] >>> 8;
   assign y_last = {y[STAGES], !negative} + {x_step ^ {19{!negative}}, !negative};
-  assign angle_up = angle[STAGES] + (negative ? 14'd8 - alpha(8) + alpha(9) : 14'd8 + alpha(8) + alpha(9));
-  assign angle_down = angle[STAGES] + (negative ? 14'd8 - alpha(8) - alpha(9) : 14'd8 + alpha(8) - alpha(9));
+
+  // ANGLE
+  // The angle, rounding constant included, starts as if every iteration had turned down and gains
+  // twice the ALPHA of each one that turned up. Every term is then zero or a constant with a few set
+  // bits, so the sum takes few adders.
+  function automatic logic [13:0] all_down();
+    logic [13:0] sum;
+    sum = 14'd8;
+    for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
+      sum = sum - alpha(iteration);
+    end
+    return sum;
+  endfunction
+
+  assign last_directions = directions[field(STAGES) +: STAGES + 1];
+  assign turned_down = {negative, last_directions[STAGES:1]};
+
+  for (genvar iteration = 0; iteration <= STAGES; iteration++) begin : gen_rise
+    assign rise[iteration] = turned_down[iteration] ? 14'd0 : alpha(iteration) << 1;
+  end
+
+  always_comb begin
+    angle_down = {last_directions[0], 13'd0} + all_down();
+    for (int iteration = 0; iteration <= STAGES; iteration++) begin
+      angle_down = angle_down + rise[iteration];
+    end
+  end
+
+  assign angle_up = angle_down + (alpha(ITERATIONS - 1) << 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

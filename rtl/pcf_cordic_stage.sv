@@ -1,7 +1,6 @@
 // One vectoring CORDIC iteration with its pipeline register.
 module pcf_cordic_stage #(
-  parameter int          SHIFT = 0,
-  parameter logic [13:0] ALPHA = 14'd0
+  parameter int SHIFT = 0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,14 +11,14 @@ module pcf_cordic_stage #(
   input  logic               in_zero,
   input  logic signed [18:0] in_x,
   input  logic signed [18:0] in_y,
-  input  logic [13:0]        in_angle,
+  input  logic [SHIFT:0]     in_directions,    // bit 0 the half turn, bit i + 1 iteration i turned down
   output logic               out_valid,
   output logic               out_first,
   output logic               out_last,
   output logic               out_zero,
   output logic signed [18:0] out_x,
   output logic signed [18:0] out_y,
-  output logic [13:0]        out_angle
+  output logic [SHIFT+1:0]   out_directions
 );
 
   logic               negative;
@@ -56,7 +55,7 @@ module pcf_cordic_stage #(
     out_zero <= in_zero;
     out_x <= 19'(({in_x, negative} + {x_step ^ {19{negative}}, negative}) >> 1);
     out_y <= 19'(({in_y, !negative} + {y_step ^ {19{!negative}}, !negative}) >> 1);
-    out_angle <= negative ? in_angle - ALPHA : in_angle + ALPHA;
+    out_directions <= {negative, in_directions};
   end
 
 endmodule
