@@ -12,7 +12,7 @@ Clock
 
 ``clk`` enters at one pin at the southwest corner and is fed by the chip clock generator. It is the only functional clock and also carries the scan shift clock. The block builds its own tree from that pin to every register and macro, including those inside the partitions.
 
-The insertion delay inside the block is budgeted in the specification, section Clock, to match the delay block and the scan converter, which hang on the same chip tree. The insertion delay and the skew across both levels are measured on the flat timing of the assembled block at every corner. On the routed top of top-signoff-2, the latest register is reached 520.9 ps after the ``clk`` pin at SS, 403.4 ps at TT and 340.5 ps at FF (``make clock-report-top``).
+The insertion delay inside the block is budgeted in the specification, section Clock, to match the delay block and the scan converter, which hang on the same chip tree. The insertion delay and the skew across both levels are measured on the flat timing of the assembled block at every corner. On the routed top of release 1.0 (sixth closure run), the latest register is reached 494.6 ps after the ``clk`` pin at SS, 382.2 ps at TT and 325.1 ps at FF, and the skew across both levels is 89.1, 67.0 and 57.3 ps (``make clock-report-top``).
 
 Partition clock latency
 -----------------------
@@ -73,14 +73,14 @@ The block has one reset pin, so a partition is never reset apart from the top.
 Power
 =====
 
-The block runs from one supply pair, VDD and VSS, at 0.7 V at the typical corner. Each partition has its own grid on M1 to M6 with its pins on M6, and the top joins them from M7 and carries the straps up to M9. The static IR drop allowed across both levels is split as 0.5% inside a partition and 1.5% in the top (specification, section Power). The partition drops 0.26% on VDD and 0.54% on VSS in group-signoff-6, which misses its share on VSS.
+The block runs from one supply pair, VDD and VSS, at 0.7 V at the typical corner. Each partition has its own grid on M1 to M6 with its pins on M6, and the top joins them from M7 and carries the straps up to M9. The static IR drop allowed across both levels is split as 0.5% inside a partition and 1.5% in the top (specification, section Power). The figures in this section are those of the release that these notes ship with, release 1.0 (the sixth closure run, group-signoff-12, eco-signoff-5 and top-signoff-8). The partition drops 0.225% on VDD and 0.238% on VSS, within its share.
 
 Partition power
 ---------------
 
-The sign-off run of the routed partition (group-signoff-6, ``build/signoff/pcf_group/report.json``) gives one partition 41.0 mW at TT on the sustained workload of the testbench (``test=workload``), in functional mode at 943 ps. That is 58.6 mA on each rail at 0.7 V, and 164 mW for the four partitions.
+The sign-off run of the routed partition (group-signoff-12, ``build/signoff/pcf_group/report.json``) gives one partition 41.0 mW at TT on the sustained workload of the testbench (``test=workload``), in functional mode at 943 ps. That is 58.6 mA on each rail at 0.7 V, and 164 mW for the four partitions. The ECO partition draws 41.2 mW (eco-signoff-5), 0.16 mW more, from the mask's registers and gates.
 
-.. list-table:: One ``pcf_group`` at TT, group-signoff-6
+.. list-table:: One ``pcf_group`` at TT, group-signoff-12
    :header-rows: 1
 
    * - part
@@ -96,12 +96,12 @@ The sign-off run of the routed partition (group-signoff-6, ``build/signoff/pcf_g
    * - total
      - 41.0 mW
 
-The SRAM figure rests on the abstract SRAM model and the specification's 2.5 mW a macro, so it and the total are estimates. The activity comes from a simulation without cell delays, so glitch power is left out. The top's grid was designed for 43.3 mW a partition, the figure of an earlier sign-off run (specification, section Top grid), and the whole die drew 190.7 mW at TT in top-signoff-1. The ECO partition's power has not been measured.
+The SRAM figure rests on the abstract SRAM model and the specification's 2.5 mW a macro, so it and the total are estimates. The activity comes from a simulation without cell delays, so glitch power is left out. The top's grid was designed for 43.3 mW a partition, the figure of an earlier sign-off run (specification, section Top grid). The whole die draws 182.9 mW at TT (top-signoff-8), each partition counted at its own run's power, and 183.6 mW with the ECO partitions (top-eco-signoff-3). Of the die's figure, 175.0 mW is the partitions and the top's two SRAMs, and 7.9 mW the top's own logic.
 
 Bump model
 ----------
 
-The top's drop analysis feeds the grid from the chip's power bumps, modelled as points on M9 (specification, sections Power and Top grid). The chip's bumps must match this model, or the drop analysis must be run again with the chip's own bumps, because the top meets its 1.5% with little room (1.39% on VDD and 1.32% on VSS in top-signoff-3).
+The top's drop analysis feeds the grid from the chip's power bumps, modelled as points on M9 (specification, sections Power and Top grid). The chip's bumps must match this model, or the drop analysis must be run again with the chip's own bumps, because the top meets its 1.5% with little room (1.39% on VDD and 1.32% on VSS in top-signoff-8, 1.40% and 1.33% with the ECO partitions in top-eco-signoff-3).
 
 - VDD and VSS bumps stand in alternating columns 25 um apart, so the bumps of each rail are 50 um apart in both directions.
 - VDD columns are centred at x = 25, 75, ... 525 um and VSS columns at x = 50, 100, ... 550 um, each with bumps at y = 30, 80 and 130 um from the die's southwest corner, 33 bumps a rail.

@@ -1,0 +1,113 @@
+======================================
+Release 1.1, power trials of the flow
+======================================
+
+We judged each power fix of release 1.1 at global route, with ``make stage-power-group STAGE=grt``
+on the trial's ``grt.odb``: a Verilator run of the testbench's workload on the stage netlist, read by
+OpenSTA at the typical corner with global-route parasitics. On release 1.0's own databases that
+report gives 19.755 mW at global route and 18.928 mW on the routed database with its SPEF, against
+sign-off's 18.976 mW. Global-route figures therefore read about 4% above sign-off. The trials ran at
+4 threads beside each other from commit ca1c8e1 onwards, with the working tree's flow of the time.
+
+Partition
+=========
+
+Every trial starts from the same RTL as release 1.0 unless it says otherwise. Slack is the flow's
+own at SS (setup) and FF (hold), and spread is the range of register clock arrivals at SS.
+
+.. list-table:: ``pcf_group`` at global route
+   :header-rows: 1
+
+   * - trial
+     - change against the row above
+     - logic power (mW)
+     - setup (ps)
+     - hold (ps)
+     - spread (ps)
+   * - release 1.0
+     - 
+     - 19.755
+     - +2.1
+     - +3.7
+     - 36.2
+   * - speed
+     - gate buffers sized by count (``BUFx4f``, ``BUFx6f``), ``ICGx5`` gates
+     - 18.789
+     - +2.8
+     - +13.8
+     - 48.0
+   * - area
+     - logic mapped with abc's area script
+     - 16.961
+     - +5.4
+     - +15.0
+     - 48.3
+   * - p2
+     - delay cells in hold repair, slew buffers up to ``BUFx6f``, power recovery
+     - 16.302
+     - -3.3
+     - +10.7
+     - 43.6
+   * - cts3
+     - gate and buffer pairs balanced after the tree
+     - 16.367
+     - +1.8
+     - +15.0
+     - 28.2
+   * - xp
+     - fractional-drive cells in synthesis
+     - 13.784
+     - -16.6
+     - +11.7
+     - 25.8
+   * - A
+     - cts3 with the direction-bit CORDIC, LVT delay cells only
+     - 16.237
+     - +2.3
+     - +15.0
+     - 38.1
+   * - B
+     - A with fractional-drive cells in synthesis
+     - 13.681
+     - +3.4
+     - +15.0
+     - 33.1
+
+The top's trial, on release 1.0's routed partition views, gave 4.648 mW at global route against
+8.057 mW for release 1.0's own top (setup -12.2 ps against -12.4 ps, the top's register spread 78.1 ps
+against 132.0 ps).
+
+Causes and fixes
+================
+
+- The gate buffers. A ``BUFx12f`` behind every clock gate served 12 to 23 registers, about a tenth of
+  its rated load, at 4 fJ a cycle, and the gates driving several of them were ``ICGx6p67DC`` cells with
+  a 6.2 fF clock input. Sized by count alone, the groups spread over 48 ps at global route, because
+  small cells are sensitive to their wire. The tree stage now tries pairs of gate and buffer cells on
+  every gate once the tree stands and keeps, for each gate, the cheapest pair near a common target
+  (cts3 onwards). Clock power at global route fell from 3.43 to 2.31 mW.
+- Synthesis. abc's speed script mapped every cone for delay. The area script, with abc's delay target
+  at the period, gave 13% less cell area and 1.8 mW less at global route, and setup repair closed the
+  same paths. The outline stays as frozen at RTL freeze, so the partition now starts at 51%.
+- Fractional-drive cells. The platform keeps them out of every step to ease congestion. Freed for
+  synthesis alone, they took the combinational power from 8.29 to 5.85 mW (A to B), and the global
+  route used 30% of M2 with no overflow against 164,439 um of wire in release 1.0's 131,126.
+- Hold cells. Most hold buffers sat on scan links, sample inputs and SRAM inputs, which toggle in
+  functional mode. The kit's delay cells give about three times the delay of a ``BUFx2`` for the same
+  energy. Trial xp showed the hazard of the RVT ones: three RVT ``HB4xp67`` on a sample input took
+  353 ps at SS and left the path 16.6 ps short. Only the LVT delay cells are freed, and hold repair
+  keeps the setup margin.
+- Slew buffers. Repair put a ``BUFx16f`` on most register outputs with 15 to 35 loads. With the
+  larger buffers kept out of slew repair, ``BUFx6f`` and smaller cells meet the limit.
+- Power recovery at global route resized about 2,200 cells for 0.17 mW on trial area's database. In
+  p2 setup ended at -3.3 ps after legalisation and hold under its margin. With hold repair held to the
+  setup margin (A and B), both closed at global route with the recovery in place.
+- The top's delay chains. The 896 ``BUFx12f`` delay buffers that hold the top's registers level with
+  the partitions took 3.7 mW. Each drives only the next buffer or one pin, and ``BUFx2`` cells now do
+  the same delay for a fifth of the energy.
+
+Not checked here
+================
+
+The global-route figures are estimates. The routed figures and sign-off's own power and timing
+come from the trials' routed databases and the release run.
