@@ -43,21 +43,25 @@ FORCE:
 ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
 endif
-SYNTH_SETTINGS := RTL_FILES ASAP7_USE_VT SYNTH_DONT_USE DFF_LIB CLOCK_PERIOD_PS SLOW_LIBS TIEHI TIELO BUFFER
+ABC_SCRIPT ?= abc_speed
+SYNTH_SETTINGS := RTL_FILES ASAP7_USE_VT SYNTH_DONT_USE DFF_LIB CLOCK_PERIOD_PS SLOW_LIBS TIEHI TIELO BUFFER \
+  ABC_SCRIPT
 $(eval $(call stamp,synth,,$(RTL_FILES) flow/lib/synth.tcl,$(SYNTH_SETTINGS)))
 
 $(BUILD_DIR)/synth.v: export RTL_FILES := $(RTL_FILES)
 $(BUILD_DIR)/synth.v: export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
 $(BUILD_DIR)/synth.v: export DFF_LIB := $(DFF_LIB)
 $(BUILD_DIR)/synth.v: export CLOCK_PERIOD_PS := $(CLOCK_PERIOD_PS)
+$(BUILD_DIR)/synth.v: export ABC_SCRIPT := $(ABC_SCRIPT)
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.sha
 	yosys -q -l $(LOGS)/synth.log -c flow/lib/synth.tcl > /dev/null
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(REPORTS)/synth_stat.txt
 
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
-export FLOW_SDC CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_SITE SCAN_EXCLUDE
+FROZEN_DIE_UM ?=
+export FLOW_SDC CORE_UTILIZATION CORE_ASPECT_RATIO FROZEN_DIE_UM PLACE_SITE SCAN_EXCLUDE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
-FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO SCAN_EXCLUDE DONT_USE TAP_CELL \
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT_RATIO FROZEN_DIE_UM SCAN_EXCLUDE DONT_USE TAP_CELL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CORNERS SLOW_LIBS FAST_LIBS
 FLOORPLAN_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/run_floorplan.tcl scripts/scan.tcl \
   $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/io.tcl $(BLOCK_DIR)/pdn.tcl flow/lib/rail_reach.tcl
@@ -70,11 +74,14 @@ $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 # Optional steps of a block: anchors.tcl ahead of global placement, ports.tcl
 # ahead of repair, place.tcl ahead of every legalisation.
 BLOCK_PLACE_STEPS := $(wildcard $(BLOCK_DIR)/anchors.tcl $(BLOCK_DIR)/ports.tcl $(BLOCK_DIR)/place.tcl)
+SLEW_DONT_USE ?=
+POWER_RECOVERY ?=
+export SLEW_DONT_USE POWER_RECOVERY
 export PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT SCAN_MAX_LENGTH SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
 export PARTITION_MASTER PORT_BUFFER_SPAN PORT_BUFFER_CELL
-PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT SCAN_MAX_LENGTH SCAN_ENABLE_FANOUT \
+PLACE_SETTINGS := SLEW_DONT_USE PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT SCAN_MAX_LENGTH SCAN_ENABLE_FANOUT \
   SCAN_ENABLE_BUFFER DONT_USE CORNERS PARTITION_MASTER PORT_BUFFER_SPAN PORT_BUFFER_CELL
-PLACE_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/fanout.tcl \
+PLACE_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/checks.tcl flow/lib/fanout.tcl \
   flow/lib/run_place.tcl scripts/scan.tcl $(BLOCK_PLACE_STEPS)
 $(eval $(call stamp,place,$(BUILD_DIR)/floorplan.odb,$(PLACE_FILES),$(PLACE_SETTINGS)))
 
@@ -89,8 +96,8 @@ timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt
 # sources listed in CLOCK_FILES.
 CLOCK_FILES ?= $(BLOCK_DIR)/clock.tcl
 export SETUP_MARGIN HOLD_MARGIN TEST_INPUTS
-CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS
-CTS_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS SLEW_DONT_USE POWER_RECOVERY
+CTS_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
   flow/lib/clock_arrivals.tcl flow/lib/macro_clock.tcl flow/lib/clock_balance.tcl \
   flow/lib/run_cts.tcl $(CLOCK_FILES) $(BLOCK_PLACE_STEPS)
 $(eval $(call stamp,cts,$(BUILD_DIR)/placed.odb,$(CTS_FILES),$(CTS_SETTINGS)))
@@ -100,7 +107,7 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
 	@grep -E "^cts " $(LOGS)/cts.log
 
 # GLOBAL ROUTE AND REPAIR
-GRT_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+GRT_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
   flow/lib/clock_arrivals.tcl flow/lib/run_grt.tcl $(BLOCK_PLACE_STEPS)
 $(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb,$(GRT_FILES),$(CTS_SETTINGS)))
 
@@ -109,7 +116,7 @@ $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha
 	@grep -E "^grt |overflow" $(LOGS)/grt.log | tail -4
 
 # DETAILED ROUTE
-$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb,flow/lib/setup.tcl flow/lib/run_route.tcl,))
+$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb,flow/lib/setup.tcl flow/lib/cut_keepouts.tcl flow/lib/run_route.tcl,))
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
 	$(call timed,route) $(OPENROAD) -log $(LOGS)/route.log flow/lib/run_route.tcl > /dev/null
@@ -120,20 +127,22 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
 # the cells that this adds or resizes are placed and routed incrementally.
 export FILL_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 BLOCK_ECO_STEPS := $(wildcard $(BLOCK_DIR)/eco.tcl)
-ECO_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
+ECO_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/cut_keepouts.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
   flow/lib/run_eco.tcl $(BLOCK_PLACE_STEPS) \
   $(if $(BLOCK_ECO_STEPS),$(BLOCK_ECO_STEPS) flow/lib/clock_balance.tcl flow/lib/clock_trim.tcl)
-$(eval $(call stamp,eco,$(BUILD_DIR)/route.odb,$(ECO_FILES),ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES CORNERS))
+$(eval $(call stamp,eco,$(BUILD_DIR)/route.odb,$(ECO_FILES),ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES CORNERS \
+  SLEW_DONT_USE POWER_RECOVERY))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call timed,eco) $(OPENROAD) -log $(LOGS)/eco.log flow/lib/run_eco.tcl > /dev/null
 	@grep -E "^eco |FLW-0601|Number of violations" $(LOGS)/eco.log | tail -6
 
 # DRC REPAIR
-# The nets at the markers of the rules that the block's last sign-off run
-# failed, listed in the block's drc_markers.txt, are routed again.
+# A block may list the markers of a sign-off run on its current layout in its
+# drc_markers.txt, and the nets at them are routed again. Without a list the
+# routed database passes on unchanged.
 export DRC_MARKERS := $(BLOCK_DIR)/drc_markers.txt
-DRC_FILES := flow/lib/setup.tcl flow/lib/stage_report.tcl flow/lib/run_drc_eco.tcl \
+DRC_FILES := flow/lib/setup.tcl flow/lib/stage_report.tcl flow/lib/cut_keepouts.tcl flow/lib/run_drc_eco.tcl \
   scripts/marker_nets.py $(wildcard $(DRC_MARKERS))
 $(eval $(call stamp,drc,$(BUILD_DIR)/eco.odb,$(DRC_FILES),))
 

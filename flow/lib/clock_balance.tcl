@@ -184,10 +184,10 @@ proc balance_levels {levels cell corner} {
 # a leaf net then reaches registers up to 150 um apart with a slow edge. Each
 # leaf whose sinks span more than the limit (um) in x or y is split in halves
 # across its longer side until every part fits, and each part gets a buffer
-# at its centre, driven from the leaf.
-proc split_long_leaves {roots cell limit} {
+# at its centre, driven from the leaf. The buffer takes the master of the
+# first step that covers its sink count.
+proc split_long_leaves {roots steps limit} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
   set micron [$block getDbUnitsPerMicron]
   set added 0
   set split 0
@@ -199,8 +199,13 @@ proc split_long_leaves {roots cell limit} {
     }
     incr split
     foreach group [halve_sinks $sinks [list extent_within [expr {$limit * $micron}]]] {
+      foreach {count cell} $steps {
+        if {[llength $group] <= $count} {
+          break
+        }
+      }
       set name clock_leaf_[incr ::clock_leaf_count]
-      centroid_buffer $master $name ${name}_net $net $group
+      centroid_buffer [[ord::get_db] findMaster $cell] $name ${name}_net $net $group
       incr added
     }
   }

@@ -30,13 +30,15 @@ proc size_clock_gates {steps} {
 
 # Every clock gate drives its registers through exactly one level of buffers,
 # each buffer at the centroid of at most the given number of registers, so
-# that every gated branch has the same depth and no long leaf wire. The
-# grouping and the buffers come from clock_balance.tcl (halve_sinks,
-# centroid_buffer).
-proc buffer_clock_gates {cell limit} {
+# that every gated branch has the same depth and no long leaf wire. Each
+# buffer takes the master of the first step that covers its register count:
+# a BUFx12f behind every gate drove 12 to 23 registers at 4 fJ a cycle, and
+# its 2.4 fF input loaded the gate. The grouping and the buffers come from
+# clock_balance.tcl (halve_sinks, centroid_buffer).
+proc buffer_clock_gates {steps limit} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
   set index 0
+  set counts [dict create]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -50,9 +52,110 @@ proc buffer_clock_gates {cell limit} {
       continue
     }
     foreach group [halve_sinks $sinks [list count_within $limit]] {
-      centroid_buffer $master gclkbuf_$index gclkbuf_net_$index $gated $group
+      foreach {count cell} $steps {
+        if {[llength $group] <= $count} {
+          break
+        }
+      }
+      centroid_buffer [[ord::get_db] findMaster $cell] gclkbuf_$index gclkbuf_net_$index $gated $group
+      dict incr counts $cell
       incr index
     }
   }
-  utl::info FLW 322 "Put $index buffers behind the clock gates."
+  utl::info FLW 322 "Put $index buffers behind the clock gates: [join [lmap {cell count} $counts {list $count $cell}] {, }]."
+}
+
+# With buffers sized by count alone, the gated groups of the partition spread
+# over 45 ps at SS after the tree, against 30 ps with a BUFx12f behind every
+# gate. Once the tree stands, each gate and its buffers therefore take the
+# pair of masters that brings the mean arrival of its registers nearest a
+# common target. A pair listed earlier, the cheaper one, wins unless a later
+# one comes closer by more than the tolerance (ps). Every group can reach a
+# window of means between its fastest and its slowest pair, and the ungated
+# registers stay at their own mean. The target is the latest point that every
+# window holds, so that the groups take the cheaper, slower pairs, or the
+# middle between the latest fastest and the earliest slowest mean where the
+# windows do not meet. A
+# swapped cell leaves its nets without parasitics until they are estimated
+# again, so every pair is tried on all gates at once; the groups share no net
+# below their gates' clock pins, whose load does not change with the size.
+proc set_gate_branch {group pair} {
+  lassign $group gate buffers
+  lassign $pair gate_size buffer_size
+  set flavour [lindex [split [[$gate getMaster] getName] _] end]
+  $gate swapMaster [[ord::get_db] findMaster ICG${gate_size}_ASAP7_75t_$flavour]
+  foreach buffer $buffers {
+    $buffer swapMaster [[ord::get_db] findMaster ${buffer_size}_ASAP7_75t_$flavour]
+  }
+}
+
+proc balance_gate_branches {pairs corner {tolerance 2.0}} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set buffers {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match gclkbuf_* [[$iterm getInst] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $buffers] && [llength $sinks]} {
+      lappend groups [list $inst $buffers $sinks]
+    }
+  }
+  set trials {}
+  foreach {gate_size buffer_size} $pairs {
+    foreach group $groups {
+      set_gate_branch $group [list $gate_size $buffer_size]
+    }
+    estimate_parasitics -placement
+    lappend trials [lmap group $groups {mean_arrival [lindex $group 2] $corner}]
+  }
+  set earliest {}
+  set latest {}
+  foreach index [lsearch -all $groups *] {
+    set means [lmap trial $trials {lindex $trial $index}]
+    lappend earliest [tcl::mathfunc::min {*}$means]
+    lappend latest [tcl::mathfunc::max {*}$means]
+  }
+  set ungated {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {![string match SDF* [[$inst getMaster] getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![string match gclkbuf_* [[$driver getInst] getName]]} {
+      lappend ungated $clock
+    }
+  }
+  if {[llength $ungated]} {
+    set mean [mean_arrival $ungated $corner]
+    lappend earliest $mean
+    lappend latest $mean
+  }
+  set low [tcl::mathfunc::max {*}$earliest]
+  set high [tcl::mathfunc::min {*}$latest]
+  set target [expr {$low <= $high ? $high : ($low + $high) / 2.0}]
+
+  set counts [dict create]
+  foreach group $groups index [lsearch -all $groups *] {
+    set best {}
+    foreach {gate_size buffer_size} $pairs trial $trials {
+      set error [expr {abs([lindex $trial $index] - $target)}]
+      if {![llength $best] || $error < [lindex $best 0] - $tolerance} {
+        set best [list $error $gate_size $buffer_size]
+      }
+    }
+    set_gate_branch $group [lrange $best 1 2]
+    dict incr counts "ICG[lindex $best 1] [lindex $best 2]"
+  }
+  estimate_parasitics -placement
+  set means [lmap group $groups {mean_arrival [lindex $group 2] $corner}]
+  utl::info FLW 323 [format "Gate branches sized to %.1f ps: group means %.1f to %.1f ps, %s." $target \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [join [lmap {pair count} $counts {list $count $pair}] {, }]]
 }

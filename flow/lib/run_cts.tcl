@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/repair.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
 source $::env(FLOW_LIB)/clock_arrivals.tcl
@@ -27,12 +28,12 @@ report_stage cts_unrepaired
 # Hold is repaired on a legal placement. Run straight after setup repair, on
 # the partition of this round's floorplan, it kept none of its buffers and
 # left -56 ps; after legalising first it met its margin.
-repair_design
+repair_slew
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 source_block_step place.tcl
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN)
 
 # DETAILED PLACEMENT
 source_block_step place.tcl

@@ -1,4 +1,6 @@
 source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/repair.tcl
+source $::env(FLOW_LIB)/cut_keepouts.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
 
@@ -31,9 +33,9 @@ proc routed_repair {clock_steps} {
   if {$clock_steps} {
     source_block_step eco.tcl
   }
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  repair_slew -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 
   set changed {}
   foreach inst [$block getInsts] {
@@ -70,8 +72,10 @@ proc route_again {changed} {
     }
   }
   utl::info FLW 601 "[llength $changed] cells added or resized, $::clock_edits clock buffers added or removed, every net routed again."
+  set keepouts [add_pin_cut_keepouts]
   detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $::env(LOGS)/eco_maze.log \
     -verbose 1
+  remove_keepouts $keepouts
   check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
   if {![design_is_routed]} {
     utl::error FLW 402 "The design has unrouted nets after the ECO."

@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/repair.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
 source $::env(FLOW_LIB)/clock_arrivals.tcl
@@ -34,10 +35,11 @@ proc legalise_repairs {report} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/$report
   estimate_parasitics -global_routing
 }
-repair_design
+repair_slew
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+recover_power $::env(SETUP_MARGIN)
 legalise_repairs congestion_repair.rpt
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(SETUP_MARGIN)
 legalise_repairs congestion_hold.rpt
 check_placement -verbose
 

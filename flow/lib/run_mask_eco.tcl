@@ -1,4 +1,6 @@
 source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/repair.tcl
+source $::env(FLOW_LIB)/cut_keepouts.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
 source $::env(FLOW_LIB)/clock_arrivals.tcl
@@ -321,13 +323,14 @@ report_stage eco_mask_placed
 # A new gate drives fewer flops than its neighbour. The gate and its buffers
 # take the sizes that bring its flops closest to the neighbour's mean arrival
 # at the slow corner, with buffers no weaker than BUFx4f for the clock slew.
+# The gates are of the frozen partition's own kinds, ICGx5, ICGx2 and ICGx1.
 set corner [lindex $::env(CORNERS) 0]
 foreach {name neighbour} $taps {
   set gate [$block findInst $name]
   set target [mean_arrival [clock_sinks [[[$block findInst $neighbour] findITerm GCLK] getNet]] $corner]
   set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
   set buffers [dict get $gate_buffers $name]
-  set gate_sizes [expr {[llength $buffers] > 1 ? {ICGx6p67DC ICGx3} : {ICGx2 ICGx1}}]
+  set gate_sizes [expr {[llength $buffers] > 1 ? {ICGx5 ICGx2} : {ICGx2 ICGx1}}]
   set best {}
   foreach gate_size $gate_sizes {
     $gate swapMaster [$db findMaster ${gate_size}_ASAP7_75t_L]
@@ -421,7 +424,7 @@ foreach port [all_outputs] {
   }
 }
 set_false_path -hold -to $frozen_ends
-repair_timing -hold -hold_margin $::env(MASK_HOLD_MARGIN)
+repair_hold $::env(MASK_HOLD_MARGIN) 0
 unset_path_exceptions -hold -to $frozen_ends
 report_stage eco_mask_repaired
 detailed_placement
@@ -490,12 +493,14 @@ write_db $::env(BUILD_DIR)/eco_placed.odb
 # that kept its wires. That net then loses its wires as well, and the route
 # starts again.
 for {set attempt 1} {1} {incr attempt} {
+  set keepouts [add_pin_cut_keepouts]
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $::env(REPORTS)/mask_eco_drc.rpt \
       -output_maze $::env(LOGS)/mask_eco_maze.log -verbose 1
   } message]
   set log [utl::teeStringEnd]
+  remove_keepouts $keepouts
   if {!$failed} {
     break
   }

@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/repair.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/fanout.tcl
 source $::env(SCRIPTS_DIR)/scan.tcl
@@ -36,7 +37,7 @@ write_db $::env(BUILD_DIR)/global_place.odb
 buffer_ports
 source_block_step ports.tcl
 estimate_parasitics -placement
-repair_design
+repair_slew
 report_worst_slack -max
 report_tns -max
 repair_timing -setup -repair_tns 100

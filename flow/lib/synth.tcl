@@ -46,7 +46,7 @@ set file [open $constraints w]
 puts $file "set_driving_cell [lindex $::env(BUFFER) 0]"
 puts $file "set_load 3.898"
 close $file
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+abc -script $::env(FLOW_HOME)/scripts/$::env(ABC_SCRIPT).script {*}$lib_args {*}$dont_use_args \
   -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 
 setundef -zero

@@ -2,9 +2,25 @@ DESIGN_JSON := designs/pcf_group.json
 CLOCK_PERIOD_PS := 943
 FLOW_SDC ?= constraints/pcf_group.flow.sdc
 
+# SYNTHESIS
+# Logic is mapped for area, with abc's delay target at the clock period. The
+# speed script gave 13% more cell area, and 1.8 mW more logic power on the
+# workload at global route, for paths that setup repair closes either way.
+ABC_SCRIPT := abc_area
+
+# The platform keeps the fractional-drive cells (*xp*) out to ease
+# congestion. The partition starts at 51% of its frozen core and its global
+# route used 30% of M2 with them, so synthesis maps to them too: they took
+# the logic power at global route from 16.2 to 13.7 mW in a trial, with the
+# same setup and hold. Repair still sizes only to the other cells.
+SYNTH_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) SDF*
+
 # FLOORPLAN
+# The outline stays as frozen at 54% starting utilisation of the first
+# synthesis and 1.2:1. The netlist mapped for area starts it at about 51%.
 CORE_UTILIZATION := 54
 CORE_ASPECT_RATIO := 1.2
+FROZEN_DIE_UM := 123.12 102.60
 PLACE_SITE := asap7sc7p5t
 MIN_ROUTING_LAYER := M2
 MIN_CLOCK_LAYER := M4
@@ -30,6 +46,13 @@ CLOCK_FILES := flow/pcf_group/clock.tcl flow/lib/clock_gates.tcl
 SETUP_MARGIN := 5
 HOLD_MARGIN := 15
 TEST_INPUTS := scan_en test_mode
+
+# Slew misses are register outputs that fan out to 15 to 35 loads within
+# about 15 um. With every buffer free, repair put a BUFx16f on most of them
+# (0.94 mW on the workload in release 1.0), where a BUFx6f meets the limit.
+SLEW_DONT_USE := BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+# Power recovery at global route may touch every path with slack.
+POWER_RECOVERY := 100
 
 # ROUTED REPAIR
 # Only real misses on the extracted layout are repaired, since every change

@@ -17,13 +17,26 @@ odb::dbDoubleProperty_create $block macro_area_um2 [expr {$macro_area / 1e6}]
 # Sizes are in database units (nm). The four lane columns are multiples of
 # 432 nm, which holds whole sites and M5 tracks. The core's top edge lies on a
 # multiple of 2160 nm, a whole number of rows and of M4 tracks, so that the
-# SRAMs placed against it have their pins on M4 tracks.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# SRAMs placed against it have their pins on M4 tracks. The outline was drawn
+# at RTL freeze from the first synthesis, at the starting utilisation and
+# aspect of the settings, and a block that gives its frozen die size
+# (FROZEN_DIE_UM) keeps it, whatever its netlist now holds.
 set margin 1080
-set column_width [expr {432 * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / 4 / 432)}]
-set core_width [expr {4 * $column_width}]
-set core_top [expr {2160 * round(($margin + $core_area / $core_width) / 2160)}]
+if {$::env(FROZEN_DIE_UM) ne ""} {
+  lassign $::env(FROZEN_DIE_UM) width height
+  set core_width [expr {round($width * 1000) - 2 * $margin}]
+  set column_width [expr {$core_width / 4}]
+  set core_top [expr {round($height * 1000) - $margin}]
+  if {$column_width % 432 || $core_top % 2160 || 4 * $column_width != $core_width} {
+    utl::error FLW 111 "Frozen outline $width x $height um is off the column and row grid."
+  }
+} else {
+  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set column_width [expr {432 * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / 4 / 432)}]
+  set core_width [expr {4 * $column_width}]
+  set core_top [expr {2160 * round(($margin + $core_area / $core_width) / 2160)}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_top + $margin}]
 

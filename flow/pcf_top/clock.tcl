@@ -156,8 +156,11 @@ source $::env(FLOW_LIB)/clock_gates.tcl
 # and the near-sum gates take ps_valid from the partitions as their enable,
 # whose output budget leaves the top 200 ps. With ICGx6p67DC they missed it
 # by up to 54.3 ps at SS (second closure run); swapped to ICGx5 in the flat
-# timing of the same layout, by 26.1 ps.
-buffer_clock_gates BUFx12f_ASAP7_75t_L 24
+# timing of the same layout, by 26.1 ps. The buffers are sized by their
+# register count as in the partition. A gate that drove ten BUFx12f, 24 fF of
+# input pins alone, gave the flat clock report's slowest edge (179.6 ps at
+# SS at gclkbuf_0/A, sixth closure run).
+buffer_clock_gates {14 BUFx4f_ASAP7_75t_L 24 BUFx6f_ASAP7_75t_L} 24
 size_clock_gates {1 x2 1000 x5}
 set tree_nets [list [$tap(west) getName] [$tap(east) getName]]
 
@@ -165,7 +168,8 @@ set tree_nets [list [$tap(west) getName] [$tap(east) getName]]
 # follow. The balance pads the groups afterwards.
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffer -sink_clustering_enable \
   -dont_use_dummy_load
-split_long_leaves [list $tap(west) $tap(east)] $clock_buffer 40.0
+split_long_leaves [list $tap(west) $tap(east)] \
+  {8 BUFx4f_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L} 40.0
 set_propagated_clock [all_clocks]
 
 # BALANCE
@@ -174,8 +178,13 @@ set_propagated_clock [all_clocks]
 # latest group. Then either the two halves or the four partition pins are
 # delayed, whichever is earlier, until a partition's registers (its pin plus
 # the latency that its timing view gives) and the top's meet.
+# A delay buffer drives only the next one or a single pin. A BUFx2 there
+# gives about 23 ps at SS for 0.8 fJ a cycle, where the BUFx12f of release
+# 1.0 gave about 19 ps for 4 fJ: its 896 chain buffers, ahead of every gate,
+# took 3.7 mW of the top's 7.9 mW on the workload (top-signoff-8).
 set corner [lindex $::env(CORNERS) 0]
-balance_clock_groups [list $tap(west) $tap(east)] $clock_buffer $corner
+set delay_buffer BUFx2_ASAP7_75t_L
+balance_clock_groups [list $tap(west) $tap(east)] $delay_buffer $corner
 
 set partition_level [list partitions \
   [lmap entry $partition_pins {[[[[lindex $entry 0] getNet] getFirstOutput] getInst] findITerm A}] \
@@ -185,7 +194,7 @@ foreach side {west east} {
   lappend levels [list "$side half" [list [[[$tap($side) getFirstOutput] getInst] findITerm A]] \
     [clock_sinks $tap($side) 1] 0.0]
 }
-balance_levels $levels $clock_buffer $corner
+balance_levels $levels $delay_buffer $corner
 
 # SRAMS ON THE REGISTER TREES
 # Each SRAM clock pin is fed from a register tree through a short chain that

@@ -4,14 +4,15 @@
 # chains above registers in the latest tenth lose buffers, no register going
 # below the median. Leaf nets whose registers come early gain buffers toward
 # the upper quartile, and the split buffers below clock gates move up onto
-# the gates' outputs. The repair below then sees the trimmed tree.
+# the gates' outputs. The repair below then sees the trimmed tree. New
+# delay buffers are BUFx2, as at the tree stage.
 source $::env(FLOW_LIB)/clock_balance.tcl
 source $::env(FLOW_LIB)/clock_trim.tcl
 set clock_roots [lmap name {clock_tap_west clock_tap_east} {
   [[[ord::get_db_block] findInst $name] findITerm Y] getNet
 }]
 read_clock_trees $clock_roots slow
-set ::clock_edits [lift_clock_gates $clock_roots slow 0.1 0.9 BUFx12f_ASAP7_75t_L]
-incr ::clock_edits [lift_leaf_groups $clock_roots slow 0.75 0.9 BUFx12f_ASAP7_75t_L]
+set ::clock_edits [lift_clock_gates $clock_roots slow 0.1 0.9 BUFx2_ASAP7_75t_L]
+incr ::clock_edits [lift_leaf_groups $clock_roots slow 0.75 0.9 BUFx2_ASAP7_75t_L]
 incr ::clock_edits [trim_clock_delays $clock_roots slow 0.5 0.9]
 incr ::clock_edits [collapse_gate_splits]
