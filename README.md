@@ -8,7 +8,29 @@ One `pcf_group` partition after detailed routing (the sixth closure run, commit 
 
 ## Status
 
-Release 1.0. The sixth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit d588768 with an empty build folder (`runs/closure-run-6.rst`, 4 h 45 min, exit code 0), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
+Main carries the work of release 1.1, which takes the logic power down by 15% at both levels with the same function, clock, outline and limits. It is not released: no clean `make signoff` has run on it yet. Release 1.0 stands at commit f63b67c, from which `make signoff` rebuilds it, and the figures in this README that name the sixth closure run are release 1.0's.
+
+### Release 1.1 so far
+
+Release 1.1 adds two goals to the locked limits, on the logic power of the workload at TT (sign-off's power less its macro power): at most 16.1 mW for `pcf_group`, which binds the ECO partition too, and 6.7 mW for the top's own logic. Release 1.0 gives 18.976 mW and 7.922 mW. Both goals stand in `signoff/pending` until a sign-off run meets them.
+
+Done on main, each with its run record:
+- The power of release 1.0 by unit and kind (`runs/power-1.0.rst`, specification section Logic power): the CORDIC takes 55% of the partition, and 896 `BUFx12f` delay buffers 46% of the top.
+- A power report for any flow stage on the workload's activity (`make stage-power-group`, `make stage-power-top`), within 0.3% and 0.7% of sign-off on release 1.0's routed databases.
+- Flow: the partition is mapped for area with the kit's fractional-drive cells, inside its frozen outline; its gate buffers and gates are sized by load and balanced to a common arrival after the tree; hold repair uses the kit's LVT delay cells first; slew repair stops at `BUFx6f`; power recovery runs at global route. The top's delay chains are made of `BUFx2`. Every detailed route keeps V1 off a cell's own pin cuts, in place of the DRC marker list of one old layout (`runs/drc-prevention.rst`).
+- RTL: the CORDIC carries direction bits in place of the angle (160 flops fewer a partition, the same phase for every input, review row P-2), and `pcf_group` refuses any `LANES` but 4 (row P-1).
+- Integration notes give release 1.0's figures with their runs.
+
+Measured so far (`runs/power-trials.rst`): the partition's final trial (trial C, the flow and RTL of commit 516bba0) gives 13.50 mW at global route against 19.76 mW for release 1.0 on the same report, with setup +3.3 ps at SS, hold +15.0 ps at FF and a register spread of 24.7 ps at SS (36.2 ps in release 1.0). The top's trial on release 1.0's partition views gives 4.65 mW at global route against 8.06 mW. These are the flow's own estimates, about 4% above sign-off.
+
+Open for release 1.1:
+- One clean `make signoff` with every sign-off configuration passing, the goals included, and `signoff run --release` on all four configurations.
+- The ECO partition's `[frozen]` exceptions name the cells that the mask ECO removes, by their synthesis names, which the new synthesis changes. The list must be written again from the mask ECO's cell list on the new base before the clean run.
+- The top with the new partition and the routed clock trim with `BUFx2` delay buffers have not run through the routed repair.
+
+### Release 1.0
+
+The sixth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit d588768 with an empty build folder (`runs/closure-run-6.rst`, 4 h 45 min, exit code 0), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
 
 - `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-12). Its database is the frozen base of the mask ECO; it is byte for byte that of the second to fourth closure runs.
 - `SIGNOFF PASS pcf_group_eco: 28 passed` (eco-signoff-5, the mask ECO on that partition).
@@ -95,7 +117,7 @@ The flow needs the tools of this machine image: Yosys (with `read_slang`), OpenR
 ## Building and testing
 
 - Test command (CI): `make ci`. It runs the lock check, the model's tests and cases, the design, bench, coverage and mutant checks at both levels for the frozen design and for the mask's patched copy (`make eco-src`), the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist against the partition's placed views. Its last line is `ci: N passed, M failed`. The CI run of commit d588768 passed in 909 s. From a clean clone at commit de94303, with an empty HOME and only PATH set, `.ci/run` gave `ci: 10 passed, 0 failed` in 1,215 s beside two sign-off runs of four jobs each, over the 20 minutes that CI is held to under that load.
-- Both levels run one block flow, `flow/lib/block.mk` (`make <stage>-group`, `make <stage>-top`), with stages synth, floorplan, place, cts, grt, route, eco (repair on extracted parasitics), drc (the nets at the markers of the block's last sign-off run, listed in `flow/<block>/drc_markers.txt`, routed again), final and gds. `make gds-group` routes the partition and writes its GDS and routed views into `build/pcf_group/views/final` (the placed views of `make views-group` go to `views/placed`). `make gds-top-routed` builds the top on the routed views, `make views-top-routed` writes the top's own views, and `make signoff-group` and `make signoff-top` sign each level off. `make handoff` gathers the hand-off views of the frozen partition, the ECO partition and the top into `build/handoff` and fails on any missing file.
+- Both levels run one block flow, `flow/lib/block.mk` (`make <stage>-group`, `make <stage>-top`), with stages synth, floorplan, place, cts, grt, route, eco (repair on extracted parasitics), drc (the nets at the markers of a sign-off run on the current layout, where a block lists them in `flow/<block>/drc_markers.txt`, routed again; no block lists any now), final and gds. Every detailed route keeps V1 cuts off the cells' own pin cuts while it runs. `make gds-group` routes the partition and writes its GDS and routed views into `build/pcf_group/views/final` (the placed views of `make views-group` go to `views/placed`). `make gds-top-routed` builds the top on the routed views, `make views-top-routed` writes the top's own views, and `make signoff-group` and `make signoff-top` sign each level off. `make handoff` gathers the hand-off views of the frozen partition, the ECO partition and the top into `build/handoff` and fails on any missing file.
 - Runs are made at 10 threads (`NUM_THREADS=10`). The routed-repair stage gave different results at 8 and 10 threads on the same database.
 - `make checks` runs the project's own checks (scan shift, four-state runs, the random-start run of the routed netlists, Vt share, utilisation, latency, clock report, flat timing and the partition port budgets in every context) and lists each result in `build/checks/summary.txt`.
 - `make checks-eco` runs the same checks on the ECO partition and the top assembled with it. It leaves out the floorplan checks, since the ECO partition has no placed database, and the top's own utilisation and Vt share, which are unchanged.
