@@ -85,7 +85,7 @@ SIGNOFF_LEVELS := pcf_group pcf_group_eco pcf_top pcf_top_eco
 signoff-partitions-beside:
 	-signoff run signoff/pcf_group.toml -j $(PARTITION_SIGNOFF_JOBS) $(RECORD)
 	-$(MAKE) eco-layout
-	-signoff run signoff/pcf_group_eco.toml -j $(ECO_THREADS) $(RECORD)
+	-signoff run signoff/pcf_group_eco.toml -D exceptions=$(ECO_EXCEPTIONS) -j $(ECO_THREADS) $(RECORD)
 
 signoff-tops: signoff-run-top signoff-run-top-eco
 .PHONY: signoff-run-top signoff-run-top-eco
@@ -108,16 +108,18 @@ signoff:
 
 # MASK ECO
 # The ECO edits the frozen partition's routed database (eco/layout.mk), at
-# fewer threads so that it can run beside the top. Its sign-off and the
-# assembly with its views follow.
+# fewer threads so that it can run beside the top. Its sign-off, with the
+# frozen exceptions that the ECO stage lists, and the assembly with its
+# views follow.
 ECO_THREADS ?= 4
+ECO_EXCEPTIONS := build/pcf_group_eco/frozen.toml
 
 .PHONY: eco-layout signoff-eco signoff-top-eco
 eco-layout: gds-group eco-src
 	$(MAKE) -f eco/layout.mk eco-group NUM_THREADS=$(ECO_THREADS)
 
 signoff-eco: eco-layout
-	signoff run signoff/pcf_group_eco.toml -j $(ECO_THREADS) $(RECORD)
+	signoff run signoff/pcf_group_eco.toml -D exceptions=$(ECO_EXCEPTIONS) -j $(ECO_THREADS) $(RECORD)
 
 signoff-top-eco: signoff-eco gds-top-routed
 	$(MAKE) gds-top-eco

@@ -87,9 +87,16 @@ $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_N
 	    $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/lib/run_views.tcl > /dev/null || exit 1; \
 	done
 
+# FROZEN EXCEPTIONS
+# The ECO partition's sign-off reads this list: the mask's own cells, and the
+# frozen cells that the ECO removes (the old cfg_rdata select), under the
+# names that the frozen synthesis and repair gave them.
+$(BUILD_DIR)/frozen.toml: $(ECO_CELLS) signoff/pcf_group_eco.except.toml eco/frozen_except.py
+	python3 eco/frozen_except.py --cells $(ECO_CELLS) --base signoff/pcf_group_eco.except.toml --out $@
+
 .PHONY: mask-eco
 mask-eco: $(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef \
-  $(BUILD_DIR)/pcf_group_eco_routed.png
+  $(BUILD_DIR)/pcf_group_eco_routed.png $(BUILD_DIR)/frozen.toml
 
 # PICTURE
 # Drawn from the ECO database as the frozen partition's routed picture is.

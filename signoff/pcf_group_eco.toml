@@ -1,4 +1,4 @@
-include = "signoff/pcf_group.limits.toml"
+include = ["signoff/pcf_group.limits.toml", "$exceptions"]
 design = "build/eco/src/designs/pcf_group.json"
 
 # ECO LAYOUT
@@ -7,27 +7,18 @@ design = "build/eco/src/designs/pcf_group.json"
 [vars]
 eco = "build/pcf_group_eco"
 frozen = "build/pcf_group"
+exceptions = "signoff/pcf_group_eco.except.toml"
 
 [files]
 synth = "$eco/synth/synth.v"
 odb = "$eco/final.odb"
 gds = "$eco/final.gds"
 
-# The numbered cells are the old cfg_rdata select, which the new one replaces. Their names come from
-# the frozen synthesis, and the ECO's cell list gives them as its remove lines.
+# The exceptions stand in the included list (see signoff/pcf_group_eco.except.toml).
 [frozen]
 start = "$frozen/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M7", "M8", "M9"]
-except = ["u_regs.mask*", "gen_lane*.u_rdreg.mask_copy*", "u_regs.u_mask_gate*", "gen_lane*.u_rdreg.u_mask_gate*",
-          "eco_gclkbuf_*",
-          "_33163_", "_33164_", "_33165_", "_33167_", "_33170_", "_33171_", "_33173_", "_33174_", "_33176_",
-          "_33177_", "_33179_", "_33180_", "_33181_", "_33183_", "_33184_", "_33186_", "_33187_", "_33189_",
-          "_33190_", "_33191_", "_33193_", "_33199_", "_33200_", "_33201_", "_33202_", "_33203_", "_33205_",
-          "_33206_", "_33207_", "_33208_", "_33209_", "_33210_", "_33211_", "_33212_", "_33213_", "_33214_",
-          "_33215_", "_33216_", "_33217_", "_33218_", "_33219_", "_33221_", "_33222_", "_33223_", "_33224_",
-          "_33225_", "_33226_", "_33227_", "_33228_", "_33229_", "_33230_", "_33231_", "_33232_", "_33233_",
-          "_33234_", "_33235_", "_33236_", "_33237_", "_33238_", "_33239_"]
 reason = "the dead-element mask lands on the routed partition, where outline, pins, macros and every kept cell stay in place and the new flops join the clock tree at the taps that the specification gives"
 
 # MODES

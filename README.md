@@ -25,7 +25,7 @@ Measured so far (`runs/power-trials.rst`): the partition's final trial (trial C,
 
 Open for release 1.1:
 - One clean `make signoff` with every sign-off configuration passing, the goals included, and `signoff run --release` on all four configurations.
-- The ECO partition's `[frozen]` exceptions name the cells that the mask ECO removes, by their synthesis names, which the new synthesis changes. The list must be written again from the mask ECO's cell list on the new base before the clean run.
+- The mask ECO on the new base. Its frozen exceptions named the removed cells of the old cfg_rdata select by their frozen synthesis names, which any new synthesis or repair changes, so the ECO stage now writes them from its own cell list (`eco/frozen_except.py`) and the ECO partition's sign-off reads that list (`-D exceptions=...`, which make passes). On trial C's database at global route the ECO removes 52 frozen cells, 3 of them hold buffers. The ECO layout and its sign-off have not run on the new base.
 - The top with the new partition and the routed clock trim with `BUFx2` delay buffers have not run through the routed repair.
 
 ### Release 1.0
