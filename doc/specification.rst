@@ -409,7 +409,7 @@ The ``clk`` pin is at the southwest corner and is fed by the chip clock generato
 
 The top's own registers and clock gates hang on two trees, one for each half of the strip, each from a tap at its branch point. The tree builder clusters sparse registers by its buffers' load limit and made leaf nets up to 150 um long, with clock-pin slew up to 284 ps at SS, so every leaf whose registers span more than 40 um is split, with a buffer at the centre of each part. The groups on one leaf or behind one clock gate are then delayed to the latest, and the halves and the partition pins to each other, so that the top's registers meet a partition pin plus the partition's internal insertion. SRAM clock pins are taken off the macro tree and driven from the register tree, because the stock tree clocks macros early.
 
-Inside a partition, every clock gate drives its registers through one level of buffers, each at the centre of at most 24 registers. The tree builder builds only the tree from the clock pin to the gates and the ungated registers. Left to itself, it gave each ``ICGx1`` gate two buffer levels of its own and padded every other branch with delay buffers to match. Once the tree stands, each gate and its buffers take the pair of cells, from ``ICGx1`` with ``BUFx2`` up to ``ICGx6p67DC`` with ``BUFx12f``, that brings the mean arrival of the gate's registers nearest the mean of all gated registers, the cheaper pair winning within 2 ps. Release 1.0 put a ``BUFx12f`` behind every gate and an ``ICGx6p67DC`` at every gate with more than one buffer. Those buffers took 1.8 mW of the partition's 19.0 mW on the workload, and at 12 to 23 registers each they drove a tenth of their rated load.
+Inside a partition, every clock gate drives its registers through one level of buffers, each at the centre of at most 24 registers. The tree builder builds only the tree from the clock pin to the gates and the ungated registers. Left to itself, it gave each ``ICGx1`` gate two buffer levels of its own and padded every other branch with delay buffers to match. Once the tree stands, each gate and its buffers take the pair of cells, from ``ICGx1`` with ``BUFx2`` up to ``ICGx6p67DC`` with ``BUFx12f``, that brings the mean arrival of the gate's registers nearest a common target, the cheaper pair winning within 2 ps. Each group can reach a window of means between its fastest and its slowest pair, and the ungated registers stay where the tree puts them. The target is the latest point in every window and at the ungated registers' mean, or the middle of the gap where the windows do not meet. Release 1.0 put a ``BUFx12f`` behind every gate and an ``ICGx6p67DC`` at every gate with more than one buffer. Those buffers took 1.8 mW of the partition's 19.0 mW on the workload, and at 12 to 23 registers each they drove a tenth of their rated load.
 
 In the top, the delay that holds the top's registers level with the partitions is made of ``BUFx2`` cells. Each of them drives only the next one or a single pin, where a ``BUFx2`` gives about 23 ps at SS for 0.8 fJ a cycle against about 19 ps for 4 fJ from the ``BUFx12f`` of release 1.0, whose 896 delay buffers took 3.7 mW of the top's 7.9 mW. The top's gate buffers and the buffers that split its long leaves are sized by their register count.
 
@@ -584,6 +584,17 @@ The figures below are release 1.0's logic power, which is sign-off's power less 
 
 The lanes run on 92.8% of the workload's edges, so the partition's power is mostly its datapath. Still, about 3.6 mW of its 6.7 mW of flop power follows the clock alone, and the 204 ``BUFx12f`` gate buffers take 1.8 mW. The top's datapath is clocked on about one edge in 8, and its power is mostly clock. The top's 896 ``BUFx12f`` delay buffers, which hold its registers level with the partitions' insertion, take 3.67 mW, 46% of the top's logic power. Scan-path hold buffers switch in functional mode as well. The run record Release 1.0, logic power gives the whole breakdown.
 
+Release 1.1 takes the logic power down by at least 15% at both levels, to the goals of 16.1 mW for the partition (the ECO partition included) and 6.7 mW for the top's own logic. The RTL already gates every register group by its valid, so the lanes' own clocks run only while samples flow, and the read-data and write registers load on alternate cycles, as the workload's gate rates show. The savings therefore come from the cells and the clock network:
+
+- The partition's logic is mapped for area, with the kit's fractional-drive cells, which the platform keeps out only to ease congestion.
+- The gate buffers and gates are sized by their load and balanced after the tree (section Clock).
+- Hold repair uses the kit's LVT delay cells before buffers, and slew repair stops at ``BUFx6f``.
+- Power recovery resizes the cells on paths with slack at global route, within the setup margin.
+- The CORDIC carries direction bits in place of its angle (section CORDIC).
+- The top's clock balance is built of ``BUFx2`` delay buffers (section Clock).
+
+The run record Release 1.1, power trials of the flow gives each step's effect at global route.
+
 
 Vt plan
 =======
@@ -631,7 +642,7 @@ RTL freeze
 
 The RTL of both levels is frozen from the commit that adds this section. The first full pass (placement, clock trees, routing and sign-off of the partition, and the top through its clock tree) called for no RTL change. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason.
 
-The outlines at freeze follow from the partition's 54% starting utilisation and the top's 3.6:1 ratio. Cell areas are read from the floorplan database, with the scan flops swapped in.
+The outlines at freeze follow from the partition's 54% starting utilisation and the top's 3.6:1 ratio. Cell areas are read from the floorplan database, with the scan flops swapped in. The partition's outline stays as frozen (123.12 x 102.60 um) whatever its netlist holds. From release 1.1 the partition's logic is mapped for area with the kit's fractional-drive cells, and it starts at about 51% of the frozen core.
 
 .. list-table::
    :header-rows: 1
