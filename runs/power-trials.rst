@@ -106,6 +106,21 @@ Causes and fixes
   the partitions took 3.7 mW. Each drives only the next buffer or one pin, and ``BUFx2`` cells now do
   the same delay for a fifth of the energy.
 
+Examined and left as they are
+==============================
+
+- Registers that load more often than their data change. Every register group of both levels is
+  already behind a clock gate on its valid: on the workload the read-data gates open on 46.6% of the
+  edges (one read in two cycles), the write-word gates on alternate beats, and the top's stage gates
+  once for each focal point (11.8%). The lanes' gates open on 92.8%, because the lanes carry a
+  sample in nearly every cycle of the workload.
+- The top's register tree. The delay that holds the top's registers level with the partitions is
+  needed wherever it sits. Built of ``BUFx2`` cells, the existing balance and routed trim keep their
+  structure and their checks, and the delay costs a fifth of the energy.
+- The top's adder tree. Its ripple-carry path is the top's worst (+8.9 ps at SS in release 1.0), and
+  a faster adder would buy slack for downsizing. The top meets its goal without downsizing, so the
+  adder is unchanged.
+
 Not checked here
 ================
 

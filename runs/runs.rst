@@ -539,3 +539,33 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0 router markers, drc pass
      - 3,936 (cells)
      - ``closure-run-6.rst``
+   * - power trial C (partition)
+     - 516bba0
+     - global route of release 1.1's partition flow and RTL (area mapping with fractional-drive cells, balanced gate branches, LVT delay cells for hold, direction-bit CORDIC): 13.50 mW of logic power in the flow's own report (19.76 mW for release 1.0 on the same report), register spread 24.7 ps at SS
+     - +3.3
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 
+     - ``power-trials.rst``
+   * - power trial of the top
+     - 516bba0
+     - the top with ``BUFx2`` delay chains on release 1.0's routed partition views, through detailed route: 4.65 mW of the top's logic power at global route (8.06 mW for release 1.0 on the same report)
+     - -12.2 (global route)
+     - -17.8
+     - -7.1
+     - 0
+     - 0 router markers
+     - 
+     - ``power-trials.rst``
+   * - pin cut keep-outs (trial p2 routed)
+     - 516bba0
+     - release 1.1's partition at global route (trial p2) routed with V1 keep-outs at every pin cut, through GDS: ``signoff run --only drc`` passes on its 36 windows, no router cut within 23 nm of a pin cut over the whole die
+     - 
+     - 
+     - 
+     - 0
+     - drc pass
+     - 
+     - ``drc-prevention.rst``
