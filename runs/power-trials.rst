@@ -73,6 +73,58 @@ own at SS (setup) and FF (hold), and spread is the range of register clock arriv
      - +15.0
      - 33.1
 
+Trial C is trial B's flow and RTL as committed (commit 516bba0), built at 8 threads from an empty
+folder. At global route it gave 13.499 mW, setup +3.3 ps, hold +15.0 ps and a spread of 24.7 ps.
+Routed with the pin cut keep-outs (0 router violations) and extracted by the routed repair stage,
+its database gave, before that stage's edits:
+
+::
+
+    eco_unrepaired slow  wns    27.5 (31.4) tns       0.0 hold    28.6 latency 155.36 to 208.58 skew 53.22 mean 181.2
+    eco_unrepaired fast  wns    89.2 (89.2) tns       0.0 hold     6.9 latency 91.87 to 127.89 skew 36.01 mean 107.1
+    SUMMARY pcf_group route.odb: logic power 12.777 mW, total 24.755 mW, 266 s (222 s to build)
+
+The power report there reads the stage's extracted SPEF, as it did for release 1.0's final database
+(18.928 mW against sign-off's 18.976 mW).
+
+.. list-table:: ``pcf_group`` logic power by unit, release 1.0 (sign-off) and trial C (routed, extracted), mW
+   :header-rows: 1
+
+   * - unit
+     - release 1.0
+     - trial C
+   * - ``u_cordic`` (four lanes)
+     - 10.435
+     - 6.713
+   * - ``u_phasor``
+     - 2.102
+     - 1.142
+   * - ``u_write``
+     - 1.853
+     - 1.696
+   * - ``u_iq_sum`` and ``u_phasor_sum``
+     - 2.266
+     - 1.324
+   * - ``u_serializer``
+     - 0.977
+     - 0.787
+   * - ``u_combiner``
+     - 0.503
+     - 0.388
+   * - ``u_rdreg``
+     - 0.446
+     - 0.350
+   * - ``u_readseq``, ``u_regs``, SRAM clock and lane flags
+     - 0.392
+     - 0.376
+   * - total
+     - 18.976
+     - 12.777
+
+By kind, trial C has 5.458 mW of flops (3,198), 1.918 mW of clock network (165 gate buffers, 76
+gates, 19 leaf and 13 trunk buffers), 4.342 mW of logic, 0.724 mW of hold cells (0.551 mW of it on
+the sample inputs of ``u_write``) and 0.221 mW of slew buffers.
+
 The top's trial, on release 1.0's routed partition views, gave 4.648 mW at global route against
 8.057 mW for release 1.0's own top (setup -12.2 ps against -12.4 ps, the top's register spread 78.1 ps
 against 132.0 ps).
