@@ -156,5 +156,17 @@ partition (survivors 4, 16, 23, 94, 99, 106 and 107) and at 90% and 75% in the E
 bars of 26 of 30 and 14 of 20. Each survivor is in a clock gate's reset or test term or in the
 reset value of a valid register. The gate monitor runs catch each of them as a clock gate that
 runs while its unit is idle; the main testbench, which sees only the top's ports, does not.
-The tops were run with ``--release`` after the clean run, on its databases; those runs had not
-ended when this record was written.
+The tops were run with ``--release`` after the clean run, on its databases, and those runs were
+stopped before their end. A later run of ``signoff run signoff/pcf_top.toml --release -j 2`` in the
+same clone (commit d588768, its build folder unchanged) ended after 9,967 s beside other jobs::
+
+   PASS  mutants      2 of 2 items passed, 9232 s
+           note: survivor 7 (all): rtl/pcf_sched.sv:68: u_sched.point_index[1] stuck at 0 in 'point_index == 8'd0', in the logic of u_sched.length_two_back (Yosys's $logic_not, pin A, bit 1 of 8)
+           note: survivor 19 (all): rtl/pcf_clock_gate.sv:10: u_group0.gen_lane[0].u_lane.u_cordic.gen_stage[0].u_stage.u_gate.test_mode inverted at pin SE of u_group2.u_write.gen_input[0].u_input_gate.u_icg
+           note: survivor 94 (control): rtl/pcf_clock_gate.sv:12: u_group0.gen_lane[0].u_lane.u_cordic.gen_stage[0].u_stage.u_gate.rst_n stuck at 1 in '!rst_n', in the logic of u_group0.gen_lane[0].u_rdreg.u_gate.gclk
+           note: survivor 103 (control): rtl/pcf_phasor.sv:35: u_group2.gen_lane[0].u_lane.u_phasor.fold_valid stuck at 1
+   PASS  drc          3 of 3 items passed, 9957 s
+   SIGNOFF PASS pcf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+At the release bars the top's mutants stand at 28 of 30 and 18 of 20. ``pcf_top_eco`` was not run
+with ``--release`` to its end.
