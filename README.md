@@ -39,7 +39,7 @@ The sixth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commi
 - Project checks: 45 of 45 passed with the frozen partition and 39 of 39 with the ECO partition, the flat skew at SS (89.1 ps) and the gate-level runs of the top included.
 - The hand-off: 42 files in `build/handoff`, listed with their sha256.
 
-`signoff run --release` passed on the frozen and the ECO partition (release-preview-1, on the fourth closure run's partition databases, which are those of the sixth). The tops were not run with `--release` in this record.
+`signoff run --release` passed on the frozen and the ECO partition (release-preview-1, on the fourth closure run's partition databases, which are those of the sixth). `signoff run signoff/pcf_top.toml --release` passed on the sixth closure run's top later (29 passed, 9,967 s at 2 jobs, `runs/closure-run-6.rst`), with the top's mutants at 28 of 30 and 18 of 20. `pcf_top_eco` has not been run with `--release` to its end.
 
 Closed:
 - Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
