@@ -72,6 +72,18 @@ own at SS (setup) and FF (hold), and spread is the range of register clock arriv
      - +3.4
      - +15.0
      - 33.1
+   * - C
+     - B, built from an empty folder at commit 516bba0
+     - 13.499
+     - +3.3
+     - +15.0
+     - 24.7
+   * - D
+     - C with SLVT left out of synthesis
+     - 12.973
+     - +2.8
+     - +15.0
+     - 31.3
 
 Trial C is trial B's flow and RTL as committed (commit 516bba0), built at 8 threads from an empty
 folder. At global route it gave 13.499 mW, setup +3.3 ps, hold +15.0 ps and a spread of 24.7 ps.
@@ -124,6 +136,29 @@ The power report there reads the stage's extracted SPEF, as it did for release 1
 By kind, trial C has 5.458 mW of flops (3,198), 1.918 mW of clock network (165 gate buffers, 76
 gates, 19 leaf and 13 trunk buffers), 4.342 mW of logic, 0.724 mW of hold cells (0.551 mW of it on
 the sample inputs of ``u_write``) and 0.221 mW of slew buffers.
+
+Trial C went on through the routed repair (10 cells resized or added, every net routed again with
+the keep-outs, 0 router violations), fill and GDS. ``signoff run`` on a configuration of its own
+pointed at its files, ``--only power,slack,clocks,electrical,goals,drc``, gave::
+
+    PASS  electrical   13 of 13 items passed, 145 s
+    PASS  slack        36 of 36 items passed, 145 s
+    PASS  clocks       10 of 10 items passed, 312 s
+    PASS  power        3 of 3 items passed, 373 s
+    PASS  drc          3 of 3 items passed, 534 s
+    ERROR goals        1 of 2 items passed, 0 s
+    figures: power_mw=34.829 period_ns=0.943 setup_slack_ns=0.030476 hold_slack_ns=0.008711 logic_power_mw=12.816
+
+The goal item ``logic_power_mw`` passed at 12.816 mW against 16.1 mW. The other goal, the die area,
+had no figure because ``--only`` left out the placement check that measures it. Setup was +30.5 ps
+and hold +8.7 ps.
+
+The project's Vt share check failed on trial C's final database: 37.8% of its cells were SLVT,
+against the specification's 28%. Given all three flavours, abc had mapped 47% of the cells to SLVT,
+and repair and recovery cannot swap the fractional-drive cells, which they may not use. Trial D is
+trial C with SLVT left out of synthesis, so that repair swaps to it only where a path needs it. At
+global route it gave setup +2.8 ps, hold +15.0 ps, a register spread of 31.3 ps and 0.3% SLVT (108
+cells); its power is in the table above. The committed flow is trial D's.
 
 The top's trial, on release 1.0's routed partition views, gave 4.648 mW at global route against
 8.057 mW for release 1.0's own top (setup -12.2 ps against -12.4 ps, the top's register spread 78.1 ps

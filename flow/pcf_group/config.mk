@@ -12,8 +12,11 @@ ABC_SCRIPT := abc_area
 # congestion. The partition starts at 51% of its frozen core and its global
 # route used 30% of M2 with them, so synthesis maps to them too: they took
 # the logic power at global route from 16.2 to 13.7 mW in a trial, with the
-# same setup and hold. Repair still sizes only to the other cells.
-SYNTH_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) SDF*
+# same setup and hold. Repair still sizes only to the other cells. Synthesis
+# leaves SLVT out, and repair swaps to it where a path needs it: given all
+# three flavours, abc mapped 47% of the cells to SLVT, and the routed trial
+# kept 37.8% against the specification's 28%.
+SYNTH_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) SDF* *_ASAP7_75t_SL
 
 # FLOORPLAN
 # The outline stays as frozen at 54% starting utilisation of the first

@@ -21,7 +21,10 @@ Done on main, each with its run record:
 - RTL: the CORDIC carries direction bits in place of the angle (160 flops fewer a partition, the same phase for every input, review row P-2), and `pcf_group` refuses any `LANES` but 4 (row P-1).
 - Integration notes give release 1.0's figures with their runs.
 
-Measured so far (`runs/power-trials.rst`): the partition's final trial (trial C, the flow and RTL of commit 516bba0) gives 12.78 mW of logic power on its routed, extracted database in the project's stage power report (which read 18.93 mW for release 1.0's routed database, against sign-off's 18.98 mW), with setup +27.5 ps at SS and hold +6.9 ps at FF in the flow's extracted timing. At global route it read 13.50 mW, with a register spread of 24.7 ps at SS against 36.2 ps in release 1.0. The top's trial on release 1.0's partition views gives 4.65 mW at global route against 8.06 mW on the same report. None of these is a sign-off figure.
+Measured so far (`runs/power-trials.rst`):
+- Partition trial C (the flow and RTL of commit 516bba0, built to GDS from an empty folder): `signoff run --only power,slack,clocks,electrical,goals,drc` on its own configuration gives logic power 12.816 mW against the 16.1 mW goal (18.976 mW in release 1.0), setup +30.5 ps, hold +8.7 ps, and passes slack, clocks, electrical and drc. It failed the project's Vt share check with 37.8% SLVT, against 28%, because abc mapped 47% of the cells to SLVT.
+- Partition trial D, trial C with SLVT left out of synthesis (the committed flow): 12.97 mW at global route in the project's stage power report (13.50 mW for trial C, 19.76 mW for release 1.0 on the same report), setup +2.8 ps, hold +15.0 ps, register spread 31.3 ps at SS, 0.3% SLVT. It has not been routed.
+- The top's trial on release 1.0's partition views: 4.65 mW at global route against 8.06 mW on the same report. It has not been through the routed repair.
 
 Open for release 1.1:
 - One clean `make signoff` with every sign-off configuration passing, the goals included, and `signoff run --release` on all four configurations.
