@@ -57,16 +57,16 @@ Closed:
 
 Open:
 - The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS (215.1 to 215.5 ps), from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range (`signoff/pending`).
-- The flat clock report reads 179.6 ps of slew at SS at `gclkbuf_0/A`, a gate buffer's input. The SDC sets no clock transition limit, so the report gives it without judging it; sign-off's clock checks pass.
+- The flat clock report reads 179.6 ps of slew at SS at `gclkbuf_0/A`, a gate buffer's input. The SDC sets no clock transition limit, so the report gives it without judging it; sign-off's clock checks pass. Its cause is an `ICGx5` driving ten `BUFx12f` inputs; on main the top's gate buffers are sized by load, which has not yet run on a routed top.
 - The partition clock entries come at 288.4 to 292.8 ps at SS in the flat clock report, within the 300 ps share. The report gives them without judging them. At the top's global-route estimate they read 319.8 to 321.0 ps.
-- The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off register skew is 29.8 ps and the port skew 18.3 ps.
-- The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run.
+- The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off register skew is 29.8 ps and the port skew 18.3 ps. On main the gate branches are balanced after the tree (24.7 to 31.3 ps at global route in the trials).
+- The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run. On main the list is gone and every detailed route keeps V1 off the cells' own pin cuts (`runs/drc-prevention.rst`).
 - Sign-off's drc runs its deck on 36 of the partition's 143 windows (its default seed); the other windows were not checked.
 - Two mutants survive in the top configurations (7 in both, 0 in the patched top). No run that starts from reset can reach them: `LINE_LEN` is at least 8, and `read_word` is read only with `read_done`, which resets to 0. They are listed, not killed.
 - The gate monitor's runs do not count at a release, where only the design's own testbench is counted. There the partition's mutants stand at 90% and 80% and the ECO partition's at 90% and 75%, with survivors in clock gate reset and test terms and in valid reset values (release-preview-1), and the frozen top at 93.3% and 90%, the patched top at 90% and 90%. The main testbench sees only the top's ports, where these mutants change nothing.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,541 points).
 - The simulation-only assertion guard is repeated in five top RTL files.
-- `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it.
+- `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it. On main any other value is refused at elaboration (review row P-1).
 - Planned cell counts were low: `pcf_group` synthesises to 30,078 cells (plan 26,000) and the top's own logic to 19,369 (plan 15,000).
 
 ## Targets and measured results
