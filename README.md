@@ -106,9 +106,10 @@ All figures come from the sixth closure run (`make signoff` at commit d588768), 
 | `model/` | bit-exact Python model, floating-point reference, error budget, case generator |
 | `tests/cases/` | testbench cases written by `model/gen_cases.py` |
 | `tests/models/` | simulation models of the SRAM macro and the clock-gate cell |
+| `tests/power/` | the dump module of the stage power report |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and the flow variants |
 | `flow/` | Tcl flow library (`flow/lib`) and per-block settings and scripts |
-| `scripts/` | scan swap and stitch, floorplan check, CI driver and the project's own checks |
+| `scripts/` | scan swap and stitch, floorplan check, CI driver, the project's own checks, power breakdown and stage power report |
 | `signoff/` | sign-off configurations, locked limits and the open-items list (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, port budgets, design review |
 | `runs/` | table of runs, run records, layout pictures |
@@ -127,5 +128,6 @@ The flow needs the tools of this machine image: Yosys (with `read_slang`), OpenR
 - `make signoff` rebuilds both levels from a clean checkout to GDS and runs the mask ECO on the routed partition. It signs off the frozen partition, then builds the ECO partition and signs it off, beside the top's build. Then it signs off the top and the top with the ECO partition side by side. The project's checks run on both assemblies (`build/checks/summary.txt` with the frozen partition, `build/checks-eco/summary.txt` with the ECO partition), and `make handoff` follows. It fails unless every line of both summaries passes, each holding its sign-off verdicts, and the hand-off is written. It takes hours and runs outside CI.
 - `make eco-layout` runs the mask ECO stage on the frozen partition in `build/pcf_group` (at `ECO_THREADS`, 4 by default), `make signoff-eco` signs the ECO partition off, and `make signoff-top-eco` signs off the top with the ECO partition's views. `make -f eco/layout.mk eco-group FROZEN_DIR=<folder>` runs the stage on another frozen build.
 - The project's checks run `CHECK_JOBS` at a time (4 by default).
+- `make stage-power-group STAGE=grt` (or `placed`, `cts`, `route` with `SPEF=...`) and `make stage-power-top` report the logic power of a flow stage on the testbench's workload, and `make power-breakdown-group` and `make power-breakdown-top` break sign-off's power tables down by unit and kind into `build/checks/power`.
 - `make eco-src` writes the mask's patched RTL and testbench to `build/eco/src`, and `signoff/pcf_group_eco.toml` and `signoff/pcf_top_eco.toml` judge that copy.
 - `build/` is a local folder, never committed. Every stage is redone when the content of its inputs changes.
