@@ -642,7 +642,7 @@ RTL freeze
 
 The RTL of both levels is frozen from the commit that adds this section. The first full pass (placement, clock trees, routing and sign-off of the partition, and the top through its clock tree) called for no RTL change. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason.
 
-The outlines at freeze follow from the partition's 54% starting utilisation and the top's 3.6:1 ratio. Cell areas are read from the floorplan database, with the scan flops swapped in. The partition's outline stays as frozen (123.12 x 102.60 um) whatever its netlist holds. From release 1.1 the partition's logic is mapped for area with the kit's fractional-drive cells, and it starts at about 51% of the frozen core.
+The outlines at freeze follow from the partition's 54% starting utilisation and the top's 3.6:1 ratio. Cell areas are read from the floorplan database, with the scan flops swapped in. The partition's outline stays as frozen (123.12 x 102.60 um) whatever its netlist holds. From release 1.1 the partition's logic is mapped for area with the kit's fractional-drive cells, and it starts at about 46% of the frozen core.
 
 .. list-table::
    :header-rows: 1

@@ -175,7 +175,8 @@ Causes and fixes
   (cts3 onwards). Clock power at global route fell from 3.43 to 2.31 mW.
 - Synthesis. abc's speed script mapped every cone for delay. The area script, with abc's delay target
   at the period, gave 13% less cell area and 1.8 mW less at global route, and setup repair closed the
-  same paths. The outline stays as frozen at RTL freeze, so the partition now starts at 51%.
+  same paths. The outline stays as frozen at RTL freeze, so the partition now starts at 51% (46% with
+  the fractional-drive cells and without SLVT in synthesis, in the floorplan check of CI at a9ba48a).
 - Fractional-drive cells. The platform keeps them out of every step to ease congestion. Freed for
   synthesis alone, they took the combinational power from 8.29 to 5.85 mW (A to B), and the global
   route used 30% of M2 with no overflow against 164,439 um of wire in release 1.0's 131,126.

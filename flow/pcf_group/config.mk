@@ -9,7 +9,7 @@ FLOW_SDC ?= constraints/pcf_group.flow.sdc
 ABC_SCRIPT := abc_area
 
 # The platform keeps the fractional-drive cells (*xp*) out to ease
-# congestion. The partition starts at 51% of its frozen core and its global
+# congestion. The partition starts at 46% of its frozen core and its global
 # route used 30% of M2 with them, so synthesis maps to them too: they took
 # the logic power at global route from 16.2 to 13.7 mW in a trial, with the
 # same setup and hold. Repair still sizes only to the other cells. Synthesis
@@ -20,7 +20,7 @@ SYNTH_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) SDF* *_ASAP7_75t_SL
 
 # FLOORPLAN
 # The outline stays as frozen at 54% starting utilisation of the first
-# synthesis and 1.2:1. The netlist mapped for area starts it at about 51%.
+# synthesis and 1.2:1. The netlist mapped for area starts it at about 46%.
 CORE_UTILIZATION := 54
 CORE_ASPECT_RATIO := 1.2
 FROZEN_DIE_UM := 123.12 102.60
