@@ -158,7 +158,14 @@ against the specification's 28%. Given all three flavours, abc had mapped 47% of
 and repair and recovery cannot swap the fractional-drive cells, which they may not use. Trial D is
 trial C with SLVT left out of synthesis, so that repair swaps to it only where a path needs it. At
 global route it gave setup +2.8 ps, hold +15.0 ps, a register spread of 31.3 ps and 0.3% SLVT (108
-cells); its power is in the table above. The committed flow is trial D's.
+cells); its power is in the table above. Routed with the keep-outs (0 router violations) and
+extracted by the routed repair stage, it gave, before that stage's edits::
+
+    eco_unrepaired slow  wns    23.9 (23.9) tns       0.0 hold    24.0 latency 149.56 to 208.46 skew 58.90 mean 179.1
+    eco_unrepaired fast  wns    75.4 (75.4) tns       0.0 hold     4.4 latency 87.85 to 128.85 skew 41.00 mean 106.2
+    SUMMARY pcf_group route.odb: logic power 12.284 mW, total 24.262 mW, 291 s (238 s to build)
+
+The committed flow is trial D's. Its routed repair, fill and sign-off did not run in this record.
 
 The top's trial, on release 1.0's routed partition views, gave 4.648 mW at global route against
 8.057 mW for release 1.0's own top (setup -12.2 ps against -12.4 ps, the top's register spread 78.1 ps

@@ -569,3 +569,23 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 
      - ``drc-prevention.rst``
+   * - power trial D (partition)
+     - a9ba48a
+     - trial C with SLVT left out of synthesis, the committed flow, through detailed route: 12.28 mW of logic power on the extracted route in the stage power report, 0.3% SLVT; sign-off not run
+     - +23.9 (extracted)
+     - 0
+     - +4.4
+     - 0
+     - 0 router markers
+     - 
+     - ``power-trials.rst``
+   * - power trial C, sign-off (partition)
+     - 516bba0
+     - trial C to GDS, ``signoff run --only power,slack,clocks,electrical,goals,drc``: logic power 12.816 mW against the 16.1 mW goal; the project's Vt share check failed (37.8% SLVT)
+     - +30.5 (sign-off)
+     - 0
+     - +8.7
+     - 0
+     - drc pass
+     - 
+     - ``power-trials.rst``

@@ -23,7 +23,7 @@ Done on main, each with its run record:
 
 Measured so far (`runs/power-trials.rst`):
 - Partition trial C (the flow and RTL of commit 516bba0, built to GDS from an empty folder): `signoff run --only power,slack,clocks,electrical,goals,drc` on its own configuration gives logic power 12.816 mW against the 16.1 mW goal (18.976 mW in release 1.0), setup +30.5 ps, hold +8.7 ps, and passes slack, clocks, electrical and drc. It failed the project's Vt share check with 37.8% SLVT, against 28%, because abc mapped 47% of the cells to SLVT.
-- Partition trial D, trial C with SLVT left out of synthesis (the committed flow): 12.97 mW at global route in the project's stage power report (13.50 mW for trial C, 19.76 mW for release 1.0 on the same report), setup +2.8 ps, hold +15.0 ps, register spread 31.3 ps at SS, 0.3% SLVT. It has not been routed.
+- Partition trial D, trial C with SLVT left out of synthesis (the committed flow): 12.28 mW on its routed, extracted database in the project's stage power report (which read 18.93 mW for release 1.0's routed database), with setup +23.9 ps at SS and hold +4.4 ps at FF before the routed repair; 12.97 mW at global route, with a register spread of 31.3 ps at SS and 0.3% SLVT. Its routed repair and sign-off have not run.
 - The top's trial on release 1.0's partition views: 4.65 mW at global route against 8.06 mW on the same report. It has not been through the routed repair.
 
 Open for release 1.1:
