@@ -32,6 +32,10 @@ ECO_REROUTE ?= changed
 # branches arrive up to 14 ps later after routing than the placement estimate
 # gives, so 20 ps there leaves about 5 ps on the extracted layout.
 MASK_HOLD_MARGIN := 20
+# Setup margin (ps) of the ECO's own paths at placement: the ECO's register
+# read path lost 22 ps from placement to the extracted route on the first
+# ECO on the area-mapped base.
+MASK_SETUP_MARGIN := 30
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 VIEWS := $(BUILD_DIR)/views/final
@@ -41,7 +45,7 @@ timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt
 
 export FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE
 export NUM_THREADS BUILD_DIR REPORTS LOGS FLOW_SDC FILL_CELLS RCX_RULES TEST_INPUTS
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_SLEW_MARGIN MASK_HOLD_MARGIN
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ECO_SLEW_MARGIN MASK_HOLD_MARGIN MASK_SETUP_MARGIN
 export FROZEN_DIR FROZEN_CHAINS ECO_CELLS ECO_REROUTE
 export DESIGN_NAME := pcf_group
 export BLOCK_DIR := flow/pcf_group

@@ -390,6 +390,29 @@ if {$load_buffers} {
   utl::info FLW 617 "$load_buffers frozen drivers had their new loads buffered."
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 }
+# Setup is repaired on the ECO's own cells and nets. The frozen partition is
+# mapped for area, and a frozen driver that now drives the ECO's loads in
+# place of the removed ones is often a fractional-drive cell: on the first
+# ECO on such a base, the register read path through a frozen INVxp33 that
+# drove ten new gates missed setup by 174 ps at SS with no setup repair. The
+# frozen cells are held as they are, so that repair sizes and buffers only the
+# new cells, and a net with a frozen driver is opened, so that its new loads
+# can go behind a buffer. The margin covers the routed wires that the
+# placement estimate does not see.
+set frozen_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend frozen_insts $inst
+  }
+}
+foreach net $frozen_driven {
+  $net setDoNotTouch 0
+}
+repair_timing -setup -setup_margin $::env(MASK_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal
+foreach inst $frozen_insts {
+  $inst setDoNotTouch 0
+}
 foreach net $held {
   $net setDoNotTouch 0
 }
