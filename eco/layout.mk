@@ -32,10 +32,10 @@ ECO_REROUTE ?= changed
 # branches arrive up to 14 ps later after routing than the placement estimate
 # gives, so 20 ps there leaves about 5 ps on the extracted layout.
 MASK_HOLD_MARGIN := 20
-# Setup margin (ps) of the ECO's own paths at placement: the ECO's register
-# read path lost 22 ps from placement to the extracted route on the first
-# ECO on the area-mapped base.
-MASK_SETUP_MARGIN := 30
+# Setup margin (ps) of the ECO's functional paths at placement: the ECO's
+# register read path lost 22 ps from placement to the extracted route on the
+# first ECO on the area-mapped base.
+MASK_SETUP_MARGIN := 40
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 VIEWS := $(BUILD_DIR)/views/final

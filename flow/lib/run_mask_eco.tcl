@@ -362,25 +362,43 @@ read_eco_parasitics $kept_spef $kept_nets
 # instead, for this session only.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
-# Where a frozen driver misses a limit with its new loads, those loads move
-# behind a buffer of their own, which the second repair sizes.
+# Where a frozen driver misses a limit with its new loads, or lies on a path
+# under the setup margin with at least as many new loads as frozen ones,
+# those loads move behind a buffer of their own, which
+# the second repair and the setup repair size. The frozen partition is mapped
+# for area, and a frozen driver that now drives the ECO's loads in place of
+# the removed ones is often a fractional-drive cell: on the first ECO on such
+# a base, the register read path through a frozen INVxp33 that drove ten new
+# gates missed setup by 174 ps at SS with no setup repair.
 set load_buffers 0
 foreach net $frozen_driven {
+  set sta_net [sta::find_net [$net getName]]
   utl::teeStringBegin
-  report_check_types -net [sta::find_net [$net getName]] -max_slew -max_capacitance -max_fanout -violators
-  if {![string match *VIOLATED* [utl::teeStringEnd]]} {
-    continue
-  }
+  report_check_types -net $sta_net -max_slew -max_capacitance -max_fanout -violators
+  set violated [string match *VIOLATED* [utl::teeStringEnd]]
+  set driver [$net getFirstOutput]
+  set slack [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
   set loads {}
+  set frozen_loads 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![dict exists $frozen [$inst getName]]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    } elseif {[dict exists $frozen [$inst getName]]} {
+      incr frozen_loads
+    } else {
       lappend loads [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
     }
   }
+  # A buffer only adds delay where the new loads are a few among many frozen
+  # ones, such as new flops on a scan enable net.
+  set heavy [expr {[llength $loads] >= $frozen_loads}]
+  if {!$violated && !($heavy && $slack ne "" && $slack < $::env(MASK_SETUP_MARGIN))} {
+    continue
+  }
   if {[llength $loads]} {
     $net setDoNotTouch 0
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [sta::find_net [$net getName]] -load_pins $loads \
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $sta_net -load_pins $loads \
       -buffer_name eco_loadbuf -net_name eco_loadbuf_net
     $net setDoNotTouch 1
     incr load_buffers
@@ -390,15 +408,16 @@ if {$load_buffers} {
   utl::info FLW 617 "$load_buffers frozen drivers had their new loads buffered."
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 }
-# Setup is repaired on the ECO's own cells and nets. The frozen partition is
-# mapped for area, and a frozen driver that now drives the ECO's loads in
-# place of the removed ones is often a fractional-drive cell: on the first
-# ECO on such a base, the register read path through a frozen INVxp33 that
-# drove ten new gates missed setup by 174 ps at SS with no setup repair. The
-# frozen cells are held as they are, so that repair sizes and buffers only the
-# new cells, and a net with a frozen driver is opened, so that its new loads
-# can go behind a buffer. The margin covers the routed wires that the
-# placement estimate does not see.
+# Setup is then repaired on the ECO's own cells and nets, with every frozen
+# cell and every net with a frozen driver held as it is, so that repair sizes
+# and buffers only the new cells. The margin covers the routed wires that the
+# placement estimate does not see. The flow's constraints time scan_en and
+# test_mode as data, which sign-off holds constant in each mode; their paths
+# run through the frozen scan enable tree, which the ECO cannot repair, and
+# held repair short of its margin on the functional paths in a trial (+21.4
+# ps of 30). This repair therefore holds both at 0, as the functional mode
+# does, and the shift mode keeps its own paths, which the ECO's chain
+# insertion keeps short. Pin swaps would move a new pin onto a held net.
 set frozen_insts {}
 foreach inst [$block getInsts] {
   if {[dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -406,10 +425,11 @@ foreach inst [$block getInsts] {
     lappend frozen_insts $inst
   }
 }
-foreach net $frozen_driven {
-  $net setDoNotTouch 0
-}
-repair_timing -setup -setup_margin $::env(MASK_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin $::env(MASK_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap
+unset_case_analysis $test_ports
 foreach inst $frozen_insts {
   $inst setDoNotTouch 0
 }
