@@ -32,10 +32,12 @@ ECO_REROUTE ?= changed
 # branches arrive up to 14 ps later after routing than the placement estimate
 # gives, so 20 ps there leaves about 5 ps on the extracted layout.
 MASK_HOLD_MARGIN := 20
-# Setup margin (ps) of the ECO's functional paths at placement: the ECO's
-# register read path lost 22 ps from placement to the extracted route on the
-# first ECO on the area-mapped base.
-MASK_SETUP_MARGIN := 40
+# Setup margin (ps) of the ECO's functional paths at placement, of which
+# hold repair may take half. In trials on the area-mapped base, whose new
+# cells spread along the register block, the mask's clock gate enable went
+# from +64.6 ps after setup repair to +30 ps after hold repair at placement
+# and to -1.9 ps on sign-off's extraction.
+MASK_SETUP_MARGIN := 100
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 VIEWS := $(BUILD_DIR)/views/final

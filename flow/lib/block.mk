@@ -95,8 +95,9 @@ timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt
 # The block's clock.tcl builds its tree, with any files of its own that it
 # sources listed in CLOCK_FILES.
 CLOCK_FILES ?= $(BLOCK_DIR)/clock.tcl
-export SETUP_MARGIN HOLD_MARGIN TEST_INPUTS
-CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS SLEW_DONT_USE POWER_RECOVERY
+GATE_SLEW_LIMIT ?=
+export SETUP_MARGIN HOLD_MARGIN TEST_INPUTS GATE_SLEW_LIMIT
+CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS SLEW_DONT_USE POWER_RECOVERY GATE_SLEW_LIMIT
 CTS_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
   flow/lib/clock_arrivals.tcl flow/lib/macro_clock.tcl flow/lib/clock_balance.tcl \
   flow/lib/run_cts.tcl $(CLOCK_FILES) $(BLOCK_PLACE_STEPS)

@@ -65,6 +65,16 @@ proc buffer_clock_gates {steps limit} {
   utl::info FLW 322 "Put $index buffers behind the clock gates: [join [lmap {cell count} $counts {list $count $cell}] {, }]."
 }
 
+# The worst slew (ps) at a list of clock pins, over the corners loaded.
+proc sink_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # With buffers sized by count alone, the gated groups of the partition spread
 # over 45 ps at SS after the tree, against 30 ps with a BUFx12f behind every
 # gate. Once the tree stands, each gate and its buffers therefore take the
@@ -75,8 +85,12 @@ proc buffer_clock_gates {steps limit} {
 # registers stay at their own mean. The target is the latest point that every
 # window holds, so that the groups take the cheaper, slower pairs, or the
 # middle between the latest fastest and the earliest slowest mean where the
-# windows do not meet. A
-# swapped cell leaves its nets without parasitics until they are estimated
+# windows do not meet. A pair is only tried on a group where it keeps the
+# slew at every register of the group within the slew limit (ps, at the
+# corners loaded, placement estimate); where none does, the group takes the
+# pair with the lowest slew. Without the limit, a BUFx2 behind a gate of 22
+# registers gave 60.06 ps at TT after routing (87.3 ps at SS), over sign-off's
+# 60 ps at TT. A swapped cell leaves its nets without parasitics until they are estimated
 # again, so every pair is tried on all gates at once; the groups share no net
 # below their gates' clock pins, whose load does not change with the size.
 proc set_gate_branch {group pair} {
@@ -89,7 +103,7 @@ proc set_gate_branch {group pair} {
   }
 }
 
-proc balance_gate_branches {pairs corner {tolerance 2.0}} {
+proc balance_gate_branches {pairs corner slew_limit {tolerance 2.0}} {
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -113,11 +127,32 @@ proc balance_gate_branches {pairs corner {tolerance 2.0}} {
     }
     estimate_parasitics -placement
     lappend trials [lmap group $groups {mean_arrival [lindex $group 2] $corner}]
+    lappend slews [lmap group $groups {sink_slew [lindex $group 2]}]
+  }
+  # The pairs that each group may take, by their index in the trials.
+  set allowed {}
+  foreach index [lsearch -all $groups *] {
+    set group_slews [lmap trial $slews {lindex $trial $index}]
+    set indices {}
+    foreach slew $group_slews pair_index [lsearch -all $group_slews *] {
+      if {$slew <= $slew_limit} {
+        lappend indices $pair_index
+      }
+    }
+    if {![llength $indices]} {
+      set indices 0
+      foreach slew $group_slews pair_index [lsearch -all $group_slews *] {
+        if {$slew < [lindex $group_slews $indices]} {
+          set indices $pair_index
+        }
+      }
+    }
+    lappend allowed $indices
   }
   set earliest {}
   set latest {}
   foreach index [lsearch -all $groups *] {
-    set means [lmap trial $trials {lindex $trial $index}]
+    set means [lmap pair_index [lindex $allowed $index] {lindex $trials $pair_index $index}]
     lappend earliest [tcl::mathfunc::min {*}$means]
     lappend latest [tcl::mathfunc::max {*}$means]
   }
@@ -144,7 +179,10 @@ proc balance_gate_branches {pairs corner {tolerance 2.0}} {
   set counts [dict create]
   foreach group $groups index [lsearch -all $groups *] {
     set best {}
-    foreach {gate_size buffer_size} $pairs trial $trials {
+    foreach {gate_size buffer_size} $pairs trial $trials pair_index [lsearch -all $trials *] {
+      if {$pair_index ni [lindex $allowed $index]} {
+        continue
+      }
       set error [expr {abs([lindex $trial $index] - $target)}]
       if {![llength $best] || $error < [lindex $best 0] - $tolerance} {
         set best [list $error $gate_size $buffer_size]
@@ -155,7 +193,8 @@ proc balance_gate_branches {pairs corner {tolerance 2.0}} {
   }
   estimate_parasitics -placement
   set means [lmap group $groups {mean_arrival [lindex $group 2] $corner}]
-  utl::info FLW 323 [format "Gate branches sized to %.1f ps: group means %.1f to %.1f ps, %s." $target \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+  set worst [tcl::mathfunc::max {*}[lmap group $groups {sink_slew [lindex $group 2]}]]
+  utl::info FLW 323 [format "Gate branches sized to %.1f ps: group means %.1f to %.1f ps, slew at most %.1f ps, %s." \
+    $target [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $worst \
     [join [lmap {pair count} $counts {list $count $pair}] {, }]]
 }

@@ -188,6 +188,47 @@ dict for {chain names} $chains {
 }
 close $file
 
+# An endpoint is the ECO's own when its flop or clock gate is new, its input
+# was rewired or a new cell drives it. Frozen flops that merely share a net
+# with a new load, such as a scan enable, keep their frozen paths. Returns the
+# frozen endpoints, the partition's outputs among them.
+proc frozen_endpoints {block frozen rewired} {
+  set eco_driven [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $frozen [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set eco_driven [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set pins [all_registers -data_pins]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [sta::find_pin [$inst getName]/ENA] [sta::find_pin [$inst getName]/SE]
+    }
+  }
+  set ends {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set name [[$iterm getInst] getName]
+    set net [$iterm getNet]
+    if {[dict exists $frozen $name] && ![dict exists $rewired $name/[[$iterm getMTerm] getName]]
+        && ($net eq "NULL" || ![dict exists $eco_driven [$net getName]])} {
+      lappend ends $pin
+    }
+  }
+  foreach port [all_outputs] {
+    set net [[sta::sta_to_db_port $port] getNet]
+    if {$net ne "NULL" && ![dict exists $eco_driven [$net getName]]} {
+      lappend ends $port
+    }
+  }
+  return $ends
+}
+
 # REPAIR
 # The frozen paths have positive slack on their extracted parasitics, which
 # stand for every net that the ECO did not change, so only the ECO's own nets
@@ -369,7 +410,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # for area, and a frozen driver that now drives the ECO's loads in place of
 # the removed ones is often a fractional-drive cell: on the first ECO on such
 # a base, the register read path through a frozen INVxp33 that drove ten new
-# gates missed setup by 174 ps at SS with no setup repair.
+# gates missed setup by 174 ps at SS with no setup repair. The buffer stands
+# at the frozen driver, so that the driver keeps a short wire: placed among
+# the new loads, 35 um away, it left a frozen NOR4xp25 with a 554 ps slew on
+# the routed layout.
 set load_buffers 0
 foreach net $frozen_driven {
   set sta_net [sta::find_net [$net getName]]
@@ -398,7 +442,9 @@ foreach net $frozen_driven {
   }
   if {[llength $loads]} {
     $net setDoNotTouch 0
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $sta_net -load_pins $loads \
+    lassign [[$driver getInst] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $sta_net -load_pins $loads -location $location \
       -buffer_name eco_loadbuf -net_name eco_loadbuf_net
     $net setDoNotTouch 1
     incr load_buffers
@@ -418,6 +464,9 @@ if {$load_buffers} {
 # ps of 30). This repair therefore holds both at 0, as the functional mode
 # does, and the shift mode keeps its own paths, which the ECO's chain
 # insertion keeps short. Pin swaps would move a new pin onto a held net.
+# The frozen endpoints are left out, as for hold: their paths cannot be
+# repaired here, and with a margin above the frozen partition's own slack
+# they stopped the repair at its first pass in a trial.
 set frozen_insts {}
 foreach inst [$block getInsts] {
   if {[dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -427,8 +476,11 @@ foreach inst [$block getInsts] {
 }
 set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
+set frozen_ends [frozen_endpoints $block $frozen $rewired]
+set_false_path -setup -to $frozen_ends
 repair_timing -setup -setup_margin $::env(MASK_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap
+unset_path_exceptions -setup -to $frozen_ends
 unset_case_analysis $test_ports
 foreach inst $frozen_insts {
   $inst setDoNotTouch 0
@@ -436,38 +488,10 @@ foreach inst $frozen_insts {
 foreach net $held {
   $net setDoNotTouch 0
 }
-# An endpoint is the ECO's own when its flop is new, its input was rewired
-# or a new cell drives it. Frozen flops that merely share a net with a new
-# load, such as a scan enable, keep their frozen paths.
-set eco_driven [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      dict set eco_driven [[$iterm getNet] getName] 1
-    }
-  }
-}
-set frozen_ends {}
-foreach pin [all_registers -data_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set name [[$iterm getInst] getName]
-  set net [$iterm getNet]
-  if {[dict exists $frozen $name] && ![dict exists $rewired $name/[[$iterm getMTerm] getName]]
-      && ($net eq "NULL" || ![dict exists $eco_driven [$net getName]])} {
-    lappend frozen_ends $pin
-  }
-}
-foreach port [all_outputs] {
-  set net [[sta::sta_to_db_port $port] getNet]
-  if {$net ne "NULL" && ![dict exists $eco_driven [$net getName]]} {
-    lappend frozen_ends $port
-  }
-}
+set frozen_ends [frozen_endpoints $block $frozen $rewired]
 set_false_path -hold -to $frozen_ends
-repair_hold $::env(MASK_HOLD_MARGIN) 0
+# Hold repair keeps half the setup margin, for the routed wires.
+repair_hold $::env(MASK_HOLD_MARGIN) [expr {$::env(MASK_SETUP_MARGIN) / 2}]
 unset_path_exceptions -hold -to $frozen_ends
 report_stage eco_mask_repaired
 detailed_placement

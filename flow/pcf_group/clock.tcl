@@ -28,5 +28,5 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffer -sink
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_gate_branches {x1 BUFx2 x2 BUFx2 x1 BUFx3 x2 BUFx3 x5 BUFx3 x2 BUFx4f x5 BUFx4f x2 BUFx6f x5 BUFx6f
-  x5 BUFx8 x5 BUFx12f x6p67DC BUFx6f x6p67DC BUFx12f} [lindex $::env(CORNERS) 0]
+  x5 BUFx8 x5 BUFx12f x6p67DC BUFx6f x6p67DC BUFx12f} [lindex $::env(CORNERS) 0] $::env(GATE_SLEW_LIMIT)
 hang_macro_clocks $macro_clock_pins $clock_buffer
