@@ -589,3 +589,23 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 
      - ``power-trials.rst``
+   * - group-signoff-13, eco-layout-10, eco-signoff-6
+     - 70f4233
+     - seventh closure run's partition and mask ECO: SIGNOFF FAIL, 25 and 24 passed; logic power 12.332 and 12.457 mW against 16.1 mW; clock slew 60.056 ps at TT behind a ``BUFx2`` gate buffer (limit 60); the ECO missed setup (-58.7 ps) on the area-mapped base and left a 554 ps slew
+     - +23.9, -58.7 (sign-off)
+     - 0, -713.8
+     - +6.3, +8.4
+     - 0
+     - drc pass
+     - 
+     - ``closure-run-7.rst``
+   * - ECO trial on trial D (eco2)
+     - c4c2599
+     - the mask ECO with setup repair, load buffers at the frozen driver, on the seventh run's partition database: ``signoff run --only slack,electrical`` passes, setup +23.7 ps (the frozen partition's own path), hold +8.2 ps
+     - +23.7 (sign-off)
+     - 
+     - +8.2
+     - 
+     - 
+     - 
+     - ``closure-run-7.rst``

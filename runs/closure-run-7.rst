@@ -1,0 +1,99 @@
+=====================
+Seventh closure run
+=====================
+
+``make signoff NUM_THREADS=10`` in a fresh clone with an empty build folder, started at commit
+70f4233 at 03:43 UTC. It is release 1.1's first full run: the partition mapped for area with the
+fractional-drive cells, its gate branches sized by load, the CORDIC with direction bits, and the
+top with ``BUFx2`` delay chains. It did not pass, and its failures are fixed at commit c4c2599,
+which no full run has built yet.
+
+Two earlier starts of the same command were stopped by hand in the partition flow, before any
+result: the first at commit fbf52dc, when the mask ECO on trial D's partition (the same flow)
+missed setup by 174 ps at SS, and the second at commit 803ff99, whose ECO setup repair stopped
+with an error in the same trial (``RSZ-3006`` on a scan enable net).
+
+Verdicts
+========
+
+::
+
+   SIGNOFF FAIL pcf_group (not signed off): 25 passed; failed: clocks, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL pcf_group_eco (not signed off): 24 passed; failed: slack, clocks, electrical, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Partition
+=========
+
+The partition's flow gave the figures of trial D at every stage (setup +2.8 ps at global route,
++23.9 ps and hold +4.4 ps on the extracted route before the routed repair), and its sign-off
+(group-signoff-13) gave:
+
+- logic power 12.332 mW on the workload at TT, against the 16.1 mW goal and 18.976 mW in release
+  1.0 (group-signoff-12); 34.345 mW with the SRAMs' 22.013 mW;
+- setup +23.9 ps at SS, hold +6.3 ps at FF, IR drop 0.243%, register skew 24.4 ps, port skew
+  13.3 ps, 50.8% utilisation in the frozen outline, 0 router violations, drc pass;
+- coverage 99.8% of lines and 99.7% of branches, mutants 100% and 100%.
+
+Its two failed checks:
+
+- ``clocks``: ``slew/func/TT: 60.056 ps (at most 60), gen_lane[2].u_lane.u_cordic.gen_stage[3].u_stage.out_y[6]$_DFF_P_/CLK; 5 of 3198 pins over``
+  (and the same in shift mode). All five registers hang on ``gclkbuf_67``, a ``BUFx2`` behind an
+  ``ICGx2`` with 22 registers, which the gate branch balance had chosen for its arrival alone. On
+  the routed database the slew at a clock pin reads up to 1.47 times more at SS than at TT; this
+  branch read 87.3 ps at SS, and the next worst, ``gclkbuf_68`` (also ``BUFx2``), 83.6 ps at SS and
+  57.6 ps at TT.
+- ``goals``: ``pending/logic_power_mw: nothing fails under the pending row
+  pcf_group*:goals:logic_power_mw: remove the row``. The goal passes, at both partitions, and the
+  row is taken out of ``signoff/pending`` after this run.
+
+The mask ECO
+============
+
+The ECO stage (eco-layout-10) found 69 registers, 451 gates and 271 inverters to add, 288 frozen
+inputs to rewire and 52 frozen cells to remove, as on trial D. Its sign-off (eco-signoff-6) gave
+logic power 12.457 mW, against 16.1 mW, and failed:
+
+- ``slack``: ``setup/func/SS: -0.058701 ns (at least 0), cfg_addr[7] to u_regs.cfg_rdata[27]$_SDFF_PN0_/D; 33 of 6897 endpoints miss``;
+- ``electrical``: ``slew/func/SS: 3 pins over; worst eco_loadbuf4989/A 0.5542 ns (at most 0.32)``;
+- ``clocks``: 60.491 ps of clock slew at TT behind the same ``gclkbuf_67``, 22 pins over;
+- ``goals``: the same pending row.
+
+Causes. The release 1.0 ECO had no setup repair: its base was mapped for speed, and the new logic
+met timing as synthesised. The area-mapped base reaches the register read-back through
+fractional-drive cells, and the ECO hangs its new read-data select on them in place of the removed
+one: a frozen ``INVxp33`` that drove three frozen gates now drove ten new ones, and a frozen
+``NOR4xp25`` drove a new load buffer that the stage had placed among the new cells, 35 um away
+(554 ps of slew). The ECO's own cells, synthesised as the frozen partition was, are
+fractional-drive cells too.
+
+Fixes at c4c2599
+================
+
+In the ECO stage (``flow/lib/run_mask_eco.tcl``, ``eco/layout.mk``):
+
+- The new loads of a frozen driver go behind a buffer of their own where the driver misses a limit,
+  as before, and also where its slack is under the setup margin and the new loads are at least as
+  many as its frozen ones. The buffer stands at the driver, so that the frozen cell keeps a short
+  wire.
+- Setup is repaired at placement on the ECO's own cells and nets, with every frozen cell and every
+  net with a frozen driver held, pin swaps off, the frozen endpoints left out (their slack, the
+  frozen partition's own, stopped the repair at its first pass with them in) and ``scan_en`` and
+  ``test_mode`` held at 0 as in the functional mode, which sign-off times with them constant. The
+  margin is 100 ps, of which hold repair may take half: with 60 ps, the mask's clock gate enable
+  went from +64.6 ps after setup repair to about +30 ps after hold repair and to -1.9 ps on
+  sign-off's extraction.
+
+In the partition's clock stage (``flow/lib/clock_gates.tcl``, ``GATE_SLEW_LIMIT``): a pair of gate
+and buffer cells is only tried on a group where the slew at each of its registers stays within
+65 ps at SS on the placement estimate.
+
+Trials of the fixes
+===================
+
+- The ECO on trial D's partition (the same database as this run's, whose figures it gave at every
+  stage): ``signoff run signoff/pcf_group_eco.toml --only slack,electrical`` with that build's
+  folders passes both: setup +23.7 ps at SS, which is the frozen partition's own worst path, and
+  hold +8.2 ps. The ECO's own endpoints reached +103.8 ps in the setup repair at placement.
+- Trial E, this run's placed partition with the clock stage of c4c2599: the gate branch balance
+  reports the slew at most 64.4 ps at SS on the estimate, with the same target (198.2 ps) and group
+  means (186.0 to 207.0 ps) as before; at global route the register spread is 31.4 ps at SS.

@@ -8,28 +8,27 @@ One `pcf_group` partition after detailed routing (the sixth closure run, commit 
 
 ## Status
 
-Main carries the work of release 1.1, which takes the logic power down by 15% at both levels with the same function, clock, outline and limits. It is not released: no clean `make signoff` has run on it yet. Release 1.0 stands at commit f63b67c, from which `make signoff` rebuilds it, and the figures in this README that name the sixth closure run are release 1.0's.
+Main carries the work of release 1.1, which takes the logic power down by 15% at both levels with the same function, clock, outline and limits. It is not released. Its first full run, the seventh closure run (`make signoff` from a fresh clone at commit 70f4233, `runs/closure-run-7.rst`), met the partition's power goal with room and failed on a clock slew in the partition and on setup in the mask ECO; both are fixed at commit c4c2599, which no full run has built yet. Release 1.0 stands at commit f63b67c, from which `make signoff` rebuilds it, and the figures in this README that name the sixth closure run are release 1.0's.
 
 ### Release 1.1 so far
 
-Release 1.1 adds two goals to the locked limits, on the logic power of the workload at TT (sign-off's power less its macro power): at most 16.1 mW for `pcf_group`, which binds the ECO partition too, and 6.7 mW for the top's own logic. Release 1.0 gives 18.976 mW and 7.922 mW. Both goals stand in `signoff/pending` until a sign-off run meets them.
+Release 1.1 adds two goals to the locked limits, on the logic power of the workload at TT (sign-off's power less its macro power): at most 16.1 mW for `pcf_group`, which binds the ECO partition too, and 6.7 mW for the top's own logic. Release 1.0 gives 18.976 mW and 7.922 mW.
 
 Done on main, each with its run record:
 - The power of release 1.0 by unit and kind (`runs/power-1.0.rst`, specification section Logic power): the CORDIC takes 55% of the partition, and 896 `BUFx12f` delay buffers 46% of the top.
 - A power report for any flow stage on the workload's activity (`make stage-power-group`, `make stage-power-top`), within 0.3% and 0.7% of sign-off on release 1.0's routed databases.
-- Flow: the partition is mapped for area with the kit's fractional-drive cells, inside its frozen outline; its gate buffers and gates are sized by load and balanced to a common arrival after the tree; hold repair uses the kit's LVT delay cells first; slew repair stops at `BUFx6f`; power recovery runs at global route. The top's delay chains are made of `BUFx2`. Every detailed route keeps V1 off a cell's own pin cuts, in place of the DRC marker list of one old layout (`runs/drc-prevention.rst`).
+- Flow: the partition is mapped for area with the kit's fractional-drive cells, inside its frozen outline; its gate buffers and gates are sized by load, within a clock slew limit, and balanced to a common arrival after the tree; hold repair uses the kit's LVT delay cells first; slew repair stops at `BUFx6f`; power recovery runs at global route. The top's delay chains are made of `BUFx2`. Every detailed route keeps V1 off a cell's own pin cuts, in place of the DRC marker list of one old layout (`runs/drc-prevention.rst`). The mask ECO repairs setup on its own cells and buffers the new loads of weak frozen drivers at the driver.
 - RTL: the CORDIC carries direction bits in place of the angle (160 flops fewer a partition, the same phase for every input, review row P-2), and `pcf_group` refuses any `LANES` but 4 (row P-1).
 - Integration notes give release 1.0's figures with their runs.
 
-Measured so far (`runs/power-trials.rst`):
-- Partition trial C (the flow and RTL of commit 516bba0, built to GDS from an empty folder): `signoff run --only power,slack,clocks,electrical,goals,drc` on its own configuration gives logic power 12.816 mW against the 16.1 mW goal (18.976 mW in release 1.0), setup +30.5 ps, hold +8.7 ps, and passes slack, clocks, electrical and drc. It failed the project's Vt share check with 37.8% SLVT, against 28%, because abc mapped 47% of the cells to SLVT.
-- Partition trial D, trial C with SLVT left out of synthesis (the committed flow): 12.28 mW on its routed, extracted database in the project's stage power report (which read 18.93 mW for release 1.0's routed database), with setup +23.9 ps at SS and hold +4.4 ps at FF before the routed repair; 12.97 mW at global route, with a register spread of 31.3 ps at SS and 0.3% SLVT. Its routed repair and sign-off have not run.
-- The top's trial on release 1.0's partition views: 4.65 mW at global route against 8.06 mW on the same report. It has not been through the routed repair.
+Measured in the seventh closure run (commit 70f4233, `runs/closure-run-7.rst`):
+- `SIGNOFF FAIL pcf_group (not signed off): 25 passed; failed: clocks, goals`. Logic power 12.332 mW against the 16.1 mW goal (18.976 mW in release 1.0, 35% less), setup +23.9 ps at SS, hold +6.3 ps at FF. `clocks` failed on 60.056 ps of clock slew at TT behind one `BUFx2` gate buffer with 22 registers, against 60 ps; `goals` failed only because the goal's pending row had nothing left to cover, and the row is removed.
+- `SIGNOFF FAIL pcf_group_eco (not signed off): 24 passed; failed: slack, clocks, electrical, goals`. Logic power 12.457 mW. The ECO, which had no setup repair, missed setup by 58.7 ps on the register read-back through the area-mapped base's fractional-drive cells and left a 554 ps slew on a frozen `NOR4xp25`.
+- The mask ECO of commit c4c2599 on the same partition database passes sign-off's slack and electrical checks (`--only`): setup +23.7 ps, the frozen partition's own path, and hold +8.2 ps.
 
 Open for release 1.1:
-- One clean `make signoff` with every sign-off configuration passing, the goals included, and `signoff run --release` on all four configurations.
-- The mask ECO on the new base. Its frozen exceptions named the removed cells of the old cfg_rdata select by their frozen synthesis names, which any new synthesis or repair changes, so the ECO stage now writes them from its own cell list (`eco/frozen_except.py`) and the ECO partition's sign-off reads that list (`-D exceptions=...`, which make passes). On trial C's database at global route the ECO removes 52 frozen cells, 3 of them hold buffers. The ECO layout and its sign-off have not run on the new base.
-- The top with the new partition and the routed clock trim with `BUFx2` delay buffers have not run through the routed repair.
+- One clean `make signoff` at or after commit c4c2599 with every sign-off configuration passing, the goals included, and `signoff run --release` on all four configurations.
+- The partition's clock slew with the slew limit in the gate branch balance has been seen at the tree stage only (64.4 ps at most at SS on the estimate); its routed value has not been read.
 
 ### Release 1.0
 
