@@ -94,6 +94,14 @@ Trials of the fixes
   stage): ``signoff run signoff/pcf_group_eco.toml --only slack,electrical`` with that build's
   folders passes both: setup +23.7 ps at SS, which is the frozen partition's own worst path, and
   hold +8.2 ps. The ECO's own endpoints reached +103.8 ps in the setup repair at placement.
-- Trial E, this run's placed partition with the clock stage of c4c2599: the gate branch balance
-  reports the slew at most 64.4 ps at SS on the estimate, with the same target (198.2 ps) and group
-  means (186.0 to 207.0 ps) as before; at global route the register spread is 31.4 ps at SS.
+- Trial E, this run's placed partition with the clock stage of c4c2599, built on through GDS at 4
+  threads: the gate branch balance reports the slew at most 64.4 ps at SS on the estimate, with the
+  same target (198.2 ps) and group means (186.0 to 207.0 ps) as before; at global route the
+  register spread is 31.4 ps at SS; before and after the routed repair setup +16.2 ps at SS and
+  hold +5.4 ps at FF. ``signoff run signoff/pcf_group.toml --only
+  clocks,slack,electrical,power,goals`` on it passes clocks (clock slew 46.75 ps at TT, against 60
+  ps), slack (setup +28.6 ps at SS, hold +1.5 ps at FF, on ``cfg_addr[0]`` to
+  ``u_regs.cfg_rdata[4]``), electrical and power, with logic power 12.328 mW. Its goals check
+  reports an error only for the die area, which ``--only`` left unmeasured. The release flow runs
+  at 10 threads, and the routed stages have given other results at other thread counts, so this
+  trial stands for the method, not for the release database.

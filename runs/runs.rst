@@ -609,3 +609,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 
      - 
      - ``closure-run-7.rst``
+   * - trial E (partition)
+     - c4c2599
+     - the seventh run's placed partition with the gate branch slew limit, through GDS at 4 threads: ``signoff run --only clocks,slack,electrical,power,goals`` passes all but goals, which lacks the die area under ``--only``; clock slew 46.75 ps at TT, logic power 12.328 mW
+     - +28.6 (sign-off)
+     - 0
+     - +1.5
+     - 0
+     - 
+     - 
+     - ``closure-run-7.rst``

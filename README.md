@@ -28,7 +28,7 @@ Measured in the seventh closure run (commit 70f4233, `runs/closure-run-7.rst`):
 
 Open for release 1.1:
 - One clean `make signoff` at or after commit c4c2599 with every sign-off configuration passing, the goals included, and `signoff run --release` on all four configurations.
-- The partition's clock slew with the slew limit in the gate branch balance has been seen at the tree stage only (64.4 ps at most at SS on the estimate); its routed value has not been read.
+- The partition with the slew limit in the gate branch balance has been built at 4 threads only (trial E): sign-off reads 46.75 ps of clock slew at TT there, and its clocks, slack, electrical and power checks pass (`--only`).
 
 ### Release 1.0
 
