@@ -105,3 +105,61 @@ Trials of the fixes
   reports an error only for the die area, which ``--only`` left unmeasured. The release flow runs
   at 10 threads, and the routed stages have given other results at other thread counts, so this
   trial stands for the method, not for the release database.
+- The mask ECO of c4c2599 on trial E's partition (eco-layout trial, 4 threads): 876 cells added and
+  53 removed, no frozen cell moved or resized; the ECO's own endpoints reached +126.4 ps in the
+  setup repair at placement. ``signoff run signoff/pcf_group_eco.toml --only
+  slack,electrical,clocks,power`` with that build's folders passes all four: setup +23.9 ps at
+  SS, hold +5.2 ps at FF, clock slew 46.85 ps at TT.
+
+Top
+===
+
+The top was built on this run's partition views (top-route-9). Its flow, setup at SS and hold at
+FF in ps, the flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - register arrivals at SS
+   * - tree
+     - -26.4
+     - +9.4
+     - 418.0 to 554.9
+   * - global route
+     - -31.4
+     - +9.6
+     - 424.9 to 562.7
+   * - routed repair, before
+     - -10.2
+     - +0.8
+     - 367.5 to 505.6
+   * - after the clock edits and the first pass
+     - -5.4
+     - -11.5
+     - 339.0 to 507.6
+   * - after the second pass
+     - -5.6
+     - +2.7
+     - 338.8 to 507.6
+
+The routed clock trim lifted 2 clock gates and 209 leaf nets, trimmed 20 chains and took out 22
+gate buffers above split leaves; it expected the registers at 397.2 to 471.1 ps at SS, and they
+came at 338.8 to 507.6 ps. Both top sign-off runs (top-signoff-9, top-eco-signoff-4) fail
+``clocks`` on two items:
+
+- ``port_skew/func/SS/clk: 0.065858 ns (at most 0.04715), u_regs.request_wdata[8]$_DFF_P_/CLK at 0.3666, mean 0.4325; 6 of 190 port registers over``.
+  The register hangs on ``clock_leaf_60``, a ``BUFx4f`` split leaf that the trim moved straight
+  onto the gate ``u_regs.u_request_gate`` when it took out the gate's buffer. The trim's estimate
+  does not count the buffer taken out.
+- ``slew/func/TT: 71.583 ps (at most 60), u_linebuf.capture_bank$_DFF_P_/CLK; 9 of 3482 pins over``.
+  The register hangs on a ``BUFx12f`` leaf with 18 registers whose input is driven by a chain of
+  ``BUFx2`` delay buffers (``clock_delay_17`` to ``clock_delay_21``). The likely cause, by reasoning
+  and not yet measured here, is the slow edge of a ``BUFx2`` at the large ``BUFx12f`` input, which
+  the leaf passes on. In release 1.0 the chains were ``BUFx12f`` throughout.
+
+A third cause is read from the trim's log: a gate that the trim lifts (``u_regs.u_forward_gate``,
+one buffer) also has its leaves lifted (``clock_leaf_56``, two buffers) from the arrivals read
+before either edit, which puts ``u_regs.forward_wdata[16]`` at 507.6 ps, the latest of the top.
