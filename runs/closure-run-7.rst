@@ -155,10 +155,14 @@ came at 338.8 to 507.6 ps. Both top sign-off runs (top-signoff-9, top-eco-signof
   onto the gate ``u_regs.u_request_gate`` when it took out the gate's buffer. The trim's estimate
   does not count the buffer taken out.
 - ``slew/func/TT: 71.583 ps (at most 60), u_linebuf.capture_bank$_DFF_P_/CLK; 9 of 3482 pins over``.
-  The register hangs on a ``BUFx12f`` leaf with 18 registers whose input is driven by a chain of
-  ``BUFx2`` delay buffers (``clock_delay_17`` to ``clock_delay_21``). The likely cause, by reasoning
-  and not yet measured here, is the slow edge of a ``BUFx2`` at the large ``BUFx12f`` input, which
-  the leaf passes on. In release 1.0 the chains were ``BUFx12f`` throughout.
+  The register hangs on the leaf ``clkbuf_3_5_0_clock_tap_east_net_regs``, a ``BUFx12f`` with 18
+  registers. Sign-off's own timing report at TT gives 11.5 ps of slew at that buffer's input (the
+  last of the ``BUFx2`` chain ``clock_delay_17`` to ``clock_delay_21``) and 17.6 ps at its output
+  with 20.9 fF, so neither the chain nor the buffer is the cause. In sign-off's copy of the layout
+  the buffer stands at x = 484.1 um and its registers at 498.7 to 536.5 um, ``capture_bank`` at
+  534.7 um: the slew grows along a wire of some 50 um from a buffer placed at the west end of its
+  registers. Why the leaf buffer stands there (the tree's clustering, a legalisation or the routed
+  repair) has not been read.
 
 A third cause is read from the trim's log: a gate that the trim lifts (``u_regs.u_forward_gate``,
 one buffer) also has its leaves lifted (``clock_leaf_56``, two buffers) from the arrivals read

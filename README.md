@@ -26,10 +26,10 @@ Measured in the seventh closure run (commit 70f4233, `runs/closure-run-7.rst`):
 - `SIGNOFF FAIL pcf_group_eco (not signed off): 24 passed; failed: slack, clocks, electrical, goals`. Logic power 12.457 mW. The ECO, which had no setup repair, missed setup by 58.7 ps on the register read-back through the area-mapped base's fractional-drive cells and left a 554 ps slew on a frozen `NOR4xp25`.
 - The mask ECO of commit c4c2599 on the same partition database passes sign-off's slack and electrical checks (`--only`): setup +23.7 ps, the frozen partition's own path, and hold +8.2 ps.
 
-- The seventh run's top (top-signoff-9, top-eco-signoff-4) fails sign-off's clock checks: a port register 66 ps early at SS after the routed trim took out its gate's buffer (port skew limit 47 ps), and 71.6 ps of clock slew at TT at a `BUFx12f` leaf fed by a chain of `BUFx2` delay buffers (limit 60 ps).
+- The seventh run's top (top-signoff-9, top-eco-signoff-4) fails sign-off's clock checks: a port register 66 ps early at SS after the routed trim took out its gate's buffer (port skew limit 47 ps), and 71.6 ps of clock slew at TT at the far end of a leaf whose `BUFx12f` stands some 50 um west of its registers (limit 60 ps).
 
 Open for release 1.1:
-- The top's routed clock trim: count the gate buffers that it takes out and the gate lifts in its leaf lifts, and drive large leaf buffers from a delay chain whose last cell meets the clock slew. Not yet changed or run.
+- The top's routed clock trim: count the gate buffers that it takes out and the gate lifts in its leaf lifts; and the place of the leaf buffer that stands 50 um from its registers, whose cause has not been read. Not yet changed or run.
 - One clean `make signoff` at or after commit c4c2599 with every sign-off configuration passing, the goals included, and `signoff run --release` on all four configurations.
 - The partition with the slew limit in the gate branch balance has been built at 4 threads only (trial E): sign-off reads 46.75 ps of clock slew at TT there, and its clocks, slack, electrical and power checks pass (`--only`).
 
