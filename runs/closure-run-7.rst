@@ -20,6 +20,11 @@ Verdicts
 
    SIGNOFF FAIL pcf_group (not signed off): 25 passed; failed: clocks, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL pcf_group_eco (not signed off): 24 passed; failed: slack, clocks, electrical, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL pcf_top (not signed off): 25 passed; failed: clocks, levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL pcf_top_eco (not signed off): 25 passed; failed: clocks, levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``levels`` fails at the top because the partition's own verdict is FAIL; ``goals`` fails at every
+level only on its pending row, which has nothing left to cover: the goals themselves pass.
 
 Partition
 =========
@@ -147,8 +152,12 @@ FF in ps, the flow's own reports:
 
 The routed clock trim lifted 2 clock gates and 209 leaf nets, trimmed 20 chains and took out 22
 gate buffers above split leaves; it expected the registers at 397.2 to 471.1 ps at SS, and they
-came at 338.8 to 507.6 ps. Both top sign-off runs (top-signoff-9, top-eco-signoff-4) fail
-``clocks`` on two items:
+came at 338.8 to 507.6 ps. Sign-off (top-signoff-9): logic power 4.610 mW of the top's own on the workload at TT, against the
+6.7 mW goal and 7.922 mW in release 1.0 (42% less); 152.96 mW for the whole die, each partition at
+its own run's power (182.93 mW in release 1.0); setup +7.6 ps at SS, hold +2.7 ps at FF, IR drop
+1.17% (1.39%), clock latency 432.5 ps, mutants 96.7% and 100%. With the ECO partition
+(top-eco-signoff-4): 4.610 mW, 153.48 mW, IR drop 1.17%, mutants 93.3% and 100%, the same
+timing. Both top sign-off runs fail ``clocks`` on two items:
 
 - ``port_skew/func/SS/clk: 0.065858 ns (at most 0.04715), u_regs.request_wdata[8]$_DFF_P_/CLK at 0.3666, mean 0.4325; 6 of 190 port registers over``.
   The register hangs on ``clock_leaf_60``, a ``BUFx4f`` split leaf that the trim moved straight
@@ -161,8 +170,10 @@ came at 338.8 to 507.6 ps. Both top sign-off runs (top-signoff-9, top-eco-signof
   with 20.9 fF, so neither the chain nor the buffer is the cause. In sign-off's copy of the layout
   the buffer stands at x = 484.1 um and its registers at 498.7 to 536.5 um, ``capture_bank`` at
   534.7 um: the slew grows along a wire of some 50 um from a buffer placed at the west end of its
-  registers. Why the leaf buffer stands there (the tree's clustering, a legalisation or the routed
-  repair) has not been read.
+  registers. It stands there from the tree stage on (``cts.odb``, the same place in every later
+  database), as the same leaf did in release 1.0 (x = 484.6 um, registers at 503.5 to 535.1 um),
+  where the top's clock slew passed at 53.7 ps. Why the tree stage places it there has not been
+  read.
 
 A third cause is read from the trim's log: a gate that the trim lifts (``u_regs.u_forward_gate``,
 one buffer) also has its leaves lifted (``clock_leaf_56``, two buffers) from the arrivals read

@@ -619,3 +619,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 
      - 
      - ``closure-run-7.rst``
+   * - top-route-9, top-signoff-9, top-eco-signoff-4
+     - 70f4233
+     - seventh closure run's top on its partition views: SIGNOFF FAIL, 25 passed each; the top's logic power 4.610 mW against 6.7 mW (die 152.96 mW); clocks fail on port skew (65.9 ps at SS, limit 47.2) after the routed trim took out a gate buffer, and on 71.6 ps of clock slew at TT at the far end of a leaf
+     - +7.6 (sign-off)
+     - 0
+     - +2.7
+     - 0
+     - drc pass
+     - 
+     - ``closure-run-7.rst``

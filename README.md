@@ -8,11 +8,11 @@ One `pcf_group` partition after detailed routing (the sixth closure run, commit 
 
 ## Status
 
-Main carries the work of release 1.1, which takes the logic power down by 15% at both levels with the same function, clock, outline and limits. It is not released. Its first full run, the seventh closure run (`make signoff` from a fresh clone at commit 70f4233, `runs/closure-run-7.rst`), met the partition's power goal with room and failed on a clock slew in the partition and on setup in the mask ECO; both are fixed at commit c4c2599, which no full run has built yet. Release 1.0 stands at commit f63b67c, from which `make signoff` rebuilds it, and the figures in this README that name the sixth closure run are release 1.0's.
+Main carries the work of release 1.1, which takes the logic power down by 15% at both levels with the same function, clock, outline and limits. It is not released. Its first full run, the seventh closure run (`make signoff` from a fresh clone at commit 70f4233, `runs/closure-run-7.rst`), met both power goals with room (12.332 mW against 16.1 mW in the partition, 4.610 mW against 6.7 mW in the top) and failed on clock slew in the partition, on setup in the mask ECO and on clock slew and port skew in the top. The partition and ECO failures are fixed at commit c4c2599, which no full run has built yet; the top's are open. Release 1.0 stands at commit f63b67c, from which `make signoff` rebuilds it, and the figures in this README that name the sixth closure run are release 1.0's.
 
 ### Release 1.1 so far
 
-Release 1.1 adds two goals to the locked limits, on the logic power of the workload at TT (sign-off's power less its macro power): at most 16.1 mW for `pcf_group`, which binds the ECO partition too, and 6.7 mW for the top's own logic. Release 1.0 gives 18.976 mW and 7.922 mW.
+Release 1.1 adds two goals to the locked limits, on the logic power of the workload at TT (sign-off's power less its macro power): at most 16.1 mW for `pcf_group`, which binds the ECO partition too, and 6.7 mW for the top's own logic. Release 1.0 gives 18.976 mW and 7.922 mW. Both goals pass in the seventh closure run, and their pending rows are removed.
 
 Done on main, each with its run record:
 - The power of release 1.0 by unit and kind (`runs/power-1.0.rst`, specification section Logic power): the CORDIC takes 55% of the partition, and 896 `BUFx12f` delay buffers 46% of the top.
@@ -26,7 +26,7 @@ Measured in the seventh closure run (commit 70f4233, `runs/closure-run-7.rst`):
 - `SIGNOFF FAIL pcf_group_eco (not signed off): 24 passed; failed: slack, clocks, electrical, goals`. Logic power 12.457 mW. The ECO, which had no setup repair, missed setup by 58.7 ps on the register read-back through the area-mapped base's fractional-drive cells and left a 554 ps slew on a frozen `NOR4xp25`.
 - The mask ECO of commit c4c2599 on the same partition database passes sign-off's slack and electrical checks (`--only`): setup +23.7 ps, the frozen partition's own path, and hold +8.2 ps.
 
-- The seventh run's top (top-signoff-9, top-eco-signoff-4) fails sign-off's clock checks: a port register 66 ps early at SS after the routed trim took out its gate's buffer (port skew limit 47 ps), and 71.6 ps of clock slew at TT at the far end of a leaf whose `BUFx12f` stands some 50 um west of its registers (limit 60 ps).
+- `SIGNOFF FAIL pcf_top (not signed off): 25 passed; failed: clocks, levels, goals`, and the same for `pcf_top_eco`. The top's own logic power is 4.610 mW against the 6.7 mW goal (7.922 mW in release 1.0, 42% less), the die 152.96 mW (182.93 mW), setup +7.6 ps at SS, hold +2.7 ps at FF, IR drop 1.17%; `levels` fails on the partition's verdict, and `goals` only on the pending row, which is removed. The top fails sign-off's clock checks: a port register 66 ps early at SS after the routed trim took out its gate's buffer (port skew limit 47 ps), and 71.6 ps of clock slew at TT at the far end of a leaf whose `BUFx12f` stands some 50 um west of its registers (limit 60 ps).
 
 Open for release 1.1:
 - The top's routed clock trim: count the gate buffers that it takes out and the gate lifts in its leaf lifts; and the place of the leaf buffer that stands 50 um from its registers, whose cause has not been read. Not yet changed or run.
