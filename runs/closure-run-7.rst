@@ -178,3 +178,31 @@ timing. Both top sign-off runs fail ``clocks`` on two items:
 A third cause is read from the trim's log: a gate that the trim lifts (``u_regs.u_forward_gate``,
 one buffer) also has its leaves lifted (``clock_leaf_56``, two buffers) from the arrivals read
 before either edit, which puts ``u_regs.forward_wdata[16]`` at 507.6 ps, the latest of the top.
+
+Project checks
+==============
+
+The project's checks ran on both assemblies after the four sign-off runs; the lines read here are
+from ``build/checks/results`` (frozen partition) at 09:05 UTC, while the run was still in its
+checks and before its hand-off:
+
+::
+
+   clock-report-top-SS-func     FAIL  insertion 507.6 ps, skew 125.8 ps, clock slew 135.8 ps at SS func; skew 125.8 ps over 100 ps
+   clock-report-top-TT-func     PASS  insertion 391.6 ps, skew 88.6 ps, clock slew 115.4 ps at TT func
+   clock-report-top-FF-func     PASS  insertion 325.5 ps, skew 73.0 ps, clock slew 107.0 ps at FF func
+   flat-timing-top-SS-func      PASS  setup 7.6 ps, hold 16.1 ps at SS func
+   flat-timing-top-TT-func      PASS  setup 116.7 ps, hold 5.9 ps at TT func
+   flat-timing-top-FF-func      PASS  setup 165.9 ps, hold 2.7 ps at FF func
+   budget-check-top-SS-func     PASS  worst margin 12.5 ps at u_group0/ps_valid (output max), 0 port checks over budget at SS func
+   clock-report-group-SS-func   PASS  insertion 208.5 ps, skew 43.0 ps, clock slew 87.3 ps at SS func
+   vt-share-group: PASS  SLVT 0.3% of 31887 cells
+   vt-share-top: PASS  SLVT 5.6% of 27073 cells
+   latency: PASS  43 cycles from the last SRAM read to the line-buffer write over 2541 points
+   scan-sim-top: PASS  80 chains of 199 to 218 flops, 0 mismatches in 238 shift cycles
+
+The flat skew at SS, 125.8 ps against 100 ps, comes from the same routed trim as the port skew:
+the top's registers spread from 338.8 to 507.6 ps at SS after it, against the 397.2 to 471.1 ps
+that it expected. The flat clock slew at SS, reported and not judged, is 135.8 ps (179.6 ps in
+release 1.0). The signoff-verdict lines fail on the four verdicts above. The run's end, its
+hand-off and its exit code were not read in this record.

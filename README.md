@@ -28,6 +28,8 @@ Measured in the seventh closure run (commit 70f4233, `runs/closure-run-7.rst`):
 
 - `SIGNOFF FAIL pcf_top (not signed off): 25 passed; failed: clocks, levels, goals`, and the same for `pcf_top_eco`. The top's own logic power is 4.610 mW against the 6.7 mW goal (7.922 mW in release 1.0, 42% less), the die 152.96 mW (182.93 mW), setup +7.6 ps at SS, hold +2.7 ps at FF, IR drop 1.17%; `levels` fails on the partition's verdict, and `goals` only on the pending row, which is removed. The top fails sign-off's clock checks: a port register 66 ps early at SS after the routed trim took out its gate's buffer (port skew limit 47 ps), and 71.6 ps of clock slew at TT at the far end of a leaf whose `BUFx12f` stands some 50 um west of its registers (limit 60 ps).
 
+- The project's checks of the same run: flat setup and hold pass at SS, TT and FF (+7.6 ps setup at SS, +2.7 ps hold at FF), the port budgets pass (worst margin +12.5 ps), SLVT stands at 0.3% and 5.6%, latency at 43 cycles; the flat skew at SS fails with 125.8 ps against 100 ps (88.6 ps at TT, 73.0 ps at FF), from the top's routed trim, which spread the top's registers over 338.8 to 507.6 ps at SS.
+
 Open for release 1.1:
 - The top's routed clock trim: count the gate buffers that it takes out and the gate lifts in its leaf lifts; and the place of the leaf buffer that stands 50 um from its registers, whose cause has not been read. Not yet changed or run.
 - One clean `make signoff` at or after commit c4c2599 with every sign-off configuration passing, the goals included, and `signoff run --release` on all four configurations.
