@@ -206,3 +206,11 @@ the top's registers spread from 338.8 to 507.6 ps at SS after it, against the 39
 that it expected. The flat clock slew at SS, reported and not judged, is 135.8 ps (179.6 ps in
 release 1.0). The signoff-verdict lines fail on the four verdicts above. The run's end, its
 hand-off and its exit code were not read in this record.
+
+Pictures
+========
+
+``closure-run-7-pcf_group_routed.png`` and ``closure-run-7-pcf_top_routed.png`` are the pictures
+that this run's flow drew of the routed partition and top (``make`` writes them to
+``build/pcf_group/pcf_group_routed.png`` and ``build/pcf_top/pcf_top_routed.png``), copied here
+from the run's build folder.
