@@ -3,7 +3,7 @@ Seventh closure run
 =====================
 
 ``make signoff NUM_THREADS=10`` in a fresh clone with an empty build folder, started at commit
-70f4233 at 03:43 UTC. It is release 1.1's first full run: the partition mapped for area with the
+70f4233 at 03:43 UTC and ended at 09:07 UTC (19,395 s, exit code 2). It is release 1.1's first full run: the partition mapped for area with the
 fractional-drive cells, its gate branches sized by load, the CORDIC with direction bits, and the
 top with ``BUFx2`` delay chains. It did not pass, and its failures are fixed at commit c4c2599,
 which no full run has built yet.
@@ -204,8 +204,20 @@ checks and before its hand-off:
 The flat skew at SS, 125.8 ps against 100 ps, comes from the same routed trim as the port skew:
 the top's registers spread from 338.8 to 507.6 ps at SS after it, against the 397.2 to 471.1 ps
 that it expected. The flat clock slew at SS, reported and not judged, is 135.8 ps (179.6 ps in
-release 1.0). The signoff-verdict lines fail on the four verdicts above. The run's end, its
-hand-off and its exit code were not read in this record.
+release 1.0). The signoff-verdict lines fail on the four verdicts above.
+
+The run ended at 09:07 UTC (19,395 s, 5 h 23 min) with exit code 2. Its last lines::
+
+   handoff: 42 files in build/handoff, listed with their sha256 in build/handoff/manifest.sha256
+   signoff: build/checks/summary.txt has a failed line or is missing
+   signoff: build/checks-eco/summary.txt has a failed line or is missing
+
+``build/checks/summary.txt`` has 41 lines passing and 4 failing (the two verdict lines and the
+flat skew at SS in both modes). ``build/checks-eco/summary.txt`` has 27 passing and 12 failing:
+the two verdicts, the flat skew, and the flat timing of the ECO partition and of the top with it,
+which report the ECO's setup miss (-58.7 ps at SS) and the slew violations of its frozen
+``NOR4xp25`` and its load buffer as "violations of other checks"; flat setup and hold with the ECO
+partition are otherwise +7.6 ps and +2.7 ps as with the frozen one.
 
 Pictures
 ========

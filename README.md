@@ -21,7 +21,7 @@ Done on main, each with its run record:
 - RTL: the CORDIC carries direction bits in place of the angle (160 flops fewer a partition, the same phase for every input, review row P-2), and `pcf_group` refuses any `LANES` but 4 (row P-1).
 - Integration notes give release 1.0's figures with their runs.
 
-Measured in the seventh closure run (commit 70f4233, `runs/closure-run-7.rst`):
+Measured in the seventh closure run (commit 70f4233, 5 h 23 min, exit code 2, `runs/closure-run-7.rst`):
 - `SIGNOFF FAIL pcf_group (not signed off): 25 passed; failed: clocks, goals`. Logic power 12.332 mW against the 16.1 mW goal (18.976 mW in release 1.0, 35% less), setup +23.9 ps at SS, hold +6.3 ps at FF. `clocks` failed on 60.056 ps of clock slew at TT behind one `BUFx2` gate buffer with 22 registers, against 60 ps; `goals` failed only because the goal's pending row had nothing left to cover, and the row is removed.
 - `SIGNOFF FAIL pcf_group_eco (not signed off): 24 passed; failed: slack, clocks, electrical, goals`. Logic power 12.457 mW. The ECO, which had no setup repair, missed setup by 58.7 ps on the register read-back through the area-mapped base's fractional-drive cells and left a 554 ps slew on a frozen `NOR4xp25`.
 - The mask ECO of commit c4c2599 on the same partition database passes sign-off's slack and electrical checks (`--only`): setup +23.7 ps, the frozen partition's own path, and hold +8.2 ps.
