@@ -281,3 +281,52 @@ proc centroid_buffer {master name net_name input iterms} {
   [$buffer findITerm Y] connect $output
   return $buffer
 }
+
+# The tree builder puts its buffers at the nodes of its H-tree, and a leaf
+# buffer can stand off to one side of the pins that it drives. Each buffer
+# below the roots that drives only registers and clock gates moves to the
+# centroid of their cells wherever that shortens its longest reach (the
+# Manhattan distance to its farthest pin) by more than the gain (um). The
+# stage's legalisation then finds it a site. Returns the number moved.
+proc center_leaf_buffers {roots gain} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set root_names [lmap net $roots {$net getName}]
+  set moved 0
+  set saved 0.0
+  foreach entry [walk_clock_tree $roots] {
+    lassign $entry net registers macros gates
+    if {[lsearch -exact $root_names [$net getName]] >= 0} {
+      continue
+    }
+    set sinks [concat $registers [lmap gate $gates {$gate findITerm CLK}]]
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set driver [$net getFirstOutput]
+    if {![llength $sinks] || [llength $macros] || [llength $loads] != [llength $sinks] || $driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set points [lmap iterm $sinks {[$iterm getInst] getLocation}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    lassign [$buffer getLocation] x0 y0
+    set before [tcl::mathfunc::max {*}[lmap point $points {
+      expr {abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)}
+    }]]
+    set after [tcl::mathfunc::max {*}[lmap point $points {
+      expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
+    }]]
+    if {$before - $after <= $gain * $micron} {
+      continue
+    }
+    $buffer setLocation $x $y
+    incr moved
+    set saved [expr {max($saved, double($before - $after) / $micron)}]
+  }
+  utl::info FLW 324 [format "Moved %d leaf buffers to their registers' centroid, the longest reach cut by up to %.1f um." \
+    $moved $saved]
+  return $moved
+}

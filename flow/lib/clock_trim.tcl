@@ -40,6 +40,7 @@ proc read_clock_trees {roots corner} {
       }
     }
   }
+  delay_step $corner
   utl::info FLW 319 "Read [dict size $::trim_readings] clock arrivals and slacks before the trim."
 }
 
@@ -62,24 +63,68 @@ proc live_setup_slack {inst direction} {
   return $worst
 }
 
+# PLANNED ARRIVALS
+# Each edit moves the arrivals of the pins below it by the delay that it adds
+# or takes out, and the edits after it read the arrivals with those moves
+# added. Reading the first arrivals alone, a gate that was lifted had its
+# leaves lifted again, and a gate buffer taken out was not counted at all
+# (seventh closure run: registers planned at 397.2 to 471.1 ps at SS came at
+# 338.8 to 507.6 ps). The moves are kept by pin name, in ps.
+set ::trim_shift [dict create]
+proc pin_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc shift_of {iterm} {
+  set key [pin_key $iterm]
+  expr {[dict exists $::trim_shift $key] ? [dict get $::trim_shift $key] : 0.0}
+}
+proc shift_pins {iterms delta} {
+  foreach iterm $iterms {
+    dict set ::trim_shift [pin_key $iterm] [expr {[shift_of $iterm] + $delta}]
+  }
+}
+proc planned_arrival {iterm corner} {
+  expr {[mean_arrival_of $iterm $corner] + [shift_of $iterm]}
+}
+# Setup slack left on the paths that a register launches, once its clock
+# moves later, and on the paths that it captures, once its clock moves
+# earlier.
+proc launch_room {iterm} {
+  expr {[setup_slack [$iterm getInst] OUTPUT] - [shift_of $iterm]}
+}
+proc capture_room {iterm} {
+  expr {[setup_slack [$iterm getInst] INPUT] + [shift_of $iterm]}
+}
+
+# The registers' read and planned arrivals, as one log line.
+proc report_trim_plan {roots corner} {
+  set read {}
+  set planned {}
+  foreach entry [walk_clock_tree $roots 1] {
+    foreach iterm [lindex $entry 1] {
+      lappend read [mean_arrival_of $iterm $corner]
+      lappend planned [planned_arrival $iterm $corner]
+    }
+  }
+  set read [lsort -real $read]
+  set planned [lsort -real $planned]
+  utl::info FLW 320 [format "Registers read at %.1f to %.1f ps, planned at %.1f to %.1f ps after the trim; %d pins moved." \
+    [lindex $read 0] [lindex $read end] [lindex $planned 0] [lindex $planned end] [dict size $::trim_shift]]
+}
+
 proc trim_clock_delays {roots corner low high {keep 10.0}} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set entries [walk_clock_tree $roots 1]
-  set arrival [dict create]
+  set times {}
   foreach entry $entries {
     foreach iterm [lindex $entry 1] {
-      dict set arrival $iterm [mean_arrival_of $iterm $corner]
+      lappend times [planned_arrival $iterm $corner]
     }
   }
-  set times [lsort -real [dict values $arrival]]
+  set times [lsort -real $times]
   set target [lindex $times [expr {int($low * ([llength $times] - 1))}]]
   set late [lindex $times [expr {int($high * ([llength $times] - 1))}]]
-  set shift [dict create]
-  set slack [dict create]
-  foreach iterm [dict keys $arrival] {
-    dict set slack $iterm [setup_slack [$iterm getInst] INPUT]
-  }
   set removed 0
   set chains 0
   foreach entry $entries {
@@ -109,16 +154,12 @@ proc trim_clock_delays {roots corner low high {keep 10.0}} {
       }
       lappend chain [$driver getInst]
     }
-    set now [lmap iterm $sinks {
-      expr {[dict get $arrival $iterm] - ([dict exists $shift $iterm] ? [dict get $shift $iterm] : 0.0)}
-    }]
+    set now [lmap iterm $sinks {planned_arrival $iterm $corner}]
     set earliest [tcl::mathfunc::min {*}$now]
     if {[tcl::mathfunc::max {*}$now] <= $late} {
       continue
     }
-    set room [expr {[tcl::mathfunc::min {*}[lmap iterm $sinks {
-      expr {[dict get $slack $iterm] - ([dict exists $shift $iterm] ? [dict get $shift $iterm] : 0.0)}
-    }]] - $keep}]
+    set room [expr {[tcl::mathfunc::min {*}[lmap iterm $sinks {capture_room $iterm}]] - $keep}]
     set out [mean_arrival_of $end $corner]
     set count 0
     set saving 0.0
@@ -145,15 +186,17 @@ proc trim_clock_delays {roots corner low high {keep 10.0}} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $output
     }
-    foreach iterm $sinks {
-      dict set shift $iterm [expr {([dict exists $shift $iterm] ? [dict get $shift $iterm] : 0.0) + $saving}]
-    }
+    shift_pins $sinks [expr {-$saving}]
     incr removed $count
     incr chains
   }
-  set after [lsort -real [dict values [dict map {iterm time} $arrival {
-    expr {$time - ([dict exists $shift $iterm] ? [dict get $shift $iterm] : 0.0)}
-  }]]]
+  set after {}
+  foreach entry $entries {
+    foreach iterm [lindex $entry 1] {
+      lappend after [planned_arrival $iterm $corner]
+    }
+  }
+  set after [lsort -real $after]
   utl::info FLW 316 [format "Trimmed %d chains by %d buffers, from over %.1f ps to no less than %.1f ps; registers %.1f to %.1f ps before, %.1f to %.1f ps expected." \
     $chains $removed $late $target [lindex $times 0] [lindex $times end] [lindex $after 0] [lindex $after end]]
   return $removed
@@ -164,16 +207,20 @@ proc arrival_quantiles {entries corner fractions} {
   set times {}
   foreach entry $entries {
     foreach iterm [lindex $entry 1] {
-      lappend times [mean_arrival_of $iterm $corner]
+      lappend times [planned_arrival $iterm $corner]
     }
   }
   set times [lsort -real $times]
   lmap fraction $fractions {lindex $times [expr {int($fraction * ([llength $times] - 1))}]}
 }
 
-# The step is the mean delay of the balance's buffers on this layout, and
-# new buffers are numbered on from theirs.
+# The step is the mean delay of the balance's buffers on this layout, read
+# once before the first edit, since the trim's own new buffers have no
+# parasitics; new buffers are numbered on from the balance's.
 proc delay_step {corner} {
+  reading [list step $corner] [list live_delay_step $corner]
+}
+proc live_delay_step {corner} {
   set steps {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clock_delay_(\d+)$} [$inst getName] -> number]} {
@@ -204,20 +251,21 @@ proc lift_clock_gates {roots corner low high cell {keep 10.0}} {
       if {![llength $sinks]} {
         continue
       }
-      set arrivals [lmap iterm $sinks {mean_arrival_of $iterm $corner}]
+      set arrivals [lmap iterm $sinks {planned_arrival $iterm $corner}]
       set latest [tcl::mathfunc::max {*}$arrivals]
       if {$latest >= $early} {
         continue
       }
       set mean [expr ([join $arrivals +]) / [llength $arrivals]]
       set count [expr {round(($middle - $mean) / $step)}]
-      set room [expr {[tcl::mathfunc::min {*}[lmap iterm $sinks {setup_slack [$iterm getInst] OUTPUT}]] - $keep}]
+      set room [expr {[tcl::mathfunc::min {*}[lmap iterm $sinks {launch_room $iterm}]] - $keep}]
       while {$count > 0 && ($latest + $count * $step > $late || $count * $step > $room)} {
         incr count -1
       }
       for {set index 0} {$index < $count} {incr index} {
         delay_clock_pin [$gate findITerm CLK] $cell
       }
+      shift_pins $sinks [expr {$count * $step}]
       incr added $count
       incr lifted [expr {$count > 0}]
     }
@@ -254,20 +302,21 @@ proc lift_leaf_groups {roots corner target_quantile high cell {keep 10.0}} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set arrivals [lmap iterm $registers {mean_arrival_of $iterm $corner}]
+    set arrivals [lmap iterm $registers {planned_arrival $iterm $corner}]
     set latest [tcl::mathfunc::max {*}$arrivals]
     set mean [expr ([join $arrivals +]) / [llength $arrivals]]
     set count [expr {round(($target - $mean) / $step)}]
     if {$count <= 0} {
       continue
     }
-    set room [expr {[tcl::mathfunc::min {*}[lmap iterm $registers {setup_slack [$iterm getInst] OUTPUT}]] - $keep}]
+    set room [expr {[tcl::mathfunc::min {*}[lmap iterm $registers {launch_room $iterm}]] - $keep}]
     while {$count > 0 && ($latest + $count * $step > $late || $count * $step > $room)} {
       incr count -1
     }
     for {set index 0} {$index < $count} {incr index} {
       delay_clock_pin [[$driver getInst] findITerm A] $cell
     }
+    shift_pins $registers [expr {$count * $step}]
     incr added $count
     incr lifted [expr {$count > 0}]
   }
@@ -279,41 +328,60 @@ proc lift_leaf_groups {roots corner target_quantile high cell {keep 10.0}} {
 # The long-leaf split at the tree stage puts a second level of buffers below
 # a clock gate's buffer wherever its registers spread far, and those
 # registers came 25 to 50 ps after the rest of their gate (fourth closure
-# run, the latest of the top). Each gate buffer that drives only such split
+# run, the latest of the top). A gate buffer that drives only such split
 # buffers is taken out, and its split buffers hang on the gate's output as
-# its other buffers do. Returns the number of buffers removed.
-proc collapse_gate_splits {} {
-  set block [ord::get_db_block]
+# its other buffers do, where its registers' planned arrivals reach past the
+# high quantile and all of them, less the buffer's delay, stay at or after
+# the low quantile with the given setup slack (ps) left at their inputs.
+# Taken out unconditionally, one such buffer put a port register 66 ps
+# before its port's mean (seventh closure run, u_regs.request_wdata[8]).
+# Returns the number of buffers removed.
+proc collapse_gate_splits {roots corner low high {keep 10.0}} {
+  sta::worst_slack_cmd max
+  set entries [walk_clock_tree $roots 1]
+  lassign [arrival_quantiles $entries $corner [list $low $high]] target late
   set removed 0
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    set gated [[$gate findITerm GCLK] getNet]
-    if {$gated eq "NULL"} {
-      continue
-    }
-    foreach iterm [$gated getITerms] {
-      set buffer [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+  set kept 0
+  foreach entry $entries {
+    foreach gate [lindex $entry 3] {
+      set gated [[$gate findITerm GCLK] getNet]
+      if {$gated eq "NULL"} {
         continue
       }
-      set output [[$buffer findITerm Y] getNet]
-      set loads [lmap load [$output getITerms] {if {[$load isInputSignal]} {set load} else continue}]
-      if {![llength $loads] || [llength [lmap load $loads {
-        if {[string match clock_leaf_* [[$load getInst] getName]]} continue else {set load}
-      }]]} {
-        continue
+      foreach iterm [$gated getITerms] {
+        set buffer [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+          continue
+        }
+        set output [[$buffer findITerm Y] getNet]
+        set loads [lmap load [$output getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+        if {![llength $loads] || [llength [lmap load $loads {
+          if {[string match clock_leaf_* [[$load getInst] getName]]} continue else {set load}
+        }]]} {
+          continue
+        }
+        set sinks [clock_sinks $output 1]
+        if {![llength $sinks]} {
+          continue
+        }
+        set delay [expr {[mean_arrival_of [$buffer findITerm Y] $corner] - [mean_arrival_of $iterm $corner]}]
+        set now [lmap sink $sinks {planned_arrival $sink $corner}]
+        set room [expr {[tcl::mathfunc::min {*}[lmap sink $sinks {capture_room $sink}]] - $keep}]
+        if {[tcl::mathfunc::max {*}$now] <= $late || [tcl::mathfunc::min {*}$now] - $delay < $target || $delay > $room} {
+          incr kept
+          continue
+        }
+        foreach load $loads {
+          $load disconnect
+          $load connect $gated
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        shift_pins $sinks [expr {-$delay}]
+        incr removed
       }
-      foreach load $loads {
-        $load disconnect
-        $load connect $gated
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      incr removed
     }
   }
-  utl::info FLW 318 "Took out $removed gate buffers above split leaves."
+  utl::info FLW 318 [format "Took out %d gate buffers above split leaves, kept %d, none below %.1f ps." $removed $kept $target]
   return $removed
 }

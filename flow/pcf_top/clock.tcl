@@ -170,6 +170,12 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffer -sink_c
   -dont_use_dummy_load
 split_long_leaves [list $tap(west) $tap(east)] \
   {8 BUFx4f_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L} 40.0
+# The tree builder's leaf buffer clkbuf_3_5_0_clock_tap_east_net_regs stood
+# 14.6 um west of the westmost of its 18 registers, which spread over 37.8 um,
+# and gave the top's worst clock slew, 71.6 ps at TT at
+# u_linebuf.capture_bank against 60 ps (seventh closure run). Leaf buffers
+# move to their registers' centroid.
+center_leaf_buffers [list $tap(west) $tap(east)] 5.0
 set_propagated_clock [all_clocks]
 
 # BALANCE
