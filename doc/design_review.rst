@@ -2,7 +2,7 @@
 Plumbago-PCF design review
 ==========================
 
-The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass of our own over the fixed plan, and they changed the line buffer, the reset and the partition's register block. Rows M-1 to M-8 are the review of the dead-element mask, made on its specification before the RTL patch was written. Rows P-1 onwards are findings on release 1.0 and on the power changes of release 1.1.
+The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass over the fixed plan, made in the project, and they changed the line buffer, the reset and the partition's register block. Rows M-1 to M-8 are the review of the dead-element mask, made on its specification before the RTL patch was written. Rows P-1 onwards are findings on release 1.0 and on the power changes of release 1.1.
 
 The cover column names the testbench run (``test=NAME``), script or sign-off check that shows the fix holds. A cover marked planned does not exist yet or has not run on a routed layout. Every testbench run named below passes in ``signoff run --only design,bench`` at both levels.
 

@@ -12,8 +12,8 @@ M2 to M5 adds about 46 ohm. With one M5 strap of each net every 5.4 um, a rail s
 that starts at an SRAM halo could lie 4 um from its nearest via. Binned over 10 um squares, the
 drop was 1 to 2 mV in the open rows and 4 to 6 mV only in those strips.
 
-We stripped the supply wiring from the routed database of that run, built the grid again with one
-M5 strap of each net every 2.7 um, and ran ``signoff run --only ir`` on the result (the routing
+The supply wiring was stripped from the routed database of that run, the grid built again with one
+M5 strap of each net every 2.7 um, and ``signoff run --only ir`` run on the result (the routing
 was left in place, which the drop analysis does not read). Nothing else changed: the same cells,
 powers and M6 pin shapes.
 

@@ -19,7 +19,7 @@ The first placement read -390 ps, and every one of the worst paths started at ``
 
 The flow SDC leaves ``scan_en`` free so that shift paths get hold repair, so the scan enable is timed
 at 943 ps from its 570 ps input budget. Slew repair had strung BUFx2 cells one after another along
-it. We gave the scan enable a tree of its own right after the stitch (``fanout_tree``, BUFx12f,
+it. The scan enable was given a tree of its own right after the stitch (``fanout_tree``, BUFx12f,
 fanout 24, two levels), and the paths moved back to the logic.
 
 Run 2: sine-table lookup
@@ -40,8 +40,8 @@ Run 3: north inputs
 
 With the lookup split (arrival 712 ps) the worst path moved to the stream input: ``in_valid`` to
 ``u_write.gen_lane[3].word[16]``, -8.0 ps, TNS -98.9 ps. The partition's input budget places
-``in_valid`` at 500 ps, and it fanned out to 384 hold muxes across the partition width. We registered
-``in_valid`` and ``in_data`` at the north pins and let the write path work one cycle later.
+``in_valid`` at 500 ps, and it fanned out to 384 hold muxes across the partition width. ``in_valid`` and
+``in_data`` were then registered at the north pins, and the write path works one cycle later.
 
 Run 4: input registers
 ======================

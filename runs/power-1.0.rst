@@ -2,7 +2,7 @@
 Release 1.0, logic power
 ========================
 
-We broke the logic power of release 1.0 down by unit and by kind with ``scripts/power_breakdown.py``
+The logic power of release 1.0 is broken down by unit and by kind with ``scripts/power_breakdown.py``
 (``make power-breakdown-group`` and ``make power-breakdown-top``). The script read the sign-off
 power tables of the sixth closure run (``make signoff`` at commit d588768), which are those of
 group-signoff-12 and top-signoff-8, with the netlists that the power runs read. The tables are at

@@ -2,7 +2,7 @@
 Release 1.1, power trials of the flow
 ======================================
 
-We judged each power fix of release 1.1 at global route, with ``make stage-power-group STAGE=grt``
+Each power fix of release 1.1 was judged at global route, with ``make stage-power-group STAGE=grt``
 on the trial's ``grt.odb``: a Verilator run of the testbench's workload on the stage netlist, read by
 OpenSTA at the typical corner with global-route parasitics. On release 1.0's own databases that
 report gives 19.755 mW at global route and 18.928 mW on the routed database with its SPEF, against
