@@ -12,12 +12,12 @@ Clock
 
 ``clk`` enters at one pin at the southwest corner and is fed by the chip clock generator. It is the only functional clock and also carries the scan shift clock. The block builds its own tree from that pin to every register and macro, including those inside the partitions.
 
-The insertion delay inside the block is budgeted in the specification, section Clock, to match the delay block and the scan converter, which hang on the same chip tree. The insertion delay and the skew across both levels are measured on the flat timing of the assembled block at every corner. On the routed top of release 1.0 (sixth closure run), the latest register is reached 494.6 ps after the ``clk`` pin at SS, 382.2 ps at TT and 325.1 ps at FF, and the skew across both levels is 89.1, 67.0 and 57.3 ps (``make clock-report-top``).
+The insertion delay inside the block is budgeted in the specification, section Clock, to match the delay block and the scan converter, which hang on the same chip tree. The insertion delay and the skew across both levels are measured on the flat timing of the assembled block at every corner. On the routed top of release 1.1 (eighth closure run), the latest register is reached 484.5 ps after the ``clk`` pin at SS, 368.8 ps at TT and 304.7 ps at FF, and the skew across both levels is 84.9, 62.4 and 52.4 ps (``make clock-report-top``; 53.1 ps at FF with the ECO partition).
 
 Partition clock latency
 -----------------------
 
-Each partition's timing view carries the partition's own clock tree as two arcs of pin ``clk``, ``min_clock_tree_path`` and ``max_clock_tree_path``, which give the earliest and the latest clock arrival at its registers and macros after the pin. The figures count from the ``clk`` pin, since the views are written with no source latency. The routed partition's views (group-route-3, ``build/pcf_group/views/final/pcf_group_{slow,fast,typical}.lib``) give these rising-edge figures:
+Each partition's timing view carries the partition's own clock tree as two arcs of pin ``clk``, ``min_clock_tree_path`` and ``max_clock_tree_path``, which give the earliest and the latest clock arrival at its registers and macros after the pin. The figures count from the ``clk`` pin, since the views are written with no source latency. The routed partition's views of release 1.1 (eighth closure run, ``build/pcf_group/views/final/pcf_group_{slow,fast,typical}.lib``) give these rising-edge figures:
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +27,19 @@ Each partition's timing view carries the partition's own clock tree as two arcs 
      - latest (max)
      - mean
    * - slow
-     - 134.9 ps
-     - 172.6 ps
-     - 153.8 ps
+     - 137.0 ps
+     - 177.8 ps
+     - 157.4 ps
    * - typical
-     - 102.5 ps
-     - 132.7 ps
-     - 117.6 ps
+     - 102.9 ps
+     - 134.3 ps
+     - 118.6 ps
    * - fast
-     - 84.8 ps
-     - 113.0 ps
-     - 98.9 ps
+     - 83.9 ps
+     - 112.5 ps
+     - 98.2 ps
 
-The top's clock stage reads the mean of the slow view and places a partition's registers at the partition's clock pin plus 153.8 ps. It then delays either the top's own register trees or the four partition pins, whichever come earlier, until the top's registers and the partitions' meet. The top's own sign-off times each partition through the same arcs. The flat timing does not use them, because it reads the partition's netlist and parasitics under each instance.
+The top's clock stage reads the mean of the slow view and places a partition's registers at the partition's clock pin plus 157.4 ps. It then delays either the top's own register trees or the four partition pins, whichever come earlier, until the top's registers and the partitions' meet. The top's own sign-off times each partition through the same arcs. The flat timing does not use them, because it reads the partition's netlist and parasitics under each instance.
 
 The top is not rebuilt for the mask ECO, so the ECO partition's views must give the same latencies. The ECO keeps the frozen tree and must land its 64 new flops within the frozen insertion range (specification, section Dead-element mask), and its views are compared with the table above before the assembled design is signed off with them.
 
@@ -73,14 +73,14 @@ The block has one reset pin, so a partition is never reset apart from the top.
 Power
 =====
 
-The block runs from one supply pair, VDD and VSS, at 0.7 V at the typical corner. Each partition has its own grid on M1 to M6 with its pins on M6, and the top joins them from M7 and carries the straps up to M9. The static IR drop allowed across both levels is split as 0.5% inside a partition and 1.5% in the top (specification, section Power). The figures in this section are those of the release that these notes ship with, release 1.0 (the sixth closure run, group-signoff-12, eco-signoff-5 and top-signoff-8). The partition drops 0.225% on VDD and 0.238% on VSS, within its share.
+The block runs from one supply pair, VDD and VSS, at 0.7 V at the typical corner. Each partition has its own grid on M1 to M6 with its pins on M6, and the top joins them from M7 and carries the straps up to M9. The static IR drop allowed across both levels is split as 0.5% inside a partition and 1.5% in the top (specification, section Power). The figures in this section are those of the release that these notes ship with, release 1.1 (the eighth closure run, group-signoff-14, eco-signoff-7, top-signoff-10 and top-eco-signoff-5). The partition drops 0.233% on VDD and 0.244% on VSS, within its share (0.234% and 0.244% with the ECO).
 
 Partition power
 ---------------
 
-The sign-off run of the routed partition (group-signoff-12, ``build/signoff/pcf_group/report.json``) gives one partition 41.0 mW at TT on the sustained workload of the testbench (``test=workload``), in functional mode at 943 ps. That is 58.6 mA on each rail at 0.7 V, and 164 mW for the four partitions. The ECO partition draws 41.2 mW (eco-signoff-5), 0.16 mW more, from the mask's registers and gates.
+The sign-off run of the routed partition (group-signoff-14, ``build/signoff/pcf_group/report.json``) gives one partition 34.3 mW at TT on the sustained workload of the testbench (``test=workload``), in functional mode at 943 ps. That is 49.1 mA on each rail at 0.7 V, and 137.4 mW for the four partitions. The ECO partition draws 34.5 mW (eco-signoff-7), 0.13 mW more, from the mask's registers and gates. Release 1.0's partition drew 41.0 mW.
 
-.. list-table:: One ``pcf_group`` at TT, group-signoff-12
+.. list-table:: One ``pcf_group`` at TT, group-signoff-14
    :header-rows: 1
 
    * - part
@@ -88,20 +88,20 @@ The sign-off run of the routed partition (group-signoff-12, ``build/signoff/pcf_
    * - four SRAMs (estimate)
      - 22.0 mW
    * - clock network
-     - 3.2 mW
+     - 2.0 mW
    * - registers
-     - 6.7 mW
+     - 5.5 mW
    * - combinational logic
-     - 9.1 mW
+     - 4.9 mW
    * - total
-     - 41.0 mW
+     - 34.3 mW
 
-The SRAM figure rests on the abstract SRAM model and the specification's 2.5 mW a macro, so it and the total are estimates. The activity comes from a simulation without cell delays, so glitch power is left out. The top's grid was designed for 43.3 mW a partition, the figure of an earlier sign-off run (specification, section Top grid). The whole die draws 182.9 mW at TT (top-signoff-8), each partition counted at its own run's power, and 183.6 mW with the ECO partitions (top-eco-signoff-3). Of the die's figure, 175.0 mW is the partitions and the top's two SRAMs, and 7.9 mW the top's own logic.
+The SRAM figure rests on the abstract SRAM model and the specification's 2.5 mW a macro, so it and the total are estimates. The activity comes from a simulation without cell delays, so glitch power is left out. The top's grid was designed for 43.3 mW a partition, the figure of an earlier sign-off run (specification, section Top grid). The whole die draws 152.8 mW at TT (top-signoff-10), each partition counted at its own run's power, and 153.3 mW with the ECO partitions (top-eco-signoff-5); release 1.0's die drew 182.9 mW. Of the die's figure, 148.3 mW is the partitions and the top's two SRAMs, and 4.4 mW the top's own logic.
 
 Bump model
 ----------
 
-The top's drop analysis feeds the grid from the chip's power bumps, modelled as points on M9 (specification, sections Power and Top grid). The chip's bumps must match this model, or the drop analysis must be run again with the chip's own bumps, because the top meets its 1.5% with little room (1.39% on VDD and 1.32% on VSS in top-signoff-8, 1.40% and 1.33% with the ECO partitions in top-eco-signoff-3).
+The top's drop analysis feeds the grid from the chip's power bumps, modelled as points on M9 (specification, sections Power and Top grid). The chip's bumps must match this model, or the drop analysis must be run again with the chip's own bumps, because the top meets its 1.5% with limited room (1.167% on VDD and 1.108% on VSS in top-signoff-10, 1.171% and 1.113% with the ECO partitions in top-eco-signoff-5).
 
 - VDD and VSS bumps stand in alternating columns 25 um apart, so the bumps of each rail are 50 um apart in both directions.
 - VDD columns are centred at x = 25, 75, ... 525 um and VSS columns at x = 50, 100, ... 550 um, each with bumps at y = 30, 80 and 130 um from the die's southwest corner, 33 bumps a rail.

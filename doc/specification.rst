@@ -830,7 +830,7 @@ The five new clock gates hang on the routed clock tree at the same depth as the 
 - ``u_regs.u_mask_gate`` takes its clock from the net that drives the clock pin of ``u_regs.u_scratch_gate.u_icg``,
 - ``gen_lane[j].u_rdreg.u_mask_gate`` takes its clock from the net that drives the clock pin of ``gen_lane[j].u_rdreg.u_gate.u_icg``.
 
-No other tap is allowed, and the existing tree above these nets is not rebuilt. The ECO may buffer below a new gate to match the flops on the neighbouring gate. The 64 new flops count in the partition's insertion and skew figures (``scripts/clock_report.tcl`` on the ECO partition and on the flat timing) like every other register. They must land within the insertion range of the frozen partition (168 to 243 ps at SS in its route run), so the ECO moves neither the earliest nor the latest register, and every pair that they form with a register on a shared path counts against the 30 ps skew share inside a partition.
+No other tap is allowed, and the existing tree above these nets is not rebuilt. The ECO may buffer below a new gate to match the flops on the neighbouring gate. The 64 new flops count in the partition's insertion and skew figures (``scripts/clock_report.tcl`` on the ECO partition and on the flat timing) like every other register. They must land within the insertion range of the frozen partition (150.0 to 210.6 ps at SS in the project's clock report of release 1.1's frozen partition, eighth closure run; 168 to 243 ps in release 1.0's route run), so the ECO moves neither the earliest nor the latest register, and every pair that they form with a register on a shared path counts against the 30 ps skew share inside a partition.
 
 Scan
 ----

@@ -629,3 +629,43 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 
      - ``closure-run-7.rst``
+   * - trial F (top routed trim)
+     - c39dd0a
+     - the routed repair stage of the top with the trim that counts its own moves, on the seventh run's ``route.odb`` at 4 threads: no gate buffer taken out (27 kept), 2 gates and 195 leaf nets lifted, 20 chains trimmed; registers planned at 412.2 to 471.1 ps at SS where the seventh run's trim planned 397.2 to 471.1 ps and got 338.8 to 507.6 ps
+     - -5.5
+     - -5.5
+     - +4.1
+     - 
+     - 
+     - 
+     - ``top-clock-trim.rst``
+   * - trial G (top tree stage)
+     - c39dd0a
+     - the top's tree stage with the leaf buffers moved to their registers' centroid, on the seventh run's placed top, through global route at 4 threads: 16 buffers moved; worst register clock slew at SS on the placement estimate 45.8 ps against 67.3 ps on the seventh run's ``grt.odb`` by the same script, ``u_linebuf.capture_bank`` 31.8 ps against 67.3 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top-clock-trim.rst``
+   * - group-signoff-14, eco-layout-11, eco-signoff-7
+     - c39dd0a
+     - eighth closure run's partition and mask ECO: SIGNOFF PASS, 27 and 28 passed; logic power 12.329 and 12.451 mW against 16.1 mW; clock slew 46.75 and 46.85 ps at TT; the ECO added 876 cells and removed 53
+     - +28.6, +23.9 (sign-off)
+     - 0, 0
+     - +1.5, +5.2
+     - 0
+     - drc pass
+     - 3,296 and 3,365 (cells)
+     - ``closure-run-8.rst``
+   * - top-route-10, top-signoff-10, top-eco-signoff-5
+     - c39dd0a
+     - eighth closure run's top on its partition views: SIGNOFF PASS, 28 passed each; the top's logic power 4.447 mW against 6.7 mW (die 152.79 and 153.29 mW); clock slew 34.79 ps at TT, port skew 40.2 ps; flat skew 84.9 ps at SS; checks 45 of 45 and 39 of 39
+     - +11.7 (sign-off)
+     - 0
+     - +7.4
+     - 0
+     - drc pass
+     - 3,669 (cells)
+     - ``closure-run-8.rst``

@@ -90,3 +90,45 @@ Its figures: setup +9.6 ps, hold +7.1 ps, IR drop 1.39%, no DRC marker, 3,940.5 
 (3,864.5 um² in top-signoff-7). Shift at SS, the port
 budgets, the gate-level runs and the assembly with the ECO partition were not run on the trials;
 the sixth closure run judged them from a clean build, and they passed (``closure-run-6.rst``).
+
+Seventh closure run: the trim's own moves, and a leaf buffer beside its registers
+=================================================================================
+
+The seventh closure run (``closure-run-7.rst``, commit 70f4233) failed the top's port skew and
+clock slew at sign-off and the flat skew at SS (125.8 ps). Its trim log and layout gave three
+causes:
+
+- A gate that the trim lifted (``u_regs.u_forward_gate``, one buffer) also had its leaf lifted
+  (``clock_leaf_56``, two buffers), both from the arrivals read before either edit, which put
+  ``u_regs.forward_wdata[16]`` at 507.6 ps, the latest of the top.
+- The gate buffers that the trim took out above split leaves (22) were not counted in its plan,
+  and one of them put ``u_regs.request_wdata[8]`` 66 ps before its port's mean.
+- The tree builder's leaf buffer ``clkbuf_3_5_0_clock_tap_east_net_regs`` stood at x = 484.1 um,
+  14.6 um west of the westmost of its 18 registers (498.7 to 536.5 um), and gave 71.6 ps of clock
+  slew at TT at ``u_linebuf.capture_bank``.
+
+Changes at commit c39dd0a (``flow/lib/clock_trim.tcl``, ``flow/pcf_top/eco.tcl``,
+``flow/lib/clock_balance.tcl``, ``flow/pcf_top/clock.tcl``): every trim step reads the arrivals
+as the steps before it moved them (a shift kept by pin name), and the launch and capture slack
+less those moves; a gate buffer above split leaves comes out only where its registers reach past
+the 90th percentile and stay at or after the median less the buffer's delay; the steps run as gate
+lifts, gate buffer removal, chain trims, leaf lifts; the step of a delay buffer is read once
+before any edit. At the tree stage, a leaf buffer that drives only registers and gates moves to
+their centroid where that cuts its longest reach by over 5 um.
+
+Trials, both at 4 threads from a worktree of commit 70f4233 with only these files changed, on the
+seventh run's databases and partition views:
+
+- trial F, the routed repair stage on the seventh run's ``route.odb``: the trim read the registers
+  at 397.2 to 471.1 ps at SS, lifted 2 gates by one buffer each, took out no gate buffer (27 kept),
+  trimmed 20 chains by one buffer each and lifted 195 leaf nets by one buffer each; it planned 412.2
+  to 471.1 ps. The flow's report after the stage gives setup -5.5 ps at SS and hold +4.1 ps at
+  FF; its worst path was not read. The flat clock report was
+  not run on this trial.
+- trial G, the tree stage and global route on the seventh run's ``placed.odb``: 16 leaf buffers
+  moved, ``clkbuf_3_5_0_clock_tap_east_net_regs`` to x = 512.2 um. On the placement estimate at SS
+  (a probe of ``slew_max`` at every register clock pin, on both ``grt.odb``), the worst register
+  clock slew reads 45.8 ps against 67.3 ps, and ``capture_bank`` 31.8 ps against 67.3 ps.
+
+The eighth closure run (``closure-run-8.rst``) built commit c39dd0a from a clean clone: sign-off's
+clock slew 34.79 ps at TT and port skew 40.2 ps in the top, and the flat skew 84.9 ps at SS.

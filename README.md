@@ -4,102 +4,90 @@ Plumbago-PCF is the phase coherence factor (PCF) combiner of a 128-channel ultra
 
 ![pcf_group after routing](runs/pcf_group_routed.png)
 
-One `pcf_group` partition after detailed routing (the sixth closure run, commit d588768, whose partition databases are byte for byte those of group-route-5 to 7): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the same run (top-route-8) is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end. The partition after the mask ECO of the same run (eco-layout-9) is in `runs/pcf_group_eco_routed.png`.
+One `pcf_group` partition of release 1.1 after detailed routing (the eighth closure run, commit c39dd0a): the four sample SRAMs stand at the north ends of their lane columns with their pin edges facing the lane logic, and the partial sums leave along the south edge. The top level of the same run is pictured in `runs/pcf_top_routed.png`: the four partitions in a row along the north edge, and the strip of top logic below them with the two line-buffer SRAMs at its east end. The partition after the mask ECO of the same run is in `runs/pcf_group_eco_routed.png`. Release 1.0's pictures are those of commit f63b67c.
 
 ## Status
 
-Main carries the work of release 1.1, which takes the logic power down by 15% at both levels with the same function, clock, outline and limits. It is not released. Its first full run, the seventh closure run (`make signoff` from a fresh clone at commit 70f4233, `runs/closure-run-7.rst`), met both power goals with room (12.332 mW against 16.1 mW in the partition, 4.610 mW against 6.7 mW in the top) and failed on clock slew in the partition, on setup in the mask ECO and on clock slew and port skew in the top. The partition and ECO failures are fixed at commit c4c2599, which no full run has built yet; the top's are open. Release 1.0 stands at commit f63b67c, from which `make signoff` rebuilds it, and the figures in this README that name the sixth closure run are release 1.0's.
+Main builds release 1.1, which takes the logic power down at both levels with the same function, clock, outline and limits as release 1.0. The eighth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit c39dd0a with an empty build folder (`runs/closure-run-8.rst`, 4 h 13 min, exit code 0), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
 
-### Release 1.1 so far
+- `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-14): logic power 12.329 mW against the 16.1 mW goal (18.976 mW in release 1.0, 35.0% less), setup +28.6 ps at SS, hold +1.5 ps at FF. Its database is the new frozen base of the mask ECO.
+- `SIGNOFF PASS pcf_group_eco: 28 passed` (eco-signoff-7, the mask ECO on that partition, 876 cells added and 53 removed): logic power 12.451 mW against 16.1 mW (19.14 mW in release 1.0).
+- `SIGNOFF PASS pcf_top: 28 passed` (top-signoff-10): the top's own logic power 4.447 mW against the 6.7 mW goal (7.922 mW in release 1.0, 43.9% less), the die 152.79 mW (182.93 mW, 16.5% less), setup +11.7 ps at SS, hold +7.4 ps at FF.
+- `SIGNOFF PASS pcf_top_eco: 28 passed` (top-eco-signoff-5), on the GDS streamed with the ECO partition: the die 153.29 mW.
+- Project checks: 45 of 45 passed with the frozen partition and 39 of 39 with the ECO partition, flat timing, flat skew (84.9 ps at SS), port budgets and the gate-level runs of the top included.
+- The hand-off: 42 files in `build/handoff`, listed with their sha256, with the partition GDS before and after the ECO.
 
-Release 1.1 adds two goals to the locked limits, on the logic power of the workload at TT (sign-off's power less its macro power): at most 16.1 mW for `pcf_group`, which binds the ECO partition too, and 6.7 mW for the top's own logic. Release 1.0 gives 18.976 mW and 7.922 mW. Both goals pass in the seventh closure run, and their pending rows are removed.
+`signoff run --release` on the four configurations of the eighth closure run's build was started after it and had not ended at this commit; its verdicts are not yet recorded, and release 1.1 is not marked released until they are.
 
-Done on main, each with its run record:
-- The power of release 1.0 by unit and kind (`runs/power-1.0.rst`, specification section Logic power): the CORDIC takes 55% of the partition, and 896 `BUFx12f` delay buffers 46% of the top.
-- A power report for any flow stage on the workload's activity (`make stage-power-group`, `make stage-power-top`), within 0.3% and 0.7% of sign-off on release 1.0's routed databases.
-- Flow: the partition is mapped for area with the kit's fractional-drive cells, inside its frozen outline; its gate buffers and gates are sized by load, within a clock slew limit, and balanced to a common arrival after the tree; hold repair uses the kit's LVT delay cells first; slew repair stops at `BUFx6f`; power recovery runs at global route. The top's delay chains are made of `BUFx2`. Every detailed route keeps V1 off a cell's own pin cuts, in place of the DRC marker list of one old layout (`runs/drc-prevention.rst`). The mask ECO repairs setup on its own cells and buffers the new loads of weak frozen drivers at the driver.
-- RTL: the CORDIC carries direction bits in place of the angle (160 flops fewer a partition, the same phase for every input, review row P-2), and `pcf_group` refuses any `LANES` but 4 (row P-1).
-- Integration notes give release 1.0's figures with their runs.
+Release 1.0 stands at commit f63b67c, from which `make signoff` rebuilds it (sixth closure run, `runs/closure-run-6.rst`: the four configurations SIGNOFF PASS, checks 45 of 45 and 39 of 39; `signoff run --release` passed on the frozen and ECO partition and on `pcf_top`, and was not run to its end on `pcf_top_eco`).
 
-Measured in the seventh closure run (commit 70f4233, 5 h 23 min, exit code 2, `runs/closure-run-7.rst`):
-- `SIGNOFF FAIL pcf_group (not signed off): 25 passed; failed: clocks, goals`. Logic power 12.332 mW against the 16.1 mW goal (18.976 mW in release 1.0, 35% less), setup +23.9 ps at SS, hold +6.3 ps at FF. `clocks` failed on 60.056 ps of clock slew at TT behind one `BUFx2` gate buffer with 22 registers, against 60 ps; `goals` failed only because the goal's pending row had nothing left to cover, and the row is removed.
-- `SIGNOFF FAIL pcf_group_eco (not signed off): 24 passed; failed: slack, clocks, electrical, goals`. Logic power 12.457 mW. The ECO, which had no setup repair, missed setup by 58.7 ps on the register read-back through the area-mapped base's fractional-drive cells and left a 554 ps slew on a frozen `NOR4xp25`.
-- The mask ECO of commit c4c2599 on the same partition database passes sign-off's slack and electrical checks (`--only`): setup +23.7 ps, the frozen partition's own path, and hold +8.2 ps.
+### Power, release 1.0 against release 1.1
 
-- `SIGNOFF FAIL pcf_top (not signed off): 25 passed; failed: clocks, levels, goals`, and the same for `pcf_top_eco`. The top's own logic power is 4.610 mW against the 6.7 mW goal (7.922 mW in release 1.0, 42% less), the die 152.96 mW (182.93 mW), setup +7.6 ps at SS, hold +2.7 ps at FF, IR drop 1.17%; `levels` fails on the partition's verdict, and `goals` only on the pending row, which is removed. The top fails sign-off's clock checks: a port register 66 ps early at SS after the routed trim took out its gate's buffer (port skew limit 47 ps), and 71.6 ps of clock slew at TT at the far end of a leaf whose `BUFx12f` stands some 50 um west of its registers (limit 60 ps).
+Logic power on the workload at TT, by kind, from sign-off's power tables broken down by `make power-breakdown-group` and `make power-breakdown-top` (sixth closure run against eighth; `runs/power-1.0.rst`, `runs/power-1.1.rst`, which also gives the figures by unit):
 
-- The project's checks of the same run: flat setup and hold pass at SS, TT and FF (+7.6 ps setup at SS, +2.7 ps hold at FF), the port budgets pass (worst margin +12.5 ps), SLVT stands at 0.3% and 5.6%, latency at 43 cycles; the flat skew at SS fails with 125.8 ps against 100 ps (88.6 ps at TT, 73.0 ps at FF), from the top's routed trim, which spread the top's registers over 338.8 to 507.6 ps at SS.
+| kind | `pcf_group` 1.0 | `pcf_group` 1.1 | `pcf_top` 1.0 | `pcf_top` 1.1 |
+|---|---|---|---|---|
+| sequential | 6.687 | 5.495 | 1.157 | 1.164 |
+| clock network | 3.193 | 1.975 | 5.473 | 2.039 |
+| combinational logic | 7.304 | 3.777 | 0.533 | 0.532 |
+| hold buffers | 0.626 | 0.734 | 0.260 | 0.217 |
+| slew buffers | 0.943 | 0.193 | 0.044 | 0.038 |
+| port and wire buffers | 0.208 | 0.152 | 0.451 | 0.452 |
+| scan enable and repair buffers | 0.015 | 0.002 | 0.004 | 0.006 |
+| total (mW) | 18.976 | 12.328 | 7.922 | 4.447 |
 
-Open for release 1.1:
-- The top's routed clock trim: count the gate buffers that it takes out and the gate lifts in its leaf lifts; and the place of the leaf buffer that stands 50 um from its registers, whose cause has not been read. Not yet changed or run.
-- One clean `make signoff` at or after commit c4c2599 with every sign-off configuration passing, the goals included, and `signoff run --release` on all four configurations.
-- The partition with the slew limit in the gate branch balance has been built at 4 threads only (trial E): sign-off reads 46.75 ps of clock slew at TT there, and its clocks, slack, electrical and power checks pass (`--only`).
+By unit (mW, 1.0 to 1.1): the partition's CORDIC (four lanes) 10.435 to 6.328, phasor 2.102 to 1.094, accumulators 2.266 to 1.258, serializer 0.977 to 0.765, write path 1.853 to 1.724; the top's delay chains 3.667 to 0.642 (896 `BUFx12f` to 1,064 `BUFx2`), its `u_regs` 1.094 to 0.566, `u_coh` 2.777 to 1.748, `u_linebuf` 0.807 to 0.414.
 
-### Release 1.0
-
-The sixth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit d588768 with an empty build folder (`runs/closure-run-6.rst`, 4 h 45 min, exit code 0), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
-
-- `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-12). Its database is the frozen base of the mask ECO; it is byte for byte that of the second to fourth closure runs.
-- `SIGNOFF PASS pcf_group_eco: 28 passed` (eco-signoff-5, the mask ECO on that partition).
-- `SIGNOFF PASS pcf_top: 28 passed` (top-signoff-8): setup +8.9 ps at SS, hold +8.0 ps at FF.
-- `SIGNOFF PASS pcf_top_eco: 28 passed` (top-eco-signoff-3), on the GDS streamed with the ECO partition.
-- Project checks: 45 of 45 passed with the frozen partition and 39 of 39 with the ECO partition, the flat skew at SS (89.1 ps) and the gate-level runs of the top included.
-- The hand-off: 42 files in `build/handoff`, listed with their sha256.
-
-`signoff run --release` passed on the frozen and the ECO partition (release-preview-1, on the fourth closure run's partition databases, which are those of the sixth). `signoff run signoff/pcf_top.toml --release` passed on the sixth closure run's top later (29 passed, 9,967 s at 2 jobs, `runs/closure-run-6.rst`), with the top's mutants at 28 of 30 and 18 of 20. `pcf_top_eco` has not been run with `--release` to its end.
+What release 1.1 changed:
+- Flow: the partition is mapped for area with the kit's fractional-drive cells, inside its frozen outline; its gate buffers and gates are sized by load, within a clock slew limit, and balanced to a common arrival after the tree; hold repair uses the kit's LVT delay cells first; slew repair stops at `BUFx6f`; power recovery runs at global route. The top's delay chains are made of `BUFx2`, the tree builder's leaf buffers move to their registers' centroid, and the top's routed clock trim counts the moves of its own edits (`runs/top-clock-trim.rst`). Every detailed route keeps V1 off a cell's own pin cuts, in place of the DRC marker list of one old layout (`runs/drc-prevention.rst`); the DRC repair stage now finds no list and leaves the layout as routed. The mask ECO repairs setup on its own cells and buffers the new loads of weak frozen drivers at the driver.
+- RTL: the CORDIC carries direction bits in place of the angle (160 flops fewer a partition, the same phase for every input, review row P-2), and `pcf_group` refuses any `LANES` but 4 (row P-1). The latency stays 43 cycles and the design bit-exact with the model.
+- Documents: the power of release 1.0 by unit and kind (specification section Logic power), integration notes at release 1.1's figures, each with its run.
 
 Closed:
-- Specification, interface, integration notes (the mask, the partition views' clock latency, power per partition, bump model and reset order), port budgets and design review (`doc/`), with the mask's review findings M-1 to M-8.
-- Bit-exact model with floating-point reference and error budget; testbench cases generated from it, the mask included.
-- Full-size RTL of both levels, frozen. `signoff run --only lock,design,bench,coverage,mutants` passes at both levels, for the frozen and the patched design.
-- `SIGNOFF PASS` for `pcf_group`, `pcf_group_eco`, `pcf_top` and `pcf_top_eco`, and every project check passing, from one clean `make signoff` (sixth closure run, commit d588768).
-- Skew across the hierarchy: 89.1 ps at SS, 67.0 ps at TT and 57.4 ps at FF, after the top's routed clock trim (`runs/top-clock-trim.rst`).
-- The mask ECO on the frozen partition (eco-layout-9, the same as eco-layout-8): 650 cells added and 60 removed, no frozen cell moved or resized, the new flops on the scan chains (213 and 214 flops) and the clock tree, equivalence and frozen checks passing (`runs/eco-layout.rst`).
-- Flat timing at SS, TT and FF in both modes, and the partition port budgets in all four contexts, on both assemblies.
-- One block flow for both levels (`flow/lib/block.mk`), with a routed-repair stage on extracted parasitics and a DRC repair stage for sign-off's markers between routing and fill.
-- `make handoff` writes GDS, LEF, Liberty for each corner (one corner a session), netlists, SPEF for each corner and the SDC of each mode for the frozen partition, the ECO partition and the top, and the assembled top GDS with the ECO partition.
+- Specification, interface, integration notes, port budgets and design review (`doc/`), with the review rows of both releases.
+- Bit-exact model with floating-point reference and error budget; testbench cases generated from it, the mask included. The locked testbench and workload of release 1.0 run unchanged.
+- `SIGNOFF PASS` for `pcf_group`, `pcf_group_eco`, `pcf_top` and `pcf_top_eco`, the power goals included, and every project check passing, from one clean `make signoff` (eighth closure run, commit c39dd0a).
+- Flat setup and hold at SS, TT and FF in both modes, insertion, skew across the hierarchy, Vt share, IR drop and the port budgets in four contexts, on both assemblies, as in release 1.0.
 
 Open:
-- The ECO moves the partition's latest register (a frozen one) 0.4 ps later at SS (215.1 to 215.5 ps), from the load of the new branches on the shared tree, where the specification asks it to move neither end of the insertion range (`signoff/pending`).
-- The flat clock report reads 179.6 ps of slew at SS at `gclkbuf_0/A`, a gate buffer's input. The SDC sets no clock transition limit, so the report gives it without judging it; sign-off's clock checks pass. Its cause is an `ICGx5` driving ten `BUFx12f` inputs; on main the top's gate buffers are sized by load, which has not yet run on a routed top.
-- The partition clock entries come at 288.4 to 292.8 ps at SS in the flat clock report, within the 300 ps share. The report gives them without judging them. At the top's global-route estimate they read 319.8 to 321.0 ps.
-- The partition's register arrival spread read 36.2 ps at global route, against its 30 ps share; the sign-off register skew is 29.8 ps and the port skew 18.3 ps. On main the gate branches are balanced after the tree (24.7 to 31.3 ps at global route in the trials).
-- The DRC repair stage reads a committed marker list that belongs to one layout; a layout that changes needs the list written again from its own sign-off run. On main the list is gone and every detailed route keeps V1 off the cells' own pin cuts (`runs/drc-prevention.rst`).
+- `signoff run --release` on all four configurations of the eighth closure run: started, not yet recorded.
+- The ECO moves both ends of the partition's insertion range later at SS (latest 210.6 to 213.3 ps, earliest 150.0 to 150.4 ps), from the load of the new branches on the shared tree, where the specification asks it to move neither end (`signoff/pending`).
+- The flat clock report reads 114.4 ps of slew at SS at a clock tree pin (179.6 ps in release 1.0). The SDC sets no clock transition limit, so the report gives it without judging it; sign-off's clock checks pass (34.8 ps at TT in the top).
+- The top's delay chains (1,064 `BUFx2`, 0.642 mW) stay; a register tree balanced against the partitions' clock pins without chains has not been built. The top's datapath RTL is unchanged in this release.
 - Sign-off's drc runs its deck on 36 of the partition's 143 windows (its default seed); the other windows were not checked.
-- Two mutants survive in the top configurations (7 in both, 0 in the patched top). No run that starts from reset can reach them: `LINE_LEN` is at least 8, and `read_word` is read only with `read_done`, which resets to 0. They are listed, not killed.
-- The gate monitor's runs do not count at a release, where only the design's own testbench is counted. There the partition's mutants stand at 90% and 80% and the ECO partition's at 90% and 75%, with survivors in clock gate reset and test terms and in valid reset values (release-preview-1), and the frozen top at 93.3% and 90%, the patched top at 90% and 90%. The main testbench sees only the top's ports, where these mutants change nothing.
+- Two mutants survive in the top configurations. No run that starts from reset can reach them: `LINE_LEN` is at least 8, and `read_word` is read only with `read_done`, which resets to 0. They are listed, not killed.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,541 points).
 - The simulation-only assertion guard is repeated in five top RTL files.
-- `LANES` is a parameter of `pcf_group` with 4 as the built value, but only 4 is implemented: a build with 2 lanes is not supported and nothing in the RTL refuses it. On main any other value is refused at elaboration (review row P-1).
-- Planned cell counts were low: `pcf_group` synthesises to 30,078 cells (plan 26,000) and the top's own logic to 19,369 (plan 15,000).
+- Planned cell counts were low: `pcf_group` synthesises to 28,200 cells (plan 26,000) and the top's own logic to 19,369 (plan 15,000).
 
 ## Targets and measured results
 
-All figures come from the sixth closure run (`make signoff` at commit d588768), on sign-off's extraction, unless a row names another run.
+All figures come from the eighth closure run (`make signoff` at commit c39dd0a), on sign-off's extraction, unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing, routed `pcf_group` | WNS >= 0, hold >= 0, every corner and mode | setup +16.6 ps at SS, hold +10.2 ps at FF; ECO partition +6.7 ps and +10.2 ps | group-signoff-12, eco-signoff-5 |
-| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +8.9 ps at SS, hold +8.0 ps at FF; the same with the ECO partition | top-signoff-8, top-eco-signoff-3 |
-| flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +8.9 ps at SS, +124.3 ps at TT, +162.2 ps at FF; hold +14.8 / +12.7 / +8.0 ps at SS / TT / FF; no slew or capacitance violation; with the ECO partition the same but for setup +125.5 ps at TT and +161.2 ps at FF | `make checks`, `make checks-eco` |
+| logic power on the workload, TT | `pcf_group` at most 16.1 mW (the ECO partition too), `pcf_top` at most 6.7 mW | 12.329 mW, ECO partition 12.451 mW; top 4.447 mW (release 1.0: 18.976, 19.14 and 7.922 mW) | group-signoff-14, eco-signoff-7, top-signoff-10 |
+| timing, routed `pcf_group` | WNS >= 0, hold >= 0, every corner and mode | setup +28.6 ps at SS, hold +1.5 ps at FF; ECO partition +23.9 ps and +5.2 ps | group-signoff-14, eco-signoff-7 |
+| timing, routed `pcf_top` | WNS >= 0, hold >= 0 | setup +11.7 ps at SS, hold +7.4 ps at FF; the same with the ECO partition | top-signoff-10, top-eco-signoff-5 |
+| flat timing of both levels | WNS >= 0, hold >= 0, every corner and mode | setup +11.7 ps at SS, +125.4 ps at TT, +160.8 ps at FF; hold +22.1 / +14.4 / +5.4 ps at SS / TT / FF; with the ECO partition setup +11.7 / +127.1 / +161.6 ps and hold +22.1 / +14.3 / +5.2 ps | `make checks`, `make checks-eco` |
 | throughput | at most 8 cycles per point | 8.00 | bench `test=workload`, `test=backpressure`, `test=short_lines` |
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,541 points (idle port latency 61) | `make latency` |
-| clock insertion | at most 600 ps | flat 494.6 ps at SS; `pcf_group` alone 215.1 ps (ECO partition 215.5 ps) | `make clock-report-*` |
-| skew across the hierarchy | at most 100 ps | flat 89.1 ps at SS, 67.0 ps at TT, 57.4 ps at FF; `pcf_group` alone 48.8 ps | `make clock-report-*` |
-| clock-tree slew | sign-off's limit at every pin | flat 179.6 ps at SS in the project's report, not judged; sign-off clock checks pass | `make clock-report-*`, top-signoff-8 |
-| SLVT share | at most 28% per level | `pcf_group` 13.1% (ECO partition 12.9%), `pcf_top` 5.6% | `make vt-share-*` |
-| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.225% VDD, 0.238% VSS (ECO partition 0.226% and 0.239%); `pcf_top` 1.39% VDD, 1.32% VSS (1.40% and 1.33% with the ECO partition) | group-signoff-12, eco-signoff-5, top-signoff-8, top-eco-signoff-3 |
-| port budgets in four contexts | every port, every corner and mode | pass: worst margin +12.0 ps at `u_group0/ps_valid` (output max) at SS, +10.8 ps with the ECO partition | `make budget-check-top-*` |
-| DRC | no judged marker | none at any level, the top with the ECO partition on its own GDS | group-signoff-12, eco-signoff-5, top-signoff-8, top-eco-signoff-3 |
-| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 87,998 um² (562.90 x 156.33 um) | group-signoff-12, top-signoff-8 |
-| partition starting utilisation | 54% | 54.5% | `make floorplan-check-group` |
+| clock insertion | at most 600 ps | flat 484.5 ps at SS; `pcf_group` alone 210.6 ps (ECO partition 213.3 ps) | `make clock-report-*` |
+| skew across the hierarchy | at most 100 ps | flat 84.9 ps at SS, 62.4 ps at TT, 52.4 ps at FF (53.1 ps with the ECO partition); sign-off's register skew in `pcf_group` 26.0 ps (ECO partition 28.2 ps) against the 30 ps share | `make clock-report-*`, group-signoff-14, eco-signoff-7 |
+| clock-tree slew | sign-off's limit at every pin | sign-off clock checks pass: 46.75 ps at TT in `pcf_group` (46.85 ps ECO partition), 34.79 ps in `pcf_top`; flat 114.4 ps at SS in the project's report, not judged | group-signoff-14, eco-signoff-7, top-signoff-10 |
+| SLVT share | at most 28% per level | `pcf_group` 0.3% (ECO partition 0.3%), `pcf_top` 5.8% | `make vt-share-*` |
+| static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.233% VDD, 0.244% VSS (ECO partition 0.234% and 0.244%); `pcf_top` 1.167% VDD, 1.108% VSS (1.171% and 1.113% with the ECO partition) | group-signoff-14, eco-signoff-7, top-signoff-10, top-eco-signoff-5 |
+| port budgets in four contexts | every port, every corner and mode | pass: worst margin +13.9 ps at `u_group0/ps_valid` (output max) at SS, +11.8 ps with the ECO partition | `make budget-check-top-*` |
+| DRC | no judged marker | none at any level, the top with the ECO partition on its own GDS | group-signoff-14, eco-signoff-7, top-signoff-10, top-eco-signoff-5 |
+| die area | 12,633 um² partition, 88,000 um² top | 12,632 um²; 87,998 um² (562.90 x 156.33 um) | group-signoff-14, top-signoff-10 |
+| partition utilisation | frozen outline of release 1.0 | 45.9% at the start, 50.8% placed (54.5% at the start in release 1.0) | `make floorplan-check-group`, `make utilization-group` |
 | top outline | about 3.6:1 | 3.60:1 | top floorplan |
 | channels between partitions | at most 12 um | 10.8 um | `flow/pcf_top/check.py` |
-| scan chains | at most 400 flops | 80 chains of 209 to 218 flops (213 to 218 with the ECO partition), shifted through the routed netlists with 0 mismatches | `make scan-sim-top` |
+| scan chains | at most 400 flops | 80 chains of 199 to 218 flops, shifted through the routed netlists with 0 mismatches | `make scan-sim-top` |
 | four-state and random start | first record exact after reset | 0 unknown controls; 8 seeds, 256 records, 0 failing; on both assemblies | `make x-sim-*`, `make random-init-sim` |
-| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7%, by the design's own testbench alone | top-signoff-8, group-signoff-12 |
-| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs); at a release, partition 90% and 80%, ECO partition 90% and 75% | group-signoff-12, eco-signoff-5, top-signoff-8, top-eco-signoff-3, release-preview-1 |
-| cells | plan 26,000 and 15,000 | 30,078 and 19,369 after synthesis | synthesis reports |
+| coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7%, by the design's own testbench alone | top-signoff-10, group-signoff-14 |
+| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs); at a release: not yet recorded for release 1.1 | group-signoff-14, eco-signoff-7, top-signoff-10, top-eco-signoff-5 |
+| cells | plan 26,000 and 15,000 | 28,200 and 19,369 after synthesis | synthesis reports |
 
 ## Layout of the repository
 
