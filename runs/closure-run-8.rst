@@ -140,3 +140,51 @@ Pictures
 
 ``runs/pcf_group_routed.png``, ``runs/pcf_group_eco_routed.png`` and ``runs/pcf_top_routed.png``
 are the pictures that this run drew (``build/*/<block>_routed.png``).
+
+Release bars
+============
+
+``signoff run signoff/<name>.toml --release`` ran on the same build right after the run, the four
+configurations side by side from 14:50:42 UTC, each with its own ``--out`` folder (the ECO
+partition with ``-D exceptions=build/pcf_group_eco/frozen.toml``). All four ended with exit code 0:
+
+::
+
+   SIGNOFF PASS pcf_group: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults        (2,367 s, -j 2)
+   SIGNOFF PASS pcf_group_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults            (2,429 s, -j 2)
+   SIGNOFF PASS pcf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults                  (3,344 s, -j 5)
+   SIGNOFF PASS pcf_top_eco: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults              (3,355 s, -j 5)
+
+``record`` passes at the release (18, 18, 19 and 19 figures compared with ``runs/signoff.csv``),
+and ``goals`` passes in all four. The mutant figures at a release count only the design's own
+testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all (at least 85%)
+     - control (at least 70%)
+     - survivors, as sign-off lists them
+   * - ``pcf_group``
+     - 27 of 30, 90%
+     - 16 of 20, 80%
+     - clock gate reset term inverted or stuck (3), clock gate test enable stuck at 1, CORDIC stage
+       ``out_valid`` reset value stuck at 1 (2), phasor ``fold_valid`` stuck at 1
+   * - ``pcf_group_eco``
+     - 27 of 30, 90%
+     - 15 of 20, 75%
+     - the same kinds, and the reset term of the mask register's clock gate
+   * - ``pcf_top``
+     - 28 of 30, 93.3%
+     - 18 of 20, 90%
+     - ``u_sched.point_index[1]`` stuck at 0 in the line-length test, a partition clock gate's test
+       enable inverted, a clock gate reset term stuck at 1, a phasor ``fold_valid`` stuck at 1
+       (one more proved equivalent, three set aside by sign-off)
+   * - ``pcf_top_eco``
+     - 27 of 30, 90%
+     - 18 of 20, 90%
+     - the same, and the reset constant of ``u_readseq.read_word``
+
+The testbench is locked while power is pushed, so no test was added for these survivors in this
+release; they are listed.

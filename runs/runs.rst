@@ -669,3 +669,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 3,669 (cells)
      - ``closure-run-8.rst``
+   * - release-1.1
+     - c39dd0a
+     - ``signoff run --release`` on the eighth closure run's build, all four configurations: SIGNOFF PASS, 28, 29, 29 and 29 passed; at a release, mutants 90% and 80% (partition), 90% and 75% (ECO partition), 93.3% and 90% (top), 90% and 90% (patched top)
+     - +28.6, +11.7 (sign-off)
+     - 0
+     - +1.5, +7.4
+     - 0
+     - drc pass
+     - 
+     - ``closure-run-8.rst``

@@ -8,7 +8,7 @@ One `pcf_group` partition of release 1.1 after detailed routing (the eighth clos
 
 ## Status
 
-Main builds release 1.1, which takes the logic power down at both levels with the same function, clock, outline and limits as release 1.0. The eighth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit c39dd0a with an empty build folder (`runs/closure-run-8.rst`, 4 h 13 min, exit code 0), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
+Main builds release 1.1, which takes the logic power down at both levels with the same function, clock, outline and limits as release 1.0. Release 1.1 is the build of commit c39dd0a; the commits after it add only its records. The eighth closure run, `make signoff NUM_THREADS=10` from a fresh clone at commit c39dd0a with an empty build folder (`runs/closure-run-8.rst`, 4 h 13 min, exit code 0), built both levels and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both assemblies and the hand-off:
 
 - `SIGNOFF PASS pcf_group: 27 passed` (group-signoff-14): logic power 12.329 mW against the 16.1 mW goal (18.976 mW in release 1.0, 35.0% less), setup +28.6 ps at SS, hold +1.5 ps at FF. Its database is the new frozen base of the mask ECO.
 - `SIGNOFF PASS pcf_group_eco: 28 passed` (eco-signoff-7, the mask ECO on that partition, 876 cells added and 53 removed): logic power 12.451 mW against 16.1 mW (19.14 mW in release 1.0).
@@ -17,7 +17,7 @@ Main builds release 1.1, which takes the logic power down at both levels with th
 - Project checks: 45 of 45 passed with the frozen partition and 39 of 39 with the ECO partition, flat timing, flat skew (84.9 ps at SS), port budgets and the gate-level runs of the top included.
 - The hand-off: 42 files in `build/handoff`, listed with their sha256, with the partition GDS before and after the ECO.
 
-`signoff run --release` on the four configurations of the eighth closure run's build was started after it and had not ended at this commit; its verdicts are not yet recorded, and release 1.1 is not marked released until they are.
+`signoff run --release` then ran to its end on all four configurations of the same build, each with its own `--out` (`runs/closure-run-8.rst`): `SIGNOFF PASS pcf_group: 28 passed` (2,367 s at 2 jobs), `SIGNOFF PASS pcf_group_eco: 29 passed` (2,429 s at 2 jobs), `SIGNOFF PASS pcf_top: 29 passed` (3,344 s at 5 jobs) and `SIGNOFF PASS pcf_top_eco: 29 passed` (3,355 s at 5 jobs), the four side by side.
 
 Release 1.0 stands at commit f63b67c, from which `make signoff` rebuilds it (sixth closure run, `runs/closure-run-6.rst`: the four configurations SIGNOFF PASS, checks 45 of 45 and 39 of 39; `signoff run --release` passed on the frozen and ECO partition and on `pcf_top`, and was not run to its end on `pcf_top_eco`).
 
@@ -46,16 +46,15 @@ What release 1.1 changed:
 Closed:
 - Specification, interface, integration notes, port budgets and design review (`doc/`), with the review rows of both releases.
 - Bit-exact model with floating-point reference and error budget; testbench cases generated from it, the mask included. The locked testbench and workload of release 1.0 run unchanged.
-- `SIGNOFF PASS` for `pcf_group`, `pcf_group_eco`, `pcf_top` and `pcf_top_eco`, the power goals included, and every project check passing, from one clean `make signoff` (eighth closure run, commit c39dd0a).
+- `SIGNOFF PASS` for `pcf_group`, `pcf_group_eco`, `pcf_top` and `pcf_top_eco`, the power goals included, and every project check passing, from one clean `make signoff` (eighth closure run, commit c39dd0a), and `signoff run --release` passing on all four configurations of that build.
 - Flat setup and hold at SS, TT and FF in both modes, insertion, skew across the hierarchy, Vt share, IR drop and the port budgets in four contexts, on both assemblies, as in release 1.0.
 
 Open:
-- `signoff run --release` on all four configurations of the eighth closure run: started, not yet recorded.
 - The ECO moves both ends of the partition's insertion range later at SS (latest 210.6 to 213.3 ps, earliest 150.0 to 150.4 ps), from the load of the new branches on the shared tree, where the specification asks it to move neither end (`signoff/pending`).
 - The flat clock report reads 114.4 ps of slew at SS at a clock tree pin (179.6 ps in release 1.0). The SDC sets no clock transition limit, so the report gives it without judging it; sign-off's clock checks pass (34.8 ps at TT in the top).
 - The top's delay chains (1,064 `BUFx2`, 0.642 mW) stay; a register tree balanced against the partitions' clock pins without chains has not been built. The top's datapath RTL is unchanged in this release.
 - Sign-off's drc runs its deck on 36 of the partition's 143 windows (its default seed); the other windows were not checked.
-- Two mutants survive in the top configurations. No run that starts from reset can reach them: `LINE_LEN` is at least 8, and `read_word` is read only with `read_done`, which resets to 0. They are listed, not killed.
+- Mutants survive at a release, where only the design's own testbench counts (`runs/closure-run-8.rst`): in the partition clock gate reset and test terms and valid bits stuck at 1 (90% and 80%; ECO partition 90% and 75%), in the top `u_sched.point_index[1]` in the line-length test and the same partition kinds (93.3% and 90%; patched top 90% and 90%, with the reset constant of `read_word`). Each configuration passes its bars. The testbench is locked while power is pushed, so no test was added for them; they are listed, not killed.
 - Sign-off builds the bench with Verilator without assertions, so the RTL's latency assertion runs only in the project's own latency check (`make latency`, 43 cycles over 2,541 points).
 - The simulation-only assertion guard is repeated in five top RTL files.
 - Planned cell counts were low: `pcf_group` synthesises to 28,200 cells (plan 26,000) and the top's own logic to 19,369 (plan 15,000).
@@ -86,7 +85,7 @@ All figures come from the eighth closure run (`make signoff` at commit c39dd0a),
 | scan chains | at most 400 flops | 80 chains of 199 to 218 flops, shifted through the routed netlists with 0 mismatches | `make scan-sim-top` |
 | four-state and random start | first record exact after reset | 0 unknown controls; 8 seeds, 256 records, 0 failing; on both assemblies | `make x-sim-*`, `make random-init-sim` |
 | coverage | 90% lines and branches | top 99.9% / 99.8%, partition 99.8% / 99.7%, by the design's own testbench alone | top-signoff-10, group-signoff-14 |
-| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs); at a release: not yet recorded for release 1.1 | group-signoff-14, eco-signoff-7, top-signoff-10, top-eco-signoff-5 |
+| mutants | 85% of 30, 70% of 20 control | partition 100% and 100%, ECO partition 100% and 100%; top 96.7% and 100%, patched top 93.3% and 100% (with the gate monitor runs); at a release (design's own testbench only), partition 90% and 80%, ECO partition 90% and 75%, top 93.3% and 90%, patched top 90% and 90% | group-signoff-14, eco-signoff-7, top-signoff-10, top-eco-signoff-5, release-1.1 |
 | cells | plan 26,000 and 15,000 | 28,200 and 19,369 after synthesis | synthesis reports |
 
 ## Layout of the repository
