@@ -111,7 +111,7 @@ The flow needs the tools of this machine image: Yosys (with `read_slang`), OpenR
 
 ## Building and testing
 
-- Test command (CI): `make ci`. It runs the lock check, the model's tests and cases, the design, bench, coverage and mutant checks at both levels for the frozen design and for the mask's patched copy (`make eco-src`), the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist against the partition's placed views. Its last line is `ci: N passed, M failed`. At commit 7c5e172, `.ci/run` from a fresh clone with an empty HOME and only PATH set gave `ci: 10 passed, 0 failed` in 1,243 s, beside a top flow of 10 threads, a mask ECO of 4 and a sign-off run of 3 jobs, over the 20 minutes that CI is held to under that load; at commit a9ba48a the same gave 959 s beside two flow runs of 8 threads. From a clean clone at commit de94303, with an empty HOME and only PATH set, `.ci/run` gave `ci: 10 passed, 0 failed` in 1,215 s beside two sign-off runs of four jobs each, over the 20 minutes that CI is held to under that load.
+- Test command (CI): `make ci`. It runs the lock check, the model's tests and cases, the design, bench, coverage and mutant checks at both levels for the frozen design and for the mask's patched copy (`make eco-src`), the partition flow through placement with its floorplan and scan check and early sign-off, and the top's early sign-off on its synthesised netlist against the partition's placed views. Its last line is `ci: N passed, M failed`. At commit 7efcb31, `.ci/run` from a fresh clone with an empty HOME and only PATH set gave `ci: 10 passed, 0 failed` in 751 s on an idle machine, within the 20 minutes that CI is held to. At commit 7c5e172, `.ci/run` from a fresh clone with an empty HOME and only PATH set gave `ci: 10 passed, 0 failed` in 1,243 s, beside a top flow of 10 threads, a mask ECO of 4 and a sign-off run of 3 jobs, over the 20 minutes that CI is held to under that load; at commit a9ba48a the same gave 959 s beside two flow runs of 8 threads. From a clean clone at commit de94303, with an empty HOME and only PATH set, `.ci/run` gave `ci: 10 passed, 0 failed` in 1,215 s beside two sign-off runs of four jobs each, over the 20 minutes that CI is held to under that load.
 - Both levels run one block flow, `flow/lib/block.mk` (`make <stage>-group`, `make <stage>-top`), with stages synth, floorplan, place, cts, grt, route, eco (repair on extracted parasitics), drc (the nets at the markers of a sign-off run on the current layout, where a block lists them in `flow/<block>/drc_markers.txt`, routed again; no block lists any now), final and gds. Every detailed route keeps V1 cuts off the cells' own pin cuts while it runs. `make gds-group` routes the partition and writes its GDS and routed views into `build/pcf_group/views/final` (the placed views of `make views-group` go to `views/placed`). `make gds-top-routed` builds the top on the routed views, `make views-top-routed` writes the top's own views, and `make signoff-group` and `make signoff-top` sign each level off. `make handoff` gathers the hand-off views of the frozen partition, the ECO partition and the top into `build/handoff` and fails on any missing file.
 - Runs are made at 10 threads (`NUM_THREADS=10`). The routed-repair stage gave different results at 8 and 10 threads on the same database.
 - `make checks` runs the project's own checks (scan shift, four-state runs, the random-start run of the routed netlists, Vt share, utilisation, latency, clock report, flat timing and the partition port budgets in every context) and lists each result in `build/checks/summary.txt`.
