@@ -4,7 +4,8 @@ Runs
 
 One row per run that decided something. Slack is at SS for setup and at FF for hold, in ps, from
 the flow's own reports (placement parasitics or global-route estimates, not sign-off extraction).
-Area is the placed cell and macro area. Records of the runs are beside this table.
+Area is the placed cell and macro area. Records of the runs are beside this table. ``releases.rst``
+gives each release with its commit and the runs behind its figures.
 
 .. list-table::
    :header-rows: 1
@@ -678,4 +679,4 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - 0
      - drc pass
      - 
-     - ``closure-run-8.rst``
+     - ``closure-run-8.rst``, ``releases.rst``
