@@ -380,11 +380,33 @@ Partition outline
 - Core: (3,120 + 2,809) / 0.54 is about 10,980 um² at the specified 54% starting utilisation (cells and macros over the core).
 - Outline: at 1.2:1 with the long side east to west this gives about 115 um by 96 um.
 
-As built, the partition has 3,807 um² of cells with its scan flops swapped in (30,082 cells from synthesis, 0.127 um² a cell), so the core is 120.96 by 100.44 um (1.20:1) at 54.5% starting utilisation, and the die is 123.12 by 102.60 um with a 1.08 um margin.
+The first synthesis had 3,807 um² of cells (30,082 cells, 0.127 um² a cell), so releases 1.0 and 1.1 used a core of 120.96 by 100.44 um (1.20:1) at 54.5% starting utilisation and a die of 123.12 by 102.60 um with a 1.08 um margin. Release 1.1 maps the logic for area and kept that outline, so it started at 45.9%.
 
-The core is cut into four lane columns of about 29 um (30.24 um as built). Each SRAM stands at the north end of its column against the core edge, with its pin edge (a 42 um side, pins on M4) facing its lane's logic. That leaves a strip of about 12 um beside the macro for the read-data register and the write path. The CORDIC and phasor stages run south below the macro in the remaining 54 um, and the combiner, the register block and all south pins sit along the south edge. The sample pins of slot j lie on the north edge above column j, and the clock pin is at the middle of the south edge.
+From release 1.2 the outline is derived again from the netlist as the floorplan database reads it, before the scan flops and tie cells go in (they add about 8%). Release 1.1's netlist gives 2,763 um² of cells, so with the SRAMs the ideal core is 5,572 / 0.54 = 10,320 um², or 111.3 by 92.7 um at 1.2:1. The outline must fall on two grids. The four lane columns are multiples of 0.432 um, which holds whole sites and M5 tracks, and the core's north edge is a multiple of 2.16 um, a whole number of rows and of M4 tracks, so that the SRAMs against it have their pins on M4 tracks. On that grid the height moves in steps of about two points of utilisation, so the flow tries the outlines near the ideal one and takes the one whose start is nearest 54% within 0.05 of the aspect.
 
-The north edge carries 130 pins and the south edge 189, which is far below the 2,400 M5 tracks of a 115 um edge. All four partitions use one LEF, one orientation (R0) and one pin order. The partition routes on M1 to M6 and shows its power pins on M6.
+.. list-table:: Partition outline, release 1.2
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells at the floorplan
+     - 2,763 um² (2,997 um² with scan flops and tie cells)
+   * - SRAMs
+     - 4 × 702 um² = 2,809 um²
+   * - core
+     - 112.32 × 91.80 um (1.22:1), 10,311 um²
+   * - starting utilisation
+     - 54.0%
+   * - die
+     - 114.48 × 93.96 um, 10,757 um² (release 1.1: 12,632 um²)
+   * - lane column
+     - 28.08 um (65 × 0.432 um)
+
+The core is cut into four lane columns of 28.08 um. Each SRAM stands at the north end of its column against the core edge and the column's east side, with its pin edge (a 42 um side, pins on M4) facing west onto its lane's logic. That leaves a strip of 28.08 − 16.72 − 2 = 9.36 um beside the macro for the read-data register and the write path. The CORDIC and phasor stages run south below the macro in the remaining 47.8 um, and the combiner, the register block and all south pins sit along the south edge. The sample pins of slot j lie on the north edge above the strip of column j (9.36 um for 32 pins at two M5 tracks or more apart), and the clock pin is at the middle of the south edge.
+
+In release 1.1's outline the placer left a strip along the whole west edge and a wedge below the fourth SRAM without logic. The floorplan has no blockage or region there. The cells filled 36% of the rows outside the keep-outs, and the global placer packs them to its density target (0.60) as close to their pins as it can, so it used about 60% of the rows and left the ones farthest from the SRAM pins and the south pins empty (1% of the westmost eighth of the lane area below the SRAMs was filled). In the new outline the cells fill 46% of the rows, and the same placement fills every eighth of that area to between 26% and 56%.
+
+The north edge carries 130 pins and the south edge 189, which is far below the 2,385 M5 tracks of a 114.48 um edge. All four partitions use one LEF, one orientation (R0) and one pin order. The partition routes on M1 to M6 and shows its power pins on M6.
 
 Top outline
 -----------
@@ -395,11 +417,27 @@ Top outline
 - Height: 3 + 96 + 48 = 147 um, and a 3 um channel between the row and the strip brings it to about 150 um.
 - Width: at 3.6:1 the die is about 540 um wide, which leaves about 22 um at each end of the partition row.
 
-The strip's data flow runs west to east. The register port and the scheduler sit in the west half, the adder tree under the partitions, the coherence datapath in the east half, and the line buffer and output queue at the east end next to the ``out_*`` pins. With the partition centres near 80, 207, 334 and 461 um, the pairwise adds land near the quarter points of the strip (about 135 and 405 um) and the last add near 270 um. The strip holds about 3,200 um² of cells and macros in 25,900 um², so its cells can follow the data flow freely. Wires of about 400 um, such as the register port to ``u_group3``, get a register at each end.
+The strip's data flow runs west to east. The register port and the scheduler sit in the west half, the adder tree under the partitions, the coherence datapath in the east half, and the line buffer and output queue at the east end next to the ``out_*`` pins. With the partition centres at 78.0, 203.3, 328.5 and 453.8 um (release 1.2), the pairwise adds land between each pair, near 141 and 391 um, which are near the strip's quarter points, and the last add near 266 um. The strip holds about 3,200 um² of cells and macros in 25,700 um², so its cells can follow the data flow freely. Wires of about 400 um, such as the register port to ``u_group3``, get a register at each end.
 
-As built, the die is 562.90 by 156.33 um (3.60:1). Its height is 1.08 um of margin, a 48.6 um strip (the 42 um SRAMs and 6 um, rounded so that the partitions' M5 pins fall on the top's tracks), the 102.60 um partition row, an 11-row north band of 2.97 um and another 1.08 um margin. The row is 4 × 123.12 + 3 × 10.8 = 524.88 um wide with 19.0 um free at each end.
+Releases 1.0 and 1.1 built the die at 562.90 by 156.33 um (87,998 um²) around the 102.60 um partitions. From release 1.2 the die follows the smaller partition by the same rules.
 
-The top routes signals on M1 to M7, and on M7 only over the partitions. M8 and M9 carry power only. If the first synthesis gives larger partitions, the die grows with them by the same rules: partition height plus 54 um for the die height, 3.6 times that for its width, and the row must stay within it.
+.. list-table:: Top outline, release 1.2
+   :header-rows: 1
+
+   * - item
+     - value
+   * - height
+     - 1.08 margin + 48.60 strip + 93.96 partition row + 2.97 north band + 1.08 margin = 147.69 um
+   * - strip
+     - the 42 um SRAMs and 6 um, rounded up so that the partitions' M5 pins fall on the top's tracks
+   * - width
+     - 3.6 × 147.69 um on the 0.432 um grid, 531.79 um (3.60:1)
+   * - die
+     - 531.79 × 147.69 um, 78,540 um² (release 1.1: 87,998 um²)
+   * - partition row
+     - 4 × 114.48 + 3 × 10.80 = 490.32 um, from x = 20.74 um, with 19.66 um free at each end
+
+The top routes signals on M1 to M7, and on M7 only over the partitions. M8 and M9 carry power only. The die follows the partitions by these rules. Its height is the partition's height plus 53.73 um, its width is 3.6 times that, and the row must stay within it.
 
 
 Clock
@@ -436,7 +474,7 @@ Each SRAM is taken at 2.5 mW, which is an estimate because the macro is an abstr
 Top grid
 --------
 
-The top carries the whole die's current from the bump feed points to the partitions' M6 pins and to its own rails. Each partition draws 43.3 mW in its own sign-off run, which is 61.9 mA on each rail at 0.7 V, and the die 190.7 mW, or 272 mA. The drop analysis sees a partition through its abstract and feeds each of its 19 M6 pins of a rail at the pin's middle, 61.56 um from the partition's west edge, with 3.26 mA each. The partition's current therefore enters the top along one line through its centre, and the grid collects it there. The resistances are those of the sign-off analysis: 0.38 ohm per square on M6 and 0.401 on M7 to M9, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
+The top carries the whole die's current from the bump feed points to the partitions' M6 pins and to its own rails. In release 1.0 each partition drew 43.3 mW in its own sign-off run, which is 61.9 mA on each rail at 0.7 V, and the die 190.7 mW, or 272 mA. The drop analysis sees a partition through its abstract and feeds each of its M6 pins of a rail at the pin's middle, half the partition's width from its west edge (19 pins of 3.26 mA each in release 1.0's outline). The partition's current therefore enters the top along one line through its centre, and the grid collects it there. The resistances are those of the sign-off analysis: 0.38 ohm per square on M6 and 0.401 on M7 to M9, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
 
 The first grid dropped 24.6 mV on VDD (3.51%) and 23.9 mV on VSS (3.41%) in run top-signoff-1. Following the worst VDD point back to its bumps through the segment currents gave 9.2 mV along the M6 pin to an M7 strap 4.43 um from its middle, 2.1 mV on M7, about 8 mV on M8 between the bump's M9 strap and the partition's middle, and about 5 mV on M9 and the cuts. Most of the drop was local to the pin, and the partition whose middle happened to sit on a strap of a rail was the best one on that rail.
 
@@ -642,7 +680,7 @@ RTL freeze
 
 The RTL of both levels is frozen from the commit that adds this section. The first full pass (placement, clock trees, routing and sign-off of the partition, and the top through its clock tree) called for no RTL change. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and it is listed here with that reason.
 
-The outlines at freeze follow from the partition's 54% starting utilisation and the top's 3.6:1 ratio. Cell areas are read from the floorplan database, with the scan flops swapped in. The partition's outline stays as frozen (123.12 x 102.60 um) whatever its netlist holds. From release 1.1 the partition's logic is mapped for area with the kit's fractional-drive cells, and it starts at about 46% of the frozen core.
+The outlines at freeze follow from the partition's 54% starting utilisation and the top's 3.6:1 ratio. Cell areas are read from the floorplan database before the scan flops and tie cells go in. From release 1.1 the partition's logic is mapped for area with the kit's fractional-drive cells. Release 1.1 kept the outline of the freeze, where it started at 45.9%, and release 1.2 derives it again at 54% (Floorplan).
 
 .. list-table::
    :header-rows: 1

@@ -47,21 +47,12 @@ core_area = core.dx() * core.dy() / dbu**2
 # UTILISATION AND OUTLINE
 recorded = [odb.dbDoubleProperty.find(block, name)
             for name in ("synth_cell_area_um2", "macro_area_um2")]
-frozen = os.environ.get("FROZEN_DIE_UM", "").split()
 if all(recorded):
     start = 100 * sum(area.getValue() for area in recorded) / core_area
-    if frozen:
-        check("starting utilisation", start <= arguments.utilization + 1.0,
-              f"{start:.1f}% in the frozen outline (drawn at {arguments.utilization:g}%)")
-    else:
-        check("starting utilisation", abs(start - arguments.utilization) <= 1.0,
-              f"{start:.1f}% (target {arguments.utilization:g}%)")
+    check("starting utilisation", abs(start - arguments.utilization) <= 1.0,
+          f"{start:.1f}% (target {arguments.utilization:g}%)")
 else:
     check("starting utilisation", False, "the floorplan recorded no synthesised area")
-if frozen:
-    size = [die.dx() / dbu, die.dy() / dbu]
-    check("frozen outline", all(abs(a - float(b)) < 0.001 for a, b in zip(size, frozen)),
-          f"{size[0]:.2f} x {size[1]:.2f} um (frozen {frozen[0]} x {frozen[1]} um)")
 setting = os.environ.get("CORE_UTILIZATION", "unset")
 check("utilisation setting", setting == f"{arguments.utilization:g}", f"CORE_UTILIZATION = {setting}")
 

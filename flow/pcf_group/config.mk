@@ -9,21 +9,18 @@ FLOW_SDC ?= constraints/pcf_group.flow.sdc
 ABC_SCRIPT := abc_area
 
 # The platform keeps the fractional-drive cells (*xp*) out to ease
-# congestion. The partition starts at 46% of its frozen core and its global
-# route used 30% of M2 with them, so synthesis maps to them too: they took
-# the logic power at global route from 16.2 to 13.7 mW in a trial, with the
-# same setup and hold. Repair still sizes only to the other cells. Synthesis
+# congestion. In release 1.1's outline, where the partition started at 46%,
+# global route used 30% of M2 with them, so synthesis maps to them too: they
+# took the logic power at global route from 16.2 to 13.7 mW in a trial, with
+# the same setup and hold. Repair still sizes only to the other cells. Synthesis
 # leaves SLVT out, and repair swaps to it where a path needs it: given all
 # three flavours, abc mapped 47% of the cells to SLVT, and the routed trial
 # kept 37.8% against the specification's 28%.
 SYNTH_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) SDF* *_ASAP7_75t_SL
 
 # FLOORPLAN
-# The outline stays as frozen at 54% starting utilisation of the first
-# synthesis and 1.2:1. The netlist mapped for area starts it at about 46%.
 CORE_UTILIZATION := 54
 CORE_ASPECT_RATIO := 1.2
-FROZEN_DIE_UM := 123.12 102.60
 PLACE_SITE := asap7sc7p5t
 MIN_ROUTING_LAYER := M2
 MIN_CLOCK_LAYER := M4

@@ -17,26 +17,40 @@ odb::dbDoubleProperty_create $block macro_area_um2 [expr {$macro_area / 1e6}]
 # Sizes are in database units (nm). The four lane columns are multiples of
 # 432 nm, which holds whole sites and M5 tracks. The core's top edge lies on a
 # multiple of 2160 nm, a whole number of rows and of M4 tracks, so that the
-# SRAMs placed against it have their pins on M4 tracks. The outline was drawn
-# at RTL freeze from the first synthesis, at the starting utilisation and
-# aspect of the settings, and a block that gives its frozen die size
-# (FROZEN_DIE_UM) keeps it, whatever its netlist now holds.
+# SRAMs placed against it have their pins on M4 tracks. On that grid the
+# height moves in steps of about two points of utilisation, so rounding the
+# width and the height apart can miss the target by more than a point. Of the
+# outlines near the ideal one, within 0.05 of the aspect, the flow takes the
+# one whose starting utilisation is nearest the target.
 set margin 1080
-if {$::env(FROZEN_DIE_UM) ne ""} {
-  lassign $::env(FROZEN_DIE_UM) width height
-  set core_width [expr {round($width * 1000) - 2 * $margin}]
-  set column_width [expr {$core_width / 4}]
-  set core_top [expr {round($height * 1000) - $margin}]
-  if {$column_width % 432 || $core_top % 2160 || 4 * $column_width != $core_width} {
-    utl::error FLW 111 "Frozen outline $width x $height um is off the column and row grid."
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_ASPECT_RATIO)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set ideal_column [expr {round(sqrt($core_area * $aspect) / 4 / 432)}]
+set ideal_top [expr {round(($margin + sqrt($core_area / $aspect)) / 2160)}]
+set best ""
+for {set columns [expr {$ideal_column - 2}]} {$columns <= $ideal_column + 2} {incr columns} {
+  for {set rows [expr {$ideal_top - 2}]} {$rows <= $ideal_top + 2} {incr rows} {
+    set width [expr {4 * 432 * $columns}]
+    set height [expr {2160 * $rows - $margin}]
+    set start [expr {($cell_area + $macro_area) / double($width) / $height}]
+    if {abs(double($width) / $height - $aspect) > 0.05} {
+      continue
+    }
+    set distance [expr {abs($start - $utilization)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [expr {432 * $columns}] [expr {2160 * $rows}] $start]
+    }
   }
-} else {
-  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-  set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set column_width [expr {432 * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / 4 / 432)}]
-  set core_width [expr {4 * $column_width}]
-  set core_top [expr {2160 * round(($margin + $core_area / $core_width) / 2160)}]
 }
+if {$best eq ""} {
+  utl::error FLW 111 "No outline on the column and row grid lies within 0.05 of $aspect:1."
+}
+lassign $best distance column_width core_top start
+set core_width [expr {4 * $column_width}]
+utl::report "Core [expr {$core_width / 1e3}] x [expr {($core_top - $margin) / 1e3}] um at\
+ [format %.1f [expr {100 * $start}]]% starting utilisation, from\
+ [format %.0f [expr {$cell_area / 1e6}]] um2 of cells and [format %.0f [expr {$macro_area / 1e6}]] um2 of SRAMs"
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_top + $margin}]
 

@@ -72,15 +72,18 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # PARTITION GRID
 # Each partition shows its supply as M6 straps, which M7 straps cross. The
-# sign-off drop analysis feeds each M6 pin at its middle (61.56 um into the
-# partition), so a VDD and a VSS strap stand 0.36 um either side of it, and
-# the other pairs follow at the core's 10.8 um pitch. The abstract's
-# obstructions stop 1.08 um short of the east and west edges, and the halo
-# keeps the top's M5 and M6 straps out of that margin.
+# sign-off drop analysis feeds each M6 pin at its middle, so a VDD and a VSS
+# strap stand 0.36 um either side of the partition's middle, and the other
+# pairs follow at the core's 10.8 um pitch. The offset is to a strap's centre
+# from the partition's origin. The abstract's obstructions stop 1.08 um short
+# of the east and west edges, and the halo keeps the top's M5 and M6 straps
+# out of that margin.
+set partition_width [expr {[[[ord::get_db] findMaster pcf_group] getWidth] / 1e3}]
+set partition_offset [expr {fmod($partition_width / 2 - 0.36, 10.8)}]
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells pcf_group -orient R0 \
   -halo {1.08 0 1.08 0}
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.176 -pitch 10.8 -offset 7.2 \
-  -starts_with POWER
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.176 -pitch 10.8 \
+  -offset $partition_offset -starts_with POWER
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8}
 
