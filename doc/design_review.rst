@@ -2,7 +2,7 @@
 Plumbago-PCF design review
 ==========================
 
-The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass over the fixed plan, made in the project, and they changed the line buffer, the reset and the partition's register block. Rows M-1 to M-8 are the review of the dead-element mask, made on its specification before the RTL patch was written. Rows P-1 onwards are findings on release 1.0 and on the power changes of release 1.1.
+The architecture plan was reviewed against the requirements before any design work. Each finding came with a concrete case that breaks the plan, and the plan was fixed before the specification was written. Rows DR-1 to DR-12 are that review. Rows R2-1 to R2-3 are a second pass over the fixed plan, made in the project, and they changed the line buffer, the reset and the partition's register block. Rows M-1 to M-8 are the review of the dead-element mask, made on its specification before the RTL patch was written. Rows P-1 onwards are findings on release 1.0 and on the power changes of release 1.1. Rows O-1 to O-9 are the review of release 1.2's outlines, made on the changed Floorplan, Clock and Power sections of the specification with the requirements alone.
 
 The cover column names the testbench run (``test=NAME``), script or sign-off check that shows the fix holds. A cover marked planned does not exist yet or has not run on a routed layout. Every testbench run named below passes in ``signoff run --only design,bench`` at both levels.
 
@@ -155,3 +155,48 @@ The cover column names the testbench run (``test=NAME``), script or sign-off che
      - none
      - No fix. The angle sum is within 8 ps of the y-sign path of the same stage in synthesis at SS, and the routed run reads the ``out_phase`` endpoints.
      - enumeration of all 2,048 combinations of half turn, direction bits and iteration 9 sign; the old and new CORDIC side by side in simulation (10 million valid outputs, and 12.6 million with resets in mid-traffic, 0 mismatches) and a bounded proof of 22 cycles (abc bmc3) of the angle and direction logic with free inputs, the two copies sharing their x and y logic; ``signoff run --only design,bench,coverage,mutants`` at both levels and on the ECO partition; the routed partition's setup report
+   * - O-1
+     - The top's 1.5% IR share rests on release 1.0's trial (1.47% on VDD, 0.21 mV of margin) with 19 M6 pins a rail. The shorter partition has two fewer pins a rail, so each pin carries 5.6 to 11.8% more at the same partition power, and the local drop at a pin (about 5.5 mV) grows by 0.3 to 0.65 mV.
+     - medium
+     - The outline is named among the changes that call for a new drop analysis. Release 1.1's partitions draw less than release 1.0's, and its top read 1.167% on VDD, so the margin is larger than the trial's, but it is measured again on the release 1.2 layout.
+     - ``ir`` in the top's sign-off run of release 1.2 (planned)
+   * - O-2
+     - The 54% start counts the cells before the scan flops and tie cells go in, 2,763 um². With them (2,997 um²) the start is 56.3%, and the same rule would give a core of 10,752 um².
+     - medium
+     - No change. The starting utilisation is that of the synthesised netlist, as at the freeze of release 1.0 (3,807 um² then, read before the swap as well), and the specification now says so where it said the scan flops were in. The placed utilisation, 57.2% with scan flops, ties and taps, is held by the floorplan check at 70%.
+     - ``make floorplan-check-group``
+   * - O-3
+     - The text left the strip at 28.08 − 16.72 − 2 = 9.36 um, which gives the SRAMs no keep-out on their east side, where column j + 1's rows would abut macro j.
+     - medium
+     - The section now gives the east keep-out (rows start under the first VSS strap at least 1 um away, 1.0 to 3.7 um) and the strips as built, 9.3 um beside the first macro and 5.8 to 7.5 um beside the others.
+     - ``make floorplan-check-group`` (rows and cells kept out, 1 um east), ``placement`` and ``drc`` in sign-off
+   * - O-4
+     - The OCV term is 2 × 0.05 × 410 = 41 ps, so 41 + 30 + 10 + 20 = 101 ps against the 100 ps allowed.
+     - low
+     - OCV takes 41 ps and the top's own spread and balance 19 ps.
+     - flat skew in ``make clock-report-*`` at every corner
+   * - O-5
+     - The trees were said to be built to the limit less 15%, 69.6 ps, where 80 × 0.85 = 68.0 ps.
+     - low
+     - The build target is stated as the value that the flow uses, with its margin computed from it.
+     - ``make clock-report-*`` on the routed layout (planned)
+   * - O-6
+     - One step of the core height on the 2.16 um grid moves the start by about 1.3 points (54.04% at 91.80 um, 52.80% at 93.96 um), not two.
+     - low
+     - Corrected.
+     - none needed, text
+   * - O-7
+     - The strip's rounding was said to put the partitions' M5 pins on the top's tracks, but M5 runs north to south, so the partitions' height above the die edge cannot move them across tracks.
+     - low
+     - The strip ends on a multiple of 2.16 um so that the partitions' rows and M4 tracks line up with the top's.
+     - ``flow/pcf_top/check.py`` (row position), ``routing`` in the top's sign-off
+   * - O-8
+     - The planned height added a 3 um channel between the row and the strip, while the built height (147.69 um) has none, and 22 rows are 5.94 um, not 6 um.
+     - low
+     - The section says that the built dies do without the channel, since the partitions' south halo rows keep the strip's cells off their edge, and gives 5.94 um.
+     - none needed, text
+   * - O-9
+     - Four SRAMs at 2.5 mW on the 10,311 um² core are 0.97 W/mm², not about 0.9.
+     - low
+     - Corrected, with 0.82 W/mm² for the earlier core.
+     - none needed, text

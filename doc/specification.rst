@@ -382,7 +382,7 @@ Partition outline
 
 The first synthesis had 3,807 um² of cells (30,082 cells, 0.127 um² a cell), so releases 1.0 and 1.1 used a core of 120.96 by 100.44 um (1.20:1) at 54.5% starting utilisation and a die of 123.12 by 102.60 um with a 1.08 um margin. Release 1.1 maps the logic for area and kept that outline, so it started at 45.9%.
 
-From release 1.2 the outline is derived again from the netlist as the floorplan database reads it, before the scan flops and tie cells go in (they add about 8%). Release 1.1's netlist gives 2,763 um² of cells, so with the SRAMs the ideal core is 5,572 / 0.54 = 10,320 um², or 111.3 by 92.7 um at 1.2:1. The outline must fall on two grids. The four lane columns are multiples of 0.432 um, which holds whole sites and M5 tracks, and the core's north edge is a multiple of 2.16 um, a whole number of rows and of M4 tracks, so that the SRAMs against it have their pins on M4 tracks. On that grid the height moves in steps of about two points of utilisation, so the flow tries the outlines near the ideal one and takes the one whose start is nearest 54% within 0.05 of the aspect.
+From release 1.2 the outline is derived again from the netlist as the floorplan database reads it, before the scan flops and tie cells go in (they add about 8%). Release 1.1's netlist gives 2,763 um² of cells, so with the SRAMs the ideal core is 5,572 / 0.54 = 10,320 um², or 111.3 by 92.7 um at 1.2:1. The outline must fall on two grids. The four lane columns are multiples of 0.432 um, which holds whole sites and M5 tracks, and the core's north edge is a multiple of 2.16 um, a whole number of rows and of M4 tracks, so that the SRAMs against it have their pins on M4 tracks. On that grid one step of the height moves the start by about 1.3 points, so the flow tries the outlines near the ideal one and takes the one whose start is nearest 54% within 0.05 of the aspect.
 
 .. list-table:: Partition outline, release 1.2
    :header-rows: 1
@@ -402,7 +402,7 @@ From release 1.2 the outline is derived again from the netlist as the floorplan 
    * - lane column
      - 28.08 um (65 × 0.432 um)
 
-The core is cut into four lane columns of 28.08 um. Each SRAM stands at the north end of its column against the core edge and the column's east side, with its pin edge (a 42 um side, pins on M4) facing west onto its lane's logic. That leaves a strip of 28.08 − 16.72 − 2 = 9.36 um beside the macro for the read-data register and the write path. The CORDIC and phasor stages run south below the macro in the remaining 47.8 um, and the combiner, the register block and all south pins sit along the south edge. The sample pins of slot j lie on the north edge above the strip of column j (9.36 um for 32 pins at two M5 tracks or more apart), and the clock pin is at the middle of the south edge.
+The core is cut into four lane columns of 28.08 um. Each SRAM stands at the north end of its column against the core edge and the column's east side, with its pin edge (a 42 um side, pins on M4) facing west onto its lane's logic. Rows stop 2 um short of a macro's pin, north and south sides. On its east side, which has no pins, they start under the first VSS strap at least 1 um away, 1.0 to 3.7 um from the macro on the 2.7 um strap pitch, so that the first cells of each rail have a via within reach (group-signoff-6 read 0.536% on VSS with a row start 2.5 um from its first via). That leaves a strip of rows 9.3 um wide beside the first macro and 5.8 to 7.5 um beside the others (floorplan of trial H) for the read-data register and the write path. The CORDIC and phasor stages run south below the macro in the remaining 47.8 um, and the combiner, the register block and all south pins sit along the south edge. The sample pins of slot j lie on the north edge between column j's west edge and its macro's pin-side keep-out (9.36 um for 32 pins at two M5 tracks or more apart), and the clock pin is at the middle of the south edge.
 
 In release 1.1's outline the placer left a strip along the whole west edge and a wedge below the fourth SRAM without logic. The floorplan has no blockage or region there. The cells filled 36% of the rows outside the keep-outs, and the global placer packs them to its density target (0.60) as close to their pins as it can, so it used about 60% of the rows and left the ones farthest from the SRAM pins and the south pins empty (1% of the westmost eighth of the lane area below the SRAMs was filled). In the new outline the cells fill 46% of the rows, and the same placement fills every eighth of that area to between 26% and 56%.
 
@@ -413,8 +413,8 @@ Top outline
 
 - North band: about 3 um (11 rows of 0.27 um) along the north edge holds a buffer for each of the 520 north ports, which cannot sit over a partition. At 0.324 um a buffer they fill about 170 um of row, so each can sit close above its partition pin.
 - Partition row: 4 × 115 + 3 × 12 = 496 um wide, with channels of at most 12 um for die cost.
-- South strip: the two line-buffer SRAMs stand 42 um high, and another 6 um (22 rows) is kept for their halo and the cell rows that pass them, so the strip is at least 48 um high.
-- Height: 3 + 96 + 48 = 147 um, and a 3 um channel between the row and the strip brings it to about 150 um.
+- South strip: the two line-buffer SRAMs stand 42 um high, and another 5.94 um (22 rows) is kept for their halo and the cell rows that pass them, so the strip is at least 48 um high.
+- Height: 3 + 96 + 48 = 147 um. The plan first kept a 3 um channel between the row and the strip, which the built dies do without, since the partitions' south halo rows keep the strip's cells off their edge.
 - Width: at 3.6:1 the die is about 540 um wide, which leaves about 22 um at each end of the partition row.
 
 The strip's data flow runs west to east. The register port and the scheduler sit in the west half, the adder tree under the partitions, the coherence datapath in the east half, and the line buffer and output queue at the east end next to the ``out_*`` pins. With the partition centres at 78.0, 203.3, 328.5 and 453.8 um (release 1.2), the pairwise adds land between each pair, near 141 and 391 um, which are near the strip's quarter points, and the last add near 266 um. The strip holds about 3,200 um² of cells and macros in 25,700 um², so its cells can follow the data flow freely. Wires of about 400 um, such as the register port to ``u_group3``, get a register at each end.
@@ -429,7 +429,7 @@ Releases 1.0 and 1.1 built the die at 562.90 by 156.33 um (87,998 um²) around t
    * - height
      - 1.08 margin + 48.60 strip + 93.96 partition row + 2.97 north band + 1.08 margin = 147.69 um
    * - strip
-     - the 42 um SRAMs and 6 um, rounded up so that the partitions' M5 pins fall on the top's tracks
+     - the 42 um SRAMs and 6 um, rounded up so that the partitions start on a multiple of 2.16 um, where their rows and M4 tracks line up with the top's
    * - width
      - 3.6 × 147.69 um on the 0.432 um grid, 531.79 um (3.60:1)
    * - die
@@ -454,8 +454,8 @@ In the top, the delay that holds the top's registers level with the partitions i
 Insertion and skew are budgeted at SS as follows.
 
 - Insertion: at most 300 ps from the pin to a partition clock pin and at most 220 ps inside a partition, so 520 ps against the 600 ps allowed at every register and macro. The 80 ps left covers the 5% late derate (about 26 ps) and the balance of the top's own leaves.
-- OCV: the worst pair is a register-port flop in the west against a flop in ``u_group3``. They share only about 110 ps of trunk, which leaves about 410 ps of own path on each side. A 5% derate late on one side and early on the other costs 2 × 0.05 × 410, about 40 ps.
-- Skew: of the 100 ps allowed, OCV takes its own 40 ps (DR-9). The other 60 ps are split as 30 ps inside a partition, 10 ps between partition pins and 20 ps for the top's own spread and its balance against the partitions' timing views.
+- OCV: the worst pair is a register-port flop in the west against a flop in ``u_group3``. They share only about 110 ps of trunk, which leaves about 410 ps of own path on each side. A 5% derate late on one side and early on the other costs 2 × 0.05 × 410 = 41 ps.
+- Skew: of the 100 ps allowed, OCV takes its own 41 ps (DR-9). The other 59 ps are split as 30 ps inside a partition, 10 ps between partition pins and 19 ps for the top's own spread and its balance against the partitions' timing views.
 
 Skew is checked pairwise on the flat timing of both levels, with clock reconvergence pessimism removed, at every corner. Insertion, skew and clock slew are measured by the project's own script (``scripts/clock_report.tcl``).
 
@@ -469,7 +469,7 @@ The partition grid runs on M1 to M6 with pins on M6. The top carries straps on M
 
 Static IR drop is shared between the levels, since the drops add: 0.5% inside a partition and 1.5% in the top, 2% in all. At the typical corner's 0.7 V that is 3.5 mV and 10.5 mV. A partition fed over its M6 pins drops little, while the top carries the whole die's current from the feed points, which is why the top has the larger share (DR-11).
 
-Each SRAM is taken at 2.5 mW, which is an estimate because the macro is an abstract model. The 18 SRAMs then draw 45 mW, and the four macros alone put about 0.9 W/mm² on a partition core. The power of the cells comes from the workload run of the testbench at the signed-off period and is not estimated here.
+Each SRAM is taken at 2.5 mW, which is an estimate because the macro is an abstract model. The 18 SRAMs then draw 45 mW, and the four macros alone put 0.97 W/mm² on release 1.2's partition core (0.82 W/mm² on the core of releases 1.0 and 1.1). The power of the cells comes from the workload run of the testbench at the signed-off period and is not estimated here.
 
 Top grid
 --------
@@ -511,7 +511,7 @@ The first grid dropped 24.6 mV on VDD (3.51%) and 23.9 mV on VSS (3.41%) in run 
      - 1.69
      - 15 x 18 (V8, 0.023 ohm)
 
-The first grid had 15% of M8 (2.71 ohm/sq) and 6% of M9 (6.3 ohm/sq) for each rail. A trial of this grid on the routed layout of top-route-2, judged by the sign-off drop analysis alone, gave 1.47% on VDD and 1.40% on VSS at the partitions' middles. Both rails meet the 1.5% narrowly, so a change of the bump model or of the partition power must be checked again.
+The first grid had 15% of M8 (2.71 ohm/sq) and 6% of M9 (6.3 ohm/sq) for each rail. A trial of this grid on the routed layout of top-route-2, judged by the sign-off drop analysis alone, gave 1.47% on VDD and 1.40% on VSS at the partitions' middles. Both rails meet the 1.5% narrowly, so a change of the bump model, of the partition power or of the partition outline must be checked again. Release 1.1's partitions draw less than release 1.0's, and its top dropped 1.167% on VDD (top-signoff-10). Release 1.2's shorter partitions have two fewer M6 pins of each rail, so each carries more of the partition's current, and the top's sign-off drop analysis on the release 1.2 layout is the check.
 
 The rows' edges at a partition's north and south sides fall on its outline, so the M1 and M2 rails there would lie half inside its footprint and short to its own metal. The grid script cuts them back to the footprint's east and west edges, with a via array for each piece. Cells in the rows along those sides would then reach the cut rail only through their own M1, so the floorplan gives each partition a halo of one row height at its north and south sides, and those rows are not made.
 

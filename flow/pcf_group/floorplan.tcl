@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
 # first cells have a via within reach: a BUFx16f of the clock tree at a row
 # start 2.5 um from the first VSS via dropped 0.536% on VSS against the 0.5%
 # limit (group-signoff-6), through the thin M2 rail alone. The east keep-out
-# lies between 1 um and 3.35 um. An instance halo has one extent for each
+# lies between 1 um and 3.7 um. An instance halo has one extent for each
 # axis, so the rows are cut here, ahead of the taps.
 set keepout 2000
 set min_east_keepout 1000
