@@ -2,6 +2,11 @@ create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# CLOCK TREE
+# 80 ps at SS at every pin of the tree keeps the register clock pins within
+# sign-off's 60 ps at TT (specification, section Clock).
+set_max_transition -clock_path 80 [all_clocks]
+
 # scan_en and test_mode have no case analysis here, so the flow also times the scan paths and repairs their hold.
 
 # VARIATION

@@ -2,6 +2,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# CLOCK TREE
+# 80 ps at SS at every pin of the tree keeps the register clock pins within
+# sign-off's 60 ps at TT (specification, section Clock).
+set_max_transition -clock_path 80 [all_clocks]
+
 # MODE
 # In shift mode every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

@@ -2,6 +2,11 @@ create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# CLOCK TREE
+# 80 ps at SS at every pin of the tree keeps the register clock pins within
+# sign-off's 60 ps at TT (specification, section Clock).
+set_max_transition -clock_path 80 [all_clocks]
+
 # MODE
 # Scan shift is off in functional mode, and every clock gate follows its own enable.
 set_case_analysis 0 [get_ports scan_en]

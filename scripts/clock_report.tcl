@@ -115,12 +115,24 @@ set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 set gate_pair [expr {[llength $gates] ? [worst_pair [get_pins -of_objects $gates -filter "name == ENA"]] : ""}]
 
 # CLOCK TREE SLEW
-# Every pin that carries the clock: buffers, gates and register clock pins.
+# Every leaf pin that carries the clock, input or output: buffers, inverters,
+# gates, register and macro clock pins, and in the flat design every such pin
+# inside the partitions. A partition's own clock pin is hierarchical and has
+# no slew apart from the pins on its net.
 set tree_slews {}
+set no_slew {}
 foreach pin [get_pins -hierarchical *] {
   if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} {
-    lappend tree_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      lappend no_slew [get_full_name $pin]
+      continue
+    }
+    lappend tree_slews [list $slew [get_full_name $pin] [get_property [$pin instance] ref_name]]
   }
+}
+if {[llength $no_slew]} {
+  error "[llength $no_slew] clock tree pins have no slew, such as [lindex $no_slew 0]"
 }
 set tree_slews [lsort -real -decreasing -index 0 $tree_slews]
 
@@ -183,13 +195,19 @@ if {[lindex $register_pair 1] eq ""} {
 } elseif {[lindex $register_pair 0] > $max_skew} {
   lappend failures [format "skew %.1f ps over %s ps" [lindex $register_pair 0] $max_skew]
 }
-if {$clock_slew_limit ne ""} {
-  set over [lmap entry $tree_slews { if {[lindex $entry 0] > $clock_slew_limit} { lindex $entry 1 } else continue }]
-  if {[llength $over]} {
-    lappend failures "[llength $over] clock tree pins over $clock_slew_limit ps of slew, such as [lindex $over 0]"
-  }
+# The SDC's transition limit on the clock holds at every pin of the tree, at
+# every corner and in every mode.
+if {$clock_slew_limit eq ""} {
+  lappend failures "the SDC sets no transition limit on the clock tree"
 } else {
-  line "note: the SDC sets no transition limit on the clock, so slew is reported and not judged"
+  set over [lmap entry $tree_slews { if {[lindex $entry 0] > $clock_slew_limit} { set entry } else continue }]
+  if {[llength $over]} {
+    line "clock tree pins over $clock_slew_limit ps of slew:"
+    foreach entry [lrange $over 0 9] {
+      line [format "  %8.1f  %s (%s)" {*}$entry]
+    }
+    lappend failures "[llength $over] clock tree pins over $clock_slew_limit ps of slew, such as [lindex $over 0 1]"
+  }
 }
 
 line "worst insertion delays:"
