@@ -4,9 +4,11 @@
 # ports by port pattern. Sign-off's own helpers are left out, and the port
 # delays then name the clock alone, as before the tree. It returns a dict
 # with period, clock_ports, uncertainty (setup, hold), delays (a list of
-# direction, port pattern, side, delay), constants (pattern, value) and
-# derate (the cell delay derates, early and late, that hold for every cell).
-# Used by the partition budget check and by the top flow's budget views.
+# direction, port pattern, side, delay), constants (pattern, value), derate
+# (the cell delay derates, early and late, that hold for every cell) and
+# clock_slew (the smallest transition limit set with -clock_path, or empty).
+# Used by the partition budget check, by the top flow's budget views and by
+# the clock tree stages of both levels.
 proc read_block_sdc {sdc} {
   set reader [interp create]
   $reader eval {
@@ -16,6 +18,7 @@ proc read_block_sdc {sdc} {
     set delays {}
     set constants {}
     set derate {early 1.0 late 1.0}
+    set clock_slew ""
 
     proc unknown {args} {}
     proc patterns {words} {
@@ -23,6 +26,7 @@ proc read_block_sdc {sdc} {
     }
     proc get_ports {args} { patterns $args }
     proc get_clocks {args} { patterns $args }
+    proc all_clocks {} { return * }
     proc at_mean_arrival {clock} { list -clock $clock }
     proc mean_clock_arrival {args} { return 0.0 }
     rename source tcl_source
@@ -93,12 +97,18 @@ proc read_block_sdc {sdc} {
         }
       }
     }
+    proc set_max_transition {args} {
+      set value [lindex [lsearch -all -inline -not -glob $args -*] 0]
+      if {"-clock_path" in $args && ($::clock_slew eq "" || $value < $::clock_slew)} {
+        set ::clock_slew $value
+      }
+    }
     proc set_input_delay {args} { port_delay input $args }
     proc set_output_delay {args} { port_delay output $args }
   }
   $reader eval [list source $sdc]
   set result {}
-  foreach name {period clock_ports uncertainty delays constants derate} {
+  foreach name {period clock_ports uncertainty delays constants derate clock_slew} {
     dict set result $name [$reader eval [list set $name]]
   }
   interp delete $reader

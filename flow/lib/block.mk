@@ -95,11 +95,15 @@ timed = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/times.txt
 # The block's clock.tcl builds its tree, with any files of its own that it
 # sources listed in CLOCK_FILES.
 CLOCK_FILES ?= $(BLOCK_DIR)/clock.tcl
-GATE_SLEW_LIMIT ?=
-export SETUP_MARGIN HOLD_MARGIN TEST_INPUTS GATE_SLEW_LIMIT
-CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS SLEW_DONT_USE POWER_RECOVERY GATE_SLEW_LIMIT
+# The tree is built to the clock transition limit of FLOW_SDC, divided by
+# 1 + CLOCK_SLEW_MARGIN / 100, on the placement estimate. At the eighth
+# closure run's tree stage the routed slew at a clock pin read up to 1.12
+# times the estimate in the top and 1.07 times in the partition.
+CLOCK_SLEW_MARGIN ?= 15
+export SETUP_MARGIN HOLD_MARGIN TEST_INPUTS CLOCK_SLEW_MARGIN
+CTS_SETTINGS := SETUP_MARGIN HOLD_MARGIN TEST_INPUTS DONT_USE CORNERS SLEW_DONT_USE POWER_RECOVERY CLOCK_SLEW_MARGIN
 CTS_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
-  flow/lib/clock_arrivals.tcl flow/lib/macro_clock.tcl flow/lib/clock_balance.tcl \
+  flow/lib/clock_arrivals.tcl flow/lib/macro_clock.tcl flow/lib/clock_balance.tcl scripts/block_sdc.tcl \
   flow/lib/run_cts.tcl $(CLOCK_FILES) $(BLOCK_PLACE_STEPS)
 $(eval $(call stamp,cts,$(BUILD_DIR)/placed.odb,$(CTS_FILES),$(CTS_SETTINGS)))
 
@@ -130,9 +134,9 @@ export FILL_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 BLOCK_ECO_STEPS := $(wildcard $(BLOCK_DIR)/eco.tcl)
 ECO_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/cut_keepouts.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
   flow/lib/run_eco.tcl $(BLOCK_PLACE_STEPS) \
-  $(if $(BLOCK_ECO_STEPS),$(BLOCK_ECO_STEPS) flow/lib/clock_balance.tcl flow/lib/clock_trim.tcl)
+  $(if $(BLOCK_ECO_STEPS),$(BLOCK_ECO_STEPS) flow/lib/clock_balance.tcl flow/lib/clock_trim.tcl scripts/block_sdc.tcl)
 $(eval $(call stamp,eco,$(BUILD_DIR)/route.odb,$(ECO_FILES),ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES CORNERS \
-  SLEW_DONT_USE POWER_RECOVERY))
+  SLEW_DONT_USE POWER_RECOVERY CLOCK_SLEW_MARGIN))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call timed,eco) $(OPENROAD) -log $(LOGS)/eco.log flow/lib/run_eco.tcl > /dev/null

@@ -330,3 +330,143 @@ proc center_leaf_buffers {roots gain} {
     $moved $saved]
   return $moved
 }
+
+# SLEW
+# The trees are built to the transition limit that the flow's constraints set
+# on the clock, less a margin (CLOCK_SLEW_MARGIN, percent) for the routed
+# layout, on the placement estimate at the corners loaded.
+source $::env(SCRIPTS_DIR)/block_sdc.tcl
+proc clock_slew_target {} {
+  set limit [dict get [read_block_sdc $::env(FLOW_SDC)] clock_slew]
+  if {$limit eq ""} {
+    utl::error FLW 104 "$::env(FLOW_SDC) sets no transition limit on the clock tree."
+  }
+  expr {$limit / (1.0 + $::env(CLOCK_SLEW_MARGIN) / 100.0)}
+}
+
+# The worst slew (ps) at the pins of a net, over the corners loaded, with
+# timing up to date.
+proc iterm_slew {iterm} {
+  set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+  expr {[string is double -strict $slew] ? $slew : 0.0}
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [iterm_slew $iterm])}]
+  }
+  return $worst
+}
+
+# The slew at the clock input of a net's driver, a buffer or a gate.
+proc driver_slew {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    set input [[$driver getInst] findITerm CLK]
+  }
+  expr {$input eq "NULL" ? 0.0 : [iterm_slew $input]}
+}
+
+proc inst_point {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+# One buffer at x, y (database units) on the input net, which takes the
+# given loads onto its output.
+proc insert_clock_buffer {master input iterms x y} {
+  set name clock_slew_[incr ::clock_slew_count]
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+}
+set ::clock_slew_count 0
+
+# Every net below the roots (through the clock gates too, if asked) whose
+# slew at any pin is over the target (ps) gets buffers, and the nets are
+# estimated again, for a few rounds. A net whose driver already sees a slew
+# over the target waits for the round after its driver's net is repaired. The top's ICGx5 gates drove buffers up to
+# 133 um away at the far ends of their registers, 24 to 27 fF of wire, and
+# gave the flat clock report's worst slew, 114.4 ps at SS at gclkbuf_138/A
+# (eighth closure run). A net whose driver stands over 20 um from its loads'
+# centroid gets one buffer there, which drives them all. A net with a single
+# load gets a buffer half way. Any other net is split in two across its
+# longer side, with a buffer at the centroid of each half, or half way to a
+# half that holds a single load. Returns the number of buffers added.
+proc repair_clock_slew {roots through_gates target cell {rounds 4}} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  set repaired {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set over [lmap entry [walk_clock_tree $roots $through_gates] {
+      set net [lindex $entry 0]
+      if {[net_slew $net] > $target && [driver_slew $net] <= $target} { set net } else continue
+    }]
+    foreach net $over {
+      set driver [$net getFirstOutput]
+      set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+      if {$driver eq "NULL" || ![llength $loads]} {
+        continue
+      }
+      lassign [inst_point [$driver getInst]] x0 y0
+      set points [lmap iterm $loads {inst_point [$iterm getInst]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+      set apart [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {[llength $loads] == 1} {
+        if {$apart < 10 * $micron} {
+          continue
+        }
+        insert_clock_buffer $master $net $loads [expr {($x + $x0) / 2.0}] [expr {($y + $y0) / 2.0}]
+        incr added
+      } elseif {$apart > 20 * $micron} {
+        insert_clock_buffer $master $net $loads $x $y
+        incr added
+      } else {
+        foreach group [halve_sinks $loads [list count_within [expr {([llength $loads] + 1) / 2}]]] {
+          if {[llength $group] > 1} {
+            centroid_buffer $master clock_slew_[incr ::clock_slew_count] clock_slew_${::clock_slew_count}_net $net $group
+          } else {
+            lassign [inst_point [[lindex $group 0] getInst]] x1 y1
+            insert_clock_buffer $master $net $group [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+          }
+          incr added
+        }
+      }
+      lappend repaired [$net getName]
+    }
+    if {![llength $over]} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set worst {0.0 ""}
+  set left 0
+  foreach entry [walk_clock_tree $roots $through_gates] {
+    set slew [net_slew [lindex $entry 0]]
+    incr left [expr {$slew > $target}]
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew [[lindex $entry 0] getName]]
+    }
+  }
+  utl::info FLW 325 [format "%d clock nets over %.1f ps took %d buffers; worst slew now %.1f ps on %s, %d nets over." \
+    [llength [lsort -unique $repaired]] $target $added {*}$worst $left]
+  return $added
+}

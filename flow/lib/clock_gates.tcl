@@ -86,9 +86,9 @@ proc sink_slew {iterms} {
 # window holds, so that the groups take the cheaper, slower pairs, or the
 # middle between the latest fastest and the earliest slowest mean where the
 # windows do not meet. A pair is only tried on a group where it keeps the
-# slew at every register of the group within the slew limit (ps, at the
-# corners loaded, placement estimate); where none does, the group takes the
-# pair with the lowest slew. Without the limit, a BUFx2 behind a gate of 22
+# slew at the gate's buffers and at every register of the group within the
+# slew limit (ps, at the corners loaded, placement estimate); where none
+# does, the group takes the pair with the lowest slew. Without the limit, a BUFx2 behind a gate of 22
 # registers gave 60.06 ps at TT after routing (87.3 ps at SS), over sign-off's
 # 60 ps at TT. A swapped cell leaves its nets without parasitics until they are estimated
 # again, so every pair is tried on all gates at once; the groups share no net
@@ -101,6 +101,11 @@ proc set_gate_branch {group pair} {
   foreach buffer $buffers {
     $buffer swapMaster [[ord::get_db] findMaster ${buffer_size}_ASAP7_75t_$flavour]
   }
+}
+
+# The clock pins of a gate's branch: its buffers' inputs and its registers.
+proc branch_pins {group} {
+  concat [lmap buffer [lindex $group 1] {$buffer findITerm A}] [lindex $group 2]
 }
 
 proc balance_gate_branches {pairs corner slew_limit {tolerance 2.0}} {
@@ -127,7 +132,7 @@ proc balance_gate_branches {pairs corner slew_limit {tolerance 2.0}} {
     }
     estimate_parasitics -placement
     lappend trials [lmap group $groups {mean_arrival [lindex $group 2] $corner}]
-    lappend slews [lmap group $groups {sink_slew [lindex $group 2]}]
+    lappend slews [lmap group $groups {sink_slew [branch_pins $group]}]
   }
   # The pairs that each group may take, by their index in the trials.
   set allowed {}
@@ -193,7 +198,7 @@ proc balance_gate_branches {pairs corner slew_limit {tolerance 2.0}} {
   }
   estimate_parasitics -placement
   set means [lmap group $groups {mean_arrival [lindex $group 2] $corner}]
-  set worst [tcl::mathfunc::max {*}[lmap group $groups {sink_slew [lindex $group 2]}]]
+  set worst [tcl::mathfunc::max {*}[lmap group $groups {sink_slew [branch_pins $group]}]]
   utl::info FLW 323 [format "Gate branches sized to %.1f ps: group means %.1f to %.1f ps, slew at most %.1f ps, %s." \
     $target [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $worst \
     [join [lmap {pair count} $counts {list $count $pair}] {, }]]

@@ -34,6 +34,9 @@ proc read_clock_trees {roots corner} {
     foreach iterm [$net getITerms] {
       mean_arrival_of $iterm $corner
     }
+    foreach gate [lindex $entry 3] {
+      gate_slew $gate
+    }
     foreach iterm [lindex $entry 1] {
       foreach direction {INPUT OUTPUT} {
         setup_slack [$iterm getInst] $direction
@@ -42,6 +45,11 @@ proc read_clock_trees {roots corner} {
   }
   delay_step $corner
   utl::info FLW 319 "Read [dict size $::trim_readings] clock arrivals and slacks before the trim."
+}
+
+# Worst slew (ps) on a clock gate's own net.
+proc gate_slew {gate} {
+  reading [list slew [$gate getName]] [list net_slew [[$gate findITerm GCLK] getNet]]
 }
 
 # Worst setup slack (ps) at an instance's data inputs or at its outputs.
@@ -335,8 +343,10 @@ proc lift_leaf_groups {roots corner target_quantile high cell {keep 10.0}} {
 # the low quantile with the given setup slack (ps) left at their inputs.
 # Taken out unconditionally, one such buffer put a port register 66 ps
 # before its port's mean (seventh closure run, u_regs.request_wdata[8]).
+# The split buffers then load the gate's own net, so a gate whose net reads
+# over the slew target (ps) before the trim keeps its buffers.
 # Returns the number of buffers removed.
-proc collapse_gate_splits {roots corner low high {keep 10.0}} {
+proc collapse_gate_splits {roots corner low high slew_target {keep 10.0}} {
   sta::worst_slack_cmd max
   set entries [walk_clock_tree $roots 1]
   lassign [arrival_quantiles $entries $corner [list $low $high]] target late
@@ -345,7 +355,7 @@ proc collapse_gate_splits {roots corner low high {keep 10.0}} {
   foreach entry $entries {
     foreach gate [lindex $entry 3] {
       set gated [[$gate findITerm GCLK] getNet]
-      if {$gated eq "NULL"} {
+      if {$gated eq "NULL" || [gate_slew $gate] > $slew_target} {
         continue
       }
       foreach iterm [$gated getITerms] {

@@ -26,7 +26,12 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffer -sink_clustering_enable \
   -clk_nets clk
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# SLEW AND GATE BRANCHES
+# The tree above the gates is repaired to the slew target first, since the
+# gate branches are sized against the arrivals that it gives.
+set slew_target [clock_slew_target]
+repair_clock_slew [list [[[ord::get_db_block] findBTerm clk] getNet]] 0 $slew_target $clock_buffer
 balance_gate_branches {x1 BUFx2 x2 BUFx2 x1 BUFx3 x2 BUFx3 x5 BUFx3 x2 BUFx4f x5 BUFx4f x2 BUFx6f x5 BUFx6f
-  x5 BUFx8 x5 BUFx12f x6p67DC BUFx6f x6p67DC BUFx12f} [lindex $::env(CORNERS) 0] $::env(GATE_SLEW_LIMIT)
+  x5 BUFx8 x5 BUFx12f x6p67DC BUFx6f x6p67DC BUFx12f} [lindex $::env(CORNERS) 0] $slew_target
 hang_macro_clocks $macro_clock_pins $clock_buffer

@@ -49,12 +49,6 @@ CLOCK_FILES := flow/pcf_group/clock.tcl flow/lib/clock_gates.tcl
 SETUP_MARGIN := 5
 HOLD_MARGIN := 15
 TEST_INPUTS := scan_en test_mode
-# Clock slew (ps) at any register behind a clock gate, at SS on the placement
-# estimate, when the gate branches are sized. Sign-off holds 60 ps at TT. On
-# the routed partition the SS slew at a clock pin read up to 1.47 times the
-# TT one, and a branch estimated under 75 ps at SS read 83.6 ps at SS and
-# 57.6 ps at TT after routing, so 65 ps leaves about 10 ps at TT.
-GATE_SLEW_LIMIT := 65
 
 # Slew misses are register outputs that fan out to 15 to 35 loads within
 # about 15 um. With every buffer free, repair put a BUFx16f on most of them

@@ -178,6 +178,12 @@ split_long_leaves [list $tap(west) $tap(east)] \
 center_leaf_buffers [list $tap(west) $tap(east)] 5.0
 set_propagated_clock [all_clocks]
 
+# SLEW
+# Every net below the taps, the gates' own nets included, is repaired to the
+# slew target before the balance, which then pads the repaired branches'
+# neighbours to match.
+repair_clock_slew [list $tap(west) $tap(east)] 1 [clock_slew_target] $clock_buffer
+
 # BALANCE
 # The listed trees are not balanced against each other, so each group of
 # registers on one leaf net or behind one clock gate is delayed to the

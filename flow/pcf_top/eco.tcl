@@ -16,7 +16,7 @@ set clock_roots [lmap name {clock_tap_west clock_tap_east} {
 }]
 read_clock_trees $clock_roots slow
 set ::clock_edits [lift_clock_gates $clock_roots slow 0.1 0.9 BUFx2_ASAP7_75t_L]
-incr ::clock_edits [collapse_gate_splits $clock_roots slow 0.5 0.9]
+incr ::clock_edits [collapse_gate_splits $clock_roots slow 0.5 0.9 [clock_slew_target]]
 incr ::clock_edits [trim_clock_delays $clock_roots slow 0.5 0.9]
 incr ::clock_edits [lift_leaf_groups $clock_roots slow 0.75 0.9 BUFx2_ASAP7_75t_L]
 report_trim_plan $clock_roots slow
