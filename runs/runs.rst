@@ -679,3 +679,13 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 
      - ``closure-run-8.rst``
+   * - clock-slew-1 (tree stage)
+     - after 220b343
+     - the tree stage of both levels with the slew repair and the 80 ps SDC limit, on the eighth run's placed databases at 2 threads, up to the stage's repair: top 42 buffers on 22 nets, no pin below the taps over 80 ps on the estimate at SS (worst 70.0 ps, 129.1 ps on the eighth run's ``cts.odb``); registers 18 ps later (mean 472.8 ps), partition pins at 306.3 to 308.4 ps; partition unchanged above its gates, gate branches at most 67.4 ps
+     - -90.9 (top, before repair)
+     - -2,792.1
+     - -105.2
+     - 
+     - 
+     - 
+     - ``clock-slew.rst``

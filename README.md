@@ -51,7 +51,7 @@ Closed:
 
 Open:
 - The ECO moves both ends of the partition's insertion range later at SS (latest 210.6 to 213.3 ps, earliest 150.0 to 150.4 ps), from the load of the new branches on the shared tree, where the specification asks it to move neither end (`signoff/pending`).
-- The flat clock report reads 114.4 ps of slew at SS at a clock tree pin (179.6 ps in release 1.0). The SDC sets no clock transition limit, so the report gives it without judging it; sign-off's clock checks pass (34.8 ps at TT in the top).
+- The SDCs now limit clock slew to 80 ps at every pin of the tree (specification section Clock), and the flat clock report judges it: on release 1.1's layout the top fails with 54 pins over at SS, worst 114.4 ps at `gclkbuf_138/A`, behind an `ICGx5` gate that drives buffers up to 133 um away (`runs/clock-slew.rst`); the partition passes at 68.6 ps. The flow now builds both trees to the limit, tried at the tree stage only, and no layout built with it has been routed (`signoff/pending`). Sign-off's clock checks pass (34.8 ps at TT in the top).
 - The top's delay chains (1,064 `BUFx2`, 0.642 mW) stay; a register tree balanced against the partitions' clock pins without chains has not been built. The top's datapath RTL is unchanged in this release.
 - Sign-off's drc runs its deck on 36 of the partition's 143 windows (its default seed); the other windows were not checked.
 - Mutants survive at a release, where only the design's own testbench counts (`runs/closure-run-8.rst`): in the partition clock gate reset and test terms and valid bits stuck at 1 (90% and 80%; ECO partition 90% and 75%), in the top `u_sched.point_index[1]` in the line-length test and the same partition kinds (93.3% and 90%; patched top 90% and 90%, with the reset constant of `read_word`). Each configuration passes its bars. The testbench is locked while power is pushed, so no test was added for them; they are listed, not killed.
@@ -73,7 +73,7 @@ All figures come from the eighth closure run (`make signoff` at commit c39dd0a),
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,541 points (idle port latency 61) | `make latency` |
 | clock insertion | at most 600 ps | flat 484.5 ps at SS; `pcf_group` alone 210.6 ps (ECO partition 213.3 ps) | `make clock-report-*` |
 | skew across the hierarchy | at most 100 ps | flat 84.9 ps at SS, 62.4 ps at TT, 52.4 ps at FF (53.1 ps with the ECO partition); sign-off's register skew in `pcf_group` 26.0 ps (ECO partition 28.2 ps) against the 30 ps share | `make clock-report-*`, group-signoff-14, eco-signoff-7 |
-| clock-tree slew | sign-off's limit at every pin | sign-off clock checks pass: 46.75 ps at TT in `pcf_group` (46.85 ps ECO partition), 34.79 ps in `pcf_top`; flat 114.4 ps at SS in the project's report, not judged | group-signoff-14, eco-signoff-7, top-signoff-10 |
+| clock-tree slew | sign-off's 60 ps at TT at register clock pins; the SDC's 80 ps at every tree pin, every corner | sign-off clock checks pass: 46.75 ps at TT in `pcf_group` (46.85 ps ECO partition), 34.79 ps in `pcf_top`; flat 114.4 ps at SS in the top, over the SDC's 80 ps (partition 68.6 ps) | group-signoff-14, eco-signoff-7, top-signoff-10, `make clock-report-*` (`runs/clock-slew.rst`) |
 | SLVT share | at most 28% per level | `pcf_group` 0.3% (ECO partition 0.3%), `pcf_top` 5.8% | `make vt-share-*` |
 | static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.233% VDD, 0.244% VSS (ECO partition 0.234% and 0.244%); `pcf_top` 1.167% VDD, 1.108% VSS (1.171% and 1.113% with the ECO partition) | group-signoff-14, eco-signoff-7, top-signoff-10, top-eco-signoff-5 |
 | port budgets in four contexts | every port, every corner and mode | pass: worst margin +13.9 ps at `u_group0/ps_valid` (output max) at SS, +11.8 ps with the ECO partition | `make budget-check-top-*` |
