@@ -178,7 +178,7 @@ The cover column names the testbench run (``test=NAME``), script or sign-off che
    * - O-5
      - The trees were said to be built to the limit less 15%, 69.6 ps, where 80 × 0.85 = 68.0 ps.
      - low
-     - The build target is stated as the value that the flow uses, with its margin computed from it.
+     - The target is the limit divided by 1.15 (69.6 ps), as the flow computes it, and the specification now says so, with the routed growth over the estimate (up to 1.12 times) that the margin covers.
      - ``make clock-report-*`` on the routed layout (planned)
    * - O-6
      - One step of the core height on the 2.16 um grid moves the start by about 1.3 points (54.04% at 91.80 um, 52.80% at 93.96 um), not two.

@@ -18,7 +18,7 @@ Release 1.1 (commit c39dd0a, records up to fcd0404) is signed off against the li
 | latency, last SRAM read to line-buffer write | at most 48 cycles, fixed | 43 over 2,541 points (idle port latency 61) | `make latency` |
 | clock insertion | at most 600 ps | flat 484.5 ps at SS; `pcf_group` alone 210.6 ps (ECO partition 213.3 ps) | `make clock-report-*` |
 | skew across the hierarchy | at most 100 ps | flat 84.9 ps at SS, 62.4 ps at TT, 52.4 ps at FF (53.1 ps with the ECO partition); sign-off's register skew in `pcf_group` 26.0 ps (ECO partition 28.2 ps) against the 30 ps share | `make clock-report-*`, group-signoff-14, eco-signoff-7 |
-| clock-tree slew | sign-off's limit at every pin | sign-off clock checks pass: 46.75 ps at TT in `pcf_group` (46.85 ps ECO partition), 34.79 ps in `pcf_top`; flat 114.4 ps at SS in the project's report, not judged | group-signoff-14, eco-signoff-7, top-signoff-10 |
+| clock-tree slew | sign-off's 60 ps at TT at register clock pins; the SDC's 80 ps at every tree pin, every corner (from release 1.2) | sign-off clock checks pass: 46.75 ps at TT in `pcf_group` (46.85 ps ECO partition), 34.79 ps in `pcf_top`; flat 114.4 ps at SS in the top, over the SDC's 80 ps (partition 68.6 ps) | group-signoff-14, eco-signoff-7, top-signoff-10, `make clock-report-*` ([runs/clock-slew.rst](runs/clock-slew.rst)) |
 | SLVT share | at most 28% per level | `pcf_group` 0.3% (ECO partition 0.3%), `pcf_top` 5.8% | `make vt-share-*` |
 | static IR drop | 2% per rail: 0.5% partition, 1.5% top | `pcf_group` 0.233% VDD, 0.244% VSS (ECO partition 0.234% and 0.244%); `pcf_top` 1.167% VDD, 1.108% VSS (1.171% and 1.113% with the ECO partition) | group-signoff-14, eco-signoff-7, top-signoff-10, top-eco-signoff-5 |
 | port budgets in four contexts | every port, every corner and mode | pass: worst margin +13.9 ps at `u_group0/ps_valid` (output max) at SS, +11.8 ps with the ECO partition | `make budget-check-top-*` |
@@ -42,6 +42,7 @@ Closed:
 Open ([signoff/pending](signoff/pending), [runs/releases.rst](runs/releases.rst)):
 - Release 1.2 is in progress. The partition and top outlines are being derived again at 54% starting utilisation against new die-area limits of 10,850 um² and 80,500 um², which stand open.
 - The mask ECO moves the partition's insertion range up to 2.7 ps later at SS (eco-signoff-7), where the specification asks for no move.
+- The SDCs limit clock slew to 80 ps at every pin of the tree, and the flat clock report judges it. Release 1.1's top fails it (54 pins over at SS, worst 114.4 ps at `gclkbuf_138/A`); the flow now builds both trees to the limit, which no routed build has shown yet ([runs/clock-slew.rst](runs/clock-slew.rst)).
 - The top's delay chains stay, sign-off's drc checks 36 of the partition's 143 windows (group-signoff-14), and some mutants survive at a release (release-1.1).
 
 ## Tools
