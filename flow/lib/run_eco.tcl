@@ -10,8 +10,21 @@ read_constraints $::env(FLOW_SDC)
 prepare_block
 
 # EXTRACTED PARASITICS
-# The routed design is judged as sign-off reads it.
-extract_corners $::env(BUILD_DIR)/eco_before.spef
+# The routed design is judged as sign-off reads it, with the constraints read
+# again once the parasitics are in. Read on the bare wires of the routed
+# database alone, the port budgets counted from a register clocked 5.6 ps
+# after sign-off's reference register at FF, and port input hold read 7.1 ps
+# where sign-off read 1.5 ps (eighth closure run). The parasitics are read
+# once more after the constraints, whose loads would otherwise be timed on the
+# old net models.
+proc extract_and_constrain {spef} {
+  extract_corners $spef
+  read_constraints $::env(FLOW_SDC)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+extract_and_constrain $::env(BUILD_DIR)/eco_before.spef
 report_stage eco_unrepaired
 
 # REPAIR
@@ -82,7 +95,7 @@ proc route_again {changed} {
   }
   global_connect
   write_db $::env(BUILD_DIR)/eco.odb
-  extract_corners $::env(BUILD_DIR)/eco_after.spef
+  extract_and_constrain $::env(BUILD_DIR)/eco_after.spef
 }
 
 set ::clock_edits 0

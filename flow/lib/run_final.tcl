@@ -25,5 +25,12 @@ read_constraints $::env(FLOW_SDC)
 prepare_block
 extract_corners $::env(BUILD_DIR)/final.spef
 
+# The port budgets count from the mean register arrival of the extraction, as
+# in the routed repair.
+read_constraints $::env(FLOW_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+}
+
 # TIMING
 report_stage final

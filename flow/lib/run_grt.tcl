@@ -22,6 +22,15 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# PORT BUDGETS
+# The constraints are read again on the routed estimate, so that the port
+# budgets count from the register nearest its mean clock arrival, and the
+# estimate is made again after them. Read on the bare wires of the tree's
+# database alone, the budgets put port input hold at FF 3.2 ps better than on
+# the estimate (eighth closure run, cfg_addr to u_regs.cfg_rdata).
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -global_routing
 report_stage grt_unrepaired
 report_clock_arrivals grt_unrepaired
 
