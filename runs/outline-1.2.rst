@@ -93,3 +93,36 @@ Trial H
    * - logic power at global route, workload, TT
      - 12.969 mW
      - 12.904 mW
+   * - partition routed (flow's extraction), SS setup / FF hold
+     - +28.6 / +1.5 ps (sign-off)
+     - +29.1 / +5.9 ps
+   * - detailed route, time at the thread count
+     - 1,292 s at 10 threads
+     - 1,625 s at 8 threads, 0 violations
+
+The routed repair of trial H found one slew miss (2 buffers) and, as the stage does for any
+change, routed every net again (1,445 s).
+
+The partition's own sign-off run on trial H (``signoff run signoff/pcf_group.toml -j 3``, its own
+``--out``) gave 26 passed::
+
+    FAIL  routing      5 of 6 items passed, 909 s
+        fail rules/Metal_Spacing/M1: 2 in .../routing/violations.txt: _09780_ and _09790_ at 35.519 20.471 um, _09780_ and inst:_35773_ at 35.494 20.476 um
+    FAIL  goals        2 of 3 items passed, 0 s
+        fail pending/die_area_um2: nothing fails under the pending row pcf_group*:goals:die_area_um2: remove the row
+    FAIL  record       16 of 18 items passed, 0 s
+        fail core_area_um2: 10311, recorded as 12149 (within 243)
+        fail die_area_um2: 10757, recorded as 12632 (within 253)
+    figures: ... die_area_um2=10757 ... power_mw=34.3 ... setup_slack_ns=0.029097 hold_slack_ns=0.007248 ... logic_power_mw=12.285
+
+The die-area goal is met (10,757 against 10,850 um²), so its pending row is gone. ``record`` fails
+only on the two areas, which a release run writes anew. IR drop passed on 17 pin shapes of each
+rail on M6 (20 in release 1.1's outline). Logic power is 12.285 mW against 12.329 mW in release
+1.1 (13.0 mW goal).
+
+The routing marker is an M1 patch that the detailed router put on net ``_09780_`` at the ``C`` pin
+of ``_35773_`` (``A2O1A1Ixp33``), whose end comes within the M1 spacing of the same cell's ``Y``
+pin (net ``_09790_``). The router's own check gave 0 violations. No earlier sign-off run reported
+this kind, and the layout of another thread count or netlist differs, so nothing was changed for
+it. It stays a risk for the release run, where the DRC repair stage can route the marked nets again
+from a marker list of that layout.

@@ -690,3 +690,13 @@ gives each release with its commit and the runs behind its figures.
      - 
      - 
      - ``clock-slew.rst``
+   * - trial H, partition
+     - c183549
+     - routed, final and GDS at 8 threads on release 1.1's netlist in the derived outline (114.48 x 93.96 um, 54.0% at the start); own sign-off run: 26 passed, routing failed on one M1 spacing marker at a router patch beside an ``A2O1A1Ixp33`` (35.52, 20.47 um), goals and record failed on release 1.1's rows, logic power 12.285 mW, setup +29.1 ps, hold +7.2 ps
+     - 29.1
+     - 0
+     - 5.9
+     - 0
+     - 1 (sign-off routing)
+     - 6,158
+     - ``outline-1.2.rst``
