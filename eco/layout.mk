@@ -66,7 +66,7 @@ $(ECO_CELLS): $(BUILD_DIR)/synth/synth.v $(FROZEN_DIR)/final.v $(FROZEN_DIR)/fin
 # EDIT, PLACEMENT, REPAIR AND ROUTE
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/scan_chains.csv &: \
     $(ECO_CELLS) $(FROZEN_DIR)/final.odb $(FROZEN_DIR)/final.spef $(FROZEN_CHAINS) $(FLOW_SDC) \
-    flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/cut_keepouts.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl flow/lib/clock_arrivals.tcl \
+    flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/cut_keepouts.tcl flow/lib/wire_keepouts.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl flow/lib/clock_arrivals.tcl \
     flow/lib/clock_balance.tcl flow/lib/run_mask_eco.tcl eco/layout.mk
 	$(call timed,mask_eco) $(OPENROAD) -log $(LOGS)/mask_eco.log flow/lib/run_mask_eco.tcl > /dev/null
 	@grep -E "^(eco_mask_placed|mask_eco) |FLW-061" $(LOGS)/mask_eco.log

@@ -1,6 +1,7 @@
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/repair.tcl
 source $::env(FLOW_LIB)/cut_keepouts.tcl
+source $::env(FLOW_LIB)/wire_keepouts.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
 source $::env(FLOW_LIB)/clock_arrivals.tcl
@@ -87,7 +88,11 @@ foreach name [lsort -unique $touched] {
 # CLOCK TAPS
 # Each new gate takes its clock from the net that clocks the gate beside it, at
 # the same depth of the tree, and drives its flops through one buffer level
-# like the frozen gates.
+# like the frozen gates. The gate stands beside that neighbour, so that the
+# shared net gains the gate's pin and a short wire, and the new gate's own net
+# reaches out to its flops. Placed at its flops instead, lane 0's gate stood
+# 25 um from its tap, and the rerouted leaf net grew from 1.8 to 7.1 fF, which
+# made the frozen registers below it up to 12 ps later.
 set taps {u_regs.u_mask_gate.u_icg u_regs.u_scratch_gate.u_icg}
 for {set lane 0} {$lane < 4} {incr lane} {
   lappend taps [string map [list @ $lane] {gen_lane\[@\].u_rdreg.u_mask_gate.u_icg}] \
@@ -100,6 +105,7 @@ foreach {name neighbour} $taps {
   set gate [$block findInst $name]
   set clock [[[$block findInst $neighbour] findITerm CLK] getNet]
   [$gate findITerm CLK] connect $clock
+  $gate setLocation {*}[[$block findInst $neighbour] getLocation]
   set gated [[$gate findITerm GCLK] getNet]
   $gated setSigType CLOCK
   set sinks [lmap iterm [$gated getITerms] {
@@ -544,6 +550,16 @@ set reroute [dict create]
 foreach name $rerouted {
   dict set reroute $name 1
 }
+# Kept clock wires get keep-outs beside them while the ECO routes.
+set kept_clocks [dict create]
+foreach net [$block getNets] {
+  if {$::env(ECO_REROUTE) ne "all" && [$net getSigType] eq "CLOCK" && ![$net isSpecial]
+      && [$net getWire] ne "NULL" && ![dict exists $reroute [$net getName]]} {
+    dict set kept_clocks [$net getName] 1
+  }
+}
+set clock_keepouts [clock_wire_keepouts $block [keepout_layers M3 $::env(MAX_ROUTING_LAYER)] $kept_clocks 2 \
+  [$block micronsToDbu 1.0]]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -561,6 +577,7 @@ write_db $::env(BUILD_DIR)/eco_placed.odb
 # starts again.
 for {set attempt 1} {1} {incr attempt} {
   set keepouts [add_pin_cut_keepouts]
+  set wire_keepouts [add_wire_keepouts $clock_keepouts]
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $::env(REPORTS)/mask_eco_drc.rpt \
@@ -568,6 +585,7 @@ for {set attempt 1} {1} {incr attempt} {
   } message]
   set log [utl::teeStringEnd]
   remove_keepouts $keepouts
+  remove_wire_keepouts $wire_keepouts
   if {!$failed} {
     break
   }
