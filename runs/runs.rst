@@ -679,3 +679,33 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 
      - ``closure-run-8.rst``
+   * - eco-layout-12, eco-signoff-8
+     - before 8e21576
+     - the mask ECO on a copy of the eighth closure run's partition with one track kept out beside each kept clock wire and the new gates beside their taps, at 4 threads; ``signoff run --only clocks,slack,electrical,frozen`` passes; insertion range at SS 150.4 to 211.5 ps against the frozen 150.0 to 210.6 ps
+     - +23.3 (sign-off)
+     - 
+     - +5.7
+     - 
+     - 
+     - 
+     - ``eco-clock-range.rst``
+   * - eco-layout-13, eco-signoff-9, eco-signoff-10
+     - 8e21576
+     - the same with two tracks kept out, the first at a root net's own spacing: clocks, slack, electrical, frozen, placement, routing, equiv, lvs, drc and ir pass under ``--only``; insertion range at SS 150.2 to 211.2 ps, at FF 87.9 to 128.2 ps against 88.1 to 129.0 ps
+     - +23.9 (sign-off)
+     - 
+     - +5.5
+     - 
+     - drc pass
+     - 
+     - ``eco-clock-range.rst``
+   * - eco-layout-14
+     - after 8e21576, taken back
+     - the same with the kept clock nets held as special nets while the ECO routes: the router crashed in its database write (``dbITerm::setAccessPoint``), no layout; taken back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco-clock-range.rst``

@@ -50,7 +50,7 @@ Closed:
 - Flat setup and hold at SS, TT and FF in both modes, insertion, skew across the hierarchy, Vt share, IR drop and the port budgets in four contexts, on both assemblies, as in release 1.0.
 
 Open:
-- The ECO moves both ends of the partition's insertion range later at SS (latest 210.6 to 213.3 ps, earliest 150.0 to 150.4 ps), from the load of the new branches on the shared tree, where the specification asks it to move neither end (`signoff/pending`).
+- In release 1.1 the ECO moves both ends of the partition's insertion range later at SS (latest 210.6 to 213.3 ps, earliest 150.0 to 150.4 ps), where the specification asks it to move neither end. Most of it was coupling of new nets onto the frozen clock trunk, and the ECO stage now keeps its new wires off the kept clock wires: on the same base it moves them by 0.6 and 0.2 ps at SS, and the latest register at FF 0.8 ps earlier (`runs/eco-clock-range.rst`, `signoff/pending`).
 - The flat clock report reads 114.4 ps of slew at SS at a clock tree pin (179.6 ps in release 1.0). The SDC sets no clock transition limit, so the report gives it without judging it; sign-off's clock checks pass (34.8 ps at TT in the top).
 - The top's delay chains (1,064 `BUFx2`, 0.642 mW) stay; a register tree balanced against the partitions' clock pins without chains has not been built. The top's datapath RTL is unchanged in this release.
 - Sign-off's drc runs its deck on 36 of the partition's 143 windows (its default seed); the other windows were not checked.
