@@ -41,7 +41,7 @@ Closed:
 
 Open ([signoff/pending](signoff/pending), [runs/releases.rst](runs/releases.rst)):
 - Release 1.2 is in progress. The partition and top outlines are being derived again at 54% starting utilisation against new die-area limits of 10,850 um² and 80,500 um², which stand open.
-- The mask ECO moves the partition's insertion range up to 2.7 ps later at SS (eco-signoff-7), where the specification asks for no move.
+- The mask ECO moves the partition's insertion range up to 2.7 ps later at SS in release 1.1 (eco-signoff-7), where the specification asks for no move. Most of it was coupling of new nets onto the frozen clock trunk; the ECO stage now keeps its new wires two tracks off the kept clock wires, and on the same base it moves the ends by 0.6 and 0.2 ps ([runs/eco-clock-range.rst](runs/eco-clock-range.rst)).
 - The SDCs limit clock slew to 80 ps at every pin of the tree, and the flat clock report judges it. Release 1.1's top fails it (54 pins over at SS, worst 114.4 ps at `gclkbuf_138/A`); the flow now builds both trees to the limit, which no routed build has shown yet ([runs/clock-slew.rst](runs/clock-slew.rst)).
 - The top's delay chains stay, sign-off's drc checks 36 of the partition's 143 windows (group-signoff-14), and some mutants survive at a release (release-1.1).
 
