@@ -700,7 +700,6 @@ gives each release with its commit and the runs behind its figures.
      - 1 (sign-off routing)
      - 6,158
      - ``outline-1.2.rst``
-     - ``closure-run-8.rst``
    * - eco-layout-12, eco-signoff-8
      - before 8e21576
      - the mask ECO on a copy of the eighth closure run's partition with one track kept out beside each kept clock wire and the new gates beside their taps, at 4 threads; ``signoff run --only clocks,slack,electrical,frozen`` passes; insertion range at SS 150.4 to 211.5 ps against the frozen 150.0 to 210.6 ps
