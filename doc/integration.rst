@@ -2,7 +2,7 @@
 Plumbago-PCF integration notes
 ==============================
 
-Plumbago-PCF sits between the delay-and-interpolation block and the scan converter. It takes the four aligned sample streams on its north edge, each above the partition that uses it, and sends one weighted record per focal point from its east edge. The register port and the test pins are on the south edge, and the clock and reset enter at the southwest corner. The die is 562.90 um by 156.33 um as built (specification, section Top outline).
+Plumbago-PCF sits between the delay-and-interpolation block and the scan converter. It takes the four aligned sample streams on its north edge, each above the partition that uses it, and sends one weighted record per focal point from its east edge. The register port and the test pins are on the south edge, and the clock and reset enter at the southwest corner. The die is 531.79 um by 147.69 um from release 1.2 (562.90 um by 156.33 um in releases 1.0 and 1.1), as the specification derives it in section Top outline.
 
 These notes cover what the chip team has to do around the block. The ports, their timing and the register map are given in the Plumbago-PCF interface, and the design itself in the Plumbago-PCF specification.
 
