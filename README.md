@@ -35,15 +35,21 @@ Release 1.1 (commit c39dd0a, records up to fcd0404) is signed off against the li
 
 ## Status
 
-Closed:
-- `SIGNOFF PASS` for all four configurations from one clean `make signoff` at c39dd0a and from `signoff run --release`, with every project check passing.
-- Specification, interface, integration notes, port budgets and design review in [doc/](doc/).
+Main is release 1.2 in progress and is not signed off. Release 1.1 (commit c39dd0a) is the signed-off release, and the table above gives its figures. Release 1.0 is commit f63b67c.
 
-Open ([signoff/pending](signoff/pending), [runs/releases.rst](runs/releases.rst)):
-- Release 1.2 is in progress. The partition and top outlines are being derived again at 54% starting utilisation against new die-area limits of 10,850 um² and 80,500 um², which stand open.
-- The mask ECO moves the partition's insertion range up to 2.7 ps later at SS in release 1.1 (eco-signoff-7), where the specification asks for no move. Most of it was coupling of new nets onto the frozen clock trunk; the ECO stage now keeps its new wires two tracks off the kept clock wires, and on the same base it moves the ends by 0.6 and 0.2 ps ([runs/eco-clock-range.rst](runs/eco-clock-range.rst)).
-- The SDCs limit clock slew to 80 ps at every pin of the tree, and the flat clock report judges it. Release 1.1's top fails it (54 pins over at SS, worst 114.4 ps at `gclkbuf_138/A`); the flow now builds both trees to the limit, which no routed build has shown yet ([runs/clock-slew.rst](runs/clock-slew.rst)).
-- The top's delay chains stay, sign-off's drc checks 36 of the partition's 143 windows (group-signoff-14), and some mutants survive at a release (release-1.1).
+Release 1.2 on main, run as trials in a working build folder (not a clean `make signoff`):
+- The partition outline is derived again at 54% starting utilisation: 114.48 x 93.96 um, 10,757 um² against the 10,850 um² limit (12,632 um² in release 1.1). Its own sign-off run on trial H gives logic power 12.285 mW against 13.0 mW, setup +29.1 ps and hold +7.2 ps ([runs/outline-1.2.rst](runs/outline-1.2.rst)).
+- The top's die follows it: 531.79 x 147.69 um, 78,540 um² against 80,500 um² (87,998 um² in release 1.1). Sign-off's timing of the routed top on trial H's partition passes (setup +6.4 ps, hold +5.3 ps).
+- The SDCs limit clock slew to 80 ps at every tree pin, the flat clock report judges it, and the flow builds both trees to it ([runs/clock-slew.rst](runs/clock-slew.rst)).
+- Global route, the routed repair and the final report read the constraints again once parasitics are in, and the routed repair keeps the flow's 15 ps hold margin ([runs/hold-margin.rst](runs/hold-margin.rst)).
+- The mask ECO keeps its new wires off the frozen clock wires ([runs/eco-clock-range.rst](runs/eco-clock-range.rst)).
+- The outlines were reviewed (design review rows O-1 to O-9).
+
+Open ([signoff/pending](signoff/pending)):
+- No clean `make signoff` and no `signoff run --release` of release 1.2 has run. The top's die-area goal stays listed until the top's sign-off run measures it, and the flat clock report has not run on a layout built with the slew limit.
+- The mask ECO still moves the partition's insertion range by 0.6 ps (latest) and 0.2 ps (earliest) at SS on release 1.1's base (eco-signoff-9), where the specification asks for no move.
+- One sign-off routing marker (M1 spacing at a router patch) on trial H's partition, which the router did not see.
+- The top's delay chains stay (1,011 on trial H's top, 1,064 in release 1.1), sign-off's drc checks 36 of the partition's 143 windows, and some mutants survive at a release (release-1.1).
 
 ## Tools
 
