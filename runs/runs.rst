@@ -679,3 +679,23 @@ Area is the placed cell and macro area. Records of the runs are beside this tabl
      - drc pass
      - 
      - ``closure-run-8.rst``
+   * - hold-grt-1, hold-grt-2
+     - 267be80
+     - global route of the eighth closure run's partition from its ``cts.odb`` at 3 threads, as committed at c39dd0a and with the constraints read again on the estimate; hold at FF in one corner +11.7 and +14.4 ps, logic power 12.969 mW both
+     - +2.9, +3.1
+     - 0, 0
+     - +15.0, +15.0
+     - 
+     - 
+     - 
+     - ``hold-margin.rst``
+   * - hold-eco-1, hold-eco-2, hold-signoff-1
+     - 267be80
+     - routed repair of the eighth run's ``route.odb`` with the constraints read again and hold margins of 15 and 18 ps (126 buffers; 1,161 cells added or resized); hold at FF in one corner +13.7 and +16.1 ps; hold-eco-2 through final and ``signoff run --only slack,electrical,clocks,parasitics,power``: SIGNOFF PARTIAL, 5 passed, hold +16.1 ps at FF, logic power 12.560 mW (12.329 mW in group-signoff-14)
+     - +28.4, +19.8; +24.7 (sign-off)
+     - 0, 0
+     - +13.8, +12.0; +16.1 (sign-off)
+     - 
+     - 0 router markers
+     - 
+     - ``hold-margin.rst``

@@ -64,11 +64,17 @@ SLEW_DONT_USE := BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
 POWER_RECOVERY := 100
 
 # ROUTED REPAIR
-# Only real misses on the extracted layout are repaired, since every change
-# there routes the design again.
+# Slew and setup are repaired only where they miss on the extracted layout,
+# since every change there routes the design again. Hold is repaired there to
+# the flow's margin and 3 ps more, because routing every net again moves it.
+# The global-route estimate read hold up to 10 ps better than the extraction,
+# and with no routed margin the eighth closure run came to sign-off at
+# 1.5 ps. On that run's routed database a routed margin of 15 ps gave 13.7 ps
+# at FF after the new routes, and 18 ps gave 16.1 ps for 0.23 mW of logic
+# power (runs hold-eco-1 and hold-eco-2).
 ECO_SLEW_MARGIN := 0
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 0
+ECO_HOLD_MARGIN := 18
 
 # PICTURES
 IMAGE_WIDTH := 600
