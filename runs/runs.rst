@@ -730,7 +730,6 @@ gives each release with its commit and the runs behind its figures.
      - 
      - 
      - ``eco-clock-range.rst``
-     - ``closure-run-8.rst``
    * - hold-grt-1, hold-grt-2
      - 267be80
      - global route of the eighth closure run's partition from its ``cts.odb`` at 3 threads, as committed at c39dd0a and with the constraints read again on the estimate; hold at FF in one corner +11.7 and +14.4 ps, logic power 12.969 mW both
