@@ -126,3 +126,55 @@ pin (net ``_09790_``). The router's own check gave 0 violations. No earlier sign
 this kind, and the layout of another thread count or netlist differs, so nothing was changed for
 it. It stays a risk for the release run, where the DRC repair stage can route the marked nets again
 from a marker list of that layout.
+
+The top on trial H's partition
+==============================
+
+The top was built on trial H's routed partition views with the committed flow of commit c183549
+(the clock flow before the clock-path transition limit), at 7 threads, to GDS. Its outline follows
+the partition by the specification's rules, and its floorplan check passes (channels 10.8 um,
+strip 48.6 um, north band 2.97 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (eighth closure run)
+     - trial H's top
+   * - die
+     - 562.90 x 156.33 um, 87,998 um²
+     - 531.79 x 147.69 um, 78,540 um² (limit 80,500)
+   * - cell area, flow report
+     - 55,741 um² at global route
+     - 48,193 um² at global route, 48,243 um² final
+   * - delay buffers after the tree stage
+     - 987 (709 ahead of single registers, 278 on leaf nets)
+     - 893 (573 and 320)
+   * - delay chains in the final netlist
+     - 1,064 ``BUFx2``, 0.642 mW
+     - 1,011 ``BUFx2``, 0.752 mW (17.1% of the top's logic power)
+   * - routed repair
+     - 3,886 s at 10 threads
+     - 6,206 s at 7 threads, 523 and 176 cells in two rounds, every net routed twice
+   * - final, flow's extraction, SS setup / FF hold
+     - -3.8 / +7.4 ps
+     - -2.4 / -0.7 ps
+   * - sign-off timing (``--only slack``)
+     - +11.7 / +7.4 ps
+     - +6.4 / +5.3 ps
+   * - the top's logic power, workload, TT
+     - 4.447 mW
+     - 4.409 mW (die 152.58 mW)
+
+The figures of trial H's top come from ``signoff run signoff/pcf_top.toml --only
+slack,power,ir,goals,clocks,placement,electrical`` and a second ``--only power,ir,goals`` run
+with the partition's sign-off folder in place (slack, clocks, electrical and placement pass). The
+shorter trunk removed 53 delay buffers, but the chains cost 0.11 mW more on the workload than
+release 1.1's. The chain count is set by the spread between the top's registers and the partition
+pins, which the tree builder and the balance decide, more than by the trunk's length.
+
+The top's drop analysis first stopped on a VSS feed point at x = 546 um, off the narrower die:
+the bump feed points are generated from the top's M9 strap list by ``scripts/bump_sources.py``, and
+the list in the sign-off configuration was release 1.1's. It was generated again for the new die.
+No full sign-off run of the top, no flat check and no port-budget check has run on release 1.2's
+outlines yet.

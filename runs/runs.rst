@@ -750,3 +750,13 @@ gives each release with its commit and the runs behind its figures.
      - 0 router markers
      - 
      - ``hold-margin.rst``
+   * - trial H, top
+     - c183549
+     - the top on trial H's routed partition views, to GDS at 7 threads; ``signoff run --only`` slack, clocks, electrical, placement and power pass: setup +6.4 ps, hold +5.3 ps, the top's logic power 4.409 mW; die 78,540 um²; 1,011 delay buffers
+     - -2.4
+     - -2.4
+     - -0.7
+     - 0
+     - 
+     - 48,243
+     - ``outline-1.2.rst``
