@@ -178,3 +178,46 @@ the bump feed points are generated from the top's M9 strap list by ``scripts/bum
 the list in the sign-off configuration was release 1.1's. It was generated again for the new die.
 No full sign-off run of the top, no flat check and no port-budget check has run on release 1.2's
 outlines yet.
+
+Trial I: the partition with the clock slew limit and the hold margin
+====================================================================
+
+Trial I builds the partition again from trial H's netlist with the flow of commit 84cd0d8 (the 80 ps
+clock-path transition limit, the trees built to it, and the constraints read again once parasitics
+are in), at 6 threads, with the routed repair's hold margin at 15 ps on make's command line (the
+committed flow now keeps 18 ps). The tree stage found no clock net over its 69.6 ps target (worst
+68.2 ps on the estimate at SS) and sized the gate branches to at most 67.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial H
+     - trial I
+   * - global route, SS setup / FF hold
+     - +2.1 / +15.0 ps
+     - +3.1 / +15.0 ps
+   * - routed repair, hold at FF before it
+     - +6.7 ps
+     - +2.4 ps (constraints read again on the extraction)
+   * - routed repair, cells added or resized
+     - 2
+     - 238, every net routed again
+   * - sign-off (``--only slack,clocks,electrical,power``), SS setup / FF hold
+     - +29.1 / +7.2 ps (own full run)
+     - +19.3 / +13.6 ps, every check passed
+   * - logic power, workload, TT
+     - 12.285 mW
+     - 12.307 mW (goal 13.0 mW)
+
+The flow's final report of trial I reads -102.4 ps of setup at SS on the ``SE`` pins of scan
+flops, from the ``scan_en`` input. The flow's constraints leave the test inputs free, so that
+shift paths get hold repair, and the hold buffers on the scan enable tree lengthen its paths at
+the functional period. Sign-off holds ``scan_en`` by case analysis in func and times it at 100 MHz
+in shift, and its slack check passes. The functional figure in the same report is +19.3 ps.
+
+Not run on trial I: the full sign-off run (function, drc, routing, ir, goals), the mask ECO and the
+top. No clean ``make signoff`` has run on release 1.2's flow.
+
+Pictures: ``trial-H-pcf_group_routed.png`` (the partition of trial H, routed) and
+``trial-H-pcf_top_routed.png`` (the top on it).

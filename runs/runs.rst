@@ -760,3 +760,13 @@ gives each release with its commit and the runs behind its figures.
      - 
      - 48,243
      - ``outline-1.2.rst``
+   * - trial I, partition
+     - 84cd0d8
+     - trial H's netlist with the clock-path transition limit, the trees built to it and the constraints read again once parasitics are in, routed repair at a 15 ps hold margin, to GDS at 6 threads; ``signoff run --only slack,clocks,electrical,power`` passes: setup +19.3 ps, hold +13.6 ps at FF, logic power 12.307 mW
+     - -102.4 (``scan_en`` paths); +19.3 functional
+     - -54,650.8
+     - +13.6
+     - 0
+     - 
+     - 
+     - ``outline-1.2.rst``

@@ -41,7 +41,7 @@ Release 1.2 on main, run as trials in a working build folder (not a clean `make 
 - The partition outline is derived again at 54% starting utilisation: 114.48 x 93.96 um, 10,757 um² against the 10,850 um² limit (12,632 um² in release 1.1). Its own sign-off run on trial H gives logic power 12.285 mW against 13.0 mW, setup +29.1 ps and hold +7.2 ps ([runs/outline-1.2.rst](runs/outline-1.2.rst)).
 - The top's die follows it: 531.79 x 147.69 um, 78,540 um² against 80,500 um² (87,998 um² in release 1.1). Sign-off's timing of the routed top on trial H's partition passes (setup +6.4 ps, hold +5.3 ps).
 - The SDCs limit clock slew to 80 ps at every tree pin, the flat clock report judges it, and the flow builds both trees to it ([runs/clock-slew.rst](runs/clock-slew.rst)).
-- Global route, the routed repair and the final report read the constraints again once parasitics are in, and the routed repair keeps the flow's 15 ps hold margin ([runs/hold-margin.rst](runs/hold-margin.rst)).
+- Global route, the routed repair and the final report read the constraints again once parasitics are in, and the routed repair keeps an 18 ps hold margin ([runs/hold-margin.rst](runs/hold-margin.rst)). Trial I, the partition with the slew limit and the hold change (margin 15 ps), reads setup +19.3 ps and hold +13.6 ps at FF in sign-off's timing, with logic power 12.307 mW.
 - The mask ECO keeps its new wires off the frozen clock wires ([runs/eco-clock-range.rst](runs/eco-clock-range.rst)).
 - The outlines were reviewed (design review rows O-1 to O-9).
 
@@ -49,7 +49,7 @@ Open ([signoff/pending](signoff/pending)):
 - No clean `make signoff` and no `signoff run --release` of release 1.2 has run. The top's die-area goal stays listed until the top's sign-off run measures it, and the flat clock report has not run on a layout built with the slew limit.
 - The mask ECO still moves the partition's insertion range by 0.6 ps (latest) and 0.2 ps (earliest) at SS on release 1.1's base (eco-signoff-9), where the specification asks for no move.
 - One sign-off routing marker (M1 spacing at a router patch) on trial H's partition, which the router did not see.
-- The top's delay chains stay (1,011 on trial H's top, 1,064 in release 1.1), sign-off's drc checks 36 of the partition's 143 windows, and some mutants survive at a release (release-1.1).
+- The top's delay chains stay (1,011 `BUFx2` at 0.752 mW on trial H's top, 1,064 at 0.642 mW in release 1.1), sign-off's drc checks 36 of the partition's 143 windows, and some mutants survive at a release (release-1.1).
 
 ## Tools
 
@@ -57,4 +57,4 @@ The `signoff` command is the project's sign-off, and only its `SIGNOFF PASS` is 
 
 ## Building and testing
 
-`make ci` is the test command of `.ci/run` and CI (at 7efcb31, `ci: 10 passed, 0 failed` in 751 s). `make signoff NUM_THREADS=10` rebuilds every level and the mask ECO to GDS, signs them off, runs the project's checks and writes the hand-off, in hours. Other targets are `<stage>-group`, `<stage>-top`, `gds-group`, `views-group`, `gds-top-routed`, `views-top-routed`, `signoff-group`, `signoff-top`, `eco-src`, `eco-layout`, `signoff-eco`, `signoff-top-eco`, `checks`, `checks-eco`, `handoff`, `stage-power-group`, `stage-power-top`, `power-breakdown-group` and `power-breakdown-top`.
+`make ci` is the test command of `.ci/run` and CI (at 0d9a26e, `ci: 10 passed, 0 failed` in 892 s from a fresh clone with an empty HOME). `make signoff NUM_THREADS=10` rebuilds every level and the mask ECO to GDS, signs them off, runs the project's checks and writes the hand-off, in hours. Other targets are `<stage>-group`, `<stage>-top`, `gds-group`, `views-group`, `gds-top-routed`, `views-top-routed`, `signoff-group`, `signoff-top`, `eco-src`, `eco-layout`, `signoff-eco`, `signoff-top-eco`, `checks`, `checks-eco`, `handoff`, `stage-power-group`, `stage-power-top`, `power-breakdown-group` and `power-breakdown-top`.
