@@ -257,19 +257,12 @@ proc halve_sinks {iterms fits} {
   concat [halve_sinks $first $fits] [halve_sinks $second $fits]
 }
 
-# One clock buffer at the centroid of a group of sink pins, driven from the
-# input net, with the group moved onto a new clock net at its output.
-proc centroid_buffer {master name net_name input iterms} {
+# One clock buffer at x, y (database units), driven from the input net, with
+# the given sink pins moved onto a new clock net at its output.
+proc place_clock_buffer {master name net_name input iterms x y} {
   set block [ord::get_db_block]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
   set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block $net_name]
   $output setSigType CLOCK
@@ -280,6 +273,19 @@ proc centroid_buffer {master name net_name input iterms} {
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   return $buffer
+}
+
+# One clock buffer at the centroid of a group of sink pins.
+proc centroid_buffer {master name net_name input iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  place_clock_buffer $master $name $net_name $input $iterms \
+    [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
 # The tree builder puts its buffers at the nodes of its H-tree, and a leaf
@@ -381,17 +387,7 @@ proc inst_point {inst} {
 # given loads onto its output.
 proc insert_clock_buffer {master input iterms x y} {
   set name clock_slew_[incr ::clock_slew_count]
-  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $output setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
+  place_clock_buffer $master $name ${name}_net $input $iterms [expr {round($x)}] [expr {round($y)}]
 }
 set ::clock_slew_count 0
 
