@@ -374,9 +374,19 @@ ran on it (hold-signoff-1, ``SIGNOFF PARTIAL``, all five checks pass):
      - 1.975
      - 1.976
 
-The fix costs 0.231 mW of logic power (1.9%) in sign-off, almost all of it in the routed repair's
-delay cells and buffers; reading the constraints again changed no power at global route. The
+The fix costs 0.231 mW of logic power (1.9%) in sign-off, the same as the stage figures give
+(12.512 against 12.281 mW). It comes with the routed repair's 1,161 added or resized cells and the
+new routes, and was not broken down further. Reading the constraints again changed no power at
+global route. The
 partition stays under release 1.1's 16.1 mW and release 1.2's 13.0 mW goals.
+
+A second routed repair at 15 ps on hold-eco-1's ``eco.odb`` (hold-eco-3), tried as a way to the
+margin without the extra 3 ps, found 37 endpoints under the margin and put in 27 buffers, then
+stopped after 131 s in its incremental global route::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+It was not followed up, so a second pass after routing is not a tested alternative.
 
 Not run
 =======
