@@ -10,10 +10,11 @@ were not at hand, so the comparison with release 1.0 rests on its records alone.
 
 Every reading below is at FF with the eighth run's databases (commit c39dd0a), copied into a build
 folder of their own. "One corner" readings load the FF Liberty alone (sign-off's copies), then the
-parasitics, the mode's SDC from ``constraints/`` and the parasitics again, as sign-off does; on
+parasitics, the mode's SDC from ``constraints/`` and the parasitics again, as sign-off does. On
 ``final.odb`` with sign-off's ``FF.spef`` they give group-signoff-14's hold slacks to the
 femtosecond. "Flow" readings are the stage scripts' own sessions, with both corners loaded and the
-flow SDC.
+flow SDC. The reading sessions were short openroad scripts in the build folder and are not kept in
+the repository.
 
 Worst paths
 ===========
@@ -34,7 +35,7 @@ Sign-off's own report (``timing/func/FF/hold.rpt`` of group-signoff-14), the wor
 The input's budget counts from a register clocked at 96.5 ps, the mean arrival, and
 ``u_regs`` is clocked at 128.4 ps behind four of the tree builder's delay buffers. The worst 20
 endpoints, func mode (shift mode gives the same 20 with the same slacks). Skew is the capture clock
-less the launch clock (the reference register for a port) after the common path credit; it counts
+less the launch clock (the reference register for a port) after the common path credit, and it counts
 against hold where positive.
 
 .. list-table:: Worst hold at FF, group-signoff-14, ps
@@ -259,12 +260,14 @@ What each step did to the 20 endpoints:
   routed layout, which moved the skew by -0.8 to +4.3 ps, and the data paths came 0.7 to 7.0 ps
   faster: ``cfg_rdata[4]`` -10.2 ps (skew +3.5, data -7.0), ``scratch[9]`` -9.6 ps (+3.1, -6.5),
   ``beat[0]`` -6.4 ps (+2.0, -4.9).
-- Port budgets read on bare wires. Each stage reads the flow SDC right after loading its database,
-  before any parasitics, and ``at_mean_arrival`` then picks the register nearest the mean on a tree
-  with no wires. At global route the port inputs read 4.7 ps better in the flow than in one corner
-  (``cfg_rdata[4]`` 16.4 against 11.7 ps), and on the routed layout 5.6 ps better (7.1 against 1.5
-  ps, the reference register ``u_regs.scratch[0]`` clocked at 102.1 ps where sign-off's is at 96.5
-  ps). The tree stage reads its constraints after the estimate, and its two readings agree.
+- Port budgets read on bare wires. The global-route, routed repair and final stages read the flow
+  SDC right after loading their database, before any parasitics, and ``at_mean_arrival`` then
+  picks the register nearest the mean of both corners on a tree with no wires. At global route the
+  port inputs read 4.7 ps better in the flow than in one corner (``cfg_rdata[4]`` 16.4 against
+  11.7 ps), 3.2 ps of it from that choice and the rest from the two corners. On the routed layout
+  they read 5.6 ps better (7.1 against 1.5 ps), the reference register ``u_regs.scratch[0]`` being
+  clocked at 102.1 ps where sign-off's is at 96.5 ps. Read again on the extraction, the flow gives
+  1.6 ps. The tree stage reads its constraints after its estimate, and its two readings agree.
 - The routed repair, the one stage that sees extracted parasitics, repairs to a hold margin of 0.
   Its own reading was +5.4 ps, so it changed nothing, and the layout went to sign-off at +1.5 ps.
 
@@ -293,10 +296,10 @@ Trials
 ======
 
 Each trial ran the stage script on a copy of the eighth run's database at 3 threads. "Flow" is the
-stage's own figure (both corners, the flow SDC, which leaves ``scan_en`` free); "one corner" is the
+stage's own figure (both corners, the flow SDC, which leaves ``scan_en`` free), and "one corner" is the
 reading described above, func mode.
 
-.. list-table:: Trials, hold at FF and setup at SS, ps; logic power on the workload, mW
+.. list-table:: Trials, hold at FF and setup at SS in ps, logic power on the workload in mW
    :header-rows: 1
 
    * - run
@@ -339,13 +342,13 @@ reading described above, func mode.
 At global route the power is read on the global-route estimate, after routing on the stage's own
 extraction, both with ``scripts/stage_power.py`` (``make stage-power-group``) at TT. hold-grt-2
 repaired 82 setup endpoints where hold-grt-1 repaired 265, since the port budgets at SS also count
-from the new reference register; its one-corner setup at SS on the estimate is +8.6 ps against
+from the new reference register. Its one-corner setup at SS on the estimate is +8.6 ps against
 +10.3 ps.
 
 hold-eco-1 left 29 endpoints under 15 ps in one corner, the worst ``cfg_rdata[4]`` at 13.7 ps: the
 repair met 15.0 ps on its estimate, and routing every net again took up to 1.3 ps. hold-eco-2's
 flow figure of +12.0 ps is a path from ``scan_en``, which the flow SDC leaves free and both
-sign-off modes hold constant; its worst endpoint in one corner is ``u_regs.cfg_rdata[10]`` from
+sign-off modes hold constant. Its worst endpoint in one corner is ``u_regs.cfg_rdata[10]`` from
 ``u_regs.scratch[10]`` at +16.1 ps, in func and shift mode alike, with none under 15 ps.
 
 hold-eco-2 then went through the DRC repair stage (no marker list, ``FLW-0802``) and the final
