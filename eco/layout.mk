@@ -52,6 +52,7 @@ export FROZEN_DIR FROZEN_CHAINS ECO_CELLS ECO_REROUTE
 export DESIGN_NAME := pcf_group
 export BLOCK_DIR := flow/pcf_group
 export FLOW_LIB := flow/lib
+export SCRIPTS_DIR := scripts
 export CORNERS := slow fast
 
 # CELL LIST
