@@ -45,7 +45,10 @@ set_output_delay {*}$outside -min 0 $sums_out
 set config_in [get_ports {cfg_sel cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$outside -max 200 $config_in
 set_input_delay {*}$outside -min -25 $config_in
-set_output_delay {*}$outside -max 200 [get_ports {cfg_rdata[*]}]
+# The read data crosses the strip to the register port in the west, up to
+# about 400 um from u_group3, and is captured there without a register
+# beside the partition.
+set_output_delay {*}$outside -max 500 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_rdata[*]}]
 
 # Reset register in the top, beside the south pins

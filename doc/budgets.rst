@@ -130,7 +130,7 @@ The top registers beside the south pins launch ``fp_start``, ``rst_n`` and the c
 
 ``fp_avail``, ``ps_valid`` and ``ps_data`` are registered in the partition and captured by top registers beside the pins. The top needs 87 ps of wire, buffer and setup, so the output maximum is 87 + 30 + 38 = 155 ps, rounded up to 200 ps to match the inputs.
 
-``cfg_rdata`` is also registered in the partition, but the top captures it only at the register port in the west (``u_regs.west_data``), up to about 400 um from ``u_group3``. The first budget of 200 ps assumed a register beside the pins, and the port-budget check on the routed top read up to 409 ps of top path at SS (``u_group3/cfg_rdata[23]``). The output maximum is therefore 500 ps, and the partition keeps 415 ps from its register to the pin, where it needs about 100 ps. The flow SDC keeps the tighter 200 ps, so the routed partition was built to it.
+``cfg_rdata`` is also registered in the partition, but the top captures it only at the register port in the west (``u_regs.west_data``), up to about 400 um from ``u_group3``; the port-budget check of run top-signoff-1 read up to 409 ps of top path there at SS (``u_group3/cfg_rdata[23]``). The output maximum is therefore 500 ps, in the flow SDC as in the mode SDCs, and the partition keeps 415 ps from its register to the pin, where it needs about 100 ps.
 
 Test pins
 ---------
