@@ -2,7 +2,7 @@
 Plumbago-PCF interface
 ======================
 
-Plumbago-PCF takes four streams of aligned IQ samples on its north edge, sends one weighted record per focal point to the scan converter on its east edge and is configured through a register port on its south edge. Every port is synchronous to ``clk``, except ``rst_n``, and every transfer happens at a rising edge of ``clk``. Where two requests can meet on one address or resource, the outcome is stated, or it is stated that the order is free.
+Plumbago-PCF takes four streams of aligned IQ samples on its north edge, sends one weighted record per focal point to the scan converter on its east edge and is configured through a register port on its south edge. Every port is synchronous to ``clk``, except ``rst_n``, and every transfer happens at a rising edge of ``clk``. ``clk`` may stop between any two edges for any time, and the block keeps its state. Where two requests can meet on one address or resource, the outcome is stated, or it is stated that the order is free.
 
 The function behind the ports (number formats, datapath and latency) is given in the Plumbago-PCF specification.
 
@@ -195,7 +195,9 @@ There is one record per focal point, and records leave in the order of their foc
 
 Line 0 begins with the first record after reset, and every later line begins with the record after the previous ``out_last``. Line n holds L(n) records, where L(n) is the value of LINE_LEN banked at the start of that line (section Register writes during a line).
 
-The block delivers one record every 8 cycles while the streams run at full rate and the scan converter accepts, on average, one record every 8 cycles. No record is ever dropped or reordered. While ``out_ready`` stays low, the output queue, the line buffer and the partition slots fill in turn, and then the streams are held through ``in{g}_ready``.
+The block delivers one record every 8 cycles while the streams run at full rate and the scan converter never falls further behind than the output queue and the line buffer hold (two records and the two lines in the buffer). A scan converter that accepts exactly one record in every 8 cycles meets this at any phase, also with 8-point lines. A longer stall leaves focal points waiting in the partition slots, and these are started no faster than new ones arrive, so while the streams run at full rate the port latency keeps the delay of the stall. No record is ever dropped or reordered.
+
+While ``out_ready`` stays low, the output queue, the line buffer and the partition slots fill in turn, and the streams are then held through ``in{g}_ready``. With lines of L records, a stream can have transferred beat 0 of up to 2L + 66 focal points whose records have not yet left on ``out_*`` (two in the queue, 2L holding line-buffer entries and 64 in the slots).
 
 Line buffer
 -----------
@@ -206,7 +208,7 @@ The line buffer is a pair of single-port SRAMs in ping-pong. Line n is written i
 - k ≥ L(n − 2),
 - n < 2.
 
-A write and a drain read of the same half can fall in one cycle. The write goes first and the read waits one cycle. Neither changes the order or the values of the records at the port.
+The drain reads a record only when the output queue has room for it, so at most two records have been read out and not yet transferred. A write and a drain read of the same half can fall in one cycle. The write goes first and the read waits one cycle. Neither changes the order or the values of the records at the port.
 
 Line length and N
 -----------------
@@ -234,7 +236,7 @@ The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 
 ``cfg_ack`` is high for exactly one cycle. In that cycle ``cfg_rdata`` holds the read data, or 0 for a write. In every other cycle ``cfg_rdata`` is 0, with the one exception given in section Reset.
 
-The block ignores ``cfg_req`` at the ack edge itself and takes a new request from the next edge on. A requester that keeps ``cfg_req`` high after the ack edge therefore starts a new access with t0 at the ack edge plus one, and back-to-back accesses complete every 9 cycles (33 for writes to N). Dropping ``cfg_req`` before the ack is outside the protocol, and the outcome is not specified.
+The block ignores ``cfg_req`` at the ack edge itself and takes a new request from the next edge on. A requester that keeps ``cfg_req`` high after the ack edge therefore starts a new access with t0 at the ack edge plus one, and back-to-back accesses complete every 9 cycles (33 for writes to N). Dropping ``cfg_req`` before the ack is outside the protocol, and the outcome is not specified, except for an access that a reset has dropped (section Reset).
 
 Only one access is in progress at a time, so two accesses never meet on a register. A read whose t0 comes after the ack edge of a write returns the stored value of that write. Accesses to a partition window take the same time as those to the top's own registers.
 
@@ -351,7 +353,7 @@ Every partition has the same registers in its window. The top forwards every off
      -
      - reads 0
 
-STATUS is a snapshot of the counts at the edge at which the partition takes the read strobe. The counts keep changing with the streams and the scheduler, so two reads can differ.
+The partition takes the strobe of every window access at t0 + 3, and a STATUS read returns the counts as they stand after edge t0 + 2. A beat 0 transferred at t0 + 2 is therefore counted, and one transferred at t0 + 3 is not. The counts keep changing with the streams and the scheduler, so two reads can differ.
 
 Register writes during a line
 -----------------------------
@@ -417,7 +419,7 @@ Each partition takes its mask once per focal point, at the read of the focal poi
 - MASK reads back the new value from W on.
 - The focal point is cleared with the new value when S ≥ W, and with the old value when S < W.
 
-A write at S+1 or later, including the edges at which the partition reads that focal point's words, therefore never changes it. At the top, W is t0 + 3 of the write. S is not visible at the top ports, but it is bounded by them:
+A write at S+1 or later, including the edges at which the partition reads that focal point's words, therefore never changes it. At the top, W is t0 + 3 of the write (section Register map). S is not visible at the top ports, but it is bounded by them:
 
 - A focal point whose beat 7 is transferred on the last of the four streams at or after t0 of the write uses the new value.
 - A focal point whose record is transferred at or before t0 of the write used the old value.
@@ -463,7 +465,7 @@ What completes and what is lost:
 
 - Stream beats transferred up to A3 were accepted and are discarded with everything else in the block. Whatever the source sends after that waits until B4, and the first beat taken is beat 0 of a focal point.
 - Records transferred up to A2 are delivered. Every record still in the queue, the line buffer or the pipeline is lost, and the line in progress at the scan converter ends without ``out_last``. The first record after reset opens line 0 in half 0.
-- A register access acknowledged up to A2 is complete. An access not yet acknowledged by A2 is dropped, and a write has no lasting effect, since every register takes its reset value. A requester that keeps ``cfg_req`` high through the reset gets the access performed with t0 = B3.
+- A register access acknowledged up to A2 is complete. An access not yet acknowledged by A2 is dropped, and a write has no lasting effect, since every register takes its reset value. After A2 the requester may lower ``cfg_req`` for a dropped access, or keep it high to have the access performed with t0 = B3.
 - In the cycle that ends at A3, ``cfg_rdata`` may carry the read data of an access whose ack was suppressed. It is never qualified by ``cfg_ack`` and is 0 from A3 on.
 - Registers, banks, line count and slot counts return to their reset values.
 
@@ -483,6 +485,8 @@ The latency inside the block, from the last SRAM read of a focal point to its li
      - cycles
    * - idle port latency, last beat to ``out_valid``
      - 61 cycles
+
+Outside idle the port latency is not fixed. While no record has waited for ``out_ready`` since reset, a record is first offered at the later of 61 cycles after its last beat and 8 cycles after the previous record was first offered, or one cycle after that. At full rate every record after the first is offered 62 cycles after its last beat, because the last write of a slot waits one cycle for a read (specification, section Write path and slots).
 
 
 Partition ports
