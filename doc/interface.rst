@@ -197,7 +197,7 @@ Line 0 begins with the first record after reset, and every later line begins wit
 
 The block delivers one record every 8 cycles while the streams run at full rate and the scan converter never falls further behind than the output queue and the line buffer hold (two records and the two lines in the buffer). A scan converter that accepts exactly one record in every 8 cycles meets this at any phase, also with 8-point lines. A longer stall leaves focal points waiting in the partition slots, and these are started no faster than new ones arrive, so while the streams run at full rate the port latency keeps the delay of the stall. No record is ever dropped or reordered.
 
-While ``out_ready`` stays low, the output queue, the line buffer and the partition slots fill in turn, and the streams are then held through ``in{g}_ready``. With lines of L records, a stream can have transferred beat 0 of up to 2L + 66 focal points whose records have not yet left on ``out_*`` (two in the queue, 2L holding line-buffer entries and 64 in the slots).
+While ``out_ready`` stays low, the output queue, the line buffer and the partition slots fill in turn, and the streams are then held through ``in{g}_ready``.
 
 Line buffer
 -----------

@@ -280,7 +280,7 @@ Entry (h, k) is free for line n when one of these holds (R2-1):
 
 The rule needs no look at line n − 4. Point 0 of line n waits for record 0 of line n − 2, and records drain in order, so every record of line n − 4 has been read by then. A queue of four line lengths, indexed by line number mod 4, keeps the length of every draining line until its ``out_last`` is sent.
 
-A line-buffer write takes priority over a drain read of the same SRAM, and the read waits one cycle. The output queue holds two records, and ``out_valid``, ``out_data`` and ``out_last`` come straight from its head registers. Starts are at least 8 cycles apart (section Read scheduler), and at that rate the SRAM ports are fully used (section Write path and slots), so the block has no spare rate to work off points that a long stall of the scan converter leaves in the partition slots. The rate and the port latency that follow are given in the interface document, section Output records.
+A line-buffer write takes priority over a drain read of the same SRAM, and the read waits one cycle. The output queue holds two records, and ``out_valid``, ``out_data`` and ``out_last`` come straight from its head registers. Starts are at least 8 cycles apart (section Read scheduler), and at that rate the SRAM ports are fully used (section Write path and slots), so the block has no spare rate to work off points that a long stall of the scan converter leaves in the partition slots. The rate and the port latency that follow are given in the Plumbago-PCF interface, section Output records.
 
 LINE_LEN is clamped to 8 to 256 when it is written. Lines shorter than 8 points lose the rate across line starts (DR-4), and the bank reuse above relies on the same bound.
 
