@@ -51,7 +51,7 @@ signoff-group: gds-group
 # against the partition's placed views.
 .PHONY: ci-top
 ci-top:
-	$(TOP) synth PARTITION_VIEW_SOURCE=placed
+	$(TOP) synth port-delays PARTITION_VIEW_SOURCE=placed
 	signoff run signoff/pcf_top.toml --early build/pcf_top/synth.v -D views=placed --out build/ci/early_top
 
 # The top is built on the routed partition's views.

@@ -224,15 +224,23 @@ $(BUILD_DIR)/$(BLOCK)_routed.png: $(STAMPS)/routed_image.sha
 # The floorplan and scan targets come from the caller in CHECK_TARGETS.
 CHECK_SCRIPT ?= scripts/check_floorplan.py
 CHECK_ODB ?= $(BUILD_DIR)/placed.odb
-check: $(BUILD_DIR)/placed.odb
+check: $(BUILD_DIR)/placed.odb port-delays
 	openroad -python -no_init -exit $(CHECK_SCRIPT) --odb $(CHECK_ODB) \
 	  --chains $(BUILD_DIR)/scan_chains.csv --limits signoff/$(BLOCK).limits.toml \
 	  $(CHECK_TARGETS) 2>&1 | grep -vE "^(OpenROAD |Features |This program|Components |swig)"
 
+# The flow SDC may add margin to a port budget, never take it away.
+MODE_SDCS := $(wildcard constraints/$(BLOCK).func.sdc constraints/$(BLOCK).shift.sdc)
+port-delays: $(BUILD_DIR)/synth.v
+	test -n "$(MODE_SDCS)"
+	for mode in $(MODE_SDCS); do \
+	  tclsh scripts/check_port_delays.tcl $< $(BLOCK) $(FLOW_SDC) $$mode || exit 1; \
+	done
+
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/placed.odb --out $(BUILD_DIR)/early $(EARLY_ARGS)
 
-.PHONY: synth floorplan place report views image check early
+.PHONY: synth floorplan place report views image check port-delays early
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/placed.odb
