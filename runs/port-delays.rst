@@ -13,7 +13,7 @@ Fix
 Runs
 ====
 
-On the synthesised partition of the eleventh closure run (commit 6a5fe3a), with the partition's flow SDC of the commit before (200 ps) and then of 6a5fe3a:
+On the synthesised partition of the tenth closure run (commit 6a5fe3a), with the partition's flow SDC of the commit before (200 ps) and then of 6a5fe3a:
 
 .. code-block:: text
 
