@@ -28,4 +28,4 @@ DRC repair trial
 
 The two lines went into the partition's DRC repair list as one box (``flow/pcf_group/drc_markers.txt``). On a copy of the tenth run's partition, in a clone of 6a5fe3a with the list, the DRC stage took the wires off the two nets within 0.1 um of the box and routed them again (one router marker in the first passes, 0 at the end, 532 s at 10 threads). Final, views and GDS followed, and ``signoff run --only routing`` then passed (6 of 6 items, 202 s), as did ``--only drc,lvs`` (drc 3 of 3 on 36 of the die's 120 windows, lvs 7 of 7).
 
-The partition's timing views came out slightly different (arcs within 0.2 ps), so the top had to be built again on them. The tenth run was stopped for that, and the eleventh run started from b676b25, which holds the list.
+The partition's timing views came out slightly different (arcs within 0.2 ps), so the top had to be built again on them. The tenth run was stopped for that. A run from b676b25, which holds the list, was stopped after 45 minutes as well (17:40 to 18:26 UTC, with the partition in its routed repair), because the top's die-area row in the pending file would have failed sign-off's ``goals`` on both top configurations once the die measured under the limit (a row under which nothing fails must be removed). Trial H's top, whose outline the flow derives in the same way, measured 78,540 um² against 80,500 um². The row was removed, and the eleventh run started from the commit that removes it.
