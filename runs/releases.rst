@@ -4,7 +4,7 @@ Releases
 
 Each release of Plumbago-PCF is named by a commit, and its figures come from one ``make signoff``
 from a fresh clone, as the table below gives. The README holds the targets table of the current
-release. We keep here the verdicts and power of each release, what release 1.1 changed, the open
+release. We keep here the verdicts and power of each release, what releases 1.1 and 1.2 changed, the open
 items in full, the CI timings of earlier commits, the build targets in detail and the layout of the
 repository.
 
@@ -24,9 +24,73 @@ repository.
      - eighth closure run, ``make signoff`` at commit c39dd0a
      - ``closure-run-8.rst``, ``power-1.1.rst``
    * - 1.2
-     - in progress after fcd0404
-     - no closure run yet
-     -
+     - 6c17ba4, with its records after it
+     - eleventh closure run, ``make signoff`` at commit 6c17ba4 (not signed off: one line of the
+       project's checks)
+     - ``closure-run-11.rst``, ``closure-run-10.rst``, ``outline-1.2.rst``
+
+Release 1.2
+===========
+
+Release 1.2 shrinks both outlines to the locked die areas with new power goals (partition at most
+10,850 um² and 13.0 mW of logic power, top at most 80,500 um² and 4.8 mW), and adds the clock-path
+transition limit, the hold margin at its cause, the mask ECO's clock wire keep-outs and the
+500 ps ``cfg_rdata`` budget in the partition's flow SDC. It is the build of commit 6c17ba4. The
+eleventh closure run, ``make signoff NUM_THREADS=10`` from a fresh clone at 6c17ba4 with an empty
+build folder (``closure-run-11.rst``, 2 h 43 min), built both levels and the mask ECO to GDS, ran
+all four sign-off configurations, the project's checks on both assemblies and the hand-off, and
+ended with exit code 1 on one failed check. ``signoff run --release`` then ran to its end on all
+four configurations of the same build, each with its own ``--out`` (release-1.2).
+
+.. list-table:: Verdicts of release 1.2
+   :header-rows: 1
+
+   * - configuration
+     - ``make signoff``
+     - ``signoff run --release``
+     - figures
+   * - ``pcf_group``
+     - ``SIGNOFF PASS pcf_group: 27 passed``
+     - ``SIGNOFF PASS pcf_group: 28 passed`` in 1,573 s at 2 jobs
+     - die 10,757 um² (12,632 um² in release 1.1, 14.8% less), logic power 12.512 mW against the
+       13.0 mW goal (12.329 mW in release 1.1), setup +22.7 ps at SS, hold +16.6 ps at FF
+   * - ``pcf_group_eco``
+     - ``SIGNOFF PASS pcf_group_eco: 28 passed``
+     - ``SIGNOFF PASS pcf_group_eco: 29 passed`` in 1,426 s at 2 jobs
+     - the mask ECO on that partition, 867 cells added and 55 removed; logic power 12.621 mW,
+       setup +3.0 ps, hold +14.1 ps
+   * - ``pcf_top``
+     - ``SIGNOFF PASS pcf_top: 28 passed``
+     - ``SIGNOFF PASS pcf_top: 29 passed`` in 1,346 s at 7 jobs
+     - die 78,540 um² (87,998 um² in release 1.1, 10.7% less), the top's own logic power 4.464 mW
+       against the 4.8 mW goal (4.447 mW in release 1.1), the die 153.55 mW, setup +9.9 ps at SS,
+       hold +9.5 ps at FF
+   * - ``pcf_top_eco``
+     - ``SIGNOFF PASS pcf_top_eco: 28 passed``
+     - ``SIGNOFF PASS pcf_top_eco: 29 passed`` in 1,371 s at 7 jobs
+     - on the GDS streamed with the ECO partition, the die 154.01 mW
+
+The project's checks passed 43 of 45 with the frozen partition and 37 of 39 with the ECO
+partition. The flat clock report of the top at SS fails in both modes of both assemblies on one
+pin, ``gclkbuf_72/A`` at 81.7 ps against the SDC's 80 ps, so release 1.2 is not signed off. Flat
+timing, flat skew (97.2 ps at SS), the port budgets and the gate-level runs of the top pass. The
+hand-off holds 42 files in ``build/handoff``, listed with their sha256.
+
+The layout pictures in this folder (``pcf_group_routed.png``, ``pcf_group_eco_routed.png`` and
+``pcf_top_routed.png``) are those of the eleventh closure run.
+
+Open at release 1.2:
+
+- One clock tree pin of the top over the SDC's 80 ps at SS in the flat clock report (81.7 ps at
+  ``gclkbuf_72/A``). The tree stage repairs a clock gate's net before the balance hangs delay
+  buffers on it. Repeating the repair after the balance has not been tried.
+- The ECO moves the partition's latest register at SS by 3.4 ps (213.2 to 216.6 ps), where the
+  specification asks for no move.
+- The top keeps 1,222 ``BUFx2`` delay buffers, 0.786 mW or 17.6% of its logic power.
+- Sign-off's drc runs its deck on 36 of the partition's 120 windows (its default seed). The other
+  windows were not checked.
+- Mutants survive at a release, where only the design's own testbench counts (top 93.3% and 90%,
+  patched top 90% and 90%, partition 90% and 80%, ECO partition 90% and 75%).
 
 Release 1.1
 ===========
@@ -73,7 +137,7 @@ flat timing, flat skew (84.9 ps at SS), port budgets and the gate-level runs of 
 The hand-off holds 42 files in ``build/handoff``, listed with their sha256, with the partition GDS
 before and after the ECO.
 
-The layout pictures in this folder are those of the eighth closure run. ``pcf_group_routed.png``
+The layout pictures of the eighth closure run are kept with the prefix ``closure-run-8-``. ``pcf_group_routed.png``
 shows one partition after detailed routing, with the four sample SRAMs at the north ends of their
 lane columns, their pin edges facing the lane logic, and the partial sums leaving along the south
 edge. ``pcf_top_routed.png`` shows the top level, with the four partitions in a row along the

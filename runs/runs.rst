@@ -770,3 +770,53 @@ gives each release with its commit and the runs behind its figures.
      - 
      - 
      - ``outline-1.2.rst``
+   * - ninth closure run
+     - 70ec16e
+     - ``make signoff NUM_THREADS=10`` from a fresh clone; the partition's sign-off run passed 26 checks and failed ``routing`` on one M1 spacing marker; the mask ECO stopped at its first line (``SCRIPTS_DIR``); stopped by the session's end in the top's routed repair
+     - +22.7 (sign-off)
+     - 
+     - +16.6 (sign-off)
+     - 0
+     - 1 routing marker
+     - 
+     - ``closure-run-10.rst``
+   * - tenth closure run
+     - 6a5fe3a
+     - ``make signoff NUM_THREADS=10`` from a fresh clone; the partition's sign-off run failed ``routing`` on the same marker, 20 other checks passed; stopped by hand with the top in its tree stage
+     - +22.7
+     - 
+     - +16.6
+     - 0
+     - 1 routing marker
+     - 
+     - ``closure-run-10.rst``
+   * - DRC repair trial
+     - 6a5fe3a with the repair list
+     - the DRC stage on a copy of the tenth run's partition (two nets routed again), final, views and GDS; ``signoff run --only routing`` 6 of 6, ``--only drc,lvs`` pass
+     - +22.7
+     - 
+     - +16.6
+     - 0
+     - 0
+     - 
+     - ``closure-run-10.rst``
+   * - eleventh closure run
+     - 6c17ba4
+     - ``make signoff NUM_THREADS=10`` from a fresh clone, 9,774 s, exit code 1: SIGNOFF PASS at all four levels (27, 28, 28, 28 passed); project checks 43 of 45 and 37 of 39, the flat clock report at SS failing on one pin (81.7 ps against 80 ps); partition logic power 12.512 mW, top 4.464 mW, dies 10,757 and 78,540 um²
+     - +22.7, +9.9 (sign-off)
+     - 0
+     - +16.6, +9.5 (sign-off)
+     - 0
+     - drc pass
+     - 
+     - ``closure-run-11.rst``
+   * - release-1.2
+     - 6c17ba4
+     - ``signoff run --release`` on the eleventh closure run's build, all four configurations: SIGNOFF PASS, 28, 29, 29 and 29 passed; at a release, mutants 90% and 80% (partition), 90% and 75% (ECO partition), 93.3% and 90% (top), 90% and 90% (patched top)
+     - +22.7, +9.9 (sign-off)
+     - 0
+     - +16.6, +9.5
+     - 0
+     - drc pass
+     - 
+     - ``closure-run-11.rst``, ``releases.rst``
