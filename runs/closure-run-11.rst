@@ -136,15 +136,19 @@ Clock slew at one pin
 The flat clock report reads 81.7 ps at SS at ``gclkbuf_72/A`` (``BUFx6f``), against the SDC's 80
 ps. Its net is the output of ``u_coh.gen_gate[4].u_gate.u_icg`` (``ICGx5``, at 321.1, 33.5 um), with
 four loads: ``gclkbuf_72`` 64 um to the west, ``gclkbuf_73`` 35 um to the west, and two delay
-buffers of the balance (``clock_delay_1206`` and ``clock_delay_1207``) up to 29 um to the east. The
-slew repair of the tree stage runs before the balance, so the two delay buffers were hung on the
-gate net after the net had been repaired, and the routed SS slew came out 17% above the 69.6 ps
-target, where the flow keeps 15% (``CLOCK_SLEW_MARGIN``). The estimate on this net after the
-balance was not read. At TT and FF the top's worst slew is 69.9 and 71.0
-ps, and sign-off's own clock checks pass (31.31 ps at TT at the register clock pins).
+buffers of the balance (``clock_delay_1206`` and ``clock_delay_1207``) up to 28 um to the east.
 
-The fix that follows is to repeat the slew repair on the clock-gate nets after the balance, or to
-keep the balance's delay buffers off nets that the repair has split. Neither was run here.
+The tree stage's database (``cts.odb`` of this run), read again after the run with the flow's
+constraints and clock wire setting (``set_wire_rc -clock -layer M6``) and the placement estimate at
+SS, gives 67.7 ps at ``gclkbuf_72/A`` and no clock net over the 69.6 ps target, with the balance's
+buffers in place. The routed extraction gives 81.7 ps, 21% more than that estimate, where the flow
+keeps 15% (``CLOCK_SLEW_MARGIN``). The miss therefore comes from the gap between the tree stage's
+estimate and the routed wires on this 64 um net, not from the order of the repair and the balance.
+At TT and FF the top's worst slew is 69.9 and 71.0 ps, and sign-off's own clock checks pass
+(31.31 ps at TT at the register clock pins).
+
+Fixes that follow are a larger margin for the top's gate nets, or a slew repair of the clock nets
+in the top's routed stage on the extracted parasitics. Neither was run here.
 
 Mask ECO clock range
 ====================

@@ -82,8 +82,8 @@ The layout pictures in this folder (``pcf_group_routed.png``, ``pcf_group_eco_ro
 Open at release 1.2:
 
 - One clock tree pin of the top over the SDC's 80 ps at SS in the flat clock report (81.7 ps at
-  ``gclkbuf_72/A``). The tree stage repairs a clock gate's net before the balance hangs delay
-  buffers on it. Repeating the repair after the balance has not been tried.
+  ``gclkbuf_72/A``). The tree stage estimated 67.7 ps there, and the routed wires gave 21% more,
+  beyond the flow's 15% margin. A larger margin or a routed slew repair has not been tried.
 - The ECO moves the partition's latest register at SS by 3.4 ps (213.2 to 216.6 ps), where the
   specification asks for no move.
 - The top keeps 1,222 ``BUFx2`` delay buffers, 0.786 mW or 17.6% of its logic power.

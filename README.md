@@ -44,7 +44,7 @@ Closed in release 1.2 (eleventh closure run, commit 6c17ba4):
 - The partition's DRC repair stage removes the one M1 spacing marker that the router leaves at the same place in every run of this layout ([runs/closure-run-10.rst](runs/closure-run-10.rst)).
 
 Open ([signoff/pending](signoff/pending)):
-- **Clock-tree slew at one pin of the top.** The flat clock report reads 81.7 ps at SS at `gclkbuf_72/A` against the SDC's 80 ps, so `make signoff` ends with exit code 1 on two lines of each assembly's checks. The tree stage repairs the slew of a clock gate's net before the balance hangs delay buffers on it ([runs/closure-run-11.rst](runs/closure-run-11.rst)).
+- **Clock-tree slew at one pin of the top.** The flat clock report reads 81.7 ps at SS at `gclkbuf_72/A` against the SDC's 80 ps, so `make signoff` ends with exit code 1 on two lines of each assembly's checks. The tree stage estimated 67.7 ps there, and the routed wires of this 64 um clock-gate net gave 21% more, beyond the flow's 15% margin ([runs/closure-run-11.rst](runs/closure-run-11.rst)).
 - The mask ECO moves the partition's latest register at SS by 3.4 ps (213.2 to 216.6 ps), where the specification asks for no move. The best figure, 0.6 ps, came from a trial on release 1.1's base.
 - The top keeps 1,222 `BUFx2` delay buffers in its clock tree, 0.786 mW or 17.6% of its logic power (1,064 and 0.642 mW in release 1.1).
 - Sign-off's drc checks 36 of the partition's 120 windows. Some mutants survive at a release, where only the design's own testbench counts.
