@@ -135,8 +135,11 @@ Clock slew at one pin
 
 The flat clock report reads 81.7 ps at SS at ``gclkbuf_72/A`` (``BUFx6f``), against the SDC's 80
 ps. Its net is the output of ``u_coh.gen_gate[4].u_gate.u_icg`` (``ICGx5``, at 321.1, 33.5 um), with
-four loads: ``gclkbuf_72`` 64 um to the west, ``gclkbuf_73`` 35 um to the west, and two delay
-buffers of the balance (``clock_delay_1206`` and ``clock_delay_1207``) up to 28 um to the east.
+four loads: ``gclkbuf_72`` 64 um to the west, ``gclkbuf_73`` 35 um to the west, and two ``BUFx2``
+delay buffers (``clock_delay_1206`` and ``clock_delay_1207``) up to 28 um to the east. In the tree
+stage's database the last two loads are ``gclkbuf_74`` and ``gclkbuf_75`` (``BUFx6f``) at the
+same places, so the routed trim put the delay buffers ahead of them, which lowered the net's pin
+load.
 
 The tree stage's database (``cts.odb`` of this run), read again after the run with the flow's
 constraints and clock wire setting (``set_wire_rc -clock -layer M6``) and the placement estimate at
