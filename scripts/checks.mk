@@ -125,8 +125,9 @@ signoff-verdict-group signoff-verdict-top: signoff-verdict-%:
 # Gate-level runs take their cell models from the slow Liberty of every
 # flavour. The clock gate and the SRAM have models of their own.
 MODEL_LIBERTY := $(foreach library,$(call cell_libs,SS),--liberty $(library))
-# Both levels resize their clock gates by load (the top to ICGx5 at most),
-# and the larger gates are modelled on ICGx1.
+# Both levels resize their clock gates by load (the top to ICGx5 at the tree
+# stage, and to ICGx6p67DC where a gate's routed net is slow), and the
+# larger gates are modelled on ICGx1.
 GATE_SIZES := --model tests/models/ICGx2_ASAP7_75t_L.sv --model tests/models/ICGx5_ASAP7_75t_L.sv \
   --model tests/models/ICGx6p67DC_ASAP7_75t_L.sv
 SCAN_MODELS := --model tests/models/ICGx1_ASAP7_75t_L.sv $(GATE_SIZES) --model tests/models/fakeram_256x64.sv

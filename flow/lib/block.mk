@@ -129,13 +129,17 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
 # ROUTED REPAIR
 # Slew, setup and hold are repaired once more on extracted parasitics, and
 # the cells that this adds or resizes are placed and routed incrementally.
-export FILL_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+# Clock gates whose own net reads over the constraints' clock transition
+# limit, less ECO_CLOCK_SLEW_MARGIN percent, on the extracted layout take
+# the next size (flow/lib/gate_slew.tcl).
+ECO_CLOCK_SLEW_MARGIN ?= 5
+export FILL_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_MARGIN
 BLOCK_ECO_STEPS := $(wildcard $(BLOCK_DIR)/eco.tcl)
 ECO_FILES := $(FLOW_SDC) flow/lib/setup.tcl flow/lib/repair.tcl flow/lib/cut_keepouts.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl \
-  flow/lib/run_eco.tcl $(BLOCK_PLACE_STEPS) \
-  $(if $(BLOCK_ECO_STEPS),$(BLOCK_ECO_STEPS) flow/lib/clock_balance.tcl flow/lib/clock_trim.tcl scripts/block_sdc.tcl)
+  flow/lib/run_eco.tcl flow/lib/gate_slew.tcl scripts/block_sdc.tcl $(BLOCK_PLACE_STEPS) \
+  $(if $(BLOCK_ECO_STEPS),$(BLOCK_ECO_STEPS) flow/lib/clock_balance.tcl flow/lib/clock_trim.tcl)
 $(eval $(call stamp,eco,$(BUILD_DIR)/route.odb,$(ECO_FILES),ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES CORNERS \
-  SLEW_DONT_USE POWER_RECOVERY CLOCK_SLEW_MARGIN))
+  SLEW_DONT_USE POWER_RECOVERY CLOCK_SLEW_MARGIN ECO_CLOCK_SLEW_MARGIN))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call timed,eco) $(OPENROAD) -log $(LOGS)/eco.log flow/lib/run_eco.tcl > /dev/null

@@ -1,5 +1,6 @@
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/repair.tcl
+source $::env(FLOW_LIB)/gate_slew.tcl
 source $::env(FLOW_LIB)/cut_keepouts.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/stage_report.tcl
@@ -43,8 +44,14 @@ proc routed_repair {clock_steps} {
   }
 
   global_route -start_incremental
+  set edits $::clock_edits
   if {$clock_steps} {
     source_block_step eco.tcl
+  }
+  # The clock edits leave their nets without parasitics, so the gates' slew
+  # is read in a pass that has none (gate_slew.tcl).
+  if {$::clock_edits == $edits} {
+    repair_clock_gate_slew
   }
   repair_slew -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
