@@ -459,7 +459,7 @@ Insertion and skew are budgeted at SS as follows.
 
 Skew is checked pairwise on the flat timing of both levels, with clock reconvergence pessimism removed, at every corner. Insertion, skew and clock slew are measured by the project's own script (``scripts/clock_report.tcl``).
 
-Clock slew is limited at every pin of the tree (buffers, gates, register and macro clock pins) by ``set_max_transition -clock_path 80`` in the constraints of both levels, in every mode. Sign-off allows 60 ps at the register clock pins at TT, and the limit is set at SS, where every pin is slowest. On the routed layouts of the eighth closure run, each register clock pin above 30 ps at TT that a gate buffer or the top's tree drives reads 1.34 to 1.47 times more at SS (46.75 against 68.6 ps at the partition's worst pin, 34.79 against 47.4 ps at the top's). With the lowest ratio, 60 ps × 1.34 gives 80 ps at SS. The same figure holds at TT and FF, where it leaves more room. Where the wire rather than the driving cell sets the edge, the ratio nears 1, because the kit has one set of extraction rules for every corner. The partition's ungated leaves from the tree builder read up to 47.3 ps at SS and 44.2 ps at TT (1.07), so a pin of that kind can meet 80 ps at SS and still exceed 60 ps at TT, and sign-off's check at TT stays the bar there. Both trees are built to the limit divided by 1.15, 69.6 ps, on the placement estimate at SS, since the routed slew at a clock pin read up to 1.12 times the estimate (eighth closure run): a clock net over it gets a buffer at the centroid of its loads, or is split in two. The flat clock report fails where any pin of the tree is over 80 ps, at every corner and in both modes. Sign-off and the installed OpenSTA do not judge a clock path transition limit, so that report is its only check.
+Clock slew is limited at every pin of the tree (buffers, gates, register and macro clock pins) by ``set_max_transition -clock_path 80`` in the constraints of both levels, in every mode. Sign-off allows 60 ps at the register clock pins at TT, and the limit is set at SS, where every pin is slowest. On the routed layouts of the eighth closure run, each register clock pin above 30 ps at TT that a gate buffer or the top's tree drives reads 1.34 to 1.47 times more at SS (46.75 against 68.6 ps at the partition's worst pin, 34.79 against 47.4 ps at the top's). With the lowest ratio, 60 ps × 1.34 gives 80 ps at SS. The same figure holds at TT and FF, where it leaves more room. Where the wire rather than the driving cell sets the edge, the ratio nears 1, because the kit has one set of extraction rules for every corner. The partition's ungated leaves from the tree builder read up to 47.3 ps at SS and 44.2 ps at TT (1.07), so a pin of that kind can meet 80 ps at SS and still exceed 60 ps at TT, and sign-off's check at TT stays the bar there. Both trees are built to the limit divided by 1.15, 69.6 ps, on the placement estimate at SS, since the routed slew at a clock pin read up to 1.12 times the estimate (eighth closure run): a clock net over it gets a buffer at the centroid of its loads, or is split in two. On the extracted layout, the routed repair gives a clock gate whose own net reads over 80 ps divided by 1.05 (76.2 ps) the next gate size, up to ``ICGx6p67DC``: one gate net of the top read 81.7 ps routed against 67.7 ps on the estimate (eleventh closure run), and the larger gate moves its registers by about 3 ps where a buffer would move them by a buffer's delay. The flat clock report fails where any pin of the tree is over 80 ps, at every corner and in both modes. Sign-off and the installed OpenSTA do not judge a clock path transition limit, so that report is its only check.
 
 Every register-to-register stage is kept to about 600 ps of logic at SS, which leaves the rest of the 943 ps for the uncertainty, the skew, the derate and the scan flops' clock-to-output and setup. Multipliers wider than about 12 by 12 bits are split across two stages.
 

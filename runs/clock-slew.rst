@@ -259,3 +259,74 @@ SS with the limit lowered to 40 ps in a copy of its SDC, ``report_check_types -m
 -violators`` listed nothing, with 58.0 ps at ``clkbuf_leaf_6_clk/A``. Sign-off was not seen to
 judge the clock path limit, so the project's clock report is its check. The other sign-off checks
 were not run.
+
+The routed gate resize
+======================
+
+The eleventh closure run (``closure-run-11.rst``, commit 6c17ba4) built both trees to the
+69.6 ps target, and the flat clock report at SS read 81.7 ps at one pin of the top,
+``gclkbuf_72/A``, on the net of the ``ICGx5`` gate ``u_coh.gen_gate[4].u_gate.u_icg`` (loads 64 um
+west and 28 um east), where the tree stage's estimate was 67.7 ps. Two changes were tried on
+copies of that run's build, each relaying the top from the stage that the change touches at 10
+threads, with the eleventh run's partition and its sign-off parasitics, then ``signoff run
+signoff/pcf_top.toml --only parasitics`` and the flat checks (``make clock-report-top
+flat-timing-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - eleventh run
+     - trial J: ``CLOCK_SLEW_MARGIN=25`` on the command line, top from the tree stage
+     - trial K: commit 1c0e573, top from the routed repair
+   * - tree stage
+     - 
+     - 22 nets over 64.0 ps took 31 buffers, worst estimate 61.2 ps
+     - as the eleventh run
+   * - routed repair, second pass
+     - 
+     - 
+     - one gate resized, ``u_coh.gen_gate[4]`` at 81.0 ps to ``ICGx6p67DC``
+   * - flat clock slew at SS, worst pin
+     - 81.7 ps, ``gclkbuf_72/A``
+     - 71.1 ps, ``clock_leg_u_group1/A``
+     - 72.2 ps, ``clock_slew_15/A``
+   * - flat register-pair skew at SS
+     - 97.2 ps
+     - **115.9 ps** (``u_tree.sum_s[17]`` to ``u_coh.square_rows1[135]``, setup)
+     - 98.4 ps (``u_regs.gen_bank[1].bank_recip[21]`` to ``u_coh.recip9[20]``, hold)
+   * - flat insertion at SS, latest and earliest
+     - 496.4 and 363.9 ps
+     - 500.6 and 358.9 ps
+     - 497.9 and 363.7 ps
+   * - flow's final stage at SS: WNS (functional), hold at FF
+     - -7.1 (728.3) ps, 9.5 ps
+     - -3.8 (728.3) ps, 8.5 ps
+     - -6.9 (728.3) ps, 8.6 ps
+
+Trial J met the slew, but the buffers that it put on 22 nets, among them ``u_tree``'s output
+gate (``clock_slew_1``), moved the latest registers of ``u_tree`` later and the registers behind
+``u_coh.gen_gate[1]`` earlier, and the pair skew went over the 100 ps limit. The repair at the
+tree stage changes the arrivals that the balance and the routed trim then work from; the gate
+size at the routed repair changes only the resized gate's registers. Before trial K, the gate
+was resized in a session on the eleventh run's final database and parasitics: the worst load of
+its net went from 81.7 to 64.9 ps with ``ICGx6p67DC`` (58.2 ps with ``ICGx8DC``) and the arrival at
+``gclkbuf_72/A`` from 405.6 to 402.9 ps, while the slew at the gate's clock pin rose from 18.8 to
+40.3 ps with the larger pin. ``ICGx6p67DC`` is the largest gate with a simulation model in
+``tests/models``, which the scan and four-state runs read.
+
+The change (``flow/lib/gate_slew.tcl``, sourced by ``flow/lib/run_eco.tcl``): in each pass of
+the routed repair that has no clock edits before it, so that every gate net has its extracted
+parasitics, every clock gate whose net reads over the SDC's limit less ``ECO_CLOCK_SLEW_MARGIN``
+(5%, 76.2 ps) at any corner loaded takes the next of ``ICGx2``, ``ICGx5`` and ``ICGx6p67DC`` in
+its own flavour. At the top that is the second pass, after the routed trim and one full route;
+in the partition it is the only pass, where the worst gate net reads far below (the flat report
+gives 58.3 ps at SS for the whole partition tree). Beside ``gen_gate[4]``, the next gate nets read
+72.8, 72.3 and 69.4 ps on the eleventh run's final layout, so trial K resized one gate. Its flat
+checks at the top (``make clock-report-top flat-timing-top`` with trial K's parasitics and the
+eleventh run's partition): all twelve pass, clock slew 72.2 / 69.4 / 70.4 ps and skew 98.4 / 74.6 /
+62.6 ps at SS / TT / FF, flat setup +10.3 ps and hold +8.6 ps at the worst corners.
+
+The skew passes by 1.6 ps in trial K, as by 2.8 ps in the eleventh run: the top's balance and
+trim work on register arrivals without the pairs that paths join, and the pair that binds moves
+with any change to the tree (trial J). That weakness stays listed in the closure record.

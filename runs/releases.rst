@@ -24,23 +24,24 @@ repository.
      - eighth closure run, ``make signoff`` at commit c39dd0a
      - ``closure-run-8.rst``, ``power-1.1.rst``
    * - 1.2
-     - 6c17ba4, with its records after it
-     - eleventh closure run, ``make signoff`` at commit 6c17ba4 (not signed off: one line of the
-       project's checks)
-     - ``closure-run-11.rst``, ``closure-run-10.rst``, ``outline-1.2.rst``
+     - 1c0e573, with its records after it
+     - twelfth closure run, ``make signoff`` at commit 1c0e573 (an earlier build at 6c17ba4, the
+       eleventh closure run, missed one line of the project's checks)
+     - ``closure-run-12.rst``, ``closure-run-11.rst``, ``closure-run-10.rst``, ``outline-1.2.rst``,
+       ``clock-slew.rst``
 
 Release 1.2
 ===========
 
 Release 1.2 shrinks both outlines to the locked die areas with new power goals (partition at most
 10,850 um² and 13.0 mW of logic power, top at most 80,500 um² and 4.8 mW), and adds the clock-path
-transition limit, the hold margin at its cause, the mask ECO's clock wire keep-outs and the
-500 ps ``cfg_rdata`` budget in the partition's flow SDC. It is the build of commit 6c17ba4. The
-eleventh closure run, ``make signoff NUM_THREADS=10`` from a fresh clone at 6c17ba4 with an empty
-build folder (``closure-run-11.rst``, 2 h 43 min), built both levels and the mask ECO to GDS, ran
-all four sign-off configurations, the project's checks on both assemblies and the hand-off, and
-ended with exit code 1 on one failed check. ``signoff run --release`` then ran to its end on all
-four configurations of the same build, each with its own ``--out`` (release-1.2).
+transition limit, the hold margin at its cause, the mask ECO's clock wire keep-outs, the 500 ps
+``cfg_rdata`` budget in the partition's flow SDC and the routed repair's clock gate resize. It is
+the build of commit 1c0e573. The twelfth closure run, ``make signoff NUM_THREADS=10`` from a fresh
+clone at 1c0e573 with an empty build folder (``closure-run-12.rst``, 2 h 49 min), built both levels
+and the mask ECO to GDS, ran all four sign-off configurations, the project's checks on both
+assemblies and the hand-off, and ended with exit code 0. ``signoff run --release`` then ran to its
+end on all four configurations of the same build, each with its own ``--out`` (release-1.2).
 
 .. list-table:: Verdicts of release 1.2
    :header-rows: 1
@@ -51,42 +52,46 @@ four configurations of the same build, each with its own ``--out`` (release-1.2)
      - figures
    * - ``pcf_group``
      - ``SIGNOFF PASS pcf_group: 27 passed``
-     - ``SIGNOFF PASS pcf_group: 28 passed`` in 1,573 s at 2 jobs
+     - ``SIGNOFF PASS pcf_group: 28 passed`` in 1,265 s at 2 jobs
      - die 10,757 um² (12,632 um² in release 1.1, 14.8% less), logic power 12.512 mW against the
        13.0 mW goal (12.329 mW in release 1.1), setup +22.7 ps at SS, hold +16.6 ps at FF
    * - ``pcf_group_eco``
      - ``SIGNOFF PASS pcf_group_eco: 28 passed``
-     - ``SIGNOFF PASS pcf_group_eco: 29 passed`` in 1,426 s at 2 jobs
+     - ``SIGNOFF PASS pcf_group_eco: 29 passed`` in 1,280 s at 2 jobs
      - the mask ECO on that partition, 867 cells added and 55 removed; logic power 12.621 mW,
        setup +3.0 ps, hold +14.1 ps
    * - ``pcf_top``
      - ``SIGNOFF PASS pcf_top: 28 passed``
-     - ``SIGNOFF PASS pcf_top: 29 passed`` in 1,346 s at 7 jobs
-     - die 78,540 um² (87,998 um² in release 1.1, 10.7% less), the top's own logic power 4.464 mW
-       against the 4.8 mW goal (4.447 mW in release 1.1), the die 153.55 mW, setup +9.9 ps at SS,
-       hold +9.5 ps at FF
+     - ``SIGNOFF PASS pcf_top: 29 passed`` in 1,494 s at 7 jobs
+     - die 78,540 um² (87,998 um² in release 1.1, 10.7% less), the top's own logic power 4.468 mW
+       against the 4.8 mW goal (4.447 mW in release 1.1), the die 153.55 mW, setup +10.3 ps at SS,
+       hold +8.6 ps at FF
    * - ``pcf_top_eco``
      - ``SIGNOFF PASS pcf_top_eco: 28 passed``
-     - ``SIGNOFF PASS pcf_top_eco: 29 passed`` in 1,371 s at 7 jobs
+     - ``SIGNOFF PASS pcf_top_eco: 29 passed`` in 1,514 s at 7 jobs
      - on the GDS streamed with the ECO partition, the die 154.01 mW
 
-The project's checks passed 43 of 45 with the frozen partition and 37 of 39 with the ECO
-partition. The flat clock report of the top at SS fails in both modes of both assemblies on one
-pin, ``gclkbuf_72/A`` at 81.7 ps against the SDC's 80 ps, so release 1.2 is not signed off. Flat
-timing, flat skew (97.2 ps at SS), the port budgets and the gate-level runs of the top pass. The
-hand-off holds 42 files in ``build/handoff``, listed with their sha256.
+The project's checks passed all 45 lines with the frozen partition and all 39 with the ECO
+partition: flat timing, flat clock insertion, skew (98.4 ps at SS) and slew (72.2 ps at SS), the
+port budgets and the gate-level runs of the top among them. The hand-off holds 42 files in
+``build/handoff``, listed with their sha256.
+
+The eleventh closure run, at commit 6c17ba4 (``closure-run-11.rst``), passed sign-off at all four
+levels and at a release with the same partition, but the flat clock report of its top read 81.7 ps
+at SS at one pin, ``gclkbuf_72/A``, against 80 ps. Commit 1c0e573 adds the routed gate resize
+that closes it (``clock-slew.rst``, section The routed gate resize).
 
 The layout pictures in this folder (``pcf_group_routed.png``, ``pcf_group_eco_routed.png`` and
-``pcf_top_routed.png``) are those of the eleventh closure run.
+``pcf_top_routed.png``) are those of the twelfth closure run.
 
 Open at release 1.2:
 
-- One clock tree pin of the top over the SDC's 80 ps at SS in the flat clock report (81.7 ps at
-  ``gclkbuf_72/A``). The tree stage estimated 67.7 ps there, and the routed wires gave 21% more,
-  beyond the flow's 15% margin. A larger margin or a routed slew repair has not been tried.
 - The ECO moves the partition's latest register at SS by 3.4 ps (213.2 to 216.6 ps), where the
   specification asks for no move.
-- The top keeps 1,222 ``BUFx2`` delay buffers, 0.786 mW or 17.6% of its logic power.
+- Flat skew at SS passes by 1.6 ps (98.4 ps against 100 ps): the top's balance and routed trim
+  level arrivals by quantiles, not by the register pairs that paths join, and a trial that changed
+  the tree stage's slew target read 115.9 ps.
+- The top keeps 1,222 ``BUFx2`` delay buffers, 0.788 mW or 17.6% of its logic power.
 - Sign-off's drc runs its deck on 36 of the partition's 120 windows (its default seed). The other
   windows were not checked.
 - Mutants survive at a release, where only the design's own testbench counts (top 93.3% and 90%,
@@ -336,6 +341,11 @@ minutes.
      - ``ci: 10 passed, 0 failed``
      - 1,215 s
      - beside two sign-off runs of four jobs each, over the 20 minutes under that load
+   * - 1c0e573
+     - ``ci: 10 passed, 0 failed``
+     - 632 s
+     - at nice 10 beside a flow run of 10 threads and a top trial of 10; PATH, ``FLOW_HOME`` and
+       ``PYTHON_EXE`` set
 
 Build targets in detail
 =======================

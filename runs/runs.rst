@@ -810,7 +810,7 @@ gives each release with its commit and the runs behind its figures.
      - drc pass
      - 
      - ``closure-run-11.rst``
-   * - release-1.2
+   * - release runs of the eleventh closure run
      - 6c17ba4
      - ``signoff run --release`` on the eleventh closure run's build, all four configurations: SIGNOFF PASS, 28, 29, 29 and 29 passed; at a release, mutants 90% and 80% (partition), 90% and 75% (ECO partition), 93.3% and 90% (top), 90% and 90% (patched top)
      - +22.7, +9.9 (sign-off)
@@ -820,3 +820,43 @@ gives each release with its commit and the runs behind its figures.
      - drc pass
      - 
      - ``closure-run-11.rst``, ``releases.rst``
+   * - top trial J
+     - 6c17ba4 with ``CLOCK_SLEW_MARGIN=25`` on the command line
+     - the top from the tree stage to GDS on a copy of the eleventh run's build, 10 threads; sign-off parasitics and the flat clock report at SS: slew 71.1 ps, register-pair skew 115.9 ps (fails the 100 ps limit)
+     - -3.8
+     - -9.0
+     - +8.5
+     - 0
+     - 
+     - 
+     - ``clock-slew.rst``
+   * - top trial K
+     - 1c0e573 (same content)
+     - the top from the routed repair to GDS on a copy of the eleventh run's build, 10 threads; one gate resized; sign-off parasitics and ``make clock-report-top flat-timing-top``: all 12 pass, slew 72.2 ps and skew 98.4 ps at SS
+     - -6.9
+     - -14.9
+     - +8.6
+     - 0
+     - 
+     - 
+     - ``clock-slew.rst``
+   * - twelfth closure run
+     - 1c0e573
+     - ``make signoff NUM_THREADS=10`` from a fresh clone, 10,140 s, exit code 0: SIGNOFF PASS at all four levels (27, 28, 28, 28 passed); project checks 45 of 45 and 39 of 39; partition logic power 12.512 mW, top 4.468 mW, dies 10,757 and 78,540 um²
+     - +22.7, +10.3 (sign-off)
+     - 0
+     - +16.6, +8.6 (sign-off)
+     - 0
+     - drc pass
+     - 
+     - ``closure-run-12.rst``
+   * - release-1.2
+     - 1c0e573
+     - ``signoff run --release`` on the twelfth closure run's build, all four configurations: SIGNOFF PASS, 28, 29, 29 and 29 passed; at a release, mutants 90% and 80% (partition), 90% and 75% (ECO partition), 93.3% and 90% (top), 90% and 90% (patched top)
+     - +22.7, +10.3 (sign-off)
+     - 0
+     - +16.6, +8.6
+     - 0
+     - drc pass
+     - 
+     - ``closure-run-12.rst``, ``releases.rst``

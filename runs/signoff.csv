@@ -34,34 +34,34 @@ pcf_group_eco,wire_length_um,98308.1
 pcf_top,bench_cycles_per_point,8
 pcf_top,bench_cycles_per_point_line256,8
 pcf_top,bench_cycles_per_point_line8,8
-pcf_top,cell_area_um2,3667.02
+pcf_top,cell_area_um2,3670.46
 pcf_top,core_area_um2,77077.3
 pcf_top,die_area_um2,78540.4
 pcf_top,excepted_endpoints,4
 pcf_top,exceptions,8
-pcf_top,hold_slack_ns,0.009502
-pcf_top,logic_power_mw,4.46359
+pcf_top,hold_slack_ns,0.008564
+pcf_top,logic_power_mw,4.46807
 pcf_top,max_delays_ns,0.943
 pcf_top,period_ns,0.943
-pcf_top,power_mw,153.546
-pcf_top,setup_slack_ns,0.009877
+pcf_top,power_mw,153.55
+pcf_top,setup_slack_ns,0.010304
 pcf_top,synth_cells,19369
 pcf_top,timed_endpoints,16174
-pcf_top,wire_length_um,191180
+pcf_top,wire_length_um,191248
 pcf_top_eco,bench_cycles_per_point,8
 pcf_top_eco,bench_cycles_per_point_line256,8
 pcf_top_eco,bench_cycles_per_point_line8,8
-pcf_top_eco,cell_area_um2,3667.02
+pcf_top_eco,cell_area_um2,3670.46
 pcf_top_eco,core_area_um2,77077.3
 pcf_top_eco,die_area_um2,78540.4
 pcf_top_eco,excepted_endpoints,4
 pcf_top_eco,exceptions,8
-pcf_top_eco,hold_slack_ns,0.009502
-pcf_top_eco,logic_power_mw,4.46406
+pcf_top_eco,hold_slack_ns,0.008564
+pcf_top_eco,logic_power_mw,4.46854
 pcf_top_eco,max_delays_ns,0.943
 pcf_top_eco,period_ns,0.943
-pcf_top_eco,power_mw,154.006
-pcf_top_eco,setup_slack_ns,0.009877
+pcf_top_eco,power_mw,154.011
+pcf_top_eco,setup_slack_ns,0.010304
 pcf_top_eco,synth_cells,19369
 pcf_top_eco,timed_endpoints,16174
-pcf_top_eco,wire_length_um,191180
+pcf_top_eco,wire_length_um,191248
