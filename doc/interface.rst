@@ -195,7 +195,7 @@ There is one record per focal point, and records leave in the order of their foc
 
 Line 0 begins with the first record after reset, and every later line begins with the record after the previous ``out_last``. Line n holds L(n) records, where L(n) is the value of LINE_LEN banked at the start of that line (section Register writes during a line).
 
-The block delivers one record every 8 cycles while the streams run at full rate and the scan converter never falls further behind than the output queue and the line buffer hold (two records and the two lines in the buffer). A scan converter that accepts exactly one record in every 8 cycles meets this at any phase, also with 8-point lines. A longer stall leaves focal points waiting in the partition slots, and these are started no faster than new ones arrive, so while the streams run at full rate the port latency keeps the delay of the stall. No record is ever dropped or reordered.
+The block delivers one record every 8 cycles while the streams run at full rate and the scan converter is never more than 2 L − 6 records behind one that is always ready, with L the shortest line length L(n) in use. The output queue and the line buffer hold 2 L + 2 records, but a focal point takes its line-buffer entry when it starts, about 54 cycles before its record is offered (Plumbago-PCF specification, section Read scheduler). A scan converter that accepts exactly one record in every 8 cycles meets this at any phase, also with 8-point lines. A longer stall leaves focal points waiting in the partition slots, and these are started no faster than new ones arrive, so while the streams run at full rate the port latency keeps the delay of the stall. No record is ever dropped or reordered.
 
 While ``out_ready`` stays low, the output queue, the line buffer and the partition slots fill in turn, and the streams are then held through ``in{g}_ready``.
 
